@@ -1,0 +1,133 @@
+# Layout flow
+
+# The including Makefile names the router's command in PNR (tools/tools.mk),
+# the command that runs a Tcl script and exits, and the open layout viewer
+# in VIEWER. Every stage is pinned to FLOW_THREADS threads.
+FLOW_BUILD := build/flow
+FLOW_THREADS ?= 8
+VIEWER ?= openroad -no_splash -exit
+KIT_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
+FLOW_COMMON := flow/setup.tcl flow/pins.tcl flow/grid.tcl plan/bus_plan.tsv
+
+.PHONY: floorplan-pipe scan-pipe place-pipe abstract-pipe picture-pipe
+.PHONY: floorplan-top scan-top place-top picture-top flow-place FORCE
+.PRECIOUS: $(FLOW_BUILD)/%.sha
+.DELETE_ON_ERROR:
+FORCE:
+
+floorplan-pipe: $(FLOW_BUILD)/lpm_pipe/1_floorplan.odb
+scan-pipe: $(FLOW_BUILD)/lpm_pipe/2_scan.odb
+place-pipe: $(FLOW_BUILD)/lpm_pipe/3_place.odb
+abstract-pipe: $(FLOW_BUILD)/lpm_pipe/lpm_pipe.lef
+picture-pipe: doc/img/lpm_pipe_place.png
+floorplan-top: $(FLOW_BUILD)/lpm_top/1_floorplan.odb
+scan-top: $(FLOW_BUILD)/lpm_top/2_scan.odb
+place-top: $(FLOW_BUILD)/lpm_top/3_place.odb
+picture-top: doc/img/lpm_top_place.png
+flow-place: place-pipe place-top picture-pipe picture-top
+
+# stamp a stage's inputs
+# The stamp holds the SHA-256 of each input and is rewritten only when that
+# text changes, so a stage reruns on new content, never on a new date alone.
+# A stage takes the stamp of the stage before as its input.
+define flow_stamp
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
+endef
+
+# run one stage
+# $(call flow_run,LEVEL,SCRIPT) runs flow/SCRIPT.tcl for LEVEL in its build folder and keeps the log there.
+define flow_run
+	@$(if $(PNR),,echo "flow: PNR, the router's command, is not set"; exit 1)
+	@mkdir -p $(FLOW_BUILD)/$(1)
+	@echo "flow: $(1) $(2)"
+	@cd $(FLOW_BUILD)/$(1) && FLOW_LEVEL=$(1) FLOW_REPO=$(CURDIR) FLOW_BUILD=$(abspath $(FLOW_BUILD)) FLOW_THREADS=$(FLOW_THREADS) \
+		$(PNR) $(CURDIR)/flow/$(2).tcl > $(2).log 2>&1 || { tail -30 $(2).log; exit 1; }
+	@grep -E '^[a-z]+: ' $(FLOW_BUILD)/$(1)/$(2).log | grep -v -E '^(read|wrote) ' || true
+endef
+
+# partition stages
+$(FLOW_BUILD)/lpm_pipe/1_floorplan.sha: FORCE
+	$(call flow_stamp,flow/1_floorplan.tcl flow/lpm_pipe.cfg.tcl $(FLOW_COMMON) build/syn/lpm_pipe/synth.v constraints/lpm_pipe.sdc)
+$(FLOW_BUILD)/lpm_pipe/2_scan.sha: $(FLOW_BUILD)/lpm_pipe/1_floorplan.odb FORCE
+	$(call flow_stamp,flow/2_scan.tcl $(FLOW_BUILD)/lpm_pipe/1_floorplan.sha)
+$(FLOW_BUILD)/lpm_pipe/3_place.sha: $(FLOW_BUILD)/lpm_pipe/2_scan.odb FORCE
+	$(call flow_stamp,flow/3_place.tcl $(FLOW_BUILD)/lpm_pipe/2_scan.sha)
+$(FLOW_BUILD)/lpm_pipe/abstract.sha: $(FLOW_BUILD)/lpm_pipe/3_place.odb FORCE
+	$(call flow_stamp,flow/abstract.tcl $(FLOW_BUILD)/lpm_pipe/3_place.sha)
+
+# top stages
+# The top reads the partition's abstract, timing view and chain lengths.
+$(FLOW_BUILD)/lpm_top/1_floorplan.sha: $(FLOW_BUILD)/lpm_pipe/lpm_pipe.lef FORCE
+	$(call flow_stamp,flow/1_floorplan.tcl flow/lpm_top.cfg.tcl $(FLOW_COMMON) build/syn/lpm_top/synth.v constraints/lpm_top.sdc \
+		$(FLOW_BUILD)/lpm_pipe/lpm_pipe.lef $(FLOW_BUILD)/lpm_pipe/lpm_pipe_ss.lib)
+$(FLOW_BUILD)/lpm_top/2_scan.sha: $(FLOW_BUILD)/lpm_top/1_floorplan.odb FORCE
+	$(call flow_stamp,flow/2_scan.tcl $(FLOW_BUILD)/lpm_top/1_floorplan.sha)
+$(FLOW_BUILD)/lpm_top/3_place.sha: $(FLOW_BUILD)/lpm_top/2_scan.odb FORCE
+	$(call flow_stamp,flow/3_place.tcl $(FLOW_BUILD)/lpm_top/2_scan.sha $(FLOW_BUILD)/lpm_pipe/scan_chains.tsv)
+
+# stage rules
+$(FLOW_BUILD)/%/1_floorplan.odb: $(FLOW_BUILD)/%/1_floorplan.sha
+	$(call flow_run,$*,1_floorplan)
+$(FLOW_BUILD)/%/2_scan.odb: $(FLOW_BUILD)/%/2_scan.sha
+	$(call flow_run,$*,2_scan)
+$(FLOW_BUILD)/%/3_place.odb: $(FLOW_BUILD)/%/3_place.sha
+	$(call flow_run,$*,3_place)
+$(FLOW_BUILD)/lpm_pipe/lpm_pipe.lef: $(FLOW_BUILD)/lpm_pipe/abstract.sha
+	$(call flow_run,lpm_pipe,abstract)
+
+# layout pictures
+# The viewer reads the DEF with the kit's views and the level's macros.
+PICTURE_LEFS_lpm_pipe := $(KIT_LEF_DIR)/fakeram7_64x256.lef $(KIT_LEF_DIR)/fakeram_256x128.lef
+PICTURE_LEFS_lpm_top := $(KIT_LEF_DIR)/fakeram7_2048x39.lef $(abspath $(FLOW_BUILD))/lpm_pipe/lpm_pipe.lef
+doc/img/%_place.png: $(FLOW_BUILD)/%/3_place.odb
+	@mkdir -p doc/img
+	@QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_LEFS_$*)" PICTURE_DEF=$(FLOW_BUILD)/$*/3_place.def \
+		PICTURE_FILE=$(CURDIR)/$@ PICTURE_WIDTH=2400 $(VIEWER) flow/picture.tcl > $(FLOW_BUILD)/$*/picture.log 2>&1 \
+		|| { tail -20 $(FLOW_BUILD)/$*/picture.log; exit 1; }
+	@echo "flow: wrote $@"
+
+# own checks
+# Each check prints PASS or FAIL and exits 1 on a failure. The partition is
+# held to 56 % at the start (after the scan swap), the top strip to 70 % once
+# placed.
+CHECK_RUN = $(VIEWER)
+CHECK_LEFS_lpm_pipe := $(PICTURE_LEFS_lpm_pipe)
+CHECK_LEFS_lpm_top := $(PICTURE_LEFS_lpm_top)
+CHECK_TOP_LAYER_lpm_pipe := M6
+CHECK_TOP_LAYER_lpm_top := M7
+CHECK_UTILISATION_lpm_pipe := CHECK_DEF=$(FLOW_BUILD)/lpm_pipe/2_scan.def CHECK_TARGET=56 CHECK_TOLERANCE=0.5
+CHECK_UTILISATION_lpm_top := CHECK_DEF=$(FLOW_BUILD)/lpm_top/3_place.def CHECK_MAX=70
+.PHONY: check-flow check-flow-pipe check-flow-top check-flow-demos
+
+check-flow: check-flow-pipe check-flow-top
+check-flow-pipe: $(FLOW_BUILD)/lpm_pipe/3_place.odb
+	@$(MAKE) -f flow/flow.mk --no-print-directory check-level-lpm_pipe
+check-flow-top: $(FLOW_BUILD)/lpm_top/3_place.odb
+	@$(MAKE) -f flow/flow.mk --no-print-directory check-level-lpm_top
+
+# run a check and keep its status
+# $(call check_run,ENVIRONMENT,SCRIPT) shows the check's own lines and exits with its status;
+# $(call check_demo,...) does the same and succeeds only when the check failed.
+check_run = @mkdir -p $(FLOW_BUILD)/checks; $(1) $(CHECK_RUN) scripts/$(2).tcl > $(FLOW_BUILD)/checks/$(2).log 2>&1; status=$$?; \
+	grep -E '^[a-z_]+: ' $(FLOW_BUILD)/checks/$(2).log; exit $$status
+check_demo = @mkdir -p $(FLOW_BUILD)/checks; $(1) $(CHECK_RUN) scripts/$(2).tcl > $(FLOW_BUILD)/checks/$(2).demo.log 2>&1; status=$$?; \
+	grep -E '^[a-z_]+: (PASS|FAIL)' $(FLOW_BUILD)/checks/$(2).demo.log | head -3; \
+	if [ $$status -eq 0 ]; then echo "demo: $(2) passed a bad input"; exit 1; fi
+
+# all four checks on one placed level
+check-level-%:
+	$(call check_run,$(CHECK_UTILISATION_$*) CHECK_LEFS="$(CHECK_LEFS_$*)",check_utilisation)
+	$(call check_run,CHECK_DEF=$(FLOW_BUILD)/$*/3_place.def CHECK_LEFS="$(CHECK_LEFS_$*)",check_vt)
+	$(call check_run,CHECK_DEF=$(FLOW_BUILD)/$*/3_place.def CHECK_LEFS="$(CHECK_LEFS_$*)" CHECK_PLAN=plan/bus_plan.tsv CHECK_LEVEL=$*,check_bus_plan)
+	$(call check_run,CHECK_DEF=$(FLOW_BUILD)/$*/3_place.def CHECK_LEFS="$(CHECK_LEFS_$*)" CHECK_TOP_LAYER=$(CHECK_TOP_LAYER_$*) CHECK_HALO=2.0 CHECK_CONFIG=flow/$*.cfg.tcl,check_floorplan)
+
+# Each check once on a bad input from tests/cases: the target passes only
+# when every one of them fails. The bus plan case needs the placed top.
+check-flow-demos: $(FLOW_BUILD)/lpm_top/3_place.odb
+	$(call check_demo,CHECK_DEF=tests/cases/flow_utilisation_sparse.def CHECK_LEFS="" CHECK_TARGET=56 CHECK_TOLERANCE=0.5,check_utilisation)
+	$(call check_demo,CHECK_DEF=tests/cases/flow_vt_slvt.def CHECK_LEFS="",check_vt)
+	$(call check_demo,CHECK_DEF=$(FLOW_BUILD)/lpm_top/3_place.def CHECK_LEFS="$(CHECK_LEFS_lpm_top)" CHECK_PLAN=tests/cases/flow_bus_plan_wrong_edge.tsv CHECK_LEVEL=lpm_top,check_bus_plan)
+	$(call check_demo,CHECK_DEF=tests/cases/flow_floorplan_pins_out.def CHECK_LEFS="$(KIT_LEF_DIR)/fakeram_256x128.lef" CHECK_TOP_LAYER=M6 CHECK_HALO=2.0 CHECK_CONFIG=flow/lpm_pipe.cfg.tcl,check_floorplan)
+	@echo "demo: PASS every check failed on its bad input"

@@ -1,0 +1,70 @@
+# Top settings
+
+# design inputs
+set design lpm_top
+set netlist [expr {[info exists ::env(FLOW_NETLIST)] ? $::env(FLOW_NETLIST) : "$build_root/../syn/lpm_top/synth.v"}]
+set sdc_file [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "$repo_dir/constraints/lpm_top.sdc"}]
+set partition_dir $build_root/lpm_pipe
+set macro_lefs [list $platform_dir/lef/fakeram7_2048x39.lef $partition_dir/lpm_pipe.lef]
+set macro_libs [list $platform_dir/lib/NLDM/fakeram7_2048x39.lib $partition_dir/lpm_pipe_ss.lib]
+
+# routing layers: M8 and M9 carry power only
+set signal_layers M2-M7
+set clock_layers M4-M7
+set pin_layer M5
+set pin_track_step 2
+
+# Outline: four partitions with 4 um channels over a strip that holds the
+# upright result tables. The margins are whole rows and sites.
+set partition_master lpm_pipe
+set partition_instance u_pipe%d
+set partition_channel 4.0
+set edge_margin 5.4
+set die_margin 1.08
+set macro_halo 2.0
+
+# result tables: the low half (index bit 11 at 0) to the west of each pair
+set rt_master fakeram7_2048x39
+set rt_macros {{^u_rt%d\.u_ram_low\.} {^u_rt%d\.u_ram_high\.}}
+set rt_channel 20.0
+set rt_gap_north 8.64
+set rt_gap_south 8.64
+
+# station regions at the seams, just under the partitions
+set station_width 24.0
+set station_height 30.0
+
+# Update engine, AHB slave, counters and the AHB reset synchroniser. The
+# core reset synchroniser stays free, since it feeds all four partitions.
+set south_west_width 96.0
+set south_west_pattern {^u_(update|ahb|counters|ahb_reset_sync)\.}
+
+# placement
+set place_density 0.50
+set scan_band 10.0
+
+# Scan: synchroniser flops stay out of the chains. Chains 0 to 6 start at
+# a partition's scan output, chain 7 at its port and holds the hclk flops.
+set sync_pattern {(^|\.)u_\w*sync\.}
+set top_chains {
+  {0 u_pipe0/scan_out[0] scan_out[0] clk 1}
+  {1 u_pipe0/scan_out[1] scan_out[1] clk 1}
+  {2 u_pipe1/scan_out[0] scan_out[2] clk 1}
+  {3 u_pipe1/scan_out[1] scan_out[3] clk 1}
+  {4 u_pipe2/scan_out[0] scan_out[4] clk 1}
+  {5 u_pipe2/scan_out[1] scan_out[5] clk 1}
+  {6 u_pipe3/scan_out[1] scan_out[6] clk 2}
+  {7 scan_in[7] scan_out[7] hclk 0}
+}
+
+# longest chain of the placed partition
+proc partition_chain_length {} {
+  set channel [open $::partition_dir/scan_chains.tsv r]
+  set longest 0
+  gets $channel
+  while {[gets $channel line] >= 0} {
+    set longest [expr {max($longest, [lindex [split $line "\t"] 3])}]
+  }
+  close $channel
+  return $longest
+}
