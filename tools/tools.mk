@@ -1,0 +1,85 @@
+# Tool commands
+
+# tools
+# The rest of the repository names these only through the variables below.
+GATESYN ?= gatesyn
+EQCHECK ?= eqcheck
+PNR ?= laypnr -no_init -no_splash -exit
+SIM ?= poppy
+VERILATOR ?= verilator
+PYTHON ?= python3
+SYN_DIR := build/syn
+KIT_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+# read a design description
+# $(call design_list,LEVEL,KEY) is one list of designs/LEVEL.json, such as its files.
+design_list = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))[sys.argv[2]] or []))' designs/$(1).json $(2))
+
+# stamp a stage's inputs
+# The stamp holds the tool version and the SHA-256 of each input, and is rewritten only when that text changes.
+# make then redoes a stage when the content of an input changes, never for a new date alone.
+define stamp_inputs
+	@mkdir -p $(@D)
+	@{ $(1) --version; sha256sum $(2); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
+endef
+
+.PHONY: synth-pipe synth-top eqcheck-pipe eqcheck-top FORCE
+.PRECIOUS: $(SYN_DIR)/%/synth.sha256
+FORCE:
+
+synth-pipe: $(SYN_DIR)/lpm_pipe/synth.v
+synth-top: $(SYN_DIR)/lpm_top/synth.v
+
+# synthesis inputs
+$(SYN_DIR)/%/synth.sha256: FORCE
+	$(call stamp_inputs,$(GATESYN),designs/$*.json $(call design_list,$*,files) $(wildcard rtl/*.vh) constraints/$*.sdc tools/synth.tcl /opt/signoff/sdc.tcl)
+
+# synthesise one level
+# The log is kept beside the netlist; its last lines are shown.
+$(SYN_DIR)/%/synth.v: $(SYN_DIR)/%/synth.sha256
+	@echo "synth: $* from $(words $(call design_list,$*,files)) files"
+	@rm -rf $(SYN_DIR)/$*/stages
+	@$(GATESYN) tools/synth.tcl $* $(SYN_DIR)/$* $(firstword $(call design_list,$*,inc)) $(call design_list,$*,files) > $(SYN_DIR)/$*/synth.log 2>&1 || { tail -40 $(SYN_DIR)/$*/synth.log; exit 1; }
+	@grep -E 'FLOW-040|worst slack|synth:' $(SYN_DIR)/$*/synth.log
+	@cat $(SYN_DIR)/$*/counts.txt
+
+# libraries for equivalence
+# The same slow-corner RVT and LVT views and SRAM views that synthesis reads.
+EQ_LIBERTY := $(foreach vt,RVT LVT,$(addprefix $(KIT_LIB_DIR)/asap7sc7p5t_,SEQ_$(vt)_SS_nldm_220123.lib INVBUF_$(vt)_SS_nldm_220122.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz AO_$(vt)_SS_nldm_211120.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz)) \
+	$(addprefix $(KIT_LIB_DIR)/,fakeram7_64x256.lib fakeram_256x128.lib fakeram7_2048x39.lib)
+eq_comma := ,
+EQ_LIBERTY_LIST := $(subst ' ','$(eq_comma) ',$(patsubst %,'%',$(EQ_LIBERTY)))
+
+eqcheck-pipe: $(SYN_DIR)/eq_lpm_pipe/report.json
+eqcheck-top: $(SYN_DIR)/eq_lpm_top/report.json
+
+# prove a netlist equal to its RTL
+# eqcheck refuses paths through a symbolic link (build/ is one) and inputs in its own folder, so it runs in the
+# real folder with its inputs in in/. Scan is held off and scan_out, tied low in the RTL and stitched later, is
+# taken off both designs. At the top the partition stays a black box, proved at its own level.
+$(SYN_DIR)/eq_%/report.json: $(SYN_DIR)/%/synth.v tools/eqcheck_%.yaml
+	@echo "eqcheck: $* netlist against its RTL"
+	@rm -rf $(SYN_DIR)/eq_$* && mkdir -p $(SYN_DIR)/eq_$*/in
+	@$(GATESYN) ref --top $* $(addprefix --lib ,$(EQ_LIBERTY)) $(if $(filter lpm_top,$*),--blackbox lpm_pipe) \
+		--remove-port scan_out --threads 4 -I $(firstword $(call design_list,$*,inc)) \
+		--findings $(SYN_DIR)/eq_$*/in/findings.txt -o $(SYN_DIR)/eq_$*/in/ref.v $(call design_list,$*,files) \
+		> $(SYN_DIR)/eq_$*/ref.log 2>&1 || { tail -20 $(SYN_DIR)/eq_$*/ref.log; exit 1; }
+	@perl -0pe 's/\bscan_out\s*,\s*(?=[^;]*\);)|,\s*scan_out\b(?=\s*\);)//; s/\boutput\s+(\[\d+:0\]\s+)?scan_out;/wire $$1scan_out;/' \
+		$(SYN_DIR)/$*/synth.v > $(SYN_DIR)/eq_$*/in/net.v
+	@cp -r $(SYN_DIR)/$*/stages $(SYN_DIR)/eq_$*/in/stages
+	@sed "s|@LIBERTY@|$(EQ_LIBERTY_LIST)|" tools/eqcheck_$*.yaml > $(SYN_DIR)/eq_$*/job.yaml
+	@cd $$(readlink -f $(SYN_DIR)/eq_$*) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
+		tail -1 run.log; if [ $$status -ne 0 ]; then mv report.json report.failed.json; fi; exit $$status
+
+# names the rest of the repository uses
+.PHONY: equiv-pipe equiv-top tools-check
+equiv-pipe: eqcheck-pipe
+equiv-top: eqcheck-top
+
+# the installed tools that the build needs
+tools-check:
+	@for tool in signoff $(GATESYN) $(EQCHECK) $(firstword $(PNR)) $(firstword $(SIM)) $(firstword $(VERILATOR)) openroad; do \
+	  command -v $$tool >/dev/null || { echo "tools: missing $$tool"; exit 1; }; \
+	  echo "tools: found $$tool"; \
+	done
