@@ -1,0 +1,67 @@
+# Panpipe-LPM build
+
+SHELL := /bin/bash
+export TMPDIR := /tmp
+
+# tool commands
+include tools/tools.mk
+
+# reference model and vectors
+include model/model.mk
+
+# benches
+include tb/bench.mk
+
+# layout
+include flow/flow.mk
+
+SIGNOFF ?= signoff
+SIGNOFF_BUILD := build/signoff
+SIGNOFF_CORES ?= 8
+LEVELS := lpm_pipe lpm_top
+
+.PHONY: all test lock bench signoff-ci signoff-early flow-ci signoff signoff-pipe signoff-top clean
+
+all: flow-place
+
+# the test that CI runs
+# Model, vectors, benches, sign-off's source checks and mutants, the partition
+# placed, equivalence of the synthesised netlists, the early constraint checks
+# of both levels and the own layout checks.
+test: lock model-test vectors-check bench signoff-ci flow-ci equiv-pipe signoff-early check-flow-pipe
+	@echo "test: every step passed"
+
+lock:
+	$(SIGNOFF) lock
+
+bench: bench-pipe bench-top
+
+# source checks and mutants of both levels
+signoff-ci:
+	@for level in $(LEVELS); do \
+	  echo "signoff: $$level lock,design,bench,mutants"; \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants \
+	    --out $(SIGNOFF_BUILD)/ci_$$level || exit 1; \
+	done
+
+# constraints on the placed partition and on the top's synthesised netlist
+signoff-early: $(FLOW_BUILD)/lpm_pipe/3_place.odb synth-top
+	$(SIGNOFF) run signoff/lpm_pipe.toml -j $(SIGNOFF_CORES) --early $(FLOW_BUILD)/lpm_pipe/3_place.def \
+	  --out $(SIGNOFF_BUILD)/early_lpm_pipe
+	$(SIGNOFF) run signoff/lpm_top.toml -j $(SIGNOFF_CORES) --early $(SYN_DIR)/lpm_top/synth.v \
+	  --out $(SIGNOFF_BUILD)/early_lpm_top
+
+# the partition through global placement
+flow-ci: place-pipe
+
+# full sign-off of every level, partition first
+signoff: signoff-pipe signoff-top
+
+signoff-pipe:
+	$(SIGNOFF) run signoff/lpm_pipe.toml -j $(SIGNOFF_CORES)
+
+signoff-top: signoff-pipe
+	$(SIGNOFF) run signoff/lpm_top.toml -j $(SIGNOFF_CORES)
+
+clean:
+	rm -rf build/*

@@ -1,0 +1,130 @@
+# lpm_top sign-off configuration: request intake, AHB-Lite slave, update engine, result tables and the long buses,
+# with the four partitions as hardened blocks.
+include = "signoff/lpm_top.limits.toml"
+design = "designs/lpm_top.json"
+
+
+# Layout files from the flow. CI checks the placed DEF (build/flow/lpm_top/3_place.def) with --early.
+[files]
+synth = "build/syn/lpm_top/synth.v"
+def = "build/flow/lpm_top/6_final.def"
+gds = "build/flow/lpm_top/6_final.gds"
+
+# Modes: one constraints file, with the mode chosen by LPM_MODE.
+[[mode]]
+name = "func"
+sdc = ["constraints/lpm_top.sdc"]
+vars = { LPM_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lpm_top.sdc"]
+vars = { LPM_MODE = "shift" }
+
+# SRAMs: the kit's views with the project's own behavioural models. The partition's two kinds are listed here too.
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/macros/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["sim/macros/fakeram7_2048x39.v"]
+
+# The partition, hardened once and placed four times; its RTL is in the design's file list.
+[[macro]]
+name = "lpm_pipe"
+lef = "build/flow/lpm_pipe/views/lpm_pipe.lef"
+gds = "build/flow/lpm_pipe/6_final.gds"
+lib = { slow = "build/flow/lpm_pipe/views/lpm_pipe_ss.lib", typical = "build/flow/lpm_pipe/views/lpm_pipe_tt.lib", fast = "build/flow/lpm_pipe/views/lpm_pipe_ff.lib" }
+
+# Scan: the RTL declares the ports and ties scan_out low; the flow swaps the flops and stitches eight chains.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout flow swaps flops for scan flops and stitches the eight chains after the floorplan"
+
+# Scan port budget: a fifth of the port's clock period on either side, 2 ns at the 10 ns shift clock.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0, 20]
+output_pct = [0, 20]
+
+# Functional ports in shift keep their func budgets, the least of which is 0.45 ns.
+[[timing.port]]
+name = ["req*", "rsp*", "ahb_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+# Drivers and loads: BUFx4 (drive 4) in the neighbouring blocks and at the clock sources; one cell input and
+# about 15 um of wire on each output.
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# Resets: each enters its own three-flop synchroniser (lpm_rst_sync), the only flops that see the raw input.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "hresetn"]
+reason = "outside pins, asynchronous to both clocks; assertion and release both pass the synchroniser"
+
+# Handshake requests, hclk to clk, each into a two-flop lpm_sync.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.commit_request*", "u_ahb.snapshot_request*"]
+reason = "four-phase commit and snapshot requests; each holds until the acknowledge returns"
+
+# Handshake acknowledges and the core's reset state, clk to hclk, each into a two-flop lpm_sync.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_update.commit_ack*", "u_update.commit_active*", "u_counters.snapshot_ack*", "u_core_reset_sync.reset_stage*"]
+reason = "four-phase acknowledges, and the core reset that refuses staging writes while the core is in reset"
+
+# Staging data, hclk to clk: held still while the commit is busy and copied by the core behind the synchronised request.
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.image*", "u_ahb.leaf*", "u_ahb.target_address*", "u_ahb.target_kind*", "u_ahb.inject*"]
+reason = "staging writes are refused while busy; the core's copy register is gated by the synchronised commit request"
+
+# Counter snapshot, clk to hclk: loaded before the snapshot acknowledge and read only once it is seen.
+[[crossing]]
+scheme = "qualified"
+from = ["u_counters.snapshot_values*"]
+reason = "COUNT reads are refused while snap_busy; the snapshot holds still from the acknowledge until the next SNAPSHOT write"
+
+# Bumps: VDD and VSS pads on M9 straps that run north to south, VDD at x = 50 + 100k um and VSS at x = 100 + 100k um,
+# four rows at y = 50, 130, 210 and 290 um, for the 1020 x 340 um die. The flow's M9 straps pass through these points.
+[power]
+sources.VDD = [
+  ["M9", 50.0, 50.0], ["M9", 150.0, 50.0], ["M9", 250.0, 50.0], ["M9", 350.0, 50.0], ["M9", 450.0, 50.0],
+  ["M9", 550.0, 50.0], ["M9", 650.0, 50.0], ["M9", 750.0, 50.0], ["M9", 850.0, 50.0], ["M9", 950.0, 50.0],
+  ["M9", 50.0, 130.0], ["M9", 150.0, 130.0], ["M9", 250.0, 130.0], ["M9", 350.0, 130.0], ["M9", 450.0, 130.0],
+  ["M9", 550.0, 130.0], ["M9", 650.0, 130.0], ["M9", 750.0, 130.0], ["M9", 850.0, 130.0], ["M9", 950.0, 130.0],
+  ["M9", 50.0, 210.0], ["M9", 150.0, 210.0], ["M9", 250.0, 210.0], ["M9", 350.0, 210.0], ["M9", 450.0, 210.0],
+  ["M9", 550.0, 210.0], ["M9", 650.0, 210.0], ["M9", 750.0, 210.0], ["M9", 850.0, 210.0], ["M9", 950.0, 210.0],
+  ["M9", 50.0, 290.0], ["M9", 150.0, 290.0], ["M9", 250.0, 290.0], ["M9", 350.0, 290.0], ["M9", 450.0, 290.0],
+  ["M9", 550.0, 290.0], ["M9", 650.0, 290.0], ["M9", 750.0, 290.0], ["M9", 850.0, 290.0], ["M9", 950.0, 290.0],
+]
+sources.VSS = [
+  ["M9", 100.0, 50.0], ["M9", 200.0, 50.0], ["M9", 300.0, 50.0], ["M9", 400.0, 50.0], ["M9", 500.0, 50.0],
+  ["M9", 600.0, 50.0], ["M9", 700.0, 50.0], ["M9", 800.0, 50.0], ["M9", 900.0, 50.0], ["M9", 1000.0, 50.0],
+  ["M9", 100.0, 130.0], ["M9", 200.0, 130.0], ["M9", 300.0, 130.0], ["M9", 400.0, 130.0], ["M9", 500.0, 130.0],
+  ["M9", 600.0, 130.0], ["M9", 700.0, 130.0], ["M9", 800.0, 130.0], ["M9", 900.0, 130.0], ["M9", 1000.0, 130.0],
+  ["M9", 100.0, 210.0], ["M9", 200.0, 210.0], ["M9", 300.0, 210.0], ["M9", 400.0, 210.0], ["M9", 500.0, 210.0],
+  ["M9", 600.0, 210.0], ["M9", 700.0, 210.0], ["M9", 800.0, 210.0], ["M9", 900.0, 210.0], ["M9", 1000.0, 210.0],
+  ["M9", 100.0, 290.0], ["M9", 200.0, 290.0], ["M9", 300.0, 290.0], ["M9", 400.0, 290.0], ["M9", 500.0, 290.0],
+  ["M9", 600.0, 290.0], ["M9", 700.0, 290.0], ["M9", 800.0, 290.0], ["M9", 900.0, 290.0], ["M9", 1000.0, 290.0],
+]
