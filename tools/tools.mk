@@ -83,3 +83,6 @@ tools-check:
 	  command -v $$tool >/dev/null || { echo "tools: missing $$tool"; exit 1; }; \
 	  echo "tools: found $$tool"; \
 	done
+
+# four-state simulation of one bench run: $(call fourstate_run,FILE_LIST,TOP,SEED)
+fourstate_run = $(SIM) sim -f $(1) --top $(2) --seed $(3) --threads 1 --build-threads $(BENCH_JOBS) --cache $(BENCH_BUILD)/fourstate/cache

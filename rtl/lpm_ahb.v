@@ -1,0 +1,337 @@
+// AHB-Lite register slave
+`include "lpm_params.vh"
+
+module lpm_ahb (
+    input                       hclk,
+    input                       reset_n,
+    input                       scan_en,
+
+    // AHB-Lite
+    input                       ahb_hsel,
+    input      [31:0]           ahb_haddr,
+    input      [1:0]            ahb_htrans,
+    input                       ahb_hwrite,
+    input      [2:0]            ahb_hsize,
+    input                       ahb_hready,
+    input      [31:0]           ahb_hwdata,
+    output                      ahb_hreadyout,
+    output                      ahb_hresp,
+    output     [31:0]           ahb_hrdata,
+
+    // staging
+    output     [64*`LPM_NB-1:0] staging_image,
+    output     [31:0]           staging_leaf,
+    output     [2:0]            staging_kind,
+    output     [11:0]           staging_address,
+    output     [19:0]           staging_inject,
+
+    // commit handshake
+    output reg                  commit_request,
+    input                       commit_ack,
+    input                       commit_active,
+
+    // snapshot handshake
+    output reg                  snapshot_request,
+    input                       snapshot_ack,
+    input      [319:0]          snapshot_counts,
+
+    // core reset in the clk domain
+    input                       core_reset_n
+);
+
+    localparam NB = `LPM_NB;
+    localparam IMAGE_WORDS = 2 * NB;
+    localparam [31:0] ID_VALUE = 32'h4C50_4D00 + NB;
+
+    // register words, byte offset / 4
+    localparam [5:0] WORD_ID = 6'h00;
+    localparam [5:0] WORD_STATUS = 6'h01;
+    localparam [5:0] WORD_TARGET = 6'h02;
+    localparam [5:0] WORD_COMMIT = 6'h03;
+    localparam [5:0] WORD_INJECT = 6'h04;
+    localparam [5:0] WORD_SNAPSHOT = 6'h05;
+    localparam [5:0] WORD_LEAF = 6'h08;
+
+    // writable bits
+    localparam [31:0] TARGET_BITS = 32'h0007_0FFF;
+    localparam [31:0] INJECT_BITS = 32'h81FF_81FF;
+
+    wire ack_seen;
+    wire active_seen;
+    wire snapshot_ack_seen;
+    wire core_running;
+    wire core_in_reset;
+
+    reg commit_pending;
+    wire busy;
+    wire snapshot_busy;
+
+    reg ready_out;
+    reg error_out;
+    reg write_phase;
+    reg [5:0] phase_word;
+    reg [31:0] read_data;
+
+    wire [5:0] word;
+    wire low_window;
+    wire select_id;
+    wire select_status;
+    wire select_target;
+    wire select_commit;
+    wire select_inject;
+    wire select_snapshot;
+    wire select_leaf;
+    wire select_image;
+    wire select_count;
+    wire mapped;
+    wire bad_format;
+    wire read_only;
+    wire staging_select;
+    wire target_forward;
+    wire [2:0] next_kind;
+    wire [11:0] next_address;
+    wire target_valid;
+    wire write_error;
+    wire read_error;
+    wire transfer;
+    wire access_error;
+    wire accepted;
+
+    reg [31:0] register_value;
+    wire [31:0] phase_bits;
+    wire [31:0] read_value;
+
+    wire [IMAGE_WORDS-1:0] write_image;
+    wire [32*IMAGE_WORDS-1:0] image_words;
+    wire target_clock;
+    wire leaf_clock;
+    wire inject_clock;
+    reg [2:0] target_kind;
+    reg [11:0] target_address;
+    reg [31:0] leaf;
+    reg [19:0] inject;
+
+    // synchronise the clk side
+    lpm_sync u_ack_sync (
+        .clk(hclk),
+        .data_in(commit_ack),
+        .data_out(ack_seen)
+    );
+
+    lpm_sync u_active_sync (
+        .clk(hclk),
+        .data_in(commit_active),
+        .data_out(active_seen)
+    );
+
+    lpm_sync u_snapshot_ack_sync (
+        .clk(hclk),
+        .data_in(snapshot_ack),
+        .data_out(snapshot_ack_seen)
+    );
+
+    lpm_sync u_core_state_sync (
+        .clk(hclk),
+        .data_in(core_reset_n),
+        .data_out(core_running)
+    );
+
+    assign core_in_reset = ~core_running;
+
+    // busy flags
+    // busy also covers an accepted COMMIT still in its data phase and a commit the engine took before an hresetn.
+    assign busy = commit_request | commit_pending | ack_seen | active_seen;
+    assign snapshot_busy = snapshot_request | snapshot_ack_seen;
+
+    // decode the address phase
+    // The slave decodes a 4 KB window, haddr[11:0]; the interconnect decodes the rest.
+    assign word = ahb_haddr[7:2];
+    assign low_window = (ahb_haddr[11:8] == 4'h0);
+    assign select_id = low_window & (word == WORD_ID);
+    assign select_status = low_window & (word == WORD_STATUS);
+    assign select_target = low_window & (word == WORD_TARGET);
+    assign select_commit = low_window & (word == WORD_COMMIT);
+    assign select_inject = low_window & (word == WORD_INJECT);
+    assign select_snapshot = low_window & (word == WORD_SNAPSHOT);
+    assign select_leaf = low_window & (word == WORD_LEAF);
+    assign select_image = low_window & (word[5:4] == 2'b01) & (word[3:0] < IMAGE_WORDS);
+    assign select_count = low_window & (word[5:4] == 2'b10) & (word[3:0] < 4'd10);
+
+    // check the access
+    assign mapped = select_id | select_status | select_target | select_commit | select_inject | select_snapshot | select_leaf | select_image | select_count;
+    assign bad_format = (ahb_hsize != 3'b010) | (ahb_haddr[1:0] != 2'b00);
+    assign read_only = select_id | select_status | select_count;
+    assign staging_select = select_target | select_inject | select_leaf | select_image;
+
+    // check the target a COMMIT would take
+    // A TARGET write in its data phase lands at this edge, so its value is taken from hwdata.
+    assign target_forward = write_phase & (phase_word == WORD_TARGET);
+    assign next_kind = target_forward ? ahb_hwdata[18:16] : target_kind;
+    assign next_address = target_forward ? ahb_hwdata[11:0] : target_address;
+    assign target_valid = ((next_kind == 3'd0) & (next_address == 12'd0)) | ((next_kind == 3'd1) & (next_address < 12'd8)) | ((next_kind == 3'd2) & (next_address < 12'd64)) | ((next_kind == 3'd3) & (next_address < 12'd512)) | (next_kind == 3'd4);
+
+    assign write_error = read_only | ((staging_select | select_commit) & (busy | core_in_reset)) | (select_commit & ~target_valid);
+    assign read_error = select_count & snapshot_busy;
+    assign transfer = ahb_hsel & ahb_htrans[1] & ahb_hready & ready_out & reset_n;
+    assign access_error = ~mapped | bad_format | (ahb_hwrite ? write_error : read_error);
+    assign accepted = transfer & ~access_error;
+
+    // respond
+    // An error takes two cycles, the first with hreadyout low.
+    always @(posedge hclk) begin
+        if (!reset_n) begin
+            ready_out <= 1'b1;
+            error_out <= 1'b0;
+            write_phase <= 1'b0;
+            commit_pending <= 1'b0;
+        end else begin
+            ready_out <= ~(transfer & access_error);
+            error_out <= (transfer & access_error) | ~ready_out;
+            write_phase <= accepted & ahb_hwrite;
+            commit_pending <= accepted & ahb_hwrite & select_commit;
+        end
+    end
+
+    always @(posedge hclk) begin
+        if (transfer) begin
+            phase_word <= word;
+        end
+    end
+
+    assign ahb_hreadyout = ready_out;
+    assign ahb_hresp = error_out;
+
+    // request a commit at the end of its data phase
+    always @(posedge hclk) begin
+        if (!reset_n) begin
+            commit_request <= 1'b0;
+        end else if (commit_pending) begin
+            commit_request <= 1'b1;
+        end else if (ack_seen) begin
+            commit_request <= 1'b0;
+        end
+    end
+
+    // request a snapshot
+    // A SNAPSHOT write while one is in progress is answered OKAY and adds nothing.
+    always @(posedge hclk) begin
+        if (!reset_n) begin
+            snapshot_request <= 1'b0;
+        end else if (accepted & ahb_hwrite & select_snapshot & ~snapshot_busy) begin
+            snapshot_request <= 1'b1;
+        end else if (snapshot_ack_seen) begin
+            snapshot_request <= 1'b0;
+        end
+    end
+
+    // write the staging image
+    genvar image_word;
+    generate
+        for (image_word = 0; image_word < IMAGE_WORDS; image_word = image_word + 1) begin : image
+            wire word_clock;
+            reg [31:0] value;
+
+            assign write_image[image_word] = write_phase & (phase_word == 6'h10 + image_word);
+
+            lpm_icg u_gate (
+                .clk(hclk),
+                .enable(write_image[image_word]),
+                .scan_en(scan_en),
+                .gated_clk(word_clock)
+            );
+
+            always @(posedge word_clock) begin
+                value <= ahb_hwdata;
+            end
+
+            assign image_words[32 * image_word +: 32] = value;
+        end
+    endgenerate
+
+    // write the target and the leaf
+    lpm_icg u_target_gate (
+        .clk(hclk),
+        .enable(target_forward),
+        .scan_en(scan_en),
+        .gated_clk(target_clock)
+    );
+
+    always @(posedge target_clock) begin
+        target_kind <= ahb_hwdata[18:16];
+        target_address <= ahb_hwdata[11:0];
+    end
+
+    lpm_icg u_leaf_gate (
+        .clk(hclk),
+        .enable(write_phase & (phase_word == WORD_LEAF)),
+        .scan_en(scan_en),
+        .gated_clk(leaf_clock)
+    );
+
+    always @(posedge leaf_clock) begin
+        leaf <= ahb_hwdata;
+    end
+
+    // write the injection mask
+    lpm_icg u_inject_gate (
+        .clk(hclk),
+        .enable((write_phase & (phase_word == WORD_INJECT)) | ~reset_n),
+        .scan_en(scan_en),
+        .gated_clk(inject_clock)
+    );
+
+    always @(posedge inject_clock) begin
+        if (!reset_n) begin
+            inject <= 20'd0;
+        end else begin
+            inject <= {ahb_hwdata[31], ahb_hwdata[24:16], ahb_hwdata[15], ahb_hwdata[8:0]};
+        end
+    end
+
+    // hand the staging registers to the engine
+    assign staging_image = image_words;
+    assign staging_leaf = leaf;
+    assign staging_kind = target_kind;
+    assign staging_address = target_address;
+    assign staging_inject = inject;
+
+    // select the read value
+    always @(*) begin
+        if (select_id) begin
+            register_value = ID_VALUE;
+        end else if (select_status) begin
+            register_value = {29'd0, snapshot_busy, core_in_reset, busy};
+        end else if (select_target) begin
+            register_value = {13'd0, target_kind, 4'd0, target_address};
+        end else if (select_inject) begin
+            register_value = {inject[19], 6'd0, inject[18:10], inject[9], 6'd0, inject[8:0]};
+        end else if (select_leaf) begin
+            register_value = leaf;
+        end else if (select_image) begin
+            register_value = image_words[32 * word[3:0] +: 32];
+        end else if (select_count) begin
+            register_value = snapshot_counts[32 * word[3:0] +: 32];
+        end else begin
+            register_value = 32'd0;
+        end
+    end
+
+    // forward a write in its data phase to a read of the same register
+    assign phase_bits = (phase_word == WORD_TARGET) ? TARGET_BITS : ((phase_word == WORD_INJECT) ? INJECT_BITS : (((phase_word == WORD_LEAF) | (phase_word[5:4] == 2'b01)) ? 32'hFFFF_FFFF : 32'd0));
+    assign read_value = (write_phase & (phase_word == word)) ? (ahb_hwdata & phase_bits) : register_value;
+
+    // register the read data
+    // Read data is held in hclk flops, so the snapshot counters cross only into a register.
+    always @(posedge hclk) begin
+        if (!reset_n) begin
+            read_data <= 32'd0;
+        end else if (accepted & ~ahb_hwrite) begin
+            read_data <= read_value;
+        end else begin
+            read_data <= 32'd0;
+        end
+    end
+
+    assign ahb_hrdata = read_data;
+
+endmodule

@@ -1,0 +1,18 @@
+// Clock gate wrapper
+`include "lpm_params.vh"
+
+module lpm_icg (
+    input  clk,
+    input  enable,
+    input  scan_en,
+    output gated_clk
+);
+
+    ICGx1_ASAP7_75t_R u_cell (
+        .CLK(clk),
+        .ENA(enable),
+        .SE(scan_en),
+        .GCLK(gated_clk)
+    );
+
+endmodule
