@@ -71,7 +71,7 @@ localparam logic [223:0] ECC39_MASKS = ecc39_mask_table();
 
 // encode; kept out of line, since the bench calls these from many places
 function automatic logic [71:0] ecc72_encode(logic [63:0] data);
-  /*verilator no_inline_task*/
+
   logic [7:0] check;
   for (int j = 0; j < 8; j++)
     check[j] = ^(data & ECC72_MASKS[64 * j +: 64]);
@@ -79,7 +79,7 @@ function automatic logic [71:0] ecc72_encode(logic [63:0] data);
 endfunction
 
 function automatic logic [38:0] ecc39_encode(logic [31:0] data);
-  /*verilator no_inline_task*/
+
   logic [6:0] check;
   for (int j = 0; j < 7; j++)
     check[j] = ^(data & ECC39_MASKS[32 * j +: 32]);
@@ -89,7 +89,7 @@ endfunction
 // decode: corrected data, corrected flag, uncorrectable flag
 function automatic void ecc72_decode(input logic [71:0] word, output logic [63:0] data,
                                      output bit corrected, output bit uncorrectable);
-  /*verilator no_inline_task*/
+
   logic [71:0] clean;
   logic [7:0] syndrome;
   bit found;
@@ -114,7 +114,7 @@ endfunction
 
 function automatic void ecc39_decode(input logic [38:0] word, output logic [31:0] data,
                                      output bit corrected, output bit uncorrectable);
-  /*verilator no_inline_task*/
+
   logic [38:0] clean;
   logic [6:0] syndrome;
   bit found;
@@ -139,7 +139,7 @@ endfunction
 
 // encode a node image from its boundaries
 function automatic logic [511:0] node_encode(logic [63:0] boundary [8], int nb);
-  /*verilator no_inline_task*/
+
   logic [511:0] image;
   image = '0;
   for (int i = 0; i < nb; i++)
@@ -150,7 +150,7 @@ endfunction
 // one level: child count, corrected and uncorrectable flags
 function automatic void node_search(input logic [511:0] image, input logic [63:0] key, input int nb,
                                     output logic [2:0] child, output bit corrected, output bit uncorrectable);
-  /*verilator no_inline_task*/
+
   logic [63:0] data;
   bit c;
   bit u;
