@@ -441,6 +441,81 @@ module lpm_pipe_tb;
     return address;
   endfunction
 
+  // token position that writes a level
+  function automatic int write_slot(int level);
+    case (level)
+      0: return 0;
+      1: return 1;
+      2: return 4;
+      default: return 7;
+    endcase
+  endfunction
+
+  // commit a node and look through it right behind the token
+  // The next beats wait until the token has written its level, so the buffer never changes under a token.
+  task automatic commit_and_look(int level, int address, logic [511:0] image, int boundary);
+    write_node(level, address, image, 0);
+    lane_queue.push_back('{LANE_TOKEN, 64'h0});
+    lookup(key_through(level, address));
+    lookup(table_boundary(NB, level, address, boundary));
+    while (lane_queue.size() != 0)
+      @(negedge clk);
+    cycles(write_slot(level) + 2);
+  endtask
+
+  // one error pattern repeated in every boundary
+  function automatic logic [511:0] flip_every(logic [511:0] image, int position0, int position1, int rotate);
+    int first;
+    int second;
+    for (int i = 0; i < NB; i++) begin
+      first = position0;
+      second = position1;
+      if (rotate && first < 64)
+        first = (first + 7 * i) % 64;
+      image = flip(image, 72 * i + first, second >= 0 ? 72 * i + second : -1);
+    end
+    return image;
+  endfunction
+
+  // every single and double error class in every boundary of one node
+  task automatic sweep_node(int level, int address);
+    logic [511:0] clean;
+    int count;
+    clean = table_image(NB, level, address);
+    count = 0;
+
+    // single errors at all 72 positions
+    for (int position = 0; position < 72; position++) begin
+      commit_and_look(level, address, flip_every(clean, position, -1, 0), position % NB);
+      count++;
+    end
+
+    // data bit with each check bit
+    for (int data = 0; data < 64; data++)
+      for (int check = 0; check < 8; check++) begin
+        commit_and_look(level, address, flip_every(clean, data, 64 + check, 1), (data + check) % NB);
+        count++;
+      end
+
+    // two check bits
+    for (int check0 = 0; check0 < 8; check0++)
+      for (int check1 = check0 + 1; check1 < 8; check1++) begin
+        commit_and_look(level, address, flip_every(clean, 64 + check0, 64 + check1, 0), check1 % NB);
+        count++;
+      end
+
+    // two neighbouring data bits
+    for (int data = 0; data < 64; data++) begin
+      commit_and_look(level, address, flip_every(clean, data, (data + 1) % 64, 0), data % NB);
+      count++;
+    end
+
+    // restore
+    commit_and_look(level, address, clean, 0);
+    drain();
+    $display("[pipe] level %0d node %0d: %0d error patterns in all %0d boundaries checked", level, address, count, NB);
+  endtask
+
   // run: workload
   task automatic run_workload();
     int window;
@@ -515,6 +590,10 @@ module lpm_pipe_tb;
       end
       $display("[pipe] errors at level %0d checked", level);
     end
+
+    // every error class at every position, boundary and level
+    for (int level = 0; level < 4; level++)
+      sweep_node(level, random_node(level));
   endtask
 
   // run: ordering around a token
@@ -609,6 +688,66 @@ module lpm_pipe_tb;
       drain();
     end
     $display("[pipe] reset during a token checked");
+
+    // short pulses cut one lookup at each stage
+    for (int length = 1; length <= 3; length++)
+      for (int stage = 0; stage <= LAT_PIPE + 1; stage++) begin
+        lookup(random_key());
+        cycles(1 + stage);
+        reset_request = length;
+        cycles(1);
+        while (in_reset)
+          @(negedge clk);
+        cycles(LAT_PIPE + 2);
+        drain();
+      end
+
+    // short pulses in full traffic
+    for (int length = 1; length <= 3; length++) begin
+      traffic_percent = 100;
+      cycles(LAT_PIPE + 3 + $urandom % 4);
+      reset_request = length;
+      cycles(1);
+      while (in_reset)
+        @(negedge clk);
+      cycles(LAT_PIPE + 2);
+      traffic_percent = 0;
+      drain();
+    end
+    $display("[pipe] short resets checked");
+
+    // tokens without beats write nothing
+    for (level = 0; level < 4; level++) begin
+      address = random_node(level);
+      image = flip(table_image(NB, level, address), 72 * ($urandom % NB) + $urandom % 64, -1);
+
+      // beats, a reset with no token in flight, then a token
+      write_node(level, address, image, 0);
+      cycles(20);
+      reset_request = 16;
+      cycles(1);
+      while (in_reset)
+        @(negedge clk);
+      cycles(4);
+      lane_queue.push_back('{LANE_TOKEN, 64'h0});
+      for (int k = 0; k < 8; k++)
+        lookup(key_through(level, address));
+      drain();
+
+      // commit, then a second token with no beats
+      write_node(level, address, image, 1);
+      lane_queue.push_back('{LANE_TOKEN, 64'h0});
+      for (int k = 0; k < 8; k++)
+        lookup(key_through(level, address));
+      drain();
+
+      // restore
+      write_node(level, address, table_image(NB, level, address), 1);
+      for (int k = 0; k < 4; k++)
+        lookup(key_through(level, address));
+      drain();
+    end
+    $display("[pipe] tokens without beats checked");
   endtask
 
   // run: beats interleaved with lookups
