@@ -19,6 +19,7 @@
     "rtl/lpm_ahb.v",
     "rtl/lpm_update.v",
     "rtl/lpm_top_counters.v",
+    "rtl/lpm_top_station.v",
     "rtl/lpm_top.v"
   ],
   "inc": ["rtl"],

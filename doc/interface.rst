@@ -528,7 +528,7 @@ Where requests meet
    * - an AHB transfer at the first edges after ``hresetn`` rises
      - An address phase at the 3rd rising ``hclk`` edge after ``hresetn`` rises is not taken. One at the 4th is taken.
    * - a lookup in flight when ``rst_n`` falls
-     - Answered only if its response is loaded into the east register by the 3rd rising ``clk`` edge after ``rst_n`` falls.
+     - Answered only if its response is loaded into the east register by the 6th rising ``clk`` edge after ``rst_n`` falls (the staged core reset reaches the east register 3 cycles after the west register).
    * - a commit when ``rst_n`` pulses
      - The commit is re-run after the reset from the unchanged staging; all replicas end with the new node. ``busy`` stays 1 until then.
    * - a commit when ``hresetn`` pulses

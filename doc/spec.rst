@@ -403,6 +403,7 @@ Each clock domain has its own active-low reset: ``rst_n`` for ``clk`` and ``hres
 - Control flops reset synchronously. The table (macros, root flops), node buffer data, staging data, leaf buffer data and snapshot registers have no reset.
 - A gated register with a reset has its clock-gate enable ORed with its domain's internal reset, so the reset reaches it with the gate closed.
 - ``rst_n`` reaches ``lpm_pipe`` already synchronised, as a synchronous reset from the top.
+- The core's internal reset is staged like the requests: each request station holds a copy one cycle later than the station west of it. Pipe ``p``, its tag line and its result table see the reset ``p`` cycles after the west register, and the east register 3 cycles after it. No reset net then crosses more than one partition pitch in a cycle.
 
 .. list-table::
    :header-rows: 1
@@ -429,7 +430,7 @@ Core reset alone
      - request and response valids, tokens, station and tag-line valids, armed flags, engine state, ``run`` and ``ack``, snapshot acknowledge, counters
 
 - Requests presented while the core is in reset are discarded and get no response.
-- A request in flight when the internal reset first acts gets no response. Responses loaded into the east register up to the 3rd rising edge after ``rst_n`` falls still leave.
+- A request in flight when the internal reset first acts gets no response. Responses loaded into the east register up to the 6th rising edge after ``rst_n`` falls still leave, because the east register takes the reset 3 cycles after the west register.
 - The first request accepted is one presented at the 4th rising ``clk`` edge after ``rst_n`` rises. One presented at the 3rd is discarded.
 - The ``hclk`` side sees the core's internal reset through a 2-flop synchroniser as ``STATUS.core_reset``. While it reads 1, staging writes, ``COMMIT`` and ``SNAPSHOT`` get the ERROR response.
 - A commit in flight is re-run. ``req`` is still high in ``hclk``, and staging is unchanged because writes are refused while busy, so after the reset the engine copies the same staging again and repeats the update. All four replicas then hold the new node.

@@ -63,6 +63,7 @@ module lpm_ahb (
     wire core_in_reset;
 
     reg commit_pending;
+    reg snapshot_pending;
     wire busy;
     wire snapshot_busy;
 
@@ -73,7 +74,6 @@ module lpm_ahb (
     reg [31:0] read_data;
 
     wire [5:0] word;
-    wire low_window;
     wire select_id;
     wire select_status;
     wire select_target;
@@ -101,8 +101,12 @@ module lpm_ahb (
     wire [31:0] phase_bits;
     wire [31:0] read_value;
 
+    wire write_enable;
     wire [IMAGE_WORDS-1:0] write_image;
     wire [32*IMAGE_WORDS-1:0] image_words;
+    wire [511:0] image_window;
+    wire [511:0] count_window;
+    wire unused_inputs;
     wire target_clock;
     wire leaf_clock;
     wire inject_clock;
@@ -139,23 +143,26 @@ module lpm_ahb (
     assign core_in_reset = ~core_running;
 
     // busy flags
-    // busy also covers an accepted COMMIT still in its data phase and a commit the engine took before an hresetn.
+    // Both also cover an accepted write still in its data phase, so the transfer right behind it sees busy.
+    // busy also covers a commit the engine took before an hresetn.
     assign busy = commit_request | commit_pending | ack_seen | active_seen;
-    assign snapshot_busy = snapshot_request | snapshot_ack_seen;
+    assign snapshot_busy = snapshot_request | snapshot_pending | snapshot_ack_seen;
 
     // decode the address phase
-    // The slave decodes a 4 KB window, haddr[11:0]; the interconnect decodes the rest.
+    // Only haddr[7:0] is decoded; bits [31:8] are ignored, so the map repeats every 256 bytes.
     assign word = ahb_haddr[7:2];
-    assign low_window = (ahb_haddr[11:8] == 4'h0);
-    assign select_id = low_window & (word == WORD_ID);
-    assign select_status = low_window & (word == WORD_STATUS);
-    assign select_target = low_window & (word == WORD_TARGET);
-    assign select_commit = low_window & (word == WORD_COMMIT);
-    assign select_inject = low_window & (word == WORD_INJECT);
-    assign select_snapshot = low_window & (word == WORD_SNAPSHOT);
-    assign select_leaf = low_window & (word == WORD_LEAF);
-    assign select_image = low_window & (word[5:4] == 2'b01) & (word[3:0] < IMAGE_WORDS);
-    assign select_count = low_window & (word[5:4] == 2'b10) & (word[3:0] < 4'd10);
+    assign select_id = (word == WORD_ID);
+    assign select_status = (word == WORD_STATUS);
+    assign select_target = (word == WORD_TARGET);
+    assign select_commit = (word == WORD_COMMIT);
+    assign select_inject = (word == WORD_INJECT);
+    assign select_snapshot = (word == WORD_SNAPSHOT);
+    assign select_leaf = (word == WORD_LEAF);
+    assign select_image = (word[5:4] == 2'b01) & (word[3:0] < IMAGE_WORDS);
+    assign select_count = (word[5:4] == 2'b10) & (word[3:0] < 4'd10);
+
+    // inputs the slave ignores
+    assign unused_inputs = &{1'b0, ahb_haddr[31:8], ahb_htrans[0]};
 
     // check the access
     assign mapped = select_id | select_status | select_target | select_commit | select_inject | select_snapshot | select_leaf | select_image | select_count;
@@ -165,12 +172,12 @@ module lpm_ahb (
 
     // check the target a COMMIT would take
     // A TARGET write in its data phase lands at this edge, so its value is taken from hwdata.
-    assign target_forward = write_phase & (phase_word == WORD_TARGET);
+    assign target_forward = write_enable & (phase_word == WORD_TARGET);
     assign next_kind = target_forward ? ahb_hwdata[18:16] : target_kind;
     assign next_address = target_forward ? ahb_hwdata[11:0] : target_address;
     assign target_valid = ((next_kind == 3'd0) & (next_address == 12'd0)) | ((next_kind == 3'd1) & (next_address < 12'd8)) | ((next_kind == 3'd2) & (next_address < 12'd64)) | ((next_kind == 3'd3) & (next_address < 12'd512)) | (next_kind == 3'd4);
 
-    assign write_error = read_only | ((staging_select | select_commit) & (busy | core_in_reset)) | (select_commit & ~target_valid);
+    assign write_error = read_only | ((staging_select | select_commit | select_snapshot) & core_in_reset) | ((staging_select | select_commit) & busy) | (select_commit & ~target_valid) | (select_snapshot & snapshot_busy);
     assign read_error = select_count & snapshot_busy;
     assign transfer = ahb_hsel & ahb_htrans[1] & ahb_hready & ready_out & reset_n;
     assign access_error = ~mapped | bad_format | (ahb_hwrite ? write_error : read_error);
@@ -184,13 +191,19 @@ module lpm_ahb (
             error_out <= 1'b0;
             write_phase <= 1'b0;
             commit_pending <= 1'b0;
+            snapshot_pending <= 1'b0;
         end else begin
             ready_out <= ~(transfer & access_error);
             error_out <= (transfer & access_error) | ~ready_out;
             write_phase <= accepted & ahb_hwrite;
             commit_pending <= accepted & ahb_hwrite & select_commit;
+            snapshot_pending <= accepted & ahb_hwrite & select_snapshot;
         end
     end
+
+    // land writes at the end of the data phase
+    // A write whose data phase ends where the AHB reset acts takes no effect.
+    assign write_enable = write_phase & reset_n;
 
     always @(posedge hclk) begin
         if (transfer) begin
@@ -212,12 +225,11 @@ module lpm_ahb (
         end
     end
 
-    // request a snapshot
-    // A SNAPSHOT write while one is in progress is answered OKAY and adds nothing.
+    // request a snapshot at the end of its data phase
     always @(posedge hclk) begin
         if (!reset_n) begin
             snapshot_request <= 1'b0;
-        end else if (accepted & ahb_hwrite & select_snapshot & ~snapshot_busy) begin
+        end else if (snapshot_pending) begin
             snapshot_request <= 1'b1;
         end else if (snapshot_ack_seen) begin
             snapshot_request <= 1'b0;
@@ -231,7 +243,7 @@ module lpm_ahb (
             wire word_clock;
             reg [31:0] value;
 
-            assign write_image[image_word] = write_phase & (phase_word == 6'h10 + image_word);
+            assign write_image[image_word] = write_enable & (phase_word == 6'h10 + image_word);
 
             lpm_icg u_gate (
                 .clk(hclk),
@@ -263,7 +275,7 @@ module lpm_ahb (
 
     lpm_icg u_leaf_gate (
         .clk(hclk),
-        .enable(write_phase & (phase_word == WORD_LEAF)),
+        .enable(write_enable & (phase_word == WORD_LEAF)),
         .scan_en(scan_en),
         .gated_clk(leaf_clock)
     );
@@ -275,7 +287,7 @@ module lpm_ahb (
     // write the injection mask
     lpm_icg u_inject_gate (
         .clk(hclk),
-        .enable((write_phase & (phase_word == WORD_INJECT)) | ~reset_n),
+        .enable((write_enable & (phase_word == WORD_INJECT)) | ~reset_n),
         .scan_en(scan_en),
         .gated_clk(inject_clock)
     );
@@ -295,6 +307,11 @@ module lpm_ahb (
     assign staging_address = target_address;
     assign staging_inject = inject;
 
+    // widen the indexed registers
+    // word[3:0] reaches 15, so both vectors are padded to 16 words and no index runs past their end.
+    assign image_window = {{(512 - 32 * IMAGE_WORDS){1'b0}}, image_words};
+    assign count_window = {192'd0, snapshot_counts};
+
     // select the read value
     always @(*) begin
         if (select_id) begin
@@ -308,9 +325,9 @@ module lpm_ahb (
         end else if (select_leaf) begin
             register_value = leaf;
         end else if (select_image) begin
-            register_value = image_words[32 * word[3:0] +: 32];
+            register_value = image_window[32 * word[3:0] +: 32];
         end else if (select_count) begin
-            register_value = snapshot_counts[32 * word[3:0] +: 32];
+            register_value = count_window[32 * word[3:0] +: 32];
         end else begin
             register_value = 32'd0;
         end
@@ -318,7 +335,7 @@ module lpm_ahb (
 
     // forward a write in its data phase to a read of the same register
     assign phase_bits = (phase_word == WORD_TARGET) ? TARGET_BITS : ((phase_word == WORD_INJECT) ? INJECT_BITS : (((phase_word == WORD_LEAF) | (phase_word[5:4] == 2'b01)) ? 32'hFFFF_FFFF : 32'd0));
-    assign read_value = (write_phase & (phase_word == word)) ? (ahb_hwdata & phase_bits) : register_value;
+    assign read_value = (write_enable & (phase_word == word)) ? (ahb_hwdata & phase_bits) : register_value;
 
     // register the read data
     // Read data is held in hclk flops, so the snapshot counters cross only into a register.

@@ -67,6 +67,9 @@ module lpm_top (
 
     wire core_reset_n;
     wire ahb_reset_n;
+    wire station1_reset_n;
+    wire station2_reset_n;
+    wire station3_reset_n;
 
     wire [4:0] west_control;
     wire [319:0] west_data;
@@ -159,38 +162,43 @@ module lpm_top (
         .data_out(west_data)
     );
 
-    // pass the requests east
+    // pass the requests and the core reset east
     // Each station serves the pipe on its east side and passes the lanes of the pipes beyond.
-    lpm_top_stage #(
+    // Pipe p and its tag line, result table and response station take the core reset from station p, so
+    // every lookup meets the reset at the same age on every pipe.
+    lpm_top_station #(
         .CONTROL_WIDTH(4),
         .DATA_WIDTH(240)
     ) u_req_station1 (
         .clk(clk),
-        .reset_n(core_reset_n),
+        .reset_in_n(core_reset_n),
+        .reset_out_n(station1_reset_n),
         .control_in({west_control[4], west_control[3:1]}),
         .data_in(west_data[319:80]),
         .control_out(station1_control),
         .data_out(station1_data)
     );
 
-    lpm_top_stage #(
+    lpm_top_station #(
         .CONTROL_WIDTH(3),
         .DATA_WIDTH(160)
     ) u_req_station2 (
         .clk(clk),
-        .reset_n(core_reset_n),
+        .reset_in_n(station1_reset_n),
+        .reset_out_n(station2_reset_n),
         .control_in({station1_control[3], station1_control[2:1]}),
         .data_in(station1_data[239:80]),
         .control_out(station2_control),
         .data_out(station2_data)
     );
 
-    lpm_top_stage #(
+    lpm_top_station #(
         .CONTROL_WIDTH(2),
         .DATA_WIDTH(80)
     ) u_req_station3 (
         .clk(clk),
-        .reset_n(core_reset_n),
+        .reset_in_n(station2_reset_n),
+        .reset_out_n(station3_reset_n),
         .control_in({station2_control[2], station2_control[1]}),
         .data_in(station2_data[159:80]),
         .control_out(station3_control),
@@ -262,7 +270,7 @@ module lpm_top (
         .DATA_WIDTH(269)
     ) u_update_station2 (
         .clk(clk),
-        .reset_n(core_reset_n),
+        .reset_n(station2_reset_n),
         .control_in({west_leaf_valid, west_node_valid}),
         .data_in({west_level, west_beat, west_address, west_beat_data}),
         .control_out(east_update_control),
@@ -292,7 +300,7 @@ module lpm_top (
 
     lpm_pipe u_pipe1 (
         .clk(clk),
-        .rst_n(core_reset_n),
+        .rst_n(station1_reset_n),
         .lk_valid(lane_valid[1]),
         .lk_key(lane_key[127:64]),
         .lk_upd(lane_token[1]),
@@ -312,7 +320,7 @@ module lpm_top (
 
     lpm_pipe u_pipe2 (
         .clk(clk),
-        .rst_n(core_reset_n),
+        .rst_n(station2_reset_n),
         .lk_valid(lane_valid[2]),
         .lk_key(lane_key[191:128]),
         .lk_upd(lane_token[2]),
@@ -333,7 +341,7 @@ module lpm_top (
     // chain 6 runs through both chains of pipe 3
     lpm_pipe u_pipe3 (
         .clk(clk),
-        .rst_n(core_reset_n),
+        .rst_n(station3_reset_n),
         .lk_valid(lane_valid[3]),
         .lk_key(lane_key[255:192]),
         .lk_upd(lane_token[3]),
@@ -355,6 +363,11 @@ module lpm_top (
     // The flow inserts the top segments behind the partition chains and drives scan_out.
     assign scan_out = 8'd0;
 
+    // inputs the top ignores
+    // hburst and hprot carry nothing the slave needs; the chain ends are joined by the flow.
+    wire unused_inputs;
+    assign unused_inputs = &{1'b0, ahb_hburst, ahb_hprot, scan_in[7], pipe_scan_out[7], pipe_scan_out[5:0]};
+
     // delay the tags
     // Each line is LAT_PIPE + LAT_RT long, so the tag meets its result table's output.
     lpm_top_tag_line u_tag_line0 (
@@ -370,7 +383,7 @@ module lpm_top (
 
     lpm_top_tag_line u_tag_line1 (
         .clk(clk),
-        .reset_n(core_reset_n),
+        .reset_n(station1_reset_n),
         .valid_in(lane_valid[1]),
         .token_in(lane_token[1]),
         .tag_in(lane_tag[31:16]),
@@ -381,7 +394,7 @@ module lpm_top (
 
     lpm_top_tag_line u_tag_line2 (
         .clk(clk),
-        .reset_n(core_reset_n),
+        .reset_n(station2_reset_n),
         .valid_in(lane_valid[2]),
         .token_in(lane_token[2]),
         .tag_in(lane_tag[47:32]),
@@ -392,7 +405,7 @@ module lpm_top (
 
     lpm_top_tag_line u_tag_line3 (
         .clk(clk),
-        .reset_n(core_reset_n),
+        .reset_n(station3_reset_n),
         .valid_in(lane_valid[3]),
         .token_in(lane_token[3]),
         .tag_in(lane_tag[63:48]),
@@ -423,7 +436,7 @@ module lpm_top (
 
     lpm_rt u_rt1 (
         .clk(clk),
-        .reset_n(core_reset_n),
+        .reset_n(station1_reset_n),
         .scan_en(scan_en),
         .ix_valid(index_valid[1]),
         .ix_index(index_value[23:12]),
@@ -441,7 +454,7 @@ module lpm_top (
 
     lpm_rt u_rt2 (
         .clk(clk),
-        .reset_n(core_reset_n),
+        .reset_n(station2_reset_n),
         .scan_en(scan_en),
         .ix_valid(index_valid[2]),
         .ix_index(index_value[35:24]),
@@ -459,7 +472,7 @@ module lpm_top (
 
     lpm_rt u_rt3 (
         .clk(clk),
-        .reset_n(core_reset_n),
+        .reset_n(station3_reset_n),
         .scan_en(scan_en),
         .ix_valid(index_valid[3]),
         .ix_index(index_value[47:36]),
@@ -488,7 +501,7 @@ module lpm_top (
         .DATA_WIDTH(50)
     ) u_rsp_station1 (
         .clk(clk),
-        .reset_n(core_reset_n),
+        .reset_n(station1_reset_n),
         .control_in(tag_valid[0]),
         .data_in(lane_response[49:0]),
         .control_out(response1_control),
@@ -500,7 +513,7 @@ module lpm_top (
         .DATA_WIDTH(100)
     ) u_rsp_station2 (
         .clk(clk),
-        .reset_n(core_reset_n),
+        .reset_n(station2_reset_n),
         .control_in({tag_valid[1], response1_control}),
         .data_in({lane_response[99:50], response1_data}),
         .control_out(response2_control),
@@ -512,7 +525,7 @@ module lpm_top (
         .DATA_WIDTH(150)
     ) u_rsp_station3 (
         .clk(clk),
-        .reset_n(core_reset_n),
+        .reset_n(station3_reset_n),
         .control_in({tag_valid[2], response2_control}),
         .data_in({lane_response[149:100], response2_data}),
         .control_out(response3_control),
@@ -520,16 +533,17 @@ module lpm_top (
     );
 
     // register the responses
-    // Fields are cleared where valid is low, so every output is 0 without a response.
+    // Fields are cleared where valid is low and by the reset, so every output is 0 without a response.
     assign east_data_in[149:0] = response3_data & {{50{response3_control[2]}}, {50{response3_control[1]}}, {50{response3_control[0]}}};
     assign east_data_in[199:150] = lane_response[199:150] & {50{tag_valid[3]}};
 
     lpm_top_stage #(
         .CONTROL_WIDTH(4),
-        .DATA_WIDTH(200)
+        .DATA_WIDTH(200),
+        .DATA_RESET(1)
     ) u_rsp_east (
         .clk(clk),
-        .reset_n(core_reset_n),
+        .reset_n(station3_reset_n),
         .control_in({tag_valid[3], response3_control}),
         .data_in(east_data_in),
         .control_out(east_control),

@@ -119,7 +119,10 @@ module lpm_top_counters (
         .data_out(request_seen)
     );
 
-    assign snapshot_load = request_seen & ~snapshot_ack;
+    // copy only outside reset
+    // The snapshot registers have no reset and keep their values through a core reset; a snapshot still
+    // requested is copied again after it, from the cleared counters.
+    assign snapshot_load = request_seen & ~snapshot_ack & reset_n;
 
     always @(posedge clk) begin
         if (!reset_n) begin
@@ -131,17 +134,13 @@ module lpm_top_counters (
 
     lpm_icg u_snapshot_gate (
         .clk(clk),
-        .enable(snapshot_load | ~reset_n),
+        .enable(snapshot_load),
         .scan_en(scan_en),
         .gated_clk(snapshot_clock)
     );
 
     always @(posedge snapshot_clock) begin
-        if (!reset_n) begin
-            snapshot_values <= 320'd0;
-        end else begin
-            snapshot_values <= counts;
-        end
+        snapshot_values <= counts;
     end
 
     assign snapshot_counts = snapshot_values;

@@ -3,7 +3,8 @@
 
 module lpm_top_stage #(
     parameter CONTROL_WIDTH = 1,
-    parameter DATA_WIDTH = 1
+    parameter DATA_WIDTH = 1,
+    parameter DATA_RESET = 0
 ) (
     input                          clk,
     input                          reset_n,
@@ -22,9 +23,22 @@ module lpm_top_stage #(
         end
     end
 
-    // register the data without reset
-    always @(posedge clk) begin
-        data_out <= data_in;
-    end
+    // register the data
+    // Output ports take DATA_RESET, so their data is 0 with the valid also in the cycle the reset acts.
+    generate
+        if (DATA_RESET != 0) begin : data_cleared
+            always @(posedge clk) begin
+                if (!reset_n) begin
+                    data_out <= {DATA_WIDTH{1'b0}};
+                end else begin
+                    data_out <= data_in;
+                end
+            end
+        end else begin : data_kept
+            always @(posedge clk) begin
+                data_out <= data_in;
+            end
+        end
+    endgenerate
 
 endmodule

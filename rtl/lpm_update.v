@@ -70,6 +70,7 @@ module lpm_update (
     wire kind_is_leaf;
 
     wire check_clock;
+    wire [511:0] image_window;
     wire [63:0] encoder_input;
     wire [7:0] boundary_check;
     reg [CHECK_BITS-1:0] check_bits;
@@ -195,7 +196,10 @@ module lpm_update (
     assign kind_is_leaf = (kind == 3'd4);
 
     // encode one boundary per cycle
-    assign encoder_input = image_data[64 * step +: 64];
+    // The image is padded to eight boundaries and indexed by step[2:0], so no index runs past its end;
+    // step stays below NB while encoding.
+    assign image_window = {{(512 - DATA_BITS){1'b0}}, image_data};
+    assign encoder_input = image_window[64 * step[2:0] +: 64];
 
     lpm_secded72_enc u_boundary_encoder (
         .data(encoder_input),
