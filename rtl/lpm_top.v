@@ -85,6 +85,7 @@ module lpm_top (
     wire [63:0] lane_tag;
     wire slot_idle;
     wire token_insert;
+    wire token_wait;
 
     wire [64*NB-1:0] staging_image;
     wire [31:0] staging_leaf;
@@ -148,7 +149,10 @@ module lpm_top (
 
     // register the requests
     // The token takes a slot in which all four requests are idle, so it never displaces a lookup.
+    // The slot is chosen here beside the request pins, and the engine learns of it from the west register
+    // one cycle later, so no path runs from the request pins to the engine in the south-west.
     assign slot_idle = ~(req0_valid | req1_valid | req2_valid | req3_valid);
+    assign token_insert = token_wait & ~west_control[4] & slot_idle;
 
     lpm_top_stage #(
         .CONTROL_WIDTH(5),
@@ -253,8 +257,8 @@ module lpm_top (
         .staging_kind(staging_kind),
         .staging_address(staging_address),
         .staging_inject(staging_inject),
-        .slot_idle(slot_idle),
-        .token_insert(token_insert),
+        .token_taken(west_control[4]),
+        .token_wait(token_wait),
         .beat_node_valid(west_node_valid),
         .beat_leaf_valid(west_leaf_valid),
         .beat_level(west_level),

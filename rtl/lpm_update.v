@@ -19,8 +19,8 @@ module lpm_update (
     input      [19:0]           staging_inject,
 
     // idle slot and token
-    input                       slot_idle,
-    output                      token_insert,
+    input                       token_taken,
+    output                      token_wait,
 
     // update bus
     output reg                  beat_node_valid,
@@ -107,7 +107,7 @@ module lpm_update (
     assign encoding = (state == STATE_ENCODE);
     assign sending = (state == STATE_SEND);
     assign last_beat = kind_is_l3 ? 2'd3 : (kind_is_leaf ? 2'd0 : 2'd1);
-    assign token_insert = (state == STATE_SLOT) & slot_idle;
+    assign token_wait = (state == STATE_SLOT);
 
     always @(posedge clk) begin
         if (!reset_n) begin
@@ -148,9 +148,9 @@ module lpm_update (
                     end
                 end
                 STATE_SLOT: begin
-                    if (slot_idle) begin
+                    if (token_taken) begin
                         state <= STATE_DRAIN;
-                        step <= DRAIN_STEPS;
+                        step <= DRAIN_STEPS - 5'd1;
                     end
                 end
                 STATE_DRAIN: begin
