@@ -8,8 +8,10 @@ FLOW_THREADS ?= 8
 VIEWER ?= openroad -no_splash -exit
 KIT_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
 FLOW_COMMON := flow/setup.tcl flow/pins.tcl flow/grid.tcl plan/bus_plan.tsv
+PIPE_VIEWS := $(addprefix $(FLOW_BUILD)/lpm_pipe/views/,lpm_pipe.lef lpm_pipe_ss.lib lpm_pipe_tt.lib lpm_pipe_ff.lib)
 
 .PHONY: floorplan-pipe scan-pipe place-pipe abstract-pipe picture-pipe
+.PHONY: cts-pipe route-pipe final-pipe gds-pipe views-pipe picture-route-pipe flow-pipe
 .PHONY: floorplan-top scan-top place-top picture-top flow-place FORCE
 .PRECIOUS: $(FLOW_BUILD)/%.sha
 .DELETE_ON_ERROR:
@@ -25,6 +27,13 @@ scan-top: $(FLOW_BUILD)/lpm_top/2_scan.odb
 place-top: $(FLOW_BUILD)/lpm_top/3_place.odb
 picture-top: doc/img/lpm_top_place.png
 flow-place: place-pipe place-top picture-pipe picture-top
+cts-pipe: $(FLOW_BUILD)/lpm_pipe/4_cts.odb
+route-pipe: $(FLOW_BUILD)/lpm_pipe/5_route.odb
+final-pipe: $(FLOW_BUILD)/lpm_pipe/6_final.odb
+gds-pipe: $(FLOW_BUILD)/lpm_pipe/6_final.gds
+views-pipe: $(PIPE_VIEWS)
+picture-route-pipe: doc/img/lpm_pipe_route.png
+flow-pipe: gds-pipe views-pipe picture-route-pipe
 
 # stamp a stage's inputs
 # The stamp holds the SHA-256 of each input and is rewritten only when that
@@ -38,13 +47,14 @@ endef
 
 # run one stage
 # $(call flow_run,LEVEL,SCRIPT) runs flow/SCRIPT.tcl for LEVEL in its build folder and keeps the log there.
+# An optional third argument adds to the environment, and a fourth names the log in place of SCRIPT.
 define flow_run
 	@$(if $(PNR),,echo "flow: PNR, the router's command, is not set"; exit 1)
 	@mkdir -p $(FLOW_BUILD)/$(1)
-	@echo "flow: $(1) $(2)"
-	@cd $(FLOW_BUILD)/$(1) && FLOW_LEVEL=$(1) FLOW_REPO=$(CURDIR) FLOW_BUILD=$(abspath $(FLOW_BUILD)) FLOW_THREADS=$(FLOW_THREADS) \
-		$(PNR) $(CURDIR)/flow/$(2).tcl > $(2).log 2>&1 || { tail -30 $(2).log; exit 1; }
-	@grep -E '^[a-z]+: ' $(FLOW_BUILD)/$(1)/$(2).log | grep -v -E '^(read|wrote) ' || true
+	@echo "flow: $(1) $(or $(4),$(2))"
+	@cd $(FLOW_BUILD)/$(1) && FLOW_LEVEL=$(1) FLOW_REPO=$(CURDIR) FLOW_BUILD=$(abspath $(FLOW_BUILD)) FLOW_THREADS=$(FLOW_THREADS) $(3) \
+		$(PNR) $(CURDIR)/flow/$(2).tcl > $(or $(4),$(2)).log 2>&1 || { tail -30 $(or $(4),$(2)).log; exit 1; }
+	@grep -E '^[a-z0-9_]+: ' $(FLOW_BUILD)/$(1)/$(or $(4),$(2)).log | grep -v -E '^(read|wrote) ' || true
 endef
 
 # partition stages
@@ -56,6 +66,16 @@ $(FLOW_BUILD)/lpm_pipe/3_place.sha: $(FLOW_BUILD)/lpm_pipe/2_scan.odb FORCE
 	$(call flow_stamp,flow/3_place.tcl $(FLOW_BUILD)/lpm_pipe/2_scan.sha)
 $(FLOW_BUILD)/lpm_pipe/abstract.sha: $(FLOW_BUILD)/lpm_pipe/3_place.odb FORCE
 	$(call flow_stamp,flow/abstract.tcl $(FLOW_BUILD)/lpm_pipe/3_place.sha)
+$(FLOW_BUILD)/lpm_pipe/4_cts.sha: $(FLOW_BUILD)/lpm_pipe/3_place.odb FORCE
+	$(call flow_stamp,flow/4_cts.tcl flow/corners.tcl $(FLOW_BUILD)/lpm_pipe/3_place.sha)
+$(FLOW_BUILD)/lpm_pipe/5_route.sha: $(FLOW_BUILD)/lpm_pipe/4_cts.odb FORCE
+	$(call flow_stamp,flow/5_route.tcl $(FLOW_BUILD)/lpm_pipe/4_cts.sha)
+$(FLOW_BUILD)/lpm_pipe/6_final.sha: $(FLOW_BUILD)/lpm_pipe/5_route.odb FORCE
+	$(call flow_stamp,flow/6_final.tcl $(FLOW_BUILD)/lpm_pipe/5_route.sha)
+$(FLOW_BUILD)/lpm_pipe/6_final_gds.sha: $(FLOW_BUILD)/lpm_pipe/6_final.odb FORCE
+	$(call flow_stamp,flow/stream.py $(FLOW_BUILD)/lpm_pipe/6_final.sha)
+$(FLOW_BUILD)/lpm_pipe/views.sha: $(FLOW_BUILD)/lpm_pipe/6_final.odb FORCE
+	$(call flow_stamp,flow/views.tcl $(FLOW_BUILD)/lpm_pipe/6_final.sha)
 
 # top stages
 # The top reads the partition's abstract, timing view and chain lengths.
@@ -74,8 +94,32 @@ $(FLOW_BUILD)/%/2_scan.odb: $(FLOW_BUILD)/%/2_scan.sha
 	$(call flow_run,$*,2_scan)
 $(FLOW_BUILD)/%/3_place.odb: $(FLOW_BUILD)/%/3_place.sha
 	$(call flow_run,$*,3_place)
+$(FLOW_BUILD)/%/4_cts.odb: $(FLOW_BUILD)/%/4_cts.sha
+	$(call flow_run,$*,4_cts)
+$(FLOW_BUILD)/%/5_route.odb: $(FLOW_BUILD)/%/5_route.sha
+	$(call flow_run,$*,5_route)
+$(FLOW_BUILD)/%/6_final.odb: $(FLOW_BUILD)/%/6_final.sha
+	$(call flow_run,$*,6_final)
 $(FLOW_BUILD)/lpm_pipe/lpm_pipe.lef: $(FLOW_BUILD)/lpm_pipe/abstract.sha
 	$(call flow_run,lpm_pipe,abstract)
+
+# Final GDS: the routed DEF with the kit's cell layouts and the memories'
+# cells, which are made from their abstracts since the kit has no layout
+# for them. The open layout tool's Python module does the merge.
+STREAM_MACRO_LEFS_lpm_pipe := $(KIT_LEF_DIR)/fakeram7_64x256.lef $(KIT_LEF_DIR)/fakeram_256x128.lef
+$(FLOW_BUILD)/%/6_final.gds: $(FLOW_BUILD)/%/6_final_gds.sha
+	@echo "flow: $* stream"
+	@STREAM_DESIGN=$* STREAM_DEF=$(FLOW_BUILD)/$*/6_final.def STREAM_GDS=$@ STREAM_MACRO_GDS=$(FLOW_BUILD)/$*/memories.gds \
+		STREAM_MACRO_LEFS="$(STREAM_MACRO_LEFS_$*)" $(PYTHON) flow/stream.py > $(FLOW_BUILD)/$*/stream.log 2>&1 \
+		|| { rm -f $@; tail -20 $(FLOW_BUILD)/$*/stream.log; exit 1; }
+	@grep -E '^stream: (FAIL|wrote)' $(FLOW_BUILD)/$*/stream.log
+
+# Partition views for the top: LEF abstract, and Liberty at SS, TT and FF,
+# each corner in a session of its own.
+$(FLOW_BUILD)/lpm_pipe/views/lpm_pipe.lef: $(FLOW_BUILD)/lpm_pipe/views/lpm_pipe_ss.lib
+	@test -f $@
+$(FLOW_BUILD)/lpm_pipe/views/lpm_pipe_%.lib: $(FLOW_BUILD)/lpm_pipe/views.sha
+	$(call flow_run,lpm_pipe,views,FLOW_CORNER=$*,views_$*)
 
 # layout pictures
 # The viewer reads the DEF with the kit's views and the level's macros.
@@ -86,6 +130,12 @@ doc/img/%_place.png: $(FLOW_BUILD)/%/3_place.odb
 	@QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_LEFS_$*)" PICTURE_DEF=$(FLOW_BUILD)/$*/3_place.def \
 		PICTURE_FILE=$(CURDIR)/$@ PICTURE_WIDTH=2400 $(VIEWER) flow/picture.tcl > $(FLOW_BUILD)/$*/picture.log 2>&1 \
 		|| { tail -20 $(FLOW_BUILD)/$*/picture.log; exit 1; }
+	@echo "flow: wrote $@"
+doc/img/%_route.png: $(FLOW_BUILD)/%/6_final.odb
+	@mkdir -p doc/img
+	@QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_LEFS_$*)" PICTURE_DEF=$(FLOW_BUILD)/$*/6_final.def \
+		PICTURE_FILE=$(CURDIR)/$@ PICTURE_WIDTH=2400 $(VIEWER) flow/picture.tcl > $(FLOW_BUILD)/$*/picture_route.log 2>&1 \
+		|| { tail -20 $(FLOW_BUILD)/$*/picture_route.log; exit 1; }
 	@echo "flow: wrote $@"
 
 # own checks

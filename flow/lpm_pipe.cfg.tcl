@@ -47,3 +47,27 @@ set l3_bank_pattern {\.u_bank(\d)\.}
 # placement: cells take about a fifth of the room left by the macros
 set place_density 0.50
 set scan_band 10.0
+
+# buffer for input ports that meet logic
+set port_buffer_cell BUFx2_ASAP7_75t_R
+
+# Clock tree: slew aimed at SS below the 60 ps limit that holds at TT, and
+# skew bounded so that the port registers stay near the mean arrival.
+# Clock wires are estimated on M5, where the tree is routed.
+set clock_rc_layer M5
+set cts_max_slew 45
+set cts_max_skew 30
+
+# Hold: 5 ps kept inside the partition, since flat timing at the top reads
+# hold 4 to 6 ps worse than the partition alone.
+set hold_margin 5
+set setup_margin 5
+
+# Global route: overflow and setup at which detailed routing starts.
+set route_max_overflow 0
+set route_min_setup -15
+# Global route keeps no capacity back. With 0.15 to 0.25 kept back, as the
+# kit's own flow does, 4 to 18 edges above the pin field stayed over the
+# reduced capacity; with none the route has no overflow and the detailed
+# route is clean.
+set route_adjustment 0.0

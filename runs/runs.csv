@@ -3,3 +3,9 @@ pipe_first_place,lpm_pipe,3_place,21.5,0.0,-6.7,0,not run,3474.4,pipe_first_plac
 top_first_place,lpm_top,3_place,-165.1,-13580.7,41.1,0,not run,3382.9,top_station_regions.rst
 top_edge_registers,lpm_top,3_place,-151.9,-12848.7,41.2,0,not run,3343.5,top_station_regions.rst
 top_station_regions,lpm_top,3_place,-42.3,-78.3,-5.0,0,not run,3404.3,top_station_regions.rst
+pipe_groute_reserve25,lpm_pipe,5_1_groute,12.3,0.0,11.7,18,not run,3721.6,pipe_route.rst
+pipe_groute_reserve20,lpm_pipe,5_1_groute,10.5,0.0,12.1,4,not run,3729.8,pipe_route.rst
+pipe_groute_reserve15,lpm_pipe,5_1_groute,10.8,0.0,12.3,6,not run,3727.8,pipe_route.rst
+pipe_first_route,lpm_pipe,6_final,10.0,0.0,12.0,0,0,3731.3,pipe_route.rst
+pipe_clock_slew,lpm_pipe,6_final,19.6,0.0,11.4,0,0,3724.9,pipe_route.rst
+pipe_port_buffers,lpm_pipe,6_final,12.6,0.0,11.4,0,0,3696.7,pipe_route.rst

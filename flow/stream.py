@@ -1,0 +1,112 @@
+# Layout stream
+
+import os
+import re
+import sys
+
+import klayout.db as db
+
+# arguments from the make file
+design = os.environ["STREAM_DESIGN"]
+def_file = os.environ["STREAM_DEF"]
+gds_file = os.environ["STREAM_GDS"]
+macro_gds_file = os.environ["STREAM_MACRO_GDS"]
+platform_dir = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
+macro_lefs = os.environ["STREAM_MACRO_LEFS"].split()
+metal_layers = [19, 20, 30, 40, 50, 60, 70, 80, 90]
+DRAWN = 0
+PIN = 251
+
+
+# reader options from the kit's technology file
+# LEF paths are given in full, since the technology file counts its own
+# from the folder of the DEF.
+def reader_options(lefs):
+    technology = db.Technology()
+    technology.load(os.path.join(platform_dir, "KLayout", "asap7.lyt"))
+    options = technology.load_layout_options
+    config = options.lefdef_config
+    config.read_lef_with_def = False
+    config.paths_relative_to_cwd = True
+    config.lef_files = lefs
+    config.produce_lef_pins = True
+    config.lef_pins_suffix = ".PIN"
+    config.lef_pins_datatype = PIN
+    config.produce_obstructions = False
+    options.lefdef_config = config
+    return options
+
+
+# copy pin shapes onto the drawn metal
+# The kit's map writes pins on datatype 251 only. A pin that is not also
+# drawn leaves the wires that meet it from outside without metal to land on.
+def draw_pins(layout, cell):
+    copied = 0
+    for layer in metal_layers:
+        pin_index = layout.find_layer(layer, PIN)
+        if pin_index is None:
+            continue
+        drawn_index = layout.layer(layer, DRAWN)
+        for shape in cell.shapes(pin_index).each():
+            if shape.is_box() or shape.is_polygon() or shape.is_path():
+                cell.shapes(drawn_index).insert(shape)
+                copied += 1
+    return copied
+
+
+technology_lef = os.path.join(platform_dir, "lef", "asap7_tech_1x_201209.lef")
+cell_lefs = [os.path.join(platform_dir, "lef", f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("R", "L", "SL")]
+cell_gds = [os.path.join(platform_dir, "gds", f"asap7sc7p5t_28_{vt}_220121a.gds") for vt in ("R", "L", "SL")]
+
+# Memories: the kit ships no layout for them, so their cells are made from
+# their abstracts (outline and pins, drawn and marked as pins). Their
+# obstructions are left out: drawn, they would join every pin on M4.
+macros = db.Layout()
+for lef in macro_lefs:
+    macros.read(lef, reader_options([technology_lef]))
+for cell in macros.each_cell():
+    if not cell.name.startswith("VIA"):
+        print(f"stream: memory {cell.name}, {draw_pins(macros, cell)} pin shapes drawn")
+macros.write(macro_gds_file)
+print(f"stream: wrote {macro_gds_file}")
+
+# read the routed design
+layout = db.Layout()
+layout.read(def_file, reader_options([technology_lef] + cell_lefs + macro_lefs))
+top = layout.cell(design)
+if top is None:
+    sys.exit(f"stream: FAIL no cell {design} in {def_file}")
+
+# Replace every cell's abstract by its layout: empty the cells, then read
+# the kit's cell layouts and the memories' into the same library. Via
+# cells stay, since the DEF's vias are made there.
+for cell in layout.each_cell():
+    if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA"):
+        cell.clear()
+for gds in cell_gds + [macro_gds_file]:
+    layout.read(gds)
+
+# partition pins drawn as metal
+print(f"stream: {draw_pins(layout, top)} pin shapes of {design} drawn")
+
+# keep only the design's tree
+result = db.Layout()
+result.dbu = layout.dbu
+result_top = result.create_cell(design)
+result_top.copy_tree(top)
+
+# every cell has a layout, and none is left over
+failures = 0
+for cell in result.each_cell():
+    if cell.is_empty():
+        print(f"stream: FAIL cell {cell.name} has no layout")
+        failures += 1
+    elif cell.cell_index() != result_top.cell_index() and cell.parent_cells() == 0:
+        print(f"stream: FAIL cell {cell.name} is not placed")
+        failures += 1
+if failures:
+    sys.exit(1)
+
+# write
+result.write(gds_file)
+print(f"stream: wrote {gds_file} with {result.cells()} cells")
