@@ -1138,6 +1138,14 @@ module lpm_top_tb;
       @(negedge clk);
   endtask
 
+  // both resets from the same instant; the core reset runs in the request driver while hresetn runs here
+  // A fork would serve, but Verilator's coverage build cannot compile one here.
+  task automatic both_resets(int core_length, int ahb_length);
+    core_reset_request = core_length;
+    ahb_reset(ahb_length);
+    core_reset(0);
+  endtask
+
   // run: workload
   task automatic run_workload();
     int window;
@@ -1508,10 +1516,7 @@ module lpm_top_tb;
 
       // both at their minimum lengths
       probe_armed = 1;
-      fork
-        core_reset(16);
-        ahb_reset(8);
-      join
+      both_resets(16, 8);
       ahb_wait_first();
       ahb_check(32'h00, 32'h4C50_4D00 + NB);
       traffic_percent = 0;
@@ -1745,10 +1750,7 @@ module lpm_top_tb;
       fail("header latency does not add up to 20");
 
     // power-up: both resets at their minimum lengths
-    fork
-      core_reset(16);
-      ahb_reset(8);
-    join
+    both_resets(16, 8);
     ahb_wait_first();
     checking = 1;
 
