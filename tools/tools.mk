@@ -7,6 +7,7 @@ EQCHECK ?= eqcheck
 PNR ?= laypnr -no_init -no_splash -exit
 SIM ?= poppy
 VERILATOR ?= verilator
+YOSYS ?= yosys
 PYTHON ?= python3
 SYN_DIR := build/syn
 KIT_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
