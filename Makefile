@@ -15,6 +15,9 @@ include tb/bench.mk
 # layout
 include flow/flow.mk
 
+# own scan and four-state checks
+include tests/tests.mk
+
 SIGNOFF ?= signoff
 SIGNOFF_BUILD := build/signoff
 SIGNOFF_CORES ?= 8
