@@ -1289,6 +1289,11 @@ module lpm_top_tb;
       $display("[top] errors at level %0d checked", level);
     end
 
+    // every error position of a leaf word and of each level's boundaries
+    sweep_leaf();
+    for (int level = 0; level < 4; level++)
+      sweep_level(level);
+
     // errors at every level in one lookup
     address = loaded_node(4);
     for (int level = 0; level < 5; level++) begin
@@ -1305,6 +1310,85 @@ module lpm_top_tb;
     for (int k = 0; k < 4; k++)
       lookup_all(key_through(4, address));
     check_counters("errors on the whole path");
+  endtask
+
+  // commit the staged node or leaf with an inject mask: INJECT and COMMIT back to back, then poll
+  task automatic commit_inject(logic [31:0] inject);
+    ahb_write(32'h10, inject);
+    ahb_write(32'h0C, 32'h1);
+    finish_commit();
+  endtask
+
+  // single errors at leaf bits 0..38, each looked up on all four pipes
+  task automatic sweep_leaf();
+    int index;
+    longint unsigned corrected;
+    logic [63:0] key;
+
+    // a leaf with a real pointer, so a wrong correction shows in the pointer
+    do
+      index = loaded_node(4);
+    while ((index & 7) == 2);
+    key = key_through(4, index);
+    if (!stage_leaf_known || stage_leaf != leaf_pointer[index])
+      ahb_write(32'h20, leaf_pointer[index]);
+    stage_target_to(4, index);
+    drain();
+    corrected = count_shadow[8];
+    for (int position = 0; position < 39; position++) begin
+      commit_inject({16'h0, 1'b1, 6'h0, 9'(position)});
+      lookup_all(key);
+    end
+    commit_clean(4, index);
+
+    // every lookup counts one corrected result-table word
+    check_counters("leaf error sweep");
+    if (count_shadow[8] - corrected != 39 * 4)
+      fail($sformatf("leaf error sweep: bench counts %0d corrected words, expected %0d", count_shadow[8] - corrected,
+                     39 * 4));
+    $display("[top] leaf %0d: single errors at bits 0..38 checked at cycle %0d", index, cycle);
+  endtask
+
+  // single errors at bits 0..71 of every boundary of one node, two boundaries per commit
+  task automatic sweep_level(int level);
+    int address;
+    int first;
+    int second;
+    int commits;
+    longint unsigned corrected;
+    logic [31:0] inject;
+    address = loaded_node(level);
+    stage_node(table_image(NB, level, address));
+    stage_target_to(level, address);
+    drain();
+    corrected = count_shadow[2 * level];
+    commits = 0;
+    for (int position = 0; position < 72; position++)
+      for (int pair = 0; 2 * pair < NB; pair++) begin
+        first = 2 * pair;
+        second = 2 * pair + 1;
+        inject = {16'h0, 1'b1, 6'h0, 9'(72 * first + position)};
+        if (second < NB)
+          inject[31:16] = {1'b1, 6'h0, 9'(72 * second + position)};
+        commit_inject(inject);
+        commits++;
+        lookup_all(key_through(level, address));
+
+        // keys at the first boundary, where a wrong correction moves the child
+        if (position < 64 && (position + pair) % 8 == 0) begin
+          lookup_known(table_boundary(NB, level, address, first));
+          lookup_known(table_boundary(NB, level, address, first) - 1);
+        end
+      end
+    commit_clean(level, address);
+
+    // the counter shadow gains one corrected event per lookup through the node
+    check_counters($sformatf("level %0d error sweep", level));
+    if (count_shadow[2 * level] - corrected < commits * 4)
+      fail($sformatf("level %0d error sweep: bench counts %0d corrected lookups, expected at least %0d", level,
+                     count_shadow[2 * level] - corrected, commits * 4));
+    $display("[top] node %0d/%0d: single errors at bits 0..71 of every boundary checked in %0d commits at cycle %0d",
+             level, address, commits, cycle);
   endtask
 
   // run: commits against resets and busy
@@ -1703,7 +1787,7 @@ module lpm_top_tb;
 
   // watchdog
   initial begin
-    #(150000.0);
+    #(400000.0);
     $display("ERROR watchdog expired");
     $display("BENCH FAIL");
     $finish;
