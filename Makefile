@@ -18,6 +18,9 @@ include flow/flow.mk
 # own scan and four-state checks
 include tests/tests.mk
 
+# own flat timing and measures
+include scripts/flat.mk
+
 SIGNOFF ?= signoff
 SIGNOFF_BUILD := build/signoff
 SIGNOFF_CORES ?= 8

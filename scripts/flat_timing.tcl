@@ -1,0 +1,395 @@
+# Flat timing across both levels
+
+# stop with a reason
+proc flat_fail {message} {
+  puts "flat: FAIL $message"
+  exit 1
+}
+
+# settings from make
+foreach variable {FLOW_HOME FLAT_MODE FLAT_CORNER FLAT_TOP FLAT_OUT FLAT_PIPE_NETLIST FLAT_PIPE_SPEF FLAT_SDC} {
+  if {![info exists ::env($variable)]} {
+    flat_fail "$variable is not set"
+  }
+}
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set flat_top $::env(FLAT_TOP)
+set out_dir $::env(FLAT_OUT)
+set run ${mode}_$corner
+if {$mode ni {func shift}} {
+  flat_fail "FLAT_MODE is '$mode': use func or shift"
+}
+if {$corner ni {ss ff}} {
+  flat_fail "FLAT_CORNER is '$corner': use ss or ff"
+}
+file mkdir $out_dir
+if {$flat_top} {
+  puts "flat: $run, both levels"
+} else {
+  puts "flat: $run, partition alone"
+}
+
+# input files
+# The partition's SPEF is read once for each instance named in FLAT_INSTANCES.
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set instances {}
+set inputs [list $::env(FLAT_PIPE_NETLIST) $::env(FLAT_PIPE_SPEF) $::env(FLAT_SDC)]
+if {$flat_top} {
+  foreach variable {FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_INSTANCES} {
+    if {![info exists ::env($variable)]} {
+      flat_fail "$variable is not set"
+    }
+  }
+  set instances $::env(FLAT_INSTANCES)
+  lappend inputs $::env(FLAT_TOP_NETLIST) $::env(FLAT_TOP_SPEF)
+}
+if {[info exists ::env(FLAT_EXTRA_SDC)] && $::env(FLAT_EXTRA_SDC) ne ""} {
+  lappend inputs $::env(FLAT_EXTRA_SDC)
+}
+foreach file $inputs {
+  if {![file readable $file]} {
+    flat_fail "missing input $file"
+  }
+}
+
+# cell and memory timing of the corner
+# The memories have one typical view, read at both corners and derated below.
+set memories {fakeram7_64x256 fakeram_256x128 fakeram7_2048x39}
+suppress_msg 1212
+set corner_tag [dict get {ss SS ff FF} $corner]
+foreach vt {RVT LVT SLVT} {
+  foreach family {AO INVBUF OA SIMPLE SEQ} {
+    foreach lib [glob $platform_dir/lib/NLDM/asap7sc7p5t_${family}_${vt}_${corner_tag}_nldm_*.lib*] {
+      read_liberty $lib
+    }
+  }
+}
+foreach memory $memories {
+  read_liberty $platform_dir/lib/NLDM/$memory.lib
+}
+puts "flat: read the $corner_tag cell views and the memories' typical views"
+
+# link the netlists
+# The partition's timing view is not read, so each lpm_pipe instance in the top
+# links to the partition's own final netlist, and the hierarchy is kept.
+read_verilog $::env(FLAT_PIPE_NETLIST)
+if {$flat_top} {
+  read_verilog $::env(FLAT_TOP_NETLIST)
+  link_design lpm_top
+  set found [lmap cell [get_cells -filter "is_hierarchical == 1" *] {get_full_name $cell}]
+  if {[llength $found] == 0} {
+    flat_fail "the top holds no partition instance"
+  }
+  foreach instance $instances {
+    if {$instance ni $found} {
+      flat_fail "FLAT_INSTANCES names $instance, which the top does not hold"
+    }
+  }
+  foreach instance $found {
+    if {$instance ni $instances} {
+      puts "flat: no parasitics named for $instance"
+    }
+  }
+} else {
+  link_design lpm_pipe
+  set found {}
+}
+puts "flat: linked [llength [get_cells -hierarchical *]] instances"
+
+# read the parasitics
+# The flow writes one SPEF for every corner, since the kit has one RC set.
+if {$flat_top} {
+  read_spef $::env(FLAT_TOP_SPEF)
+  puts "flat: read $::env(FLAT_TOP_SPEF)"
+  foreach instance $instances {
+    read_spef -path $instance $::env(FLAT_PIPE_SPEF)
+    puts "flat: read $::env(FLAT_PIPE_SPEF) into $instance"
+  }
+} else {
+  read_spef $::env(FLAT_PIPE_SPEF)
+  puts "flat: read $::env(FLAT_PIPE_SPEF)"
+}
+
+# read the constraints
+# The SDC measures port budgets from the mean clock arrival once the tree is
+# built, so clock_tree_built is set. LPM_VIEWS, which only the timing views
+# use, stays unset. The SDC sets 5 % derates on cells and nets.
+set ::clock_tree_built 1
+set ::env(LPM_MODE) $mode
+if {[info exists ::env(LPM_VIEWS)]} {
+  unset ::env(LPM_VIEWS)
+}
+read_sdc $::env(FLAT_SDC)
+puts "flat: read $::env(FLAT_SDC) for $mode"
+if {[info exists ::env(FLAT_EXTRA_SDC)] && $::env(FLAT_EXTRA_SDC) ne ""} {
+  read_sdc $::env(FLAT_EXTRA_SDC)
+  puts "flat: read the extra constraints $::env(FLAT_EXTRA_SDC)"
+}
+set_propagated_clock [all_clocks]
+
+# move the shift case onto the scan flops
+# With scan_en held at 1 the timer passes no rising edge through a clock
+# gate (its SE pin is then constant), and most registers go untimed. In
+# shift the case therefore sits on the scan flops' SE pins, and the gates
+# keep their enables.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  set scan_cells [get_cells -hierarchical -filter "ref_name =~ SDF*"]
+  set flop_pins [get_pins -of_objects $scan_cells -filter "lib_pin_name == SE"]
+  set_case_analysis 1 $flop_pins
+  puts "flat: shift case on [llength $flop_pins] scan flop SE pins"
+}
+
+# derate every memory by 10 %
+# The top's SDC derates only its own memory, and the partition's two have
+# the same typical-only view.
+set memory_cells [get_lib_cells [lmap memory $memories {string cat */ $memory}]]
+set_timing_derate -early 0.90 -cell_delay $memory_cells
+set_timing_derate -late 1.10 -cell_delay $memory_cells
+
+# collect failures, report them at the end
+set failures {}
+
+# run a report into a file and return its text
+# The report goes through a file so that an error in it stops the script.
+proc report_text {command} {
+  set file $::out_dir/report_$::run.tmp
+  {*}$command > $file
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  file delete $file
+  return $text
+}
+
+# check the annotation in each scope
+# A driver whose net has no load is left out: the router draws no wire for it.
+# A driver that cannot be found by its reported name counts as unannotated.
+set scopes [concat [list ""] $found]
+set annotation [report_text {report_parasitic_annotation -report_unannotated}]
+set channel [open $out_dir/unannotated_$run.txt w]
+puts -nonewline $channel $annotation
+close $channel
+set missing [dict create]
+foreach scope $scopes {
+  dict set missing $scope 0
+}
+set section ""
+foreach line [split $annotation "\n"] {
+  if {[regexp {^Found \d+ (partially )?unannotated} $line]} {
+    set section $line
+    continue
+  }
+  # drivers are indented by one space, their unannotated loads by two
+  if {$section eq "" || ![regexp {^ (\S+)$} $line -> name]} {
+    continue
+  }
+  set net ""
+  set pin [get_pins -quiet $name]
+  if {$pin ne ""} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      continue
+    }
+  } elseif {[get_ports -quiet $name] ne ""} {
+    set net [get_nets -quiet $name]
+  }
+  if {$net ne "" && [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] < 2} {
+    continue
+  }
+  set scope ""
+  foreach instance $found {
+    if {[string match $instance/* $name]} {
+      set scope $instance
+    }
+  }
+  dict incr missing $scope
+}
+set annotation_lines {}
+foreach scope $scopes {
+  if {$scope eq ""} {
+    set nets [llength [get_nets *]]
+    set label [expr {$flat_top ? "lpm_top" : "lpm_pipe"}]
+  } else {
+    set nets [llength [get_nets $scope/*]]
+    set label $scope
+  }
+  set misses [dict get $missing $scope]
+  set percent [expr {$nets > 0 ? 100.0 * ($nets - $misses) / $nets : 0.0}]
+  lappend annotation_lines [format "%-6s %-3s %-8s %7d nets %6d unannotated %6.2f %%" $mode $corner $label $nets $misses $percent]
+  puts [format "flat: %s annotated %.2f %% of %d nets" $label $percent $nets]
+  if {$percent < 99.0} {
+    lappend failures "parasitics cover $label at [format %.2f $percent] %, under 99 %"
+  }
+}
+
+# sort the registers by level
+# Memories count as registers, and so do clock gates, whose enables are
+# checked against the clock.
+set top_registers {}
+set pipe_registers {}
+foreach cell [concat [all_registers] [get_cells -hierarchical -filter "ref_name =~ ICG*" *]] {
+  set name [get_full_name $cell]
+  set inside 0
+  foreach instance $found {
+    if {[string match $instance/* $name]} {
+      set inside 1
+    }
+  }
+  if {$inside || !$flat_top} {
+    lappend pipe_registers $cell
+  } else {
+    lappend top_registers $cell
+  }
+}
+puts "flat: [llength $top_registers] top registers, [llength $pipe_registers] partition registers"
+
+# path classes
+# Each is {name description filter...}. A class with two filters takes the
+# worst of both.
+if {$flat_top} {
+  set classes [list \
+    [list top "top register to top register" [list -from $top_registers -to $top_registers]] \
+    [list into "top register to partition register" [list -from $top_registers -to $pipe_registers]] \
+    [list out_of "partition register to top register" [list -from $pipe_registers -to $top_registers]] \
+    [list inside "partition register to partition register" [list -from $pipe_registers -to $pipe_registers]] \
+    [list ports "top ports" [list -from [all_inputs]] [list -to [all_outputs]]]]
+} else {
+  set classes [list \
+    [list inside "partition register to partition register" [list -from $pipe_registers -to $pipe_registers]] \
+    [list ports "partition ports" [list -from [all_inputs]] [list -to [all_outputs]]]]
+}
+
+# worst slack of one report, or "none"
+proc worst_slack {text} {
+  set worst none
+  foreach {whole slack} [regexp -all -inline {(-?[0-9]+\.[0-9]+)\s+slack \((?:MET|VIOLATED)} $text] {
+    if {$worst eq "none" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# time each class
+# Clock paths are expanded, so a port path shows the register that the SDC
+# took as the mean clock arrival.
+set paths_file [open $out_dir/paths_$run.txt w]
+puts $paths_file "Worst paths by class, $run"
+set summary_lines {}
+set class_worst {max none min none}
+foreach class $classes {
+  set filters [lassign $class name description]
+  set row [list $name]
+  foreach side {max min} {
+    set worst none
+    foreach filter $filters {
+      set text [report_text [list report_checks -path_delay $side {*}$filter -group_path_count 1 -format full_clock_expanded -fields {slew cap fanout} -digits 1]]
+      puts $paths_file "\n==== $name ($description), [dict get {max setup min hold} $side]\n$text"
+      set slack [worst_slack $text]
+      if {$slack ne "none" && ($worst eq "none" || $slack < $worst)} {
+        set worst $slack
+      }
+    }
+    lappend row $worst
+    set side_name [dict get {max setup min hold} $side]
+    if {$worst eq "none"} {
+      lappend failures "$name has no $side_name path"
+    } elseif {$worst < 0} {
+      lappend failures "$name $side_name slack $worst ps"
+    }
+    if {$worst ne "none" && ([dict get $class_worst $side] eq "none" || $worst < [dict get $class_worst $side])} {
+      dict set class_worst $side $worst
+    }
+  }
+  lassign $row name setup hold
+  lappend summary_lines [format "%-6s %-3s %-7s %9s %9s" $mode $corner $name $setup $hold]
+  puts [format "flat: %-7s setup %9s ps, hold %9s ps (%s)" $name $setup $hold $description]
+}
+
+# every path in one of the classes
+# The worst path of the whole design must be no worse than the worst class,
+# or a path escaped the classes.
+foreach side {max min} {
+  set text [report_text [list report_checks -path_delay $side -group_path_count 1 -digits 1]]
+  set worst [worst_slack $text]
+  set side_name [dict get {max setup min hold} $side]
+  if {$worst ne "none" && ([dict get $class_worst $side] eq "none" || $worst < [dict get $class_worst $side])} {
+    puts $paths_file "\n==== unclassified, $side_name\n$text"
+    lappend failures "a $side_name path of $worst ps lies in no class"
+  }
+}
+close $paths_file
+
+# clock latency at the register clock pins
+# Latency is the propagated arrival of the rising clock edge, early and late
+# with the derates. Clock gates are left out: they sit part way up the tree.
+# A register that the rising edge does not reach is not timed at all, which
+# fails the run.
+# vs_top is a level's mean late latency less the top registers' mean.
+set clock_file [open $out_dir/clock_$run.txt w]
+puts $clock_file "Clock latency at register clock pins, $run (ps)"
+puts $clock_file [format "%-8s %-6s %6s %9s %9s %9s %9s" level clock pins early_min late_mean late_max vs_top]
+foreach clock [all_clocks] {
+  set clock_name [get_name $clock]
+  set early [dict create]
+  set late [dict create]
+  set unclocked 0
+  foreach pin [all_registers -clock $clock_name -clock_pins] {
+    if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    set name [get_full_name $pin]
+    set level [expr {$flat_top ? "lpm_top" : "lpm_pipe"}]
+    foreach instance $found {
+      if {[string match $instance/* $name]} {
+        set level $instance
+      }
+    }
+    set early_time [get_property $pin arrival_min_rise]
+    set late_time [get_property $pin arrival_max_rise]
+    if {![string is double -strict $early_time] || ![string is double -strict $late_time] || abs($late_time) > 1e6 || abs($early_time) > 1e6} {
+      incr unclocked
+      continue
+    }
+    dict lappend early $level $early_time
+    dict lappend late $level $late_time
+  }
+  if {$unclocked > 0} {
+    puts $clock_file "$clock_name: $unclocked register clock pins with no rising arrival"
+    lappend failures "$clock_name reaches $unclocked register clock pins with no rising edge, so their paths are not timed"
+  }
+  set means [dict map {level times} $late {expr {[tcl::mathop::+ {*}$times] / [llength $times]}}]
+  foreach level [lsort [dict keys $late]] {
+    set times [dict get $late $level]
+    set offset [expr {[dict exists $means lpm_top] ? [format %.1f [expr {[dict get $means $level] - [dict get $means lpm_top]}]] : "-"}]
+    set line [format "%-8s %-6s %6d %9.1f %9.1f %9.1f %9s" $level $clock_name [llength $times] \
+      [tcl::mathfunc::min {*}[dict get $early $level]] [dict get $means $level] [tcl::mathfunc::max {*}$times] $offset]
+    puts $clock_file $line
+    puts "flat: latency $line"
+  }
+}
+
+# clock skew as the timer sees it
+set setup_skew [report_text {report_clock_skew -setup -digits 1}]
+set hold_skew [report_text {report_clock_skew -hold -digits 1}]
+puts $clock_file "\n$setup_skew\n$hold_skew"
+close $clock_file
+
+# write the summary rows
+set summary_file [open $out_dir/summary_$run.txt w]
+puts $summary_file [join $summary_lines "\n"]
+close $summary_file
+set annotation_file [open $out_dir/annotation_$run.txt w]
+puts $annotation_file [join $annotation_lines "\n"]
+close $annotation_file
+
+# verdict
+foreach failure $failures {
+  puts "flat: FAIL $run $failure"
+}
+if {[llength $failures] > 0} {
+  exit 1
+}
+puts "flat: PASS $run"
