@@ -20,6 +20,7 @@ include tests/tests.mk
 
 # own flat timing and measures
 include scripts/flat.mk
+include scripts/measure.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_BUILD := build/signoff
