@@ -79,15 +79,32 @@ proc stitch {head flops tail} {
   set old [$port getNet]
   $port connect $net
   if {$old ne "NULL"} {
-    foreach iterm [$old getITerms] {
-      set driver [$iterm getInst]
-      if {[string match TIE* [[$driver getMaster] getName]]} {
-        odb::dbInst_destroy $driver
+    remove_tie_driver $old
+  }
+}
+
+# Remove the tie cell that held a scan output low, with the port buffer
+# that the floorplan put between them, so the chain's last flop is the
+# port's only driver.
+proc remove_tie_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set driver [$iterm getInst]
+    set master [[$driver getMaster] getName]
+    if {[string match TIE* $master]} {
+      odb::dbInst_destroy $driver
+    } elseif {[string match BUF* $master]} {
+      set input [[$driver findITerm A] getNet]
+      odb::dbInst_destroy $driver
+      if {$input ne "NULL"} {
+        remove_tie_driver $input
       }
     }
-    if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
-      odb::dbNet_destroy $old
-    }
+  }
+  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
   }
 }
 

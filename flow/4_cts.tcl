@@ -13,7 +13,7 @@ set_flow_dont_use
 set port_buffers 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || $net eq "NULL" || [$bterm getName] eq "clk"} {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || $net eq "NULL" || [$bterm getName] in {clk hclk}} {
     continue
   }
   set meets_logic 0
@@ -23,19 +23,185 @@ foreach bterm [$block getBTerms] {
     }
   }
   if {$meets_logic} {
+    # Bus bits give names without brackets: the power run's parasitics
+    # lost instances whose names held them in the middle.
+    regsub -all {\W} [$bterm getName] _ port_name
     set buffer [insert_buffer -buffer_cell $port_buffer_cell -net [$net getName] \
-      -buffer_name port_buffer_[$bterm getName] -net_name port_net_[$bterm getName]]
+      -buffer_name port_buffer_$port_name -net_name port_net_$port_name]
     set_dont_touch $buffer
     incr port_buffers
   }
 }
 puts "cts: $port_buffers input ports buffered"
 
+# Top: result tables off the tree while it is built
+# The tree builder would put the memories on the branch of the partitions,
+# which comes early by the partitions' insertion delay. Each memory gets a
+# leaf of its own once the tree stands.
+set detached_memories {}
+if {$design eq "lpm_top"} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $rt_master} {
+      [$inst findITerm clk] disconnect
+      lappend detached_memories $inst
+    }
+  }
+  puts "cts: [llength $detached_memories] memory clock pins taken off the tree"
+}
+
 # build the tree
 # Slew is aimed at SS, where it is largest; the skew bound keeps the port
-# registers close to the mean arrival.
+# registers close to the mean arrival. The partitions' clock pins carry
+# their insertion delay in their timing view, which the tree balances.
 clock_tree_synthesis -max_slew $cts_max_slew -max_skew $cts_max_skew
 puts "cts: tree built"
+
+# A clock net that no gate stops: only buffers and an even number of
+# inverters (the tree's trunk uses both) lie between it and the port.
+proc free_clock_net {net port} {
+  set inverted 0
+  while {1} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $port && [$bterm getIoType] eq "INPUT"} {
+        return [expr {$inverted % 2 == 0}]
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    set master [[$driver getMaster] getName]
+    if {[regexp {^(CK)?INV} $master]} {
+      incr inverted
+    } elseif {![regexp {^(CK)?BUF} $master]} {
+      return 0
+    }
+    set net ""
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set net [$iterm getNet]
+      }
+    }
+    if {$net eq ""} {
+      return 0
+    }
+  }
+}
+# Top: memories on leaves of their own
+# Each memory gets a copy of the leaf driver of the nearest register of its
+# table whose clock is not gated, on that driver's parent net, so that it
+# sees the register's arrival without loading the register's leaf.
+if {$design eq "lpm_top"} {
+  set memory_index 0
+  foreach memory $detached_memories {
+    regexp {^(u_rt\d+)\.} [$memory getName] -> table
+    lassign [[$memory findITerm clk] getAvgXY] found memory_x memory_y
+    set best ""
+    set best_distance 0
+    foreach inst [$block getInsts] {
+      if {![string match "$table.*" [$inst getName]] || ![string match SDF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set net [[$inst findITerm CLK] getNet]
+      lassign [$inst getLocation] x y
+      set distance [expr {abs($x - $memory_x) + abs($y - $memory_y)}]
+      if {($best eq "" || $distance < $best_distance) && [free_clock_net $net clk]} {
+        set best $inst
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      puts "cts: FAIL no register of $table on an ungated clock for [$memory getName]"
+      exit 1
+    }
+    set leaf [[$best findITerm CLK] getNet]
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set leaf_driver [$iterm getInst]
+      }
+    }
+    set copy [odb::dbInst_create $block [$leaf_driver getMaster] clkbuf_memory_$memory_index]
+    set memory_net [odb::dbNet_create $block clknet_memory_$memory_index]
+    $memory_net setSigType CLOCK
+    foreach iterm [$leaf_driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+      } elseif {[$iterm isOutputSignal]} {
+        [$copy findITerm [[$iterm getMTerm] getName]] connect $memory_net
+      }
+    }
+    [$memory findITerm clk] connect $memory_net
+    # The copy starts beside the pin, outside the keep-out, and detailed
+    # placement legalises it.
+    $copy setLocation [expr {$memory_x + ([$memory getOrient] eq "MY" ? [dbu 4.0] : -[dbu 6.0])}] $memory_y
+    $copy setPlacementStatus PLACED
+    puts [format "cts: %s on its own leaf, a copy of %s beside %s" [$memory getName] [$leaf_driver getName] [$best getName]]
+    incr memory_index
+  }
+  global_connect
+}
+
+# Top: each partition's clock pin gets the delay that sets its inside
+# registers at the mean arrival of the top's own registers. The inside
+# latency is the partition's insertion delay from its slow timing view.
+proc partition_insertion {slew} {
+  set channel [open [lindex [dict get $::corner_macro_libs ss] end] r]
+  set text [read $channel]
+  close $channel
+  regexp {lu_table_template\(template_2\)\s*\{[^\}]*index_1\("([^"]+)"\)} $text -> index
+  regexp {max_clock_tree_path;\s*cell_rise\(template_2\)\s*\{\s*values\("([^"]+)"\)} $text -> values
+  set index [split $index ","]
+  set values [split $values ","]
+  for {set i 1} {$i < [llength $index]} {incr i} {
+    if {$slew <= [lindex $index $i] || $i == [llength $index] - 1} {
+      set x0 [lindex $index [expr {$i - 1}]]
+      set x1 [lindex $index $i]
+      set y0 [lindex $values [expr {$i - 1}]]
+      set y1 [lindex $values $i]
+      return [expr {$y0 + ($y1 - $y0) * (min($slew, $x1) - $x0) / ($x1 - $x0)}]
+    }
+  }
+}
+proc mean_register_arrival {clock} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    if {[string match SDF* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      set arrival [get_property $pin arrival_max_rise]
+      if {[string is double -strict $arrival]} {
+        set sum [expr {$sum + $arrival}]
+        incr count
+      }
+    }
+  }
+  return [expr {$sum / $count}]
+}
+if {$design eq "lpm_top"} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set target [mean_register_arrival clk]
+  for {set pipe 0} {$pipe < 4} {incr pipe} {
+    set pin_name [format $partition_instance $pipe]/clk
+    for {set step 0} {$step < 12} {incr step} {
+      set pin [get_pins $pin_name]
+      set inside [expr {[get_property $pin arrival_max_rise] + [partition_insertion [get_property $pin slew_max]]}]
+      if {$inside >= $target - $partition_clock_tolerance} {
+        break
+      }
+      set iterm [[$block findInst [format $partition_instance $pipe]] findITerm clk]
+      lassign [$iterm getAvgXY] found x y
+      insert_buffer -buffer_cell $partition_clock_delay_cell -load_pins [list $pin_name] \
+        -location [list [um $x] [expr {[um $y] - 2.0}]] -buffer_name clkdelay_pipe${pipe}_$step -net_name clknet_pipe${pipe}_$step
+      estimate_parasitics -placement
+    }
+    puts [format "cts: %s inside at %.1f ps against a mean of %.1f ps, %d delay cells" $pin_name $inside $target $step]
+  }
+}
 
 # Port budgets now count from the mean clock arrival, so the constraints
 # are read again with the tree in place.

@@ -16,20 +16,28 @@ proc corner_libs {corner} {
   return $libs
 }
 
-# read the cell and memory views of the given corners
-# The memories have one typical view, so every corner reads the same one;
-# the SDC derates it by 10 %.
+# Macro views of one corner. A level that holds hardened blocks names a
+# view for each corner in corner_macro_libs; the memories have one typical
+# view, which every corner reads and the SDC derates by 10 %.
+proc corner_macro_libs {corner} {
+  if {[info exists ::corner_macro_libs]} {
+    return [dict get $::corner_macro_libs $corner]
+  }
+  return $::macro_libs
+}
+
+# read the cell and macro views of the given corners
 proc read_corner_libs {corners} {
   suppress_message STA 1212
   if {[llength $corners] > 1} {
     define_corners {*}$corners
     foreach corner $corners {
-      foreach lib [concat [corner_libs $corner] $::macro_libs] {
+      foreach lib [concat [corner_libs $corner] [corner_macro_libs $corner]] {
         read_liberty -corner $corner $lib
       }
     }
   } else {
-    foreach lib [concat [corner_libs $corners] $::macro_libs] {
+    foreach lib [concat [corner_libs $corners] [corner_macro_libs $corners]] {
       read_liberty $lib
     }
   }

@@ -13,6 +13,7 @@ PIPE_VIEWS := $(addprefix $(FLOW_BUILD)/lpm_pipe/views/,lpm_pipe.lef lpm_pipe_ss
 .PHONY: floorplan-pipe scan-pipe place-pipe abstract-pipe picture-pipe
 .PHONY: cts-pipe route-pipe final-pipe gds-pipe views-pipe picture-route-pipe flow-pipe
 .PHONY: floorplan-top scan-top place-top picture-top flow-place FORCE
+.PHONY: cts-top route-top final-top gds-top picture-route-top flow-top
 .PRECIOUS: $(FLOW_BUILD)/%.sha
 .DELETE_ON_ERROR:
 FORCE:
@@ -34,6 +35,12 @@ gds-pipe: $(FLOW_BUILD)/lpm_pipe/6_final.gds
 views-pipe: $(PIPE_VIEWS)
 picture-route-pipe: doc/img/lpm_pipe_route.png
 flow-pipe: gds-pipe views-pipe picture-route-pipe
+cts-top: $(FLOW_BUILD)/lpm_top/4_cts.odb
+route-top: $(FLOW_BUILD)/lpm_top/5_route.odb
+final-top: $(FLOW_BUILD)/lpm_top/6_final.odb
+gds-top: $(FLOW_BUILD)/lpm_top/6_final.gds
+picture-route-top: doc/img/lpm_top_route.png
+flow-top: gds-top picture-route-top
 
 # stamp a stage's inputs
 # The stamp holds the SHA-256 of each input and is rewritten only when that
@@ -78,14 +85,23 @@ $(FLOW_BUILD)/lpm_pipe/views.sha: $(FLOW_BUILD)/lpm_pipe/6_final.odb FORCE
 	$(call flow_stamp,flow/views.tcl $(FLOW_BUILD)/lpm_pipe/6_final.sha)
 
 # top stages
-# The top reads the partition's abstract, timing view and chain lengths.
-$(FLOW_BUILD)/lpm_top/1_floorplan.sha: $(FLOW_BUILD)/lpm_pipe/lpm_pipe.lef FORCE
-	$(call flow_stamp,flow/1_floorplan.tcl flow/lpm_top.cfg.tcl $(FLOW_COMMON) build/syn/lpm_top/synth.v constraints/lpm_top.sdc \
-		$(FLOW_BUILD)/lpm_pipe/lpm_pipe.lef $(FLOW_BUILD)/lpm_pipe/lpm_pipe_ss.lib)
+# The top reads the routed partition's abstract and timing views, and its
+# chain lengths.
+$(FLOW_BUILD)/lpm_top/1_floorplan.sha: $(PIPE_VIEWS) FORCE
+	$(call flow_stamp,flow/1_floorplan.tcl flow/lpm_top.cfg.tcl $(FLOW_COMMON) build/syn/lpm_top/synth.v constraints/lpm_top.sdc $(PIPE_VIEWS))
 $(FLOW_BUILD)/lpm_top/2_scan.sha: $(FLOW_BUILD)/lpm_top/1_floorplan.odb FORCE
 	$(call flow_stamp,flow/2_scan.tcl $(FLOW_BUILD)/lpm_top/1_floorplan.sha)
 $(FLOW_BUILD)/lpm_top/3_place.sha: $(FLOW_BUILD)/lpm_top/2_scan.odb FORCE
 	$(call flow_stamp,flow/3_place.tcl $(FLOW_BUILD)/lpm_top/2_scan.sha $(FLOW_BUILD)/lpm_pipe/scan_chains.tsv)
+$(FLOW_BUILD)/lpm_top/4_cts.sha: $(FLOW_BUILD)/lpm_top/3_place.odb FORCE
+	$(call flow_stamp,flow/4_cts.tcl flow/corners.tcl $(FLOW_BUILD)/lpm_top/3_place.sha)
+$(FLOW_BUILD)/lpm_top/5_route.sha: $(FLOW_BUILD)/lpm_top/4_cts.odb FORCE
+	$(call flow_stamp,flow/5_route.tcl $(FLOW_BUILD)/lpm_top/4_cts.sha)
+$(FLOW_BUILD)/lpm_top/6_final.sha: $(FLOW_BUILD)/lpm_top/5_route.odb FORCE
+	$(call flow_stamp,flow/6_final.tcl $(FLOW_BUILD)/lpm_top/5_route.sha)
+# The top's GDS takes in the partition's final layout.
+$(FLOW_BUILD)/lpm_top/6_final_gds.sha: $(FLOW_BUILD)/lpm_top/6_final.odb $(FLOW_BUILD)/lpm_pipe/6_final.gds FORCE
+	$(call flow_stamp,flow/stream.py $(FLOW_BUILD)/lpm_top/6_final.sha $(FLOW_BUILD)/lpm_pipe/6_final.gds)
 
 # stage rules
 $(FLOW_BUILD)/%/1_floorplan.odb: $(FLOW_BUILD)/%/1_floorplan.sha
@@ -105,12 +121,17 @@ $(FLOW_BUILD)/lpm_pipe/lpm_pipe.lef: $(FLOW_BUILD)/lpm_pipe/abstract.sha
 
 # Final GDS: the routed DEF with the kit's cell layouts and the memories'
 # cells, which are made from their abstracts since the kit has no layout
-# for them. The open layout tool's Python module does the merge.
+# for them. The top takes the partition's own final layout for its four
+# copies. The open layout tool's Python module does the merge.
 STREAM_MACRO_LEFS_lpm_pipe := $(KIT_LEF_DIR)/fakeram7_64x256.lef $(KIT_LEF_DIR)/fakeram_256x128.lef
+STREAM_MACRO_LEFS_lpm_top := $(KIT_LEF_DIR)/fakeram7_2048x39.lef
+STREAM_BLOCK_LEFS_lpm_top := $(FLOW_BUILD)/lpm_pipe/views/lpm_pipe.lef
+STREAM_BLOCK_GDS_lpm_top := $(FLOW_BUILD)/lpm_pipe/6_final.gds
 $(FLOW_BUILD)/%/6_final.gds: $(FLOW_BUILD)/%/6_final_gds.sha
 	@echo "flow: $* stream"
 	@STREAM_DESIGN=$* STREAM_DEF=$(FLOW_BUILD)/$*/6_final.def STREAM_GDS=$@ STREAM_MACRO_GDS=$(FLOW_BUILD)/$*/memories.gds \
-		STREAM_MACRO_LEFS="$(STREAM_MACRO_LEFS_$*)" $(PYTHON) flow/stream.py > $(FLOW_BUILD)/$*/stream.log 2>&1 \
+		STREAM_MACRO_LEFS="$(STREAM_MACRO_LEFS_$*)" STREAM_BLOCK_LEFS="$(STREAM_BLOCK_LEFS_$*)" STREAM_BLOCK_GDS="$(STREAM_BLOCK_GDS_$*)" \
+		$(PYTHON) flow/stream.py > $(FLOW_BUILD)/$*/stream.log 2>&1 \
 		|| { rm -f $@; tail -20 $(FLOW_BUILD)/$*/stream.log; exit 1; }
 	@grep -E '^stream: (FAIL|wrote)' $(FLOW_BUILD)/$*/stream.log
 
@@ -124,7 +145,7 @@ $(FLOW_BUILD)/lpm_pipe/views/lpm_pipe_%.lib: $(FLOW_BUILD)/lpm_pipe/views.sha
 # layout pictures
 # The viewer reads the DEF with the kit's views and the level's macros.
 PICTURE_LEFS_lpm_pipe := $(KIT_LEF_DIR)/fakeram7_64x256.lef $(KIT_LEF_DIR)/fakeram_256x128.lef
-PICTURE_LEFS_lpm_top := $(KIT_LEF_DIR)/fakeram7_2048x39.lef $(abspath $(FLOW_BUILD))/lpm_pipe/lpm_pipe.lef
+PICTURE_LEFS_lpm_top := $(KIT_LEF_DIR)/fakeram7_2048x39.lef $(abspath $(FLOW_BUILD))/lpm_pipe/views/lpm_pipe.lef
 doc/img/%_place.png: $(FLOW_BUILD)/%/3_place.odb
 	@mkdir -p doc/img
 	@QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_LEFS_$*)" PICTURE_DEF=$(FLOW_BUILD)/$*/3_place.def \

@@ -5,8 +5,16 @@ set design lpm_top
 set netlist [expr {[info exists ::env(FLOW_NETLIST)] ? $::env(FLOW_NETLIST) : "$build_root/../syn/lpm_top/synth.v"}]
 set sdc_file [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "$repo_dir/constraints/lpm_top.sdc"}]
 set partition_dir $build_root/lpm_pipe
-set macro_lefs [list $platform_dir/lef/fakeram7_2048x39.lef $partition_dir/lpm_pipe.lef]
-set macro_libs [list $platform_dir/lib/NLDM/fakeram7_2048x39.lib $partition_dir/lpm_pipe_ss.lib]
+
+# Partition views from its routed layout. The slow view serves the stages
+# up to placement; from the clock tree on each corner reads its own view.
+set partition_views $partition_dir/views
+set macro_lefs [list $platform_dir/lef/fakeram7_2048x39.lef $partition_views/lpm_pipe.lef]
+set macro_libs [list $platform_dir/lib/NLDM/fakeram7_2048x39.lib $partition_views/lpm_pipe_ss.lib]
+set corner_macro_libs {}
+foreach corner {ss tt ff} {
+  dict set corner_macro_libs $corner [list $platform_dir/lib/NLDM/fakeram7_2048x39.lib $partition_views/lpm_pipe_$corner.lib]
+}
 
 # routing layers: M8 and M9 carry power only
 set signal_layers M2-M7
@@ -27,8 +35,12 @@ set macro_halo 2.0
 set rt_master fakeram7_2048x39
 set rt_macros {{^u_rt%d\.u_ram_low\.} {^u_rt%d\.u_ram_high\.}}
 set rt_channel 20.0
-set rt_gap_north 8.64
-set rt_gap_south 8.64
+# The band above the tables carries the request and update buses from the
+# west into the partitions' pins; at 8.64 um the router left about 180
+# violations at the tables' north-west corners, so the band takes most of
+# the strip's spare height and the tables sit near the south edge.
+set rt_gap_north 15.12
+set rt_gap_south 2.16
 
 # station regions at the seams, just under the partitions
 set station_width 24.0
@@ -68,3 +80,28 @@ proc partition_chain_length {} {
   close $channel
   return $longest
 }
+
+# Clock tree: slew aimed at SS below the 60 ps limit that holds at TT, and
+# skew bounded so that the port registers stay near the mean arrival.
+# Clock wires are estimated on M5, where the tree is routed.
+set clock_rc_layer M5
+set cts_max_slew 45
+set cts_max_skew 30
+
+# buffer for input ports that meet logic
+set port_buffer_cell BUFx2_ASAP7_75t_R
+
+# Hold: 5 ps kept in hand at SS and FF.
+set hold_margin 5
+set setup_margin 5
+
+# Global route: overflow and setup at which detailed routing starts, and
+# no capacity kept back, as in the partition.
+set route_max_overflow 0
+set route_min_setup -15
+set route_adjustment 0.0
+
+# Partitions' clock pins: delay cells until their inside registers are
+# within this much of the mean arrival of the top's registers.
+set partition_clock_delay_cell BUFx4_ASAP7_75t_R
+set partition_clock_tolerance 10

@@ -13,15 +13,24 @@ gds_file = os.environ["STREAM_GDS"]
 macro_gds_file = os.environ["STREAM_MACRO_GDS"]
 platform_dir = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 macro_lefs = os.environ["STREAM_MACRO_LEFS"].split()
+block_lefs = os.environ.get("STREAM_BLOCK_LEFS", "").split()
+block_gds = os.environ.get("STREAM_BLOCK_GDS", "").split()
 metal_layers = [19, 20, 30, 40, 50, 60, 70, 80, 90]
 DRAWN = 0
 PIN = 251
+PIN_NAME = "pin"
+
+# End spacing on the memories' pin layer (M4), from the flow's DRC deck:
+# 40 nm between facing ends (M4.S.2), counted also between shapes up to
+# 96 nm apart across the tracks (M4.S.3, both shapes grown by 48 nm).
+END_SPACE = {40: 0.040}
+END_REACH = {40: 0.096}
 
 
 # reader options from the kit's technology file
 # LEF paths are given in full, since the technology file counts its own
 # from the folder of the DEF.
-def reader_options(lefs):
+def reader_options(lefs, pin_names=False):
     technology = db.Technology()
     technology.load(os.path.join(platform_dir, "KLayout", "asap7.lyt"))
     options = technology.load_layout_options
@@ -33,6 +42,8 @@ def reader_options(lefs):
     config.lef_pins_suffix = ".PIN"
     config.lef_pins_datatype = PIN
     config.produce_obstructions = False
+    if pin_names:
+        config.pin_property_name = PIN_NAME
     options.lefdef_config = config
     return options
 
@@ -54,6 +65,70 @@ def draw_pins(layout, cell):
     return copied
 
 
+# supply pins of the given abstracts, by their USE
+def supply_pins(lefs):
+    names = set()
+    for lef in lefs:
+        pin = None
+        with open(lef) as channel:
+            for line in channel:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "PIN":
+                    pin = words[1]
+                elif len(words) >= 2 and words[0] == "USE" and words[1] in ("POWER", "GROUND") and pin is not None:
+                    names.add(pin)
+    return names
+
+
+# Pull back the supply bars from the signal pins.
+# The abstract of fakeram_256x128 (and of fakeram7_2048x39) ends its M4
+# supply bars 24 nm from the signal pins on the pin edge, and the deck
+# wants 40. As they are, the bars break M4.S.2 at every pin in line with
+# a bar. Sign-off counts pin shapes as metal, so the bars are shortened
+# before they are drawn, and both copies keep the spacing. The grid's M4
+# to M5 vias lie farther in.
+def pull_back_supplies(layout, cell, supplies):
+    pulled = 0
+    for layer in END_SPACE:
+        pin_index = layout.find_layer(layer, PIN)
+        if pin_index is None:
+            continue
+        space = round(END_SPACE[layer] / layout.dbu)
+        reach = round(END_REACH[layer] / layout.dbu)
+        bars = []
+        pins = []
+        for shape in cell.shapes(pin_index).each():
+            if not shape.is_box():
+                continue
+            if shape.property(PIN_NAME) in supplies:
+                bars.append(shape)
+            else:
+                pins.append(shape.box)
+        for bar in bars:
+            box = bar.box
+            left = box.left
+            right = box.right
+            for pin in pins:
+                if max(pin.bottom - box.top, box.bottom - pin.top) >= reach:
+                    continue
+                if pin.right <= box.left and box.left - pin.right < space:
+                    left = max(left, pin.right + space)
+                if pin.left >= box.right and pin.left - box.right < space:
+                    right = min(right, pin.left - space)
+            if left != box.left or right != box.right:
+                bar.box = db.Box(left, box.bottom, right, box.top)
+                pulled += 1
+    return pulled
+
+
+# drop the pin names used above, so that the cells stream as before
+def drop_properties(layout, cell):
+    for index in layout.layer_indexes():
+        for shape in cell.shapes(index).each():
+            if shape.prop_id != 0:
+                shape.prop_id = 0
+
+
 technology_lef = os.path.join(platform_dir, "lef", "asap7_tech_1x_201209.lef")
 cell_lefs = [os.path.join(platform_dir, "lef", f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("R", "L", "SL")]
 cell_gds = [os.path.join(platform_dir, "gds", f"asap7sc7p5t_28_{vt}_220121a.gds") for vt in ("R", "L", "SL")]
@@ -63,16 +138,19 @@ cell_gds = [os.path.join(platform_dir, "gds", f"asap7sc7p5t_28_{vt}_220121a.gds"
 # obstructions are left out: drawn, they would join every pin on M4.
 macros = db.Layout()
 for lef in macro_lefs:
-    macros.read(lef, reader_options([technology_lef]))
+    macros.read(lef, reader_options([technology_lef], pin_names=True))
+supplies = supply_pins(macro_lefs)
 for cell in macros.each_cell():
     if not cell.name.startswith("VIA"):
+        print(f"stream: memory {cell.name}, {pull_back_supplies(macros, cell, supplies)} supply bar ends pulled back")
         print(f"stream: memory {cell.name}, {draw_pins(macros, cell)} pin shapes drawn")
+        drop_properties(macros, cell)
 macros.write(macro_gds_file)
 print(f"stream: wrote {macro_gds_file}")
 
 # read the routed design
 layout = db.Layout()
-layout.read(def_file, reader_options([technology_lef] + cell_lefs + macro_lefs))
+layout.read(def_file, reader_options([technology_lef] + cell_lefs + macro_lefs + block_lefs))
 top = layout.cell(design)
 if top is None:
     sys.exit(f"stream: FAIL no cell {design} in {def_file}")
@@ -85,6 +163,22 @@ for cell in layout.each_cell():
         cell.clear()
 for gds in cell_gds + [macro_gds_file]:
     layout.read(gds)
+
+# Hardened blocks: their own final layouts. Cells that the block shares
+# with this level (kit cells, vias) keep the copy read above; only the
+# block's emptied cell takes the new content, so nothing is drawn twice.
+block_names = set()
+for lef in block_lefs:
+    with open(lef) as channel:
+        block_names.update(re.findall(r"^MACRO\s+(\S+)", channel.read(), re.M))
+for cell in layout.each_cell():
+    if cell.name in block_names:
+        cell.ghost_cell = True
+block_options = db.LoadLayoutOptions()
+block_options.cell_conflict_resolution = db.LoadLayoutOptions.SkipNewCell
+for gds in block_gds:
+    layout.read(gds, block_options)
+    print(f"stream: block layout {gds} read")
 
 # partition pins drawn as metal
 print(f"stream: {draw_pins(layout, top)} pin shapes of {design} drawn")

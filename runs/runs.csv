@@ -9,3 +9,10 @@ pipe_groute_reserve15,lpm_pipe,5_1_groute,10.8,0.0,12.3,6,not run,3727.8,pipe_ro
 pipe_first_route,lpm_pipe,6_final,10.0,0.0,12.0,0,0,3731.3,pipe_route.rst
 pipe_clock_slew,lpm_pipe,6_final,19.6,0.0,11.4,0,0,3724.9,pipe_route.rst
 pipe_port_buffers,lpm_pipe,6_final,12.6,0.0,11.4,0,0,3696.7,pipe_route.rst
+top_views_place,lpm_top,3_place,-884.3,-884.3,-3.6,0,not run,3390.7,top_route.rst
+top_narrow_band,lpm_top,5_route,0.5,0.0,10.7,0,187,4338.9,top_route.rst
+top_wide_band_place,lpm_top,3_place,-17.2,-19.8,-4.2,0,not run,3372.8,top_route.rst
+top_shared_leaf,lpm_top,6_final,1.4,0.0,5.4,0,0,4356.9,top_route.rst
+top_memory_leaves,lpm_top,6_final,1.9,0.0,6.5,0,0,4377.0,top_route.rst
+pipe_memory_bars_before,lpm_pipe,6_final,12.6,0.0,11.4,0,84,3696.7,pipe_memory_bars.rst
+pipe_memory_bars,lpm_pipe,6_final,12.6,0.0,11.4,0,0,3696.7,pipe_memory_bars.rst

@@ -105,26 +105,19 @@ scheme = "qualified"
 from = ["u_counters.snapshot_values*"]
 reason = "COUNT reads are refused while snap_busy; the snapshot holds still from the acknowledge until the next SNAPSHOT write"
 
-# Bumps: VDD and VSS pads on M9 straps that run north to south, VDD at x = 50 + 100k um and VSS at x = 100 + 100k um,
-# four rows at y = 50, 130, 210 and 290 um, for the 1020 x 340 um die. The flow's M9 straps pass through these points.
+# Bumps: VDD and VSS pads on the M9 straps, which run north to south, VDD at x = 6.28 + 21.6k um and VSS at
+# x = 3.08 + 21.6k um: every fifth strap of each rail, so pads stand about 108 um apart and 40 um between rails,
+# in four rows at y = 50, 130, 210 and 290 um of the 1,038.69 x 338.31 um die.
 [power]
 sources.VDD = [
-  ["M9", 50.0, 50.0], ["M9", 150.0, 50.0], ["M9", 250.0, 50.0], ["M9", 350.0, 50.0], ["M9", 450.0, 50.0],
-  ["M9", 550.0, 50.0], ["M9", 650.0, 50.0], ["M9", 750.0, 50.0], ["M9", 850.0, 50.0], ["M9", 950.0, 50.0],
-  ["M9", 50.0, 130.0], ["M9", 150.0, 130.0], ["M9", 250.0, 130.0], ["M9", 350.0, 130.0], ["M9", 450.0, 130.0],
-  ["M9", 550.0, 130.0], ["M9", 650.0, 130.0], ["M9", 750.0, 130.0], ["M9", 850.0, 130.0], ["M9", 950.0, 130.0],
-  ["M9", 50.0, 210.0], ["M9", 150.0, 210.0], ["M9", 250.0, 210.0], ["M9", 350.0, 210.0], ["M9", 450.0, 210.0],
-  ["M9", 550.0, 210.0], ["M9", 650.0, 210.0], ["M9", 750.0, 210.0], ["M9", 850.0, 210.0], ["M9", 950.0, 210.0],
-  ["M9", 50.0, 290.0], ["M9", 150.0, 290.0], ["M9", 250.0, 290.0], ["M9", 350.0, 290.0], ["M9", 450.0, 290.0],
-  ["M9", 550.0, 290.0], ["M9", 650.0, 290.0], ["M9", 750.0, 290.0], ["M9", 850.0, 290.0], ["M9", 950.0, 290.0],
+  ["M9", 49.48, 50.0], ["M9", 157.48, 50.0], ["M9", 265.48, 50.0], ["M9", 373.48, 50.0], ["M9", 481.48, 50.0], ["M9", 589.48, 50.0], ["M9", 697.48, 50.0], ["M9", 805.48, 50.0], ["M9", 913.48, 50.0], ["M9", 1021.48, 50.0],
+  ["M9", 49.48, 130.0], ["M9", 157.48, 130.0], ["M9", 265.48, 130.0], ["M9", 373.48, 130.0], ["M9", 481.48, 130.0], ["M9", 589.48, 130.0], ["M9", 697.48, 130.0], ["M9", 805.48, 130.0], ["M9", 913.48, 130.0], ["M9", 1021.48, 130.0],
+  ["M9", 49.48, 210.0], ["M9", 157.48, 210.0], ["M9", 265.48, 210.0], ["M9", 373.48, 210.0], ["M9", 481.48, 210.0], ["M9", 589.48, 210.0], ["M9", 697.48, 210.0], ["M9", 805.48, 210.0], ["M9", 913.48, 210.0], ["M9", 1021.48, 210.0],
+  ["M9", 49.48, 290.0], ["M9", 157.48, 290.0], ["M9", 265.48, 290.0], ["M9", 373.48, 290.0], ["M9", 481.48, 290.0], ["M9", 589.48, 290.0], ["M9", 697.48, 290.0], ["M9", 805.48, 290.0], ["M9", 913.48, 290.0], ["M9", 1021.48, 290.0],
 ]
 sources.VSS = [
-  ["M9", 100.0, 50.0], ["M9", 200.0, 50.0], ["M9", 300.0, 50.0], ["M9", 400.0, 50.0], ["M9", 500.0, 50.0],
-  ["M9", 600.0, 50.0], ["M9", 700.0, 50.0], ["M9", 800.0, 50.0], ["M9", 900.0, 50.0], ["M9", 1000.0, 50.0],
-  ["M9", 100.0, 130.0], ["M9", 200.0, 130.0], ["M9", 300.0, 130.0], ["M9", 400.0, 130.0], ["M9", 500.0, 130.0],
-  ["M9", 600.0, 130.0], ["M9", 700.0, 130.0], ["M9", 800.0, 130.0], ["M9", 900.0, 130.0], ["M9", 1000.0, 130.0],
-  ["M9", 100.0, 210.0], ["M9", 200.0, 210.0], ["M9", 300.0, 210.0], ["M9", 400.0, 210.0], ["M9", 500.0, 210.0],
-  ["M9", 600.0, 210.0], ["M9", 700.0, 210.0], ["M9", 800.0, 210.0], ["M9", 900.0, 210.0], ["M9", 1000.0, 210.0],
-  ["M9", 100.0, 290.0], ["M9", 200.0, 290.0], ["M9", 300.0, 290.0], ["M9", 400.0, 290.0], ["M9", 500.0, 290.0],
-  ["M9", 600.0, 290.0], ["M9", 700.0, 290.0], ["M9", 800.0, 290.0], ["M9", 900.0, 290.0], ["M9", 1000.0, 290.0],
+  ["M9", 89.48, 50.0], ["M9", 197.48, 50.0], ["M9", 305.48, 50.0], ["M9", 413.48, 50.0], ["M9", 521.48, 50.0], ["M9", 629.48, 50.0], ["M9", 737.48, 50.0], ["M9", 845.48, 50.0], ["M9", 953.48, 50.0],
+  ["M9", 89.48, 130.0], ["M9", 197.48, 130.0], ["M9", 305.48, 130.0], ["M9", 413.48, 130.0], ["M9", 521.48, 130.0], ["M9", 629.48, 130.0], ["M9", 737.48, 130.0], ["M9", 845.48, 130.0], ["M9", 953.48, 130.0],
+  ["M9", 89.48, 210.0], ["M9", 197.48, 210.0], ["M9", 305.48, 210.0], ["M9", 413.48, 210.0], ["M9", 521.48, 210.0], ["M9", 629.48, 210.0], ["M9", 737.48, 210.0], ["M9", 845.48, 210.0], ["M9", 953.48, 210.0],
+  ["M9", 89.48, 290.0], ["M9", 197.48, 290.0], ["M9", 305.48, 290.0], ["M9", 413.48, 290.0], ["M9", 521.48, 290.0], ["M9", 629.48, 290.0], ["M9", 737.48, 290.0], ["M9", 845.48, 290.0], ["M9", 953.48, 290.0],
 ]
