@@ -65,7 +65,7 @@ define flow_run
 endef
 
 # partition stages
-$(FLOW_BUILD)/lpm_pipe/1_floorplan.sha: FORCE
+$(FLOW_BUILD)/lpm_pipe/1_floorplan.sha: build/syn/lpm_pipe/synth.v FORCE
 	$(call flow_stamp,flow/1_floorplan.tcl flow/lpm_pipe.cfg.tcl $(FLOW_COMMON) build/syn/lpm_pipe/synth.v constraints/lpm_pipe.sdc)
 $(FLOW_BUILD)/lpm_pipe/2_scan.sha: $(FLOW_BUILD)/lpm_pipe/1_floorplan.odb FORCE
 	$(call flow_stamp,flow/2_scan.tcl $(FLOW_BUILD)/lpm_pipe/1_floorplan.sha)
@@ -87,7 +87,7 @@ $(FLOW_BUILD)/lpm_pipe/views.sha: $(FLOW_BUILD)/lpm_pipe/6_final.odb FORCE
 # top stages
 # The top reads the routed partition's abstract and timing views, and its
 # chain lengths.
-$(FLOW_BUILD)/lpm_top/1_floorplan.sha: $(PIPE_VIEWS) FORCE
+$(FLOW_BUILD)/lpm_top/1_floorplan.sha: build/syn/lpm_top/synth.v $(PIPE_VIEWS) FORCE
 	$(call flow_stamp,flow/1_floorplan.tcl flow/lpm_top.cfg.tcl $(FLOW_COMMON) build/syn/lpm_top/synth.v constraints/lpm_top.sdc $(PIPE_VIEWS))
 $(FLOW_BUILD)/lpm_top/2_scan.sha: $(FLOW_BUILD)/lpm_top/1_floorplan.odb FORCE
 	$(call flow_stamp,flow/2_scan.tcl $(FLOW_BUILD)/lpm_top/1_floorplan.sha)
