@@ -83,6 +83,17 @@ proc stitch {head flops tail} {
   }
 }
 
+# Count the inputs and ports that a net still feeds.
+proc sink_count {net} {
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
 # Remove the tie cell that held a scan output low, with the port buffer
 # that the floorplan put between them, so the chain's last flop is the
 # port's only driver.
@@ -93,12 +104,12 @@ proc remove_tie_driver {net} {
     }
     set driver [$iterm getInst]
     set master [[$driver getMaster] getName]
-    if {[string match TIE* $master]} {
+    if {[string match TIE* $master] && [sink_count $net] == 0} {
       odb::dbInst_destroy $driver
     } elseif {[string match BUF* $master]} {
       set input [[$driver findITerm A] getNet]
       odb::dbInst_destroy $driver
-      if {$input ne "NULL"} {
+      if {$input ne "NULL" && [sink_count $input] == 0} {
         remove_tie_driver $input
       }
     }
