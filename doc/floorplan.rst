@@ -66,7 +66,7 @@ Quantity                                   Value                 Derivation
 Partition                                  253.962 x 148.770 um  from its abstract
 Channel between partitions                 4.0 um                at most 8 um by the specification
 Edge margin west, east and north           5.4 um
-Strip height                               184.14 um             166.6 um result table, 8.64 um above and below
+Strip height                               184.14 um             166.6 um result table, 15.12 um above and 2.16 um below
 Die                                        1,038.690 x 338.310 um  ratio 3.07
 ========================================== ===================== =====================================
 
@@ -76,7 +76,7 @@ Result tables and stations
 --------------------------
 
 * The two ``fakeram7_2048x39`` of pipe p stand upright under pipe p as a facing pair, 20 um apart, centred under the partition's pins.
-  The low half (index bit 11 at 0) is mirrored and lies to the west. Their address pins lie near their north end, 8.64 um below the partition.
+  The low half (index bit 11 at 0) is mirrored and lies to the west. Their address pins lie near their north end, 15.12 um below the partition. The wider band above the tables lets the request and update buses turn up to the partitions' pins (runs/top_route.rst).
 * Each station has a placement region taken from the bus plan. Stations S1 to S3 sit under the seams, 24 x 28 um.
   The west request register (W) and the east response register (E) sit beside their pins, 24 x 60 um.
   All buses that stop at one station share its region.
@@ -135,4 +135,4 @@ Script                    Holds                                                 
                           keep-outs, no pin above the top layer, flow layer settings
 ========================= ============================================================== ================================
 
-Not yet run: clock tree, routing, extraction, and the flat timing of both levels.
+The placement figures above are from the first placements. Both levels have since been routed: see ``runs/pipe_route.rst`` and ``runs/top_route.rst`` for the clock tree and routing, and the flat timing chapter for both levels timed together.

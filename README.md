@@ -1,0 +1,69 @@
+# Panpipe-LPM
+
+Panpipe-LPM is a longest-prefix-match engine for the IPv6 /64 forwarding stage of a line card with four packet pipes, in ASAP7 at 1.125 GHz (SS, 0.63 V, 100 C).
+Each pipe has its own search partition `lpm_pipe`, a four-level range-search B-tree of sorted interval endpoints with SEC-DED protected nodes in 12 SRAMs, and answers one lookup per cycle.
+The top `lpm_top` holds the request intake, a 32-bit AHB-Lite slave, the update engine that writes all four replicas, the result tables (8 SRAMs) and the long buses between them.
+The four partitions stand in one row along the north edge of the die, and the top takes the south strip.
+
+![Placed top level](doc/img/lpm_top_place.png)
+
+## Status
+
+This is a placed trial netlist of the full design. It is **not signed off**.
+
+- Closed: specification, reference model, RTL of both levels at full size, benches, constraints of both modes, synthesis, equivalence of the synthesised netlists, floorplan and placement of both levels.
+- Open: clock trees, routing, GDS, timing views, flat timing, full sign-off. `signoff/pending` lists each open sign-off item with its reason.
+
+Figures below come from commit `8b1e37e` (layouts rebuilt by `make flow-pipe flow-top` at `f112dab`; the later commit changes only a make prerequisite) unless a row says otherwise.
+
+## Targets and results
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Lookups per cycle | 4 | 4.000 | `lpm_top_tb` run `workload` |
+| Throughput at 888.8 ps | 4.5 G lookups/s | 4.50 G lookups/s | from the line above |
+| Latency, west request register to east response register | at most 25 cycles | 20 cycles | every `lpm_top_tb` run |
+| Latency spread over the four pipes | 0 | 0 cycles | every `lpm_top_tb` run |
+| Cells per partition | about 26,000 (ceiling 52,000) | 18,855 synthesised, 23,486 routed | synthesis; placement |
+| Cells in the top | about 14,000 (ceiling 28,000) | 14,306 synthesised, 30,264 routed (about 11,000 of them hold and edge buffers) | synthesis; placement |
+| Cells as placed, all levels | about 118,000 | 124,208 routed (4 x 23,486 + 30,264), 5 % over | 4 x partition + top |
+| Partition utilisation at start | 56 % | 56.0 % | `make check-flow-pipe` |
+| Channels between partitions | at most 8 um | 4.0 um | floorplan |
+| Die | about 3:1 | 1,038.69 x 338.31 um (3.07) | floorplan |
+| Placed setup slack at SS, `lpm_pipe` | at least -44 ps (trial goal) | +20.8 ps placed; +12.5 ps routed (SS), hold +11.9 ps (FF) | `runs/runs.csv` |
+| Placed setup slack at SS, `lpm_top` | at least -44 ps (trial goal) | +26.9 ps placed; +35.5 ps routed (SS), hold +8.9 ps (FF) | `runs/runs.csv` |
+| SLVT share | at most 35 % | 0 % both levels | `make check-flow` |
+| Static IR drop per rail, both levels added | at most 3 % | not run | |
+| Setup and hold, flat, SS and FF | met | not run | |
+| Mutants caught, `lpm_pipe` | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | `signoff run --only mutants` |
+| Mutants caught, `lpm_top` | 26 of 30 and 14 of 20 | 27 of 30 and 16 of 20 | `signoff run --only mutants` |
+| Line and branch coverage | 90 % | `lpm_pipe` 100 % and 100 %; `lpm_top` 99.3 % and 98.4 % | `signoff run --only coverage` |
+
+`NB`, the boundaries per node, is 7: the largest value accepted (5 to 7), and the one whose partition comes nearest 26,000 cells.
+
+## Build and test
+
+You need these installed tools: `signoff` (the sign-off command), the synthesis, place-and-route, simulation and equivalence tools named in `tools/README.rst`, Verilator, OpenROAD (pictures only), Python 3.11 and GNU make.
+
+| Command | What it does |
+|---|---|
+| `make test` | The test that CI runs: model tests, vectors, both benches, sign-off's source checks and mutants, synthesis, the partition placed, equivalence, early constraint checks and the own layout checks |
+| `make bench` | Both benches in Verilator |
+| `make bench-fourstate` | Both benches in the four-state simulator |
+| `make synth-pipe synth-top` | Synthesis of each level |
+| `make place-pipe place-top` | Floorplan, scan and placement of each level |
+| `make check-flow` | Own checks: utilisation, SLVT share, bus plan, floorplan |
+| `make signoff` | Full sign-off of the partition, then the top |
+
+Make `build/` a link to a folder outside the checkout before you start, for example `ln -s /var/cache/panpipe/build build`.
+A stage is redone only when the content of one of its inputs changes.
+
+## Documents
+
+- `doc/spec.rst`: the specification.
+- `doc/interface.rst`: ports, register map and the outcome wherever requests meet.
+- `doc/floorplan.rst`: outline, macros, pins, grid and placement results.
+- `doc/design_review.rst`: review findings with their tests.
+- `plan/bus_plan.tsv`: the bus plan that the floorplan reads and the bus-plan check holds the layout to.
+- `runs/`: one table of the runs and a record of each run that decided something.
+- `tools/README.rst`: which tool runs each step, with versions.
