@@ -16,3 +16,5 @@ top_shared_leaf,lpm_top,6_final,1.4,0.0,5.4,0,0,4356.9,top_route.rst
 top_memory_leaves,lpm_top,6_final,1.9,0.0,6.5,0,0,4377.0,top_route.rst
 pipe_memory_bars_before,lpm_pipe,6_final,12.6,0.0,11.4,0,84,3696.7,pipe_memory_bars.rst
 pipe_memory_bars,lpm_pipe,6_final,12.6,0.0,11.4,0,0,3696.7,pipe_memory_bars.rst
+pipe_scan_tie,lpm_pipe,6_final,9.4,0.0,11.2,0,0,3707.5,scan_output_ties.rst
+top_scan_tie,lpm_top,6_final,5.6,0.0,6.6,0,0,4514.4,scan_output_ties.rst

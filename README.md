@@ -14,7 +14,7 @@ This is a placed trial netlist of the full design. It is **not signed off**.
 - Closed: specification, reference model, RTL of both levels at full size, benches, constraints of both modes, synthesis, equivalence of the synthesised netlists, floorplan and placement of both levels.
 - Open: clock trees, routing, GDS, timing views, flat timing, full sign-off. `signoff/pending` lists each open sign-off item with its reason.
 
-Figures below come from commit `8b1e37e` (layouts rebuilt by `make flow-pipe flow-top` at `f112dab`; the later commit changes only a make prerequisite) unless a row says otherwise.
+Figures below come from commit `064a9ff` (layouts rebuilt by `make flow-pipe flow-top` there) unless a row says otherwise.
 
 ## Targets and results
 
@@ -24,14 +24,14 @@ Figures below come from commit `8b1e37e` (layouts rebuilt by `make flow-pipe flo
 | Throughput at 888.8 ps | 4.5 G lookups/s | 4.50 G lookups/s | from the line above |
 | Latency, west request register to east response register | at most 25 cycles | 20 cycles | every `lpm_top_tb` run |
 | Latency spread over the four pipes | 0 | 0 cycles | every `lpm_top_tb` run |
-| Cells per partition | about 26,000 (ceiling 52,000) | 18,855 synthesised, 23,486 routed | synthesis; placement |
-| Cells in the top | about 14,000 (ceiling 28,000) | 14,306 synthesised, 30,264 routed (about 11,000 of them hold and edge buffers) | synthesis; placement |
-| Cells as placed, all levels | about 118,000 | 124,208 routed (4 x 23,486 + 30,264), 5 % over | 4 x partition + top |
+| Cells per partition | about 26,000 (ceiling 52,000) | 18,855 synthesised, 23,878 routed | synthesis; placement |
+| Cells in the top | about 14,000 (ceiling 28,000) | 14,306 synthesised, 32,594 routed (about 11,000 of them hold and edge buffers) | synthesis; placement |
+| Cells as placed, all levels | about 118,000 | 128,106 routed (4 x 23,878 + 32,594), 8.6 % over | 4 x partition + top |
 | Partition utilisation at start | 56 % | 56.0 % | `make check-flow-pipe` |
 | Channels between partitions | at most 8 um | 4.0 um | floorplan |
 | Die | about 3:1 | 1,038.69 x 338.31 um (3.07) | floorplan |
-| Placed setup slack at SS, `lpm_pipe` | at least -44 ps (trial goal) | +20.8 ps placed; +12.5 ps routed (SS), hold +11.9 ps (FF) | `runs/runs.csv` |
-| Placed setup slack at SS, `lpm_top` | at least -44 ps (trial goal) | +26.9 ps placed; +35.5 ps routed (SS), hold +8.9 ps (FF) | `runs/runs.csv` |
+| Placed setup slack at SS, `lpm_pipe` | at least -44 ps (trial goal) | +20.8 ps placed; +9.4 ps routed (SS), hold +11.2 ps (FF) | `runs/runs.csv` |
+| Placed setup slack at SS, `lpm_top` | at least -44 ps (trial goal) | +7.7 ps placed; +5.6 ps routed (SS), hold +6.6 ps (FF) | `runs/runs.csv` |
 | SLVT share | at most 35 % | 0 % both levels | `make check-flow` |
 | Static IR drop per rail, both levels added | at most 3 % | not run | |
 | Setup and hold, flat, SS and FF | met | not run | |
