@@ -3,7 +3,7 @@ Design review
 
 The plan of Panpipe-LPM was reviewed before design work by reading it against the requirements (Panpipe-LPM requirements).
 Each finding below names its failing case, its severity, the fix now in the specification, and the test or run that
-shows it. The state column says what has been run on the current design.
+shows it. The state column says what has been run on the current design: the bench runs of both levels in Verilator and in the four-state simulator, and the routed layouts of both levels.
 
 First review
 ------------
@@ -26,62 +26,62 @@ Three reviews by reading, each aimed at one kind of failure: ordinary operation,
      - high
      - Node buffer in each partition. The commit token ``lk_upd`` writes every macro of the node in one cycle.
      - ``lpm_top_tb`` run ``update`` (rewrites under full-rate lookups)
-     - see below
+     - passes
    * - DR-2
      - Tags delayed by ``LAT_PIPE`` alone join the response of the request three cycles later.
      - high
      - Tag delay is ``LAT_PIPE`` + ``LAT_RT``. Both constants are in ``rtl/lpm_params.vh`` and asserted by both benches.
      - ``lpm_top_tb`` run ``tags``
-     - see below
+     - passes
    * - DR-3
      - A corrected error inside a partition never reaches the counters in the top.
      - medium
      - ``ix_corr`` beside ``ix_index``, now one bit per level (see R2-6).
      - ``lpm_top_tb`` runs ``errors`` and ``vectors_errors``
-     - see below
+     - passes
    * - DR-4
      - An 8-bit update address cannot reach leaves above 255.
      - high
      - The top's branch of the update bus carries the 12-bit leaf index.
      - ``lpm_top_tb`` runs ``tags`` and ``vectors_update`` (leaves 0, 2047, 2048 and 4095 on every pipe)
-     - see below
+     - passes
    * - DR-5
      - ``hresetn`` during a commit clears staging and sends zero boundaries with valid check bits to every replica.
      - high
      - The engine copies image, target and mask into ``clk`` registers. Staging data has no reset. The ``hclk`` side
        reads busy until the acknowledge is low.
      - ``lpm_top_tb`` runs ``commit_resets`` and ``ahb_reset``
-     - see below
+     - passes
    * - DR-6
      - A staging write while busy changes a commit in flight.
      - high
      - Staging writes and COMMIT get ERROR while busy.
      - ``lpm_top_tb`` runs ``commit_resets`` and ``registers``
-     - see below
+     - passes
    * - DR-7
      - ``rst_n`` alone clears the root flops, and every key then takes child ``NB`` with ``hit`` = 1.
      - high
      - Table, root and buffer data flops have no reset.
      - ``lpm_top_tb`` run ``core_reset``
-     - see below
+     - passes
    * - DR-8
      - A synchronous reset does not reach a register behind a closed clock gate.
      - medium
      - Each gated register with a reset has its gate enable ORed with the reset.
      - ``lpm_top_tb`` run ``ahb_reset`` in the four-state simulator
-     - see below
+     - passes
    * - DR-9
      - Repeaters every 100 um push the top over its cell estimate.
      - medium
      - One driver per hop of at most one partition pitch, counted bottom-up.
      - Cells by class at synthesis and placement (README, Results)
-     - see below
+     - open: 14,306 cells at synthesis, 32,594 routed, with about 11,000 hold and edge buffers
    * - DR-10
      - Twelve macros in side columns leave no room for the L3 pin channels.
      - medium
      - L3 row on the north edge as four facing pairs, L1 and L2 in the south corners.
      - Floorplan and global route of ``lpm_pipe``
-     - see below
+     - closed: global route without overflow, routed with no router violation
 
 Second review
 -------------
@@ -105,7 +105,7 @@ A second reading of the plan against the requirements, with six cases.
      - Every staging write and COMMIT gets ERROR while busy. The decision is made in the first data-phase cycle, so
        the transfer right behind an accepted COMMIT already sees busy.
      - ``lpm_top_tb`` runs ``registers`` and ``commit_resets``
-     - see below
+     - passes
    * - R2-2
      - The next update can fill a buffer before the previous token has reached pipe 3, which then never gets the
        first update.
@@ -113,21 +113,21 @@ A second reading of the plan against the requirements, with six cases.
      - The acknowledge rises only 19 edges after the token leaves, once pipe 3's result table is written. The
        engine starts no beat before that.
      - ``lpm_top_tb`` runs ``commit_resets`` (commits back to back without polling) and ``update``
-     - see below
+     - passes
    * - R2-3
      - An asynchronously asserted reset reaches synchronous resets and gate enables at any time in the cycle and
        can leave half of a root write done.
      - high
      - Each reset passes three flops of its own clock, so assertion and release are both synchronous.
      - ``lpm_top_tb`` runs ``core_reset`` and ``both_resets``, and static timing of the reset tree
-     - see below
+     - passes
    * - R2-4
      - A core reset during an update stops the token between pipes, and the replicas then differ for good.
      - high
      - The commit request stays high in ``hclk``, so after the core reset ends the engine runs the same commit
        again from unchanged staging. With both resets together the specification tells software to rewrite the node.
      - ``lpm_top_tb`` runs ``commit_resets`` (``rst_n`` in each cycle of a commit) and ``both_resets``
-     - see below
+     - passes
    * - R2-5
      - The 3 % IR-drop limit is not shared between the levels, whose drops add.
      - medium
@@ -140,7 +140,7 @@ A second reading of the plan against the requirements, with six cases.
      - medium
      - ``ix_err`` and ``ix_corr`` are four bits each, one per level. An event is one lookup with an error at that level.
      - ``lpm_top_tb`` runs ``errors`` and ``vectors_errors``; ``lpm_pipe_tb`` run ``errors``
-     - see below
+     - passes
 
 Third review
 ------------
@@ -163,7 +163,7 @@ A reading of the plan as changed by the two rounds above, by a reviewer who had 
      - high
      - The engine's active state crosses to ``hclk``. Busy holds until the engine is idle and the acknowledge is low.
      - ``lpm_top_tb`` run ``commit_resets`` (``hresetn`` at each step of a commit)
-     - see below
+     - passes
    * - R3-2
      - The plan did not fix when COMMIT and SNAPSHOT set busy, so a transfer right behind them could be decided on
        old state (a torn copy, a torn count, or a COMMIT checked against the old TARGET).
@@ -171,26 +171,26 @@ A reading of the plan as changed by the two rounds above, by a reviewer who had 
      - Each transfer is decided in its first data-phase cycle, from the registers as they stand after the previous
        transfer.
      - ``lpm_top_tb`` run ``registers`` (each back-to-back pair at zero wait)
-     - see below
+     - passes
    * - R3-3
      - Both resets during a commit leave the replicas different with no sign in STATUS.
      - medium
      - The specification states the outcome: software rewrites that node or leaf.
      - ``lpm_top_tb`` run ``both_resets``
-     - see below
+     - passes
    * - R3-4
      - SNAPSHOT and COUNT were accepted while the core is in reset or a snapshot runs.
      - medium
      - SNAPSHOT gets ERROR while ``snap_busy`` or while the core is in reset, and COUNT gets ERROR while ``snap_busy``.
        Snapshot registers have no reset and change only at a copy.
      - ``lpm_top_tb`` runs ``registers`` and ``vectors_errors``
-     - see below
+     - passes
    * - R3-5
      - 364 partition pins do not fit in 17 um of the south edge at one pin per M5 track.
      - medium
      - Pins spread over the centre of the south edge at a two-track pitch, grouped by bus.
      - Bus-plan check on the placed design
-     - see below
+     - passes the bus-plan check: 364 pins over 35 um at a two-track pitch
    * - R3-6
      - Hold at the SRAM pins at FF is not budgeted, about 2,160 pins in the partition.
      - medium
@@ -202,14 +202,14 @@ A reading of the plan as changed by the two rounds above, by a reviewer who had 
      - medium
      - The core reset is staged at each request station.
      - Top placement timing of the reset paths
-     - see below
+     - fixed: the reset paths met timing at placement and routing
    * - R3-8
      - One update station at the middle seam gives hops of 380 to 460 um.
      - medium
      - Kept as one station while placement meets timing on these paths. Stations at every seam are the fix if
        routed timing misses.
      - Top placement timing of the update bus
-     - see below
+     - met at routing with one station
    * - R3-9
      - The IR-drop limit is not split between the levels (as R2-5).
      - medium
