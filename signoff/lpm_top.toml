@@ -41,6 +41,18 @@ lef = "build/flow/lpm_pipe/views/lpm_pipe.lef"
 gds = "build/flow/lpm_pipe/6_final.gds"
 lib = { slow = "build/flow/lpm_pipe/views/lpm_pipe_ss.lib", typical = "build/flow/lpm_pipe/views/lpm_pipe_tt.lib", fast = "build/flow/lpm_pipe/views/lpm_pipe_ff.lib" }
 
+# AHB inputs that the slave never reads: it decodes haddr[7:0] only (a 256-byte window), takes
+# htrans[1] alone to tell a transfer from IDLE or BUSY, and ignores hburst and hprot, as the interface
+# chapter states.
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[8]", "ahb_haddr[9]", "ahb_haddr[10]", "ahb_haddr[11]", "ahb_haddr[12]", "ahb_haddr[13]",
+         "ahb_haddr[14]", "ahb_haddr[15]", "ahb_haddr[16]", "ahb_haddr[17]", "ahb_haddr[18]", "ahb_haddr[19]",
+         "ahb_haddr[20]", "ahb_haddr[21]", "ahb_haddr[22]", "ahb_haddr[23]", "ahb_haddr[24]", "ahb_haddr[25]",
+         "ahb_haddr[26]", "ahb_haddr[27]", "ahb_haddr[28]", "ahb_haddr[29]", "ahb_haddr[30]", "ahb_haddr[31]",
+         "ahb_htrans[0]", "ahb_hburst", "ahb_hprot"]
+reason = "the slave decodes haddr[7:0], needs only htrans[1], and ignores hburst and hprot, as the interface chapter says"
+
 # Scan: the RTL declares the ports and ties scan_out low; the flow swaps the flops and stitches eight chains.
 [[inserted]]
 hold = { scan_en = 0 }
