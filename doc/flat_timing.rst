@@ -81,6 +81,30 @@ The worst path of the whole design is also compared with the worst class, so tha
 Results
 -------
 
+Latest run
+~~~~~~~~~~
+
+``make flat-timing`` on the layouts of commit ``064a9ff`` (both levels rebuilt by ``make flow-pipe flow-top``), with the shift case on the scan flops' SE pins, took 199 s.
+Every class of every mode and corner has a path. The run fails on one figure, the shift FF hold of the port class.
+
+============ ========= ========= ========= ========= ========= ========= ========= =========
+Class        func SS   func SS   func FF   func FF   shift SS  shift SS  shift FF  shift FF
+             setup     hold      setup     hold      setup     hold      setup     hold
+============ ========= ========= ========= ========= ========= ========= ========= =========
+top (a)      14.7      30.6      288.5     10.8      8,312.1   30.6      9,113.7   10.8
+into (b)     13.9      192.4     430.4     78.2      9,125.1   192.4     9,541.6   78.2
+out_of (c)   103.9     70.2      412.2     40.2      9,215.1   70.2      9,523.4   40.2
+inside (d)   9.5       37.9      277.4     11.2      9,120.7   37.9      9,388.6   11.2
+ports (e)    18.5      30.9      209.3     6.8       7,133.4   12.9      7,561.2   **-2.1**
+============ ========= ========= ========= ========= ========= ========= ========= =========
+
+The failing path runs from ``req3_valid`` into ``u_req_west.control_out[3]``.
+Its input delay counts from a reference register inside ``u_pipe3`` (clock at 318.5 ps), since the flat session takes the mean clock arrival over the registers of both levels, while the west register's clock arrives later.
+The top's own sign-off counts from the mean over the top's registers. Which reference a flat run should use is open.
+
+First run
+~~~~~~~~~
+
 The run below read the partition layout whose netlist copy hashes to ``37a1a4d6`` and SPEF to ``72693cd2``, and the top layout whose netlist copy hashes to ``a5f9543d`` and SPEF to ``419744fd`` (``build/flat/summary.txt`` keeps the full hashes).
 The top's own final stage reported 1.9 ps setup at SS and 6.5 ps hold at FF for that layout, with the partition as a timing view.
 The four sessions took 196 s of wall time together (9.4 min of processor time).
