@@ -61,13 +61,23 @@ signoff-early: $(FLOW_BUILD)/lpm_pipe/3_place.odb synth-top
 # the partition through global placement
 flow-ci: place-pipe
 
-# full sign-off of every level, partition first
-signoff: signoff-pipe signoff-top
+# full sign-off of every level, partition first, then the own checks
+# Every step runs even when an earlier one fails, and the target fails at the
+# end if any did, so one run lists all that is open.
+OWN_CHECKS := check-flow check-scan check-reset flat-timing measure
 
-signoff-pipe:
+signoff: flow-pipe flow-top
+	@failed=""; \
+	$(SIGNOFF) run signoff/lpm_pipe.toml -j $(SIGNOFF_CORES) || failed="$$failed lpm_pipe"; \
+	$(SIGNOFF) run signoff/lpm_top.toml -j $(SIGNOFF_CORES) || failed="$$failed lpm_top"; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every level and every own check passed"
+
+signoff-pipe: flow-pipe
 	$(SIGNOFF) run signoff/lpm_pipe.toml -j $(SIGNOFF_CORES)
 
-signoff-top: signoff-pipe
+signoff-top: flow-top
 	$(SIGNOFF) run signoff/lpm_top.toml -j $(SIGNOFF_CORES)
 
 clean:

@@ -5,14 +5,23 @@ Each pipe has its own search partition `lpm_pipe`, a four-level range-search B-t
 The top `lpm_top` holds the request intake, a 32-bit AHB-Lite slave, the update engine that writes all four replicas, the result tables (8 SRAMs) and the long buses between them.
 The four partitions stand in one row along the north edge of the die, and the top takes the south strip.
 
-![Placed top level](doc/img/lpm_top_place.png)
+![Routed top level](doc/img/lpm_top_route.png)
 
 ## Status
 
-This is a placed trial netlist of the full design. It is **not signed off**.
+Both levels are routed to GDS with their views. The design is **not signed off**: the partition passes its sign-off, and the top's whole sign-off has not yet passed.
 
-- Closed: specification, reference model, RTL of both levels at full size, benches, constraints of both modes, synthesis, equivalence of the synthesised netlists, floorplan and placement of both levels.
-- Open: clock trees, routing, GDS, timing views, flat timing, full sign-off. `signoff/pending` lists each open sign-off item with its reason.
+- `lpm_pipe`: `signoff run signoff/lpm_pipe.toml` gives **SIGNOFF PASS** (27 checks passed, none failed) on the layout of commit `064a9ff`. Its figures are in `runs/signoff.csv`.
+- `lpm_top`: routed with no router violation and no overflow. Its whole sign-off run had not finished when these figures were taken, so its verdict is open. An earlier run of its timing and layout groups stopped in the power step on port-buffer names with brackets, which the flow no longer writes.
+- Own checks: flat timing across both levels passes in `func` at SS and FF and fails by 2.1 ps on one port hold in `shift` at FF (`doc/flat_timing.rst`); the scan shift through all 8 top chains and both partition chains, and the four-state reset check, pass (`tests/`); measures in `doc/measures.rst`.
+- Open items with their figures are in `signoff/pending` and in the review table (`doc/design_review.rst`).
+
+Known weaknesses:
+
+- The DRC deck judges a draw of 78 of the partition's 390 windows. A second draw (`--seed 2`) found 16 `M4.W.5` markers on unconnected read-data pins (bits 504 to 511) of the L1 and L2 high memories, whose stand-in GDS is drawn from the kit's LEF because the kit ships none.
+- Every path through a memory is timed on a typical-only view with a 10 % derate, so those slacks are estimates.
+- Top mutants: survivors 0 (four beats sent for a two-beat node, not visible at a port), 23 and 28 (need a double error in one boundary).
+- The top holds about 11,000 hold and edge buffers, so it is 32,594 cells against the 14,000 estimate.
 
 Figures below come from commit `064a9ff` (layouts rebuilt by `make flow-pipe flow-top` there) unless a row says otherwise.
 
@@ -30,11 +39,13 @@ Figures below come from commit `064a9ff` (layouts rebuilt by `make flow-pipe flo
 | Partition utilisation at start | 56 % | 56.0 % | `make check-flow-pipe` |
 | Channels between partitions | at most 8 um | 4.0 um | floorplan |
 | Die | about 3:1 | 1,038.69 x 338.31 um (3.07) | floorplan |
+| Sign-off, `lpm_pipe` | SIGNOFF PASS | SIGNOFF PASS: setup +10.3 ps (SS), hold +11.1 ps (FF), clock skew 14.5 ps, port skew 5.1 ps | `runs/signoff.csv` |
+| Sign-off, `lpm_top` | SIGNOFF PASS | not finished | |
 | Placed setup slack at SS, `lpm_pipe` | at least -44 ps (trial goal) | +20.8 ps placed; +9.4 ps routed (SS), hold +11.2 ps (FF) | `runs/runs.csv` |
 | Placed setup slack at SS, `lpm_top` | at least -44 ps (trial goal) | +7.7 ps placed; +5.6 ps routed (SS), hold +6.6 ps (FF) | `runs/runs.csv` |
 | SLVT share | at most 35 % | 0 % both levels | `make check-flow` |
-| Static IR drop per rail, both levels added | at most 3 % | not run | |
-| Setup and hold, flat, SS and FF | met | not run | |
+| Static IR drop per rail, both levels added | at most 3 % | partition 0.38 %; top not measured | sign-off `ir`; `make measure` |
+| Setup and hold, flat, SS and FF | met | func met (worst +9.5 ps setup, +6.8 ps hold); shift FF port hold -2.1 ps | `make flat-timing` |
 | Mutants caught, `lpm_pipe` | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | `signoff run --only mutants` |
 | Mutants caught, `lpm_top` | 26 of 30 and 14 of 20 | 27 of 30 and 16 of 20 | `signoff run --only mutants` |
 | Line and branch coverage | 90 % | `lpm_pipe` 100 % and 100 %; `lpm_top` 99.3 % and 98.4 % | `signoff run --only coverage` |
@@ -52,8 +63,11 @@ You need these installed tools: `signoff` (the sign-off command), the synthesis,
 | `make bench-fourstate` | Both benches in the four-state simulator |
 | `make synth-pipe synth-top` | Synthesis of each level |
 | `make place-pipe place-top` | Floorplan, scan and placement of each level |
+| `make flow-pipe flow-top` | Each level from synthesis to GDS and views |
+| `make flat-timing` | Both levels timed flat with their parasitics |
+| `make check-scan check-reset measure` | Scan shift through every chain, four-state reset check, layout measures |
 | `make check-flow` | Own checks: utilisation, SLVT share, bus plan, floorplan |
-| `make signoff` | Full sign-off of the partition, then the top |
+| `make signoff` | Both levels rebuilt to GDS, sign-off of the partition, then the top, then every own check |
 
 Make `build/` a link to a folder outside the checkout before you start, for example `ln -s /var/cache/panpipe/build build`.
 A stage is redone only when the content of one of its inputs changes.
