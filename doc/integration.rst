@@ -8,7 +8,7 @@ The function is in the specification chapter and the ports and registers in the 
 Views
 -----
 
-``make`` builds every view under ``build/``. None is committed.
+``make flow-pipe flow-top`` builds these views under ``build/``. None is committed. The top's own abstract and timing views are not written yet.
 
 .. list-table::
    :header-rows: 1
@@ -24,10 +24,10 @@ Views
      - ``build/flow/lpm_top/6_final.gds``
    * - abstract
      - ``build/flow/lpm_pipe/views/lpm_pipe.lef``
-     - ``build/flow/lpm_top/views/lpm_top.lef``
+     - not built yet
    * - timing views
      - ``build/flow/lpm_pipe/views/lpm_pipe_{ss,tt,ff}.lib``
-     - ``build/flow/lpm_top/views/lpm_top_{ss,tt,ff}.lib``
+     - not built yet
    * - parasitics
      - ``build/flow/lpm_pipe/6_final.spef``
      - ``build/flow/lpm_top/6_final.spef``
