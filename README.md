@@ -12,7 +12,7 @@ The four partitions stand in one row along the north edge of the die, and the to
 Both levels are routed to GDS with their views. The design is **not signed off**: the partition passes its sign-off, and the top's whole sign-off has not yet passed.
 
 - `lpm_pipe`: `signoff run signoff/lpm_pipe.toml` gives **SIGNOFF PASS** (27 checks passed, none failed) on the layout of commit `064a9ff`. Its figures are in `runs/signoff.csv`.
-- `lpm_top`: routed with no router violation and no overflow. Its whole sign-off run had not finished when these figures were taken, so its verdict is open. An earlier run of its timing and layout groups stopped in the power step on port-buffer names with brackets, which the flow no longer writes.
+- `lpm_top`: routed with no router violation and no overflow. Its whole sign-off run had passed 14 checks and failed `drc` (M4.W.5 on unconnected stand-in memory pins, M6.W.2 and V7.M7.EN.1 where the top's grid meets the partitions' supply pins) when these figures were taken; power, IR and timing had no verdict yet.
 - Own checks: flat timing across both levels passes in `func` at SS and FF and fails by 2.1 ps on one port hold in `shift` at FF (`doc/flat_timing.rst`); the scan shift through all 8 top chains and both partition chains, and the four-state reset check, pass (`tests/`); measures in `doc/measures.rst`.
 - Open items with their figures are in `signoff/pending` and in the review table (`doc/design_review.rst`).
 
@@ -40,7 +40,7 @@ Figures below come from commit `064a9ff` (layouts rebuilt by `make flow-pipe flo
 | Channels between partitions | at most 8 um | 4.0 um | floorplan |
 | Die | about 3:1 | 1,038.69 x 338.31 um (3.07) | floorplan |
 | Sign-off, `lpm_pipe` | SIGNOFF PASS | SIGNOFF PASS: setup +10.3 ps (SS), hold +11.1 ps (FF), clock skew 14.5 ps, port skew 5.1 ps | `runs/signoff.csv` |
-| Sign-off, `lpm_top` | SIGNOFF PASS | not finished | |
+| Sign-off, `lpm_top` | SIGNOFF PASS | not finished: 14 checks passed, `drc` failed, the rest not reached | `signoff/pending` |
 | Placed setup slack at SS, `lpm_pipe` | at least -44 ps (trial goal) | +20.8 ps placed; +9.4 ps routed (SS), hold +11.2 ps (FF) | `runs/runs.csv` |
 | Placed setup slack at SS, `lpm_top` | at least -44 ps (trial goal) | +7.7 ps placed; +5.6 ps routed (SS), hold +6.6 ps (FF) | `runs/runs.csv` |
 | SLVT share | at most 35 % | 0 % both levels | `make check-flow` |
