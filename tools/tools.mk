@@ -5,6 +5,7 @@
 GATESYN ?= gatesyn
 EQCHECK ?= eqcheck
 PNR ?= laypnr -no_init -no_splash -exit
+PNR_SETTINGS ?= tools/router_settings.tcl
 SIM ?= poppy
 VERILATOR ?= verilator
 YOSYS ?= yosys
