@@ -57,27 +57,48 @@ eqcheck-pipe: $(SYN_DIR)/eq_lpm_pipe/report.json
 eqcheck-top: $(SYN_DIR)/eq_lpm_top/report.json
 
 # prove a netlist equal to its RTL
-# eqcheck refuses paths through a symbolic link (build/ is one) and inputs in its own folder, so it runs in the
-# real folder with its inputs in in/. Scan is held off and scan_out, tied low in the RTL and stitched later, is
+# eqcheck refuses paths through a symbolic link (build/ is one) and inputs in its own folder, so each job runs in
+# the real folder with its inputs in in/. Scan is held off and scan_out, tied low in the RTL and stitched later, is
 # taken off both designs. At the top the partition stays a black box, proved at its own level.
+# $(call eq_job,LEVEL,FOLDER,NETLIST) writes the reference and the netlist copy into FOLDER/in and runs
+# tools/eqcheck_LEVEL.yaml in FOLDER, with the synthesis stages of LEVEL as hints.
+define eq_job
+	@test -s $(3) || { echo "eqcheck: no netlist $(3)"; exit 1; }
+	@rm -rf $(2) && mkdir -p $(2)/in
+	@$(GATESYN) ref --top $(1) $(addprefix --lib ,$(EQ_LIBERTY)) $(if $(filter lpm_top,$(1)),--blackbox lpm_pipe) \
+		--remove-port scan_out --threads 4 -I $(firstword $(call design_list,$(1),inc)) \
+		--findings $(2)/in/findings.txt -o $(2)/in/ref.v $(call design_list,$(1),files) \
+		> $(2)/ref.log 2>&1 || { tail -20 $(2)/ref.log; exit 1; }
+	@perl -0pe 's/\bscan_out\s*,\s*(?=[^;]*\);)|,\s*scan_out\b(?=\s*\);)//; s/\boutput\s+(\[\d+:0\]\s+)?scan_out;/wire $$1scan_out;/' \
+		$(3) > $(2)/in/net.v
+	@cp -r $(SYN_DIR)/$(1)/stages $(2)/in/stages
+	@sed "s|@LIBERTY@|$(EQ_LIBERTY_LIST)|" tools/eqcheck_$(1).yaml > $(2)/job.yaml
+	@cd $$(readlink -f $(2)) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
+		tail -1 run.log; if [ $$status -ne 0 ]; then mv report.json report.failed.json; fi; exit $$status
+endef
+
+# synthesised netlists
 $(SYN_DIR)/eq_%/report.json: $(SYN_DIR)/%/synth.v tools/eqcheck_%.yaml
 	@echo "eqcheck: $* netlist against its RTL"
-	@rm -rf $(SYN_DIR)/eq_$* && mkdir -p $(SYN_DIR)/eq_$*/in
-	@$(GATESYN) ref --top $* $(addprefix --lib ,$(EQ_LIBERTY)) $(if $(filter lpm_top,$*),--blackbox lpm_pipe) \
-		--remove-port scan_out --threads 4 -I $(firstword $(call design_list,$*,inc)) \
-		--findings $(SYN_DIR)/eq_$*/in/findings.txt -o $(SYN_DIR)/eq_$*/in/ref.v $(call design_list,$*,files) \
-		> $(SYN_DIR)/eq_$*/ref.log 2>&1 || { tail -20 $(SYN_DIR)/eq_$*/ref.log; exit 1; }
-	@perl -0pe 's/\bscan_out\s*,\s*(?=[^;]*\);)|,\s*scan_out\b(?=\s*\);)//; s/\boutput\s+(\[\d+:0\]\s+)?scan_out;/wire $$1scan_out;/' \
-		$(SYN_DIR)/$*/synth.v > $(SYN_DIR)/eq_$*/in/net.v
-	@cp -r $(SYN_DIR)/$*/stages $(SYN_DIR)/eq_$*/in/stages
-	@sed "s|@LIBERTY@|$(EQ_LIBERTY_LIST)|" tools/eqcheck_$*.yaml > $(SYN_DIR)/eq_$*/job.yaml
-	@cd $$(readlink -f $(SYN_DIR)/eq_$*) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
-		tail -1 run.log; if [ $$status -ne 0 ]; then mv report.json report.failed.json; fi; exit $$status
+	$(call eq_job,$*,$(SYN_DIR)/eq_$*,$(SYN_DIR)/$*/synth.v)
+
+# final netlists
+# The routed netlist beside the final layout, with stitched scan chains, clock trees and hold buffers, against the
+# same RTL and job as the synthesised one. The layout stage writes the netlist with its database.
+# Filler and tap cells stay in the copy: they have no pins, and eqcheck drops them and counts them in its verdict.
+EQ_FINAL_DIR := $(SYN_DIR)/equiv_final
+EQ_LAYOUT_DIR := build/flow
+$(EQ_FINAL_DIR)/%/report.json: $(EQ_LAYOUT_DIR)/%/6_final.odb $(SYN_DIR)/%/synth.v tools/eqcheck_%.yaml
+	@echo "eqcheck: $* final netlist against its RTL"
+	$(call eq_job,$*,$(EQ_FINAL_DIR)/$*,$(EQ_LAYOUT_DIR)/$*/6_final.v)
 
 # names the rest of the repository uses
-.PHONY: equiv-pipe equiv-top tools-check
+.PHONY: equiv-pipe equiv-top equiv-final-pipe equiv-final-top equiv-final tools-check
 equiv-pipe: eqcheck-pipe
 equiv-top: eqcheck-top
+equiv-final-pipe: $(EQ_FINAL_DIR)/lpm_pipe/report.json
+equiv-final-top: $(EQ_FINAL_DIR)/lpm_top/report.json
+equiv-final: equiv-final-pipe equiv-final-top
 
 # the installed tools that the build needs
 tools-check:
