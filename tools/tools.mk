@@ -92,10 +92,19 @@ $(EQ_FINAL_DIR)/%/report.json: $(EQ_LAYOUT_DIR)/%/6_final.odb $(SYN_DIR)/%/synth
 	@echo "eqcheck: $* final netlist against its RTL"
 	$(call eq_job,$*,$(EQ_FINAL_DIR)/$*,$(EQ_LAYOUT_DIR)/$*/6_final.v)
 
+# placed netlist
+# The last netlist of the flow that CI runs: the partition after placement,
+# with its scan chains stitched.
+EQ_PLACE_DIR := $(SYN_DIR)/equiv_place
+$(EQ_PLACE_DIR)/%/report.json: $(EQ_LAYOUT_DIR)/%/3_place.odb $(SYN_DIR)/%/synth.v tools/eqcheck_%.yaml
+	@echo "eqcheck: $* placed netlist against its RTL"
+	$(call eq_job,$*,$(EQ_PLACE_DIR)/$*,$(EQ_LAYOUT_DIR)/$*/3_place.v)
+
 # names the rest of the repository uses
-.PHONY: equiv-pipe equiv-top equiv-final-pipe equiv-final-top equiv-final tools-check
+.PHONY: equiv-pipe equiv-top equiv-place-pipe equiv-final-pipe equiv-final-top equiv-final tools-check
 equiv-pipe: eqcheck-pipe
 equiv-top: eqcheck-top
+equiv-place-pipe: $(EQ_PLACE_DIR)/lpm_pipe/report.json
 equiv-final-pipe: $(EQ_FINAL_DIR)/lpm_pipe/report.json
 equiv-final-top: $(EQ_FINAL_DIR)/lpm_top/report.json
 equiv-final: equiv-final-pipe equiv-final-top
