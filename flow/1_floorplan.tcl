@@ -10,6 +10,7 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 read_slow_libs
 read_verilog $netlist
 link_design $design
+router_settings
 read_sdc $sdc_file
 set block [ord::get_db_block]
 set db [ord::get_db]

@@ -52,6 +52,7 @@ proc read_stage {name corners {tree_built 1}} {
   set ::clock_tree_built $tree_built
   read_corner_libs $corners
   read_db $::build_dir/$name.odb
+  router_settings
   read_constraints
   source $::platform_dir/setRC.tcl
   set_wire_rc -clock -layer $::clock_rc_layer

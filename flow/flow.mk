@@ -7,7 +7,7 @@ FLOW_BUILD := build/flow
 FLOW_THREADS ?= 8
 VIEWER ?= openroad -no_splash -exit
 KIT_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
-FLOW_COMMON := flow/setup.tcl flow/pins.tcl flow/grid.tcl plan/bus_plan.tsv
+FLOW_COMMON := flow/setup.tcl flow/pins.tcl flow/grid.tcl plan/bus_plan.tsv $(PNR_SETTINGS)
 PIPE_VIEWS := $(addprefix $(FLOW_BUILD)/lpm_pipe/views/,lpm_pipe.lef lpm_pipe_ss.lib lpm_pipe_tt.lib lpm_pipe_ff.lib)
 
 .PHONY: floorplan-pipe scan-pipe place-pipe abstract-pipe picture-pipe
@@ -59,7 +59,7 @@ define flow_run
 	@$(if $(PNR),,echo "flow: PNR, the router's command, is not set"; exit 1)
 	@mkdir -p $(FLOW_BUILD)/$(1)
 	@echo "flow: $(1) $(or $(4),$(2))"
-	@cd $(FLOW_BUILD)/$(1) && FLOW_LEVEL=$(1) FLOW_REPO=$(CURDIR) FLOW_BUILD=$(abspath $(FLOW_BUILD)) FLOW_THREADS=$(FLOW_THREADS) $(3) \
+	@cd $(FLOW_BUILD)/$(1) && FLOW_LEVEL=$(1) FLOW_REPO=$(CURDIR) FLOW_BUILD=$(abspath $(FLOW_BUILD)) FLOW_THREADS=$(FLOW_THREADS) FLOW_ROUTER_SETTINGS=$(abspath $(PNR_SETTINGS)) $(3) \
 		$(PNR) $(CURDIR)/flow/$(2).tcl > $(or $(4),$(2)).log 2>&1 || { tail -30 $(or $(4),$(2)).log; exit 1; }
 	@grep -E '^[a-z0-9_]+: ' $(FLOW_BUILD)/$(1)/$(or $(4),$(2)).log | grep -v -E '^(read|wrote) ' || true
 endef
@@ -116,6 +116,9 @@ $(FLOW_BUILD)/%/5_route.odb: $(FLOW_BUILD)/%/5_route.sha
 	$(call flow_run,$*,5_route)
 $(FLOW_BUILD)/%/6_final.odb: $(FLOW_BUILD)/%/6_final.sha
 	$(call flow_run,$*,6_final)
+# The final stage writes the netlist and parasitics with its database.
+$(FLOW_BUILD)/%/6_final.v $(FLOW_BUILD)/%/6_final.spef $(FLOW_BUILD)/%/6_final.def: $(FLOW_BUILD)/%/6_final.odb
+	@test -f $@ || { echo "flow: $@ was not written"; exit 1; }
 $(FLOW_BUILD)/lpm_pipe/lpm_pipe.lef: $(FLOW_BUILD)/lpm_pipe/abstract.sha
 	$(call flow_run,lpm_pipe,abstract)
 
@@ -192,7 +195,7 @@ check-level-%:
 	$(call check_run,$(CHECK_UTILISATION_$*) CHECK_LEFS="$(CHECK_LEFS_$*)",check_utilisation)
 	$(call check_run,CHECK_DEF=$(FLOW_BUILD)/$*/3_place.def CHECK_LEFS="$(CHECK_LEFS_$*)",check_vt)
 	$(call check_run,CHECK_DEF=$(FLOW_BUILD)/$*/3_place.def CHECK_LEFS="$(CHECK_LEFS_$*)" CHECK_PLAN=plan/bus_plan.tsv CHECK_LEVEL=$*,check_bus_plan)
-	$(call check_run,CHECK_DEF=$(FLOW_BUILD)/$*/3_place.def CHECK_LEFS="$(CHECK_LEFS_$*)" CHECK_TOP_LAYER=$(CHECK_TOP_LAYER_$*) CHECK_HALO=2.0 CHECK_CONFIG=flow/$*.cfg.tcl,check_floorplan)
+	$(call check_run,CHECK_DEF=$(FLOW_BUILD)/$*/3_place.def CHECK_LEFS="$(CHECK_LEFS_$*)" CHECK_TOP_LAYER=$(CHECK_TOP_LAYER_$*) CHECK_HALO=2.0 CHECK_CONFIG=flow/$*.cfg.tcl CHECK_OUTLINE=plan/outline.tsv CHECK_LEVEL=$*,check_floorplan)
 
 # Each check once on a bad input from tests/cases: the target passes only
 # when every one of them fails. The bus plan case needs the placed top.
@@ -201,4 +204,5 @@ check-flow-demos: $(FLOW_BUILD)/lpm_top/3_place.odb
 	$(call check_demo,CHECK_DEF=tests/cases/flow_vt_slvt.def CHECK_LEFS="",check_vt)
 	$(call check_demo,CHECK_DEF=$(FLOW_BUILD)/lpm_top/3_place.def CHECK_LEFS="$(CHECK_LEFS_lpm_top)" CHECK_PLAN=tests/cases/flow_bus_plan_wrong_edge.tsv CHECK_LEVEL=lpm_top,check_bus_plan)
 	$(call check_demo,CHECK_DEF=tests/cases/flow_floorplan_pins_out.def CHECK_LEFS="$(KIT_LEF_DIR)/fakeram_256x128.lef" CHECK_TOP_LAYER=M6 CHECK_HALO=2.0 CHECK_CONFIG=flow/lpm_pipe.cfg.tcl,check_floorplan)
+	$(call check_demo,CHECK_DEF=$(FLOW_BUILD)/lpm_pipe/3_place.def CHECK_LEFS="$(CHECK_LEFS_lpm_pipe)" CHECK_TOP_LAYER=M6 CHECK_HALO=2.0 CHECK_CONFIG=flow/lpm_pipe.cfg.tcl CHECK_OUTLINE=tests/cases/flow_outline_wide.tsv CHECK_LEVEL=lpm_pipe,check_floorplan)
 	@echo "demo: PASS every check failed on its bad input"

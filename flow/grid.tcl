@@ -25,26 +25,31 @@ if {$design eq "lpm_pipe"} {
 
 } else {
 
-  # Top: rails on M1 and M2 and M5 straps in the strip, under a mesh of M8
-  # and M9 over the whole die.
+  # Top: rails on M1 and M2, M5 and M6 straps as in the partition, M7
+  # straps over the whole die, and a mesh of M8 and M9. A via stack from
+  # M5 straight to M8 leaves M6 and M7 pads as tall as an M8 strap, which
+  # break the deck's M6 width and V7 enclosure rules, so every layer from
+  # M5 up carries straps of its own. The partitions obstruct M5 and M6, so
+  # those straps stop at their edges.
   define_pdn_grid -name core -voltage_domains CORE
   add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
   add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
   add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+  add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
   add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0
   add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0
   add_pdn_connect -grid core -layers {M1 M2}
   add_pdn_connect -grid core -layers {M2 M5}
-  add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
-  # The deck wants wider cut spacing above M8 than pdngen's default array.
+  add_pdn_connect -grid core -layers {M5 M6}
+  # The cut pitches keep the V6 and V8 cuts at the deck's spacing.
+  add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+  add_pdn_connect -grid core -layers {M7 M8}
   add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-  # Partitions: M7 straps join their M6 pins to the M8 mesh. The cut pitch
-  # keeps the V6 cuts at the deck's spacing.
+  # Partitions: the core's M7 straps land on their M6 supply pins.
   define_pdn_grid -name partitions -voltage_domains CORE -macro -cells [list $partition_master] -halo 0
-  add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
   add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
-  add_pdn_connect -grid partitions -layers {M7 M8}
 
   # result tables: M4 supply bars meet the M5 straps
   define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeram.*} -halo $macro_halo

@@ -48,10 +48,20 @@ proc read_slow_libs {} {
   }
 }
 
+# source the router's own settings
+# The make file may name a file of settings that only this router takes.
+# Each stage sources it once the design is loaded.
+proc router_settings {} {
+  if {[info exists ::env(FLOW_ROUTER_SETTINGS)] && $::env(FLOW_ROUTER_SETTINGS) ne ""} {
+    source $::env(FLOW_ROUTER_SETTINGS)
+  }
+}
+
 # read the stage before
 proc read_checkpoint {name} {
   read_slow_libs
   read_db $::build_dir/$name.odb
+  router_settings
   read_sdc $::sdc_file
   set_slow_derates
   source $::platform_dir/setRC.tcl

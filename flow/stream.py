@@ -19,6 +19,7 @@ metal_layers = [19, 20, 30, 40, 50, 60, 70, 80, 90]
 DRAWN = 0
 PIN = 251
 PIN_NAME = "pin"
+INSTANCE_NAME = "instance"
 
 # End spacing on the memories' pin layer (M4), from the flow's DRC deck:
 # 40 nm between facing ends (M4.S.2), counted also between shapes up to
@@ -26,11 +27,15 @@ PIN_NAME = "pin"
 END_SPACE = {40: 0.040}
 END_REACH = {40: 0.096}
 
+# Least length of a horizontal M4 shape (M4.W.5); the abstracts' pins are
+# 24 or 36 nm long.
+MIN_LENGTH = {40: 0.044}
+
 
 # reader options from the kit's technology file
 # LEF paths are given in full, since the technology file counts its own
 # from the folder of the DEF.
-def reader_options(lefs, pin_names=False):
+def reader_options(lefs, pin_names=False, instance_names=False):
     technology = db.Technology()
     technology.load(os.path.join(platform_dir, "KLayout", "asap7.lyt"))
     options = technology.load_layout_options
@@ -44,6 +49,8 @@ def reader_options(lefs, pin_names=False):
     config.produce_obstructions = False
     if pin_names:
         config.pin_property_name = PIN_NAME
+    if instance_names:
+        config.instance_property_name = INSTANCE_NAME
     options.lefdef_config = config
     return options
 
@@ -129,6 +136,73 @@ def drop_properties(layout, cell):
                 shape.prop_id = 0
 
 
+# memory pins that no wire reaches
+# A net with one pin gets no wire, so the pin keeps its drawn length. The
+# DEF's nets give, for each memory instance, the pins on such nets.
+def unrouted_pins(def_path, masters):
+    with open(def_path) as channel:
+        text = channel.read()
+    components = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
+    memories = {}
+    for match in re.finditer(r"^\s*-\s+(\S+)\s+(\S+)", components, re.M):
+        if match.group(2) in masters:
+            memories[match.group(1).replace("\\", "")] = match.group(2)
+    nets = text[text.index("\nNETS"):text.index("END NETS")]
+    found = {}
+    for net in re.split(r"\n\s*-\s+", nets)[1:]:
+        pins = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", net.split("+ ROUTED")[0])
+        if len(pins) == 1 and pins[0][0].replace("\\", "") in memories:
+            found.setdefault(pins[0][0].replace("\\", ""), set()).add(pins[0][1])
+    return found
+
+
+# pin boxes of each memory cell on the pin layers, by pin name
+def pin_boxes(layout, cell, supplies):
+    boxes = {}
+    for layer in MIN_LENGTH:
+        pin_index = layout.find_layer(layer, PIN)
+        if pin_index is None:
+            continue
+        for shape in cell.shapes(pin_index).each():
+            name = shape.property(PIN_NAME)
+            if shape.is_box() and name not in supplies:
+                boxes.setdefault(name, []).append((layer, shape.dbox))
+    return boxes
+
+
+# Lengthen unrouted memory pins outward.
+# The memories' signal pins are shorter than M4.W.5 allows; a routed pin is
+# covered by its wire, an unrouted one is drawn out past the macro's edge
+# to the least length in the level's own cell. Inward, it would come too
+# near the supply bars in line with it.
+def lengthen_unrouted(layout, top, cells, boxes, unrouted):
+    lengthened = 0
+    for instance in top.each_inst():
+        master = instance.cell.name
+        name = str(instance.property(INSTANCE_NAME) or "").replace("\\", "")
+        if master not in boxes or name not in unrouted:
+            continue
+        outline = cells[master]
+        for pin in sorted(unrouted[name]):
+            if pin not in boxes[master]:
+                sys.exit(f"stream: FAIL no shape for pin {pin} of {name}")
+            for layer, box in boxes[master][pin]:
+                length = MIN_LENGTH[layer]
+                if box.width() >= length - 1e-6:
+                    continue
+                if abs(box.left - outline.left) < 1e-6:
+                    patch = db.DBox(box.right - length, box.bottom, box.right, box.top)
+                elif abs(box.right - outline.right) < 1e-6:
+                    patch = db.DBox(box.left, box.bottom, box.left + length, box.top)
+                else:
+                    sys.exit(f"stream: FAIL pin {pin} of {name} is not on the west or east edge")
+                top.shapes(layout.layer(layer, DRAWN)).insert(patch.transformed(instance.dcplx_trans))
+                lengthened += 1
+    for instance in top.each_inst():
+        instance.prop_id = 0
+    return lengthened
+
+
 technology_lef = os.path.join(platform_dir, "lef", "asap7_tech_1x_201209.lef")
 cell_lefs = [os.path.join(platform_dir, "lef", f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("R", "L", "SL")]
 cell_gds = [os.path.join(platform_dir, "gds", f"asap7sc7p5t_28_{vt}_220121a.gds") for vt in ("R", "L", "SL")]
@@ -140,8 +214,12 @@ macros = db.Layout()
 for lef in macro_lefs:
     macros.read(lef, reader_options([technology_lef], pin_names=True))
 supplies = supply_pins(macro_lefs)
+memory_pins = {}
+memory_outlines = {}
 for cell in macros.each_cell():
     if not cell.name.startswith("VIA"):
+        memory_pins[cell.name] = pin_boxes(macros, cell, supplies)
+        memory_outlines[cell.name] = cell.dbbox()
         print(f"stream: memory {cell.name}, {pull_back_supplies(macros, cell, supplies)} supply bar ends pulled back")
         print(f"stream: memory {cell.name}, {draw_pins(macros, cell)} pin shapes drawn")
         drop_properties(macros, cell)
@@ -150,10 +228,12 @@ print(f"stream: wrote {macro_gds_file}")
 
 # read the routed design
 layout = db.Layout()
-layout.read(def_file, reader_options([technology_lef] + cell_lefs + macro_lefs + block_lefs))
+layout.read(def_file, reader_options([technology_lef] + cell_lefs + macro_lefs + block_lefs, instance_names=True))
 top = layout.cell(design)
 if top is None:
     sys.exit(f"stream: FAIL no cell {design} in {def_file}")
+unrouted = unrouted_pins(def_file, set(memory_pins))
+print(f"stream: {lengthen_unrouted(layout, top, memory_outlines, memory_pins, unrouted)} unrouted memory pins lengthened in {design}")
 
 # Replace every cell's abstract by its layout: empty the cells, then read
 # the kit's cell layouts and the memories' into the same library. Via

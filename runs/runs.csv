@@ -18,3 +18,4 @@ pipe_memory_bars_before,lpm_pipe,6_final,12.6,0.0,11.4,0,84,3696.7,pipe_memory_b
 pipe_memory_bars,lpm_pipe,6_final,12.6,0.0,11.4,0,0,3696.7,pipe_memory_bars.rst
 pipe_scan_tie,lpm_pipe,6_final,9.4,0.0,11.2,0,0,3707.5,scan_output_ties.rst
 top_scan_tie,lpm_top,6_final,5.6,0.0,6.6,0,0,4514.4,scan_output_ties.rst
+top_grid_buffers,lpm_top,6_final,34.7,0.0,8.6,0,not run,3690.9,top_grid_buffers.rst

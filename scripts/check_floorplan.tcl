@@ -147,8 +147,49 @@ if {![regexp {set signal_layers M\d+-(M\d+)} $config -> configured] || $configur
   failure "flow settings route signals up to [expr {[info exists configured] ? $configured : {an unknown layer}}], want $::env(CHECK_TOP_LAYER)"
 }
 
+# frozen outline: die and hardened blocks as the outline file lists them
+# Rows are level, item (die or an instance), x, y, width and height in um.
+if {[info exists ::env(CHECK_OUTLINE)]} {
+  if {![info exists ::env(CHECK_LEVEL)]} {
+    check_fail floorplan "CHECK_OUTLINE is set without CHECK_LEVEL"
+  }
+  set channel [open $::env(CHECK_OUTLINE) r]
+  set rows 0
+  while {[gets $channel line] >= 0} {
+    if {[string match "#*" $line] || [string trim $line] eq "" || [string match "level\t*" $line]} {
+      continue
+    }
+    lassign [split $line "\t"] level item x y width height
+    if {$level ne $::env(CHECK_LEVEL)} {
+      continue
+    }
+    incr rows
+    if {$item eq "die"} {
+      set box $die
+    } else {
+      set inst [$block findInst $item]
+      if {$inst eq "NULL"} {
+        failure "outline lists $item, which the layout does not hold"
+        continue
+      }
+      set box [$inst getBBox]
+    }
+    set found [list [um [$box xMin]] [um [$box yMin]] [um [expr {[$box xMax] - [$box xMin]}]] [um [expr {[$box yMax] - [$box yMin]}]]]
+    foreach want [list $x $y $width $height] have $found name {x y width height} {
+      if {abs($want - $have) > 0.0005} {
+        failure "$item $name [format %.3f $have] um, the frozen outline has $want um"
+      }
+    }
+  }
+  close $channel
+  if {$rows == 0} {
+    failure "outline file has no row for $::env(CHECK_LEVEL)"
+  }
+  puts "floorplan: $rows outline items compared with $::env(CHECK_OUTLINE)"
+}
+
 if {$failures > 0} {
   puts "floorplan: FAIL $failures findings"
   exit 1
 }
-puts "floorplan: PASS orientations, pin sides, keep-outs and layers"
+puts "floorplan: PASS orientations, pin sides, keep-outs, layers[expr {[info exists ::env(CHECK_OUTLINE)] ? { and outline} : {}}]"
