@@ -22,6 +22,9 @@ include tests/tests.mk
 include scripts/flat.mk
 include scripts/measure.mk
 
+# hand-off views of both levels
+include flow/handoff.mk
+
 SIGNOFF ?= signoff
 SIGNOFF_BUILD := build/signoff
 SIGNOFF_CORES ?= 8
@@ -33,9 +36,9 @@ all: flow-place
 
 # the test that CI runs
 # Model, vectors, benches, sign-off's source checks and mutants, the partition
-# placed, equivalence of the synthesised netlists, the early constraint checks
+# placed, equivalence of its placed netlist, the early constraint checks
 # of both levels and the own layout checks.
-test: lock model-test vectors-check bench signoff-ci flow-ci equiv-pipe signoff-early check-flow-pipe
+test: lock model-test vectors-check bench signoff-ci flow-ci equiv-place-pipe signoff-early check-flow-pipe
 	@echo "test: every step passed"
 
 lock:
@@ -64,7 +67,7 @@ flow-ci: place-pipe
 # full sign-off of every level, partition first, then the own checks
 # Every step runs even when an earlier one fails, and the target fails at the
 # end if any did, so one run lists all that is open.
-OWN_CHECKS := check-flow check-scan check-reset flat-timing measure
+OWN_CHECKS := check-flow check-scan check-reset equiv-final flat-timing measure
 
 signoff: flow-pipe flow-top
 	@failed=""; \

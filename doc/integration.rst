@@ -5,37 +5,121 @@ Panpipe-LPM is delivered as one hard macro, ``lpm_top``, that holds four placed 
 This chapter tells you what you need to place it in the chip, connect it and bring it up.
 The function is in the specification chapter and the ports and registers in the interface chapter.
 
-Views
------
+Hand-off views
+--------------
 
-``make flow-pipe flow-top`` builds these views under ``build/``. None is committed. The top's own abstract and timing views are not written yet.
+``make handoff`` builds both levels from the checkout and writes the views that chip integration needs.
+It then copies them into ``build/handoff/lpm_pipe/`` and ``build/handoff/lpm_top/``.
+None of these files is committed.
+Each folder holds the files below, where ``LEVEL`` is the name of the folder.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
-     - ``lpm_pipe``
-     - ``lpm_top``
-   * - netlist
-     - ``build/flow/lpm_pipe/6_final.v``
-     - ``build/flow/lpm_top/6_final.v``
-   * - layout
-     - ``build/flow/lpm_pipe/6_final.gds``
-     - ``build/flow/lpm_top/6_final.gds``
-   * - abstract
-     - ``build/flow/lpm_pipe/views/lpm_pipe.lef``
-     - not built yet
-   * - timing views
-     - ``build/flow/lpm_pipe/views/lpm_pipe_{ss,tt,ff}.lib``
-     - not built yet
-   * - parasitics
-     - ``build/flow/lpm_pipe/6_final.spef``
-     - ``build/flow/lpm_top/6_final.spef``
-   * - constraints
-     - ``constraints/lpm_pipe.sdc``
-     - ``constraints/lpm_top.sdc``
+   * - file
+     - content
+     - corner
+     - mode
+   * - ``LEVEL.gds``
+     - final layout with the kit's cells and the memories, which are drawn from their abstracts because the kit has no layout for them; ``lpm_top`` holds the layout of ``lpm_pipe`` four times
+     - none
+     - none
+   * - ``LEVEL.lef``
+     - abstract with the signal pins and the supply pins ``VDD`` and ``VSS``, and every layer in use blocked over the outline
+     - none
+     - none
+   * - ``LEVEL_ss.lib``
+     - timing model
+     - SS, 0.63 V, 100 C
+     - functional clocks, ``scan_en`` free
+   * - ``LEVEL_tt.lib``
+     - timing model
+     - TT, 0.70 V, 25 C
+     - functional clocks, ``scan_en`` free
+   * - ``LEVEL_ff.lib``
+     - timing model
+     - FF, 0.77 V, 0 C
+     - functional clocks, ``scan_en`` free
+   * - ``LEVEL.v``
+     - final netlist, fill and tap cells included
+     - none
+     - none
+   * - ``LEVEL.spef``
+     - parasitics extracted from the final layout
+     - every corner, since the kit has one set of extraction rules
+     - none
+   * - ``LEVEL_func.sdc``
+     - constraints as the timer reads them on the extracted layout
+     - SS
+     - ``func``
+   * - ``LEVEL_shift.sdc``
+     - constraints as the timer reads them on the extracted layout
+     - SS
+     - ``shift``
+   * - ``bus_plan.tsv``
+     - bus plan of both levels: route, layer, stations, repeaters and pins of each bus
+     - none
+     - none
+   * - ``flat_timing_summary.txt``
+     - worst slack of flat timing across both levels with extracted parasitics
+     - SS and FF
+     - ``func`` and ``shift``
+   * - ``manifest.tsv``
+     - name, size in bytes and SHA-256 of every other file in the folder
+     - none
+     - none
 
-The SRAM timing views of the kit are typical only. Every path through an SRAM is timed with a 10 % derate on that view, and its slack is an estimate.
+Timing models
+~~~~~~~~~~~~~
+
+Each timing model is written in a session that loads only its own corner.
+With several corners loaded, the FF model would take the SS clock-to-output times and hide hold misses at the level above.
+The models are written from the constraints without their driving cells, because a driving cell on the clock port adds its delay to every arc.
+They use the functional clock periods (888.8 ps for ``clk`` and 2.5 ns for ``hclk``) with ``scan_en`` left free, so their arcs cover the shift paths as well.
+
+The memories have a typical timing view only.
+Every corner's model times them on that view with the 10 % derate, so the arcs through a memory are estimates.
+
+The ``lpm_pipe`` files are the same views that ``lpm_top`` was placed and routed against.
+
+Abstracts
+~~~~~~~~~
+
+- ``lpm_pipe.lef`` has its supply pins on M6, where the M7 straps of the top land.
+- ``lpm_top.lef`` has its supply pins on the M9 straps, where the chip's power grid connects.
+- Every layer in use is blocked over the outline of each block, except at its pins.
+
+Constraints
+~~~~~~~~~~~
+
+The SDC files come from the level's file in ``constraints/`` with ``LPM_MODE`` set to the mode.
+The timer reads that file on the layout extracted at SS and writes it out again with the driving cells, loads, port delays and exceptions in place.
+The reference pin of each port delay is the register clock pin nearest the mean clock arrival at SS.
+Those names come from the final netlist, so read each SDC with the ``LEVEL.v`` in the same folder.
+
+The input and output delays of ``lpm_pipe_func.sdc`` are the port budgets of the partition, one set for all four placements.
+
+Parasitics
+~~~~~~~~~~
+
+``lpm_top.spef`` covers the nets of the top only.
+For flat timing, read ``lpm_pipe.spef`` once for each of ``u_pipe0`` to ``u_pipe3``.
+
+Checks
+~~~~~~
+
+``make handoff`` fails if a file is missing.
+It also checks each level against its final netlist:
+
+- The signal pins of the LEF are exactly the ports of the netlist (364 bits for ``lpm_pipe`` and 662 for ``lpm_top``).
+- The LEF has the supply pins ``VDD`` and ``VSS``.
+- The open timer reads every timing model, and the pins of each model are exactly the ports of the netlist.
+
+``make handoff-demo`` shows that this check fails on a LEF with one pin removed and on a Liberty file that is cut short.
+
+If the inputs of flat timing have changed, ``make handoff`` runs ``make flat-timing`` again.
+A timing miss does not stop the copy, and the summary shows the miss.
+A timing session that ends without a verdict fails the target.
 
 Placement in the chip
 ---------------------
