@@ -18,14 +18,17 @@ The results go to ``build/flat``:
 ================================= ================================================================
 File                              Contents
 ================================= ================================================================
-``summary.txt``                   input hashes, worst slack per class, annotation, clock latency
+``summary.txt``                   input hashes, worst slack per class, port delay reference, annotation, clock latency
 ``paths_MODE_CORNER.txt``         worst setup and hold path of every class, clock paths expanded
+``reference_MODE_CORNER.txt``     reference register of each clock, its clock arrival, and the register set it is taken over
+``constraints_MODE_CORNER.sdc``   the constraints as the session holds them, port delays with their reference pins
 ``clock_MODE_CORNER.txt``         clock latency by level, and the timer's own skew report
 ``unannotated_MODE_CORNER.txt``   drivers that the parasitics leave out
 ``MODE_CORNER.log``               the session's log
 ================================= ================================================================
 
 The target fails when a class has negative slack or no path at all, when an input file is missing, when the parasitics cover less than 99 % of the nets of any level or instance, when a path outside the five classes is worse than every class, or when a register gets no rising clock edge.
+It also fails when a top port delay counts from anything but a register of the top's reference set (see Port delay reference).
 A session that stops without a verdict fails too.
 
 ``make flat-timing FLAT_TOP=0`` times the partition alone with its own constraints and writes to ``build/flat/partition``.
@@ -54,10 +57,56 @@ The netlist copies leave out fill and tap cells, which have no pins and make up 
 The copies also keep the inputs fixed while the flow rewrites a level.
 
 The flow extracts one SPEF per level, since the kit has one RC set, so SS and FF read the same parasitics.
-The SPEF files are read before the SDC, so that the SDC measures the port budgets from the mean clock arrival of the extracted tree.
+The SPEF files are read before the SDC, so that the SDC measures the port budgets on the extracted tree.
 ``clock_tree_built`` is set, ``LPM_VIEWS`` is left unset, and every clock is propagated.
 The SDC sets 5 % early and late derates on cells and nets and 10 % on ``fakeram7_2048x39``.
 The script adds 10 % on ``fakeram7_64x256`` and ``fakeram_256x128``, which the top's SDC does not name.
+
+Port delay reference
+--------------------
+
+The top's ports (``req*``, ``rsp*``, ``ahb_*``, ``scan_*``) belong to the top.
+Their input and output delays therefore count from the reference that the top's own sign-off uses: the mean clock arrival of the top's own registers, in each corner and mode.
+The partition port paths are register-to-register paths in the flat netlist and need no reference.
+
+The SDC sets each port delay against the register whose clock arrival lies nearest the mean, and takes that mean when it is read, over every register that the clock reaches.
+The arrival of a register is midway between its early and late arrival.
+The reference follows the extracted tree: the register is chosen again at each corner, and the port delays move with its clock arrival.
+In the top's sign-off each partition and each memory is a macro, and the mean is taken over the top's standard-cell registers alone.
+The flat session holds the registers of both levels, so the script does the following while the SDC is read:
+
+* It disables the input of the first clock buffer inside each ``u_pipe`` instance (4 pins) and the ``clk`` pins of the 56 memories, so that no partition register or memory gets a clock arrival.
+* In ``shift`` it holds the ``SE`` pins of the clock gates at 0, so that the registers behind a gate count, as they do in the top's sign-off (see Registers behind clock gates in shift).
+
+The script enables these pins again before any path is timed.
+It then reads the port delays back with ``write_sdc`` and fails unless every one of them counts from a register of the top's set.
+
+========= ============================== ======================================================
+Clock     Register set                   Count (latest run)
+========= ============================== ======================================================
+``clk``   top registers on ``clk``       4,728 (clock gates and the 8 result-table memories left out)
+``hclk``  top registers on ``hclk``      571
+========= ============================== ======================================================
+
+The top's sign-off records the same counts, 4,728 and 571, on the layouts of commit ``064a9ff``.
+
+Comparison with the top's sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's sign-off extracts its own parasitics from the layout, with its own via resistance settings, while the flat session reads the flow's SPEF.
+On the layouts of commit ``064a9ff`` (func, FF) this was compared directly:
+
+==================================================== ============== ========================================== ==============
+Session                                              ``clk`` mean   ``clk`` reference register                 ``hclk`` mean
+==================================================== ============== ========================================== ==============
+top's sign-off (its own record)                      350.5 ps       ``u_update.beat_data[196]`` (350.5 ps)     317.3 ps
+flat, the sign-off's extracted top SPEF              350.5 ps       ``u_req_station2.data_out[90]`` (350.6 ps) 317.3 ps
+flat, the flow's top SPEF (``make flat-timing``)     347.2 ps       ``u_tag_line3.tag_line[221]`` (347.2 ps)   316.7 ps
+==================================================== ============== ========================================== ==============
+
+With the same parasitics the mean and the register set agree, and the ``hclk`` reference is the same register (``u_ahb.image[7].value[21]``).
+The two ``clk`` references lie 0.015 ps apart in the sign-off's record, so they are a tie.
+With the flow's SPEF the mean is 3.3 ps earlier at FF, and 2.2 ps earlier at SS (607.8 ps against 610.0 ps).
 
 Path classes
 ------------
@@ -84,134 +133,132 @@ Results
 Latest run
 ~~~~~~~~~~
 
-``make flat-timing`` on the layouts of commit ``064a9ff`` (both levels rebuilt by ``make flow-pipe flow-top``), with the shift case on the scan flops' SE pins, took 199 s.
-Every class of every mode and corner has a path. The run fails on one figure, the shift FF hold of the port class.
+This is the run on the layouts of commit ``e963dfb``, whose working tree held uncommitted flow changes: the new power grid above M5 and the router settings.
+The partition layout is the same as in the run before (its netlist and SPEF copies hash alike); the top has about 6,600 fewer buffers.
+``make flat-timing`` took 155 s of wall time for the four sessions.
+``build/flat/summary.txt`` keeps the input hashes: netlist copies ``052c3d7b`` (partition) and ``18a17edb`` (top), SPEF ``3fec8c3b`` (partition) and ``31472dfd`` (top).
+
+Every class of every mode and corner has a path, and every class meets setup and hold. All four sessions pass.
+
+Worst slack in ps:
 
 ============ ========= ========= ========= ========= ========= ========= ========= =========
 Class        func SS   func SS   func FF   func FF   shift SS  shift SS  shift FF  shift FF
              setup     hold      setup     hold      setup     hold      setup     hold
 ============ ========= ========= ========= ========= ========= ========= ========= =========
-top (a)      14.7      30.6      288.5     10.8      8,312.1   30.6      9,113.7   10.8
-into (b)     13.9      192.4     430.4     78.2      9,125.1   192.4     9,541.6   78.2
-out_of (c)   103.9     70.2      412.2     40.2      9,215.1   70.2      9,523.4   40.2
+top (a)      41.6      29.7      305.1     8.6       8,207.7   29.7      9,050.4   8.6
+into (b)     77.2      175.3     387.8     79.0      9,188.4   175.3     9,499.0   79.0
+out_of (c)   102.1     86.5      378.9     35.1      9,213.3   86.5      9,490.1   35.1
 inside (d)   9.5       37.9      277.4     11.2      9,120.7   37.9      9,388.6   11.2
-ports (e)    18.5      30.9      209.3     6.8       7,133.4   12.9      7,561.2   **-2.1**
+ports (e)    74.0      43.8      235.2     14.6      7,372.7   43.8      7,647.5   14.6
 ============ ========= ========= ========= ========= ========= ========= ========= =========
 
-The failing path runs from ``req3_valid`` into ``u_req_west.control_out[3]``.
-Its input delay counts from a reference register inside ``u_pipe3`` (clock at 318.5 ps), since the flat session takes the mean clock arrival over the registers of both levels, while the west register's clock arrives later.
-The top's own sign-off counts from the mean over the top's registers. Which reference a flat run should use is open.
+The port delays counted from these registers, the same in ``func`` and ``shift``:
 
-First run
-~~~~~~~~~
+====== ======== ======================================== ============ ============ ============
+Corner Clock    Reference register                       Set mean     Early        Late
+                                                         (ps)         (ps)         (ps)
+====== ======== ======================================== ============ ============ ============
+SS     ``clk``  ``u_update.image_data[386]``             506.9        470.5        543.2
+SS     ``hclk`` ``u_ahb.image[13].value[19]``            446.2        413.9        478.5
+FF     ``clk``  ``u_req_west.data_out[122]``             313.3        292.7        333.9
+FF     ``hclk`` ``u_ahb.image[3].value[6]``              280.3        261.6        299.1
+====== ======== ======================================== ============ ============ ============
 
-The run below read the partition layout whose netlist copy hashes to ``37a1a4d6`` and SPEF to ``72693cd2``, and the top layout whose netlist copy hashes to ``a5f9543d`` and SPEF to ``419744fd`` (``build/flat/summary.txt`` keeps the full hashes).
-The top's own final stage reported 1.9 ps setup at SS and 6.5 ps hold at FF for that layout, with the partition as a timing view.
-The four sessions took 196 s of wall time together (9.4 min of processor time).
+The parasitics annotated every net that has a load: 26,875 nets of the top and 26,418 of each partition instance, none left out.
 
-Worst slack in ps.
+The worst path of each class and check, with the run that gave it:
 
-============ ========= ========= ========= ========= ========= ========= ========= =========
-Class        func SS   func SS   func FF   func FF   shift SS  shift SS  shift FF  shift FF
-             setup     hold      setup     hold      setup     hold      setup     hold
-============ ========= ========= ========= ========= ========= ========= ========= =========
-top (a)      37.7      31.9      292.7     11.4      8,264.9   31.9      9,111.6   11.4
-into (b)     2.8       155.3     411.9     61.2      9,114.0   155.3     9,524.8   61.2
-out_of (c)   107.9     56.6      384.0     37.0      9,219.1   56.6      9,495.2   37.0
-inside (d)   12.7      37.4      275.5     12.3      9,298.1   38.1      9,622.4   13.0
-ports (e)    **-1.4**  39.3      189.7     5.1       7,392.8   36.1      7,654.2   1.1
-============ ========= ========= ========= ========= ========= ========= ========= =========
+============ ====== ====================================================== =========================================================== =========
+Class        Check  Start                                                  End                                                         Slack
+============ ====== ====================================================== =========================================================== =========
+top (a)      setup  ``u_rt0.u_ram_low.u_macro`` (func SS)                  ``u_rt0.table_uncorrectable``                               41.6
+top (a)      hold   ``u_update.leaf_pointer[1]`` (func FF)                 ``u_update.image_data[267]``                                8.6
+into (b)     setup  ``u_update_station2.data_out[261]`` (func SS)          ``u_pipe3/update_address[5]``                               77.2
+into (b)     hold   ``u_update.beat_data[16]`` (func FF)                   ``u_pipe0/update_data[16]``                                 79.0
+out_of (c)   setup  ``u_pipe3/ix_err[0]`` (func SS)                        ``u_counters.level_uncorrectable_held[12]``                 102.1
+out_of (c)   hold   ``u_pipe0/ix_index[0]`` (func FF)                      ``u_rt0.address_index[0]``                                  35.1
+inside (d)   setup  ``u_pipe3/g_l3[2].u_bank1.u_macro`` (func SS)          ``u_pipe3/u_l3.correct_uncorrectable``                      9.5
+inside (d)   hold   ``u_pipe0/u_root.out_side[35]`` (func FF)              ``u_pipe0/u_l1.g_read.side_q[35]``                          11.2
+ports (e)    setup  ``req0_valid`` (func SS)                               ``u_req_west.control_out[4]``                               74.0
+ports (e)    hold   ``ahb_hwdata[19]`` (func FF)                           ``u_ahb.image[4].value[19]``                                14.6
+============ ====== ====================================================== =========================================================== =========
 
-The parasitics annotated every net that has a load: 33,141 nets of the top and 26,243 of each partition instance, none left out.
-The run fails in two ways.
-The ``func`` SS port class misses by 1.4 ps, and in ``shift`` most registers get no rising clock edge, so the shift columns cover only the ungated registers.
+In ``shift`` the same hold paths are worst; the worst ``shift`` setup paths run from ``u_ahb_reset_sync.reset_stage`` to ``u_ahb.read_data`` (top) and from ``scan_in[6]`` to ``u_pipe3/lookup_key[0]`` (ports), with more than 7 ns of slack.
 
-The worst paths of each class:
+Change of the port delay reference
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-============ ====== ====================================================== =========================================================
-Class        Check  Start                                                  End
-============ ====== ====================================================== =========================================================
-top (a)      setup  ``u_update.beat_data[7]`` (func SS)                    ``u_update_station2.data_out[7]``
-top (a)      hold   ``u_rsp_east.data_out[116]`` (func FF)                 ``u_rsp_east.data_out[65]``
-into (b)     setup  ``u_update_station2.data_out[222]`` (func SS)          ``u_pipe3/update_data[222]``
-into (b)     hold   ``u_update_station2.data_out[68]`` (func FF)           ``u_pipe2/update_data[68]``
-out_of (c)   setup  ``u_pipe2/ix_err[1]`` (func SS)                        ``u_counters.level_uncorrectable_held[9]``
-out_of (c)   hold   ``u_pipe0/ix_index[10]`` (func FF)                     ``u_rt0.address_index[10]``
-inside (d)   setup  ``u_pipe1/g_l3[2].u_bank1.u_macro`` (func SS)          ``u_pipe1/u_l3.correct_uncorrectable``
-inside (d)   hold   ``u_pipe0/u_l2.out_side[25]`` (func FF)                ``u_pipe0/u_l3.g_read.side_q[25]``
-ports (e)    setup  ``req3_valid`` (func SS)                               ``u_req_west.control_out[4]``
-ports (e)    hold   ``req2_valid`` (shift FF)                              ``u_req_west.control_out[4]``
-============ ====== ====================================================== =========================================================
+The runs before took the mean clock arrival over every register that the clock reached when the SDC was read: the registers of both levels and the memories, and in ``shift`` the ungated registers alone, since ``scan_en`` closed the gates at that moment.
+On the layouts of commit ``064a9ff`` the ``shift`` FF references were then ``u_pipe3/update_data[243]`` on ``clk`` and ``u_ahb.snapshot_pending`` on ``hclk``, the latter taken over 56 ungated ``hclk`` registers.
+The port class failed by 2.1 ps in hold on ``ahb_hwdata[24]`` into ``u_ahb.image[5].value[24]``, whose input delay counted from ``u_ahb.snapshot_pending`` at 286.8 ps.
+The earlier record named ``req3_valid`` into ``u_req_west.control_out[3]``, the first path of that report; that path had 12.1 ps.
 
-Port path at SS
-~~~~~~~~~~~~~~~
+The same layouts were timed again with the top's reference. Only the port class changed:
 
-The ``req3_valid`` input delay of 450 ps counts from the register that the SDC takes as the mean clock arrival.
-In the flat session that mean is taken over the registers of both levels, 20,572 on ``clk``, and the SDC picks ``u_counters.counters[5].count[13]``, whose late clock arrival is 673.4 ps.
-The west request register ``u_req_west.control_out[4]`` sees its clock at 554.9 ps (early), about 119 ps ahead of that reference:
+=================== ========= ========= ========= ========= ========= ========= ========= =========
+Port class (e)      func SS   func SS   func FF   func FF   shift SS  shift SS  shift FF  shift FF
+                    setup     hold      setup     hold      setup     hold      setup     hold
+=================== ========= ========= ========= ========= ========= ========= ========= =========
+reference before    18.5      30.9      209.3     6.8       7,133.4   12.9      7,561.2   **-2.1**
+top registers       19.9      30.9      215.5     6.8       7,157.6   30.9      7,572.5   6.8
+=================== ========= ========= ========= ========= ========= ========= ========= =========
 
-.. code-block:: text
+With the top's reference the ``shift`` FF ``hclk`` reference is ``u_ahb.image[3].value[15]`` (clock at 295.6 ps, early), taken over all 571 ``hclk`` registers, and the same ``ahb_hwdata[24]`` path has 6.8 ps, as in ``func``.
+``runs/worst_paths.rst`` keeps the record of the change.
 
-   673.4  673.4 ^ u_counters.counters[5].count[13]$_SDFFE_PP0P_/CLK (SDFHx1_ASAP7_75t_R)
-   450.0 1123.4 v input external delay
-   ...
-         1381.3   data arrival time
-         1443.7 ^ u_req_west.control_out[4]$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_R)
-   -28.8 1379.9   library setup time
-           -1.4   slack (VIOLATED)
-
-The top's own sign-off takes the mean over the top's registers only.
-
-Registers without a rising edge in shift
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Registers behind clock gates in shift
+-------------------------------------
 
 In ``shift`` the SDC holds ``scan_en`` at 1.
 The timer then disables the unconditional ``CLK`` to ``GCLK`` arc of the ``ICGx`` clock gates, because one of their conditional falling arcs is true, so only the falling edge passes a gate.
-Every register behind a clock gate gets no active edge and is not timed in ``shift``: 15,960 of 20,572 registers on ``clk`` and 515 of 571 on ``hclk``.
-OpenROAD's timer does the same, and reports 7,225 unconstrained endpoints in the partition alone in ``shift``.
-In a trial on the partition alone, holding the ``SE`` pins of the scan flops at 1 in place of the ``scan_en`` port gave every register its rising edge.
+Every register behind a clock gate would get no active edge and would not be timed in ``shift``: 15,960 of 20,572 registers on ``clk`` and 515 of 571 on ``hclk`` in the first flat run (partition netlist copy ``37a1a4d6``, top ``a5f9543d``).
+The script therefore moves the case from the ``scan_en`` port onto the ``SE`` pins of the scan flops once the SDC is read, and the gates keep their enables.
+Every register then gets its rising edge.
 
 Clock latency
 -------------
 
 Latency is the propagated arrival of the rising ``clk`` edge at the register clock pins, with the derates.
-Clock gates are left out.
+Clock gates and memories are left out, as in the port delay reference.
 The last column is the level's mean late latency less that of the top's registers.
+Figures from the latest run:
 
 ======== ========== ============ ============ ============ ========== ============ ============ ============ ==========
 Level    Registers  SS early     SS late      SS late      SS vs top  FF early     FF late      FF late      FF vs top
                     min (ps)     mean (ps)    max (ps)     (ps)       min (ps)     mean (ps)    max (ps)     (ps)
 ======== ========== ============ ============ ============ ========== ============ ============ ============ ==========
-lpm_top  4,736      542.2        671.6        707.2        0.0        310.8        392.3        421.1        0.0
-u_pipe0  3,959      542.1        666.6        685.7        -5.0       327.9        405.0        419.6        12.7
-u_pipe1  3,959      543.1        669.4        688.5        -2.3       325.5        402.5        417.2        10.2
-u_pipe2  3,959      559.4        684.3        703.4        12.7       325.2        398.7        413.3        6.3
-u_pipe3  3,959      551.8        676.8        695.9        5.2        325.8        400.7        415.4        8.4
+lpm_top  4,728      448.0        541.4        583.1        0.0        271.0        333.9        380.5        0.0
+u_pipe0  3,947      481.3        562.8        569.6        21.3       294.8        343.5        349.6        9.6
+u_pipe1  3,947      478.1        559.7        566.5        18.3       287.6        335.6        341.7        1.7
+u_pipe2  3,947      483.9        565.2        572.0        23.8       292.3        340.4        346.5        6.5
+u_pipe3  3,947      455.3        532.1        538.9        -9.3       277.3        323.1        329.2        -10.8
 ======== ========== ============ ============ ============ ========== ============ ============ ============ ==========
 
-The partitions' mean latency lies within 13 ps of the top's at both corners.
-The timer's own skew report (``report_clock_skew``) gives 261.8 ps of setup skew on ``clk`` at SS.
-Its target there is the clock pin of the gate ``u_counters.u_snapshot_gate``, which sits part way up the tree, so that figure is not a register-to-register skew.
+The partitions' mean late latency lies within 24 ps of the top's at SS and within 11 ps at FF.
 
 Failure demonstration
 ---------------------
 
-``make flat-timing-demo`` ran two bad inputs:
+``make flat-timing-demo`` ran two bad inputs on the latest layouts:
 
 ============================================== ============================ ===================================================
 Bad input                                      Run                          Result
 ============================================== ============================ ===================================================
-``tests/cases/flat_tight_period.sdc``          partition alone, func SS     fails, class d setup -87.3 ps
-``u_pipe3`` left out of ``FLAT_INSTANCES``     both levels, func SS         fails, ``u_pipe3`` parasitics cover under 99 %
+``tests/cases/flat_tight_period.sdc``          partition alone, func SS     fails, class d setup -90.5 ps
+``u_pipe3`` left out of ``FLAT_INSTANCES``     both levels, func SS         fails, ``u_pipe3`` parasitics cover 2.06 %, under 99 %
 ============================================== ============================ ===================================================
+
+The reference check was shown to fail once by hand, on the layouts of commit ``064a9ff`` in ``shift`` at FF, with a copy of the script in which the clock pins were not disabled and the gates not opened.
+That copy takes the old ``clk`` reference, ``u_pipe3/update_data[243]``, and fails on all 1,084 ``clk`` port delays (542 ports, ``-min`` and ``-max``) because that register is not a top register.
+It also reproduces the 2.1 ps port hold miss.
+On the latest layouts the same copy picks a top register, ``u_req_west.data_out[26]`` over 3,044 ungated registers, so the check alone would not catch it there.
 
 What is not covered
 -------------------
 
 * TT is not timed. Both modes are timed at SS and FF only.
 * Every path through a memory rests on a typical-only view with 10 % derate, so those slacks are estimates.
-* The parasitics are one RC set without coupling, so crosstalk is not timed.
+* The parasitics are the flow's, one RC set without coupling, so crosstalk is not timed. The top's sign-off extracts its own, which moves the reference mean by about 3 ps (see Comparison with the top's sign-off).
 * Slew, capacitance, fanout and pulse width are not checked flat.
 * The partition's timing view is not compared with these flat figures.
-* The timer counts the memories' clock pins into the mean clock arrival. The sign-off session leaves them out, which moves the mean by well under 1 ps with 56 memories among 20,572 registers.
-* The paths of the registers behind clock gates in ``shift`` are not timed, as described above.

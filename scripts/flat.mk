@@ -48,7 +48,8 @@ $(FLAT_BUILD)/netlist/%.spef: $(FLAT_LAYOUT)/%/6_final.spef
 flat-timing: $(FLAT_NETLISTS)
 	@$(if $(FLAT_RUN),,echo "flat: FAIL FLAT_RUN, the timer's command, is not set"; exit 1)
 	@mkdir -p $(FLAT_OUT)
-	@rm -f $(foreach kind,summary annotation unannotated paths clock,$(FLAT_OUT)/$(kind)_*.txt) $(FLAT_OUT)/*.log $(FLAT_OUT)/*.status
+	@rm -f $(foreach kind,summary annotation unannotated paths clock reference,$(FLAT_OUT)/$(kind)_*.txt) $(FLAT_OUT)/constraints_*.sdc \
+	  $(FLAT_OUT)/*.log $(FLAT_OUT)/*.status
 	@start=$$(date +%s); \
 	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
 	  run=$${mode}_$$corner; \
@@ -69,6 +70,9 @@ flat-timing: $(FLAT_NETLISTS)
 	  for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
 	    cat $(FLAT_OUT)/summary_$${mode}_$$corner.txt 2>/dev/null || echo "$$mode $$corner no result"; \
 	  done; done; \
+	  echo; echo "Port delay reference (ps): top registers on the clock, their mean arrival, the SDC's own figure, the reference register's clock"; \
+	  echo "mode   cnr clock registers     mean      sdc    early     late register"; \
+	  cat $(FLAT_OUT)/reference_*.txt 2>/dev/null; \
 	  echo; echo "Parasitic annotation"; \
 	  cat $(FLAT_OUT)/annotation_*.txt 2>/dev/null; \
 	  echo; echo "Clock latency at register clock pins (ps)"; \

@@ -111,6 +111,42 @@ if {$flat_top} {
   puts "flat: read $::env(FLAT_PIPE_SPEF)"
 }
 
+# hide the partitions and memories from the port reference
+# The top's port delays count from the mean clock arrival of the top's own
+# registers, as in the top's sign-off, where each partition and memory is a
+# macro. The SDC takes that mean over every register that the clock reaches
+# when it is read, so the clock is stopped at each partition's clock input and
+# at the memories' clock pins until the SDC is read.
+set hidden_pins {}
+if {$flat_top} {
+  foreach instance $found {
+    set entry_pins {}
+    foreach pin [get_pins -quiet -of_objects [get_nets -quiet $instance/clk]] {
+      if {[string match $instance/* [get_full_name $pin]] && ![get_property $pin is_hierarchical] && [get_property $pin direction] eq "input"} {
+        lappend entry_pins $pin
+      }
+    }
+    if {[llength $entry_pins] == 0} {
+      flat_fail "no cell inside $instance takes its clk"
+    }
+    lappend hidden_pins {*}$entry_pins
+  }
+  set memory_instances [get_cells -hierarchical -filter "ref_name =~ fakeram*" *]
+  set memory_clock_pins [get_pins -of_objects $memory_instances -filter "lib_pin_name == clk"]
+  lappend hidden_pins {*}$memory_clock_pins
+  set_disable_timing $hidden_pins
+  puts "flat: clock stopped at [llength $hidden_pins] pins of the partitions and memories while the SDC is read"
+}
+
+# open the clock gates while the SDC is read in shift
+# The SDC holds scan_en at 1, which closes the rising edge through the clock
+# gates (see below). The top's sign-off still counts every register behind a
+# gate into the mean, so the gates' SE pins are held at 0 until the SDC is read.
+set gate_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*" *] -filter "lib_pin_name == SE"]
+if {$mode eq "shift"} {
+  set_case_analysis 0 $gate_pins
+}
+
 # read the constraints
 # The SDC measures port budgets from the mean clock arrival once the tree is
 # built, so clock_tree_built is set. LPM_VIEWS, which only the timing views
@@ -128,6 +164,91 @@ if {[info exists ::env(FLAT_EXTRA_SDC)] && $::env(FLAT_EXTRA_SDC) ne ""} {
 }
 set_propagated_clock [all_clocks]
 
+# collect failures, report them at the end
+set failures {}
+
+# measure the port reference
+# The set is every top register with a rising clock edge, clock gates and
+# memories left out. The arrival of a register is midway between its early
+# and late arrival.
+set reference_lines {}
+set reference_sets [dict create]
+if {$flat_top} {
+  foreach clock [all_clocks] {
+    set clock_name [get_name $clock]
+    set registers [dict create]
+    foreach pin [all_registers -clock $clock_name -clock_pins] {
+      set name [get_full_name $pin]
+      set cell_type [get_property [get_cells -of_objects $pin] ref_name]
+      if {[string match ICG* $cell_type] || $cell_type in $memories} {
+        continue
+      }
+      set inside 0
+      foreach instance $found {
+        if {[string match $instance/* $name]} {
+          set inside 1
+        }
+      }
+      if {$inside} {
+        continue
+      }
+      set early_time [get_property $pin arrival_min_rise]
+      set late_time [get_property $pin arrival_max_rise]
+      if {![string is double -strict $early_time] || ![string is double -strict $late_time] || abs($late_time) > 1e6 || abs($early_time) > 1e6} {
+        continue
+      }
+      dict set registers $name [expr {($early_time + $late_time) / 2}]
+    }
+    if {[dict size $registers] == 0} {
+      lappend failures "$clock_name reaches no top register, so its port delays have no reference"
+      continue
+    }
+    set mean [expr {[tcl::mathop::+ {*}[dict values $registers]] / [dict size $registers]}]
+    dict set reference_sets $clock_name [list [dict size $registers] $mean [mean_clock_arrival $clock_name] $registers]
+  }
+}
+
+# read back the reference registers
+# write_sdc gives every port delay with its reference pin. Each top port delay
+# must count from a top register of the set above.
+set reference_pins [dict create]
+if {$flat_top} {
+  set sdc_file $out_dir/constraints_$run.sdc
+  write_sdc -no_timestamp $sdc_file
+  set channel [open $sdc_file]
+  set delays 0
+  set wrong [dict create]
+  foreach line [split [read $channel] "\n"] {
+    if {![regexp {^set_(input|output)_delay .*-clock \[get_clocks \{([^\}]+)\}\]} $line -> direction clock_name]} {
+      continue
+    }
+    incr delays
+    if {![regexp {\-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> reference]} {
+      dict incr wrong [list $clock_name "the ideal $clock_name edge"]
+    } elseif {![dict exists $reference_sets $clock_name] || ![dict exists [lindex [dict get $reference_sets $clock_name] 3] $reference]} {
+      dict incr wrong [list $clock_name $reference]
+    } else {
+      dict set reference_pins $clock_name $reference 1
+    }
+  }
+  close $channel
+  dict for {key count} $wrong {
+    lassign $key clock_name reference
+    lappend failures "$count port delays on $clock_name count from $reference, which is not a top register on $clock_name"
+  }
+  if {$delays == 0} {
+    lappend failures "the SDC sets no port delay"
+  }
+}
+
+# restart the clock at the hidden pins
+if {$flat_top} {
+  unset_disable_timing $hidden_pins
+}
+if {$mode eq "shift"} {
+  unset_case_analysis $gate_pins
+}
+
 # move the shift case onto the scan flops
 # With scan_en held at 1 the timer passes no rising edge through a clock
 # gate (its SE pin is then constant), and most registers go untimed. In
@@ -141,15 +262,32 @@ if {$mode eq "shift"} {
   puts "flat: shift case on [llength $flop_pins] scan flop SE pins"
 }
 
+# print the reference
+# The arrival of the reference register is read again with the partitions'
+# and memories' clock pins in place and the shift case on the scan flops.
+dict for {clock_name set} $reference_sets {
+  lassign $set count mean helper_mean
+  foreach reference [dict keys [expr {[dict exists $reference_pins $clock_name] ? [dict get $reference_pins $clock_name] : {}}]] {
+    set pin [get_pins $reference]
+    set early_time [get_property $pin arrival_min_rise]
+    set late_time [get_property $pin arrival_max_rise]
+    if {![string is double -strict $early_time] || ![string is double -strict $late_time] || abs($late_time) > 1e6 || abs($early_time) > 1e6} {
+      lappend failures "the $clock_name reference register $reference gets no rising clock edge"
+      continue
+    }
+    set line [format "%-6s %-3s %-5s %9d %8.1f %8.1f %8.1f %8.1f %s" $mode $corner $clock_name $count $mean $helper_mean $early_time $late_time $reference]
+    lappend reference_lines $line
+    puts [format "flat: %s port delays count from %s, clock early %.1f ps, late %.1f ps; mean of %d top registers %.1f ps (SDC helper %.1f ps)" \
+      $clock_name $reference $early_time $late_time $count $mean $helper_mean]
+  }
+}
+
 # derate every memory by 10 %
 # The top's SDC derates only its own memory, and the partition's two have
 # the same typical-only view.
 set memory_cells [get_lib_cells [lmap memory $memories {string cat */ $memory}]]
 set_timing_derate -early 0.90 -cell_delay $memory_cells
 set_timing_derate -late 1.10 -cell_delay $memory_cells
-
-# collect failures, report them at the end
-set failures {}
 
 # run a report into a file and return its text
 # The report goes through a file so that an error in it stops the script.
@@ -324,7 +462,8 @@ close $paths_file
 
 # clock latency at the register clock pins
 # Latency is the propagated arrival of the rising clock edge, early and late
-# with the derates. Clock gates are left out: they sit part way up the tree.
+# with the derates. Clock gates and memories are left out, as in the port
+# reference: gates sit part way up the tree.
 # A register that the rising edge does not reach is not timed at all, which
 # fails the run.
 # vs_top is a level's mean late latency less the top registers' mean.
@@ -337,7 +476,8 @@ foreach clock [all_clocks] {
   set late [dict create]
   set unclocked 0
   foreach pin [all_registers -clock $clock_name -clock_pins] {
-    if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    set cell_type [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match ICG* $cell_type] || $cell_type in $memories} {
       continue
     }
     set name [get_full_name $pin]
@@ -384,6 +524,11 @@ close $summary_file
 set annotation_file [open $out_dir/annotation_$run.txt w]
 puts $annotation_file [join $annotation_lines "\n"]
 close $annotation_file
+if {$flat_top} {
+  set reference_file [open $out_dir/reference_$run.txt w]
+  puts $reference_file [join $reference_lines "\n"]
+  close $reference_file
+}
 
 # verdict
 foreach failure $failures {
