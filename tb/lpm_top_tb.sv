@@ -1294,6 +1294,12 @@ module lpm_top_tb;
     for (int level = 0; level < 4; level++)
       sweep_level(level);
 
+    // double errors one bit away from a data column, in the leaf word and at every boundary of each level
+    sweep_double_leaf();
+    find_near_syndromes();
+    for (int level = 0; level < 4; level++)
+      sweep_double_level(level);
+
     // errors at every level in one lookup
     address = loaded_node(4);
     for (int level = 0; level < 5; level++) begin
@@ -1391,6 +1397,187 @@ module lpm_top_tb;
              level, address, commits, cycle);
   endtask
 
+  // a lookup on every pipe through a node or leaf, with a key whose path is loaded
+  task automatic lookup_through_known(int level, int address);
+    logic [63:0] key;
+    logic [31:0] pointer;
+    bit hit;
+    bit err;
+    logic [9:0] events;
+    for (int attempt = 0; attempt < 16; attempt++) begin
+      key = key_through(level, address);
+      if (predict(0, key, 0, pointer, hit, err, events)) begin
+        lookup_all(key);
+        return;
+      end
+    end
+    fail($sformatf("bench: no loaded path through node %0d/%0d", level, address));
+  endtask
+
+  // syndromes one bit away from a data column: 28 of weight 2, 70 of weight 4 and 15 of weight 6
+  // No single error gives one of these, so only a double error shows a decoder that matches such a column.
+  logic [7:0] near_syndrome [$];
+  task automatic find_near_syndromes();
+    logic [7:0] value;
+    bit listed;
+    near_syndrome.delete();
+    for (int d = 0; d < 64; d++)
+      for (int b = 0; b < 8; b++) begin
+        value = ECC72_COLUMNS[8 * d +: 8] ^ (8'd1 << b);
+        listed = 0;
+        foreach (near_syndrome[i])
+          if (near_syndrome[i] == value)
+            listed = 1;
+        if (!listed)
+          near_syndrome.push_back(value);
+      end
+    if (near_syndrome.size() != 113)
+      fail($sformatf("bench: %0d near syndromes, expected 113", near_syndrome.size()));
+  endtask
+
+  // lowest data bit whose weight-3 column lies inside a syndrome
+  function automatic int column_inside(logic [7:0] syndrome);
+    logic [7:0] column;
+    for (int d = 0; d < 56; d++) begin
+      column = ECC72_COLUMNS[8 * d +: 8];
+      if ((column & syndrome) == column)
+        return d;
+    end
+    return -1;
+  endfunction
+
+  // two flips in one boundary with a given syndrome, on low data bits so that the search path stays loaded
+  // Weight 2: two check bits. Weight 4: a data bit and a check bit. Weight 6: two data bits.
+  function automatic logic [31:0] inject_for_syndrome(int boundary, logic [7:0] syndrome);
+    logic [7:0] rest;
+    int first;
+    int second;
+    first = -1;
+    second = -1;
+    if (ones(syndrome) == 2) begin
+      for (int j = 0; j < 8; j++)
+        if (syndrome[j]) begin
+          if (first < 0)
+            first = 64 + j;
+          else
+            second = 64 + j;
+        end
+    end else begin
+      first = column_inside(syndrome);
+      rest = syndrome ^ ECC72_COLUMNS[8 * first +: 8];
+      if (ones(rest) == 3)
+        second = column_inside(rest);
+      else
+        for (int j = 0; j < 8; j++)
+          if (rest[j])
+            second = 64 + j;
+    end
+    return {1'b1, 6'h0, 9'(72 * boundary + second), 1'b1, 6'h0, 9'(72 * boundary + first)};
+  endfunction
+
+  // leaf words one bit away from a data column: check-bit pairs, and a data bit with a check bit
+  function automatic logic [31:0] leaf_inject_for_syndrome(logic [6:0] syndrome);
+    logic [6:0] column;
+    int first;
+    int second;
+    first = -1;
+    second = -1;
+    if (ones({1'b0, syndrome}) == 2) begin
+      for (int j = 0; j < 7; j++)
+        if (syndrome[j]) begin
+          if (first < 0)
+            first = 32 + j;
+          else
+            second = 32 + j;
+        end
+    end else begin
+      for (int d = 0; d < 32 && first < 0; d++) begin
+        column = ECC39_COLUMNS[7 * d +: 7];
+        if ((column & syndrome) == column)
+          first = d;
+      end
+      if (first >= 0) begin
+        column = syndrome ^ ECC39_COLUMNS[7 * first +: 7];
+        for (int j = 0; j < 7; j++)
+          if (column[j])
+            second = 32 + j;
+      end
+    end
+    return {1'b1, 6'h0, 9'(second), 1'b1, 6'h0, 9'(first)};
+  endfunction
+
+  // every leaf syndrome one bit away from a data column: a decoder that takes it for the column clears err
+  task automatic sweep_double_leaf();
+    int index;
+    int commits;
+    longint unsigned uncorrectable;
+    logic [6:0] value;
+    logic [6:0] syndromes [$];
+    logic [31:0] inject;
+    bit listed;
+    do
+      index = loaded_node(4);
+    while ((index & 7) == 2);
+    for (int d = 0; d < 32; d++)
+      for (int b = 0; b < 7; b++) begin
+        value = ECC39_COLUMNS[7 * d +: 7] ^ (7'd1 << b);
+        listed = 0;
+        foreach (syndromes[i])
+          if (syndromes[i] == value)
+            listed = 1;
+        if (!listed)
+          syndromes.push_back(value);
+      end
+    if (!stage_leaf_known || stage_leaf != leaf_pointer[index])
+      ahb_write(32'h20, leaf_pointer[index]);
+    stage_target_to(4, index);
+    drain();
+    uncorrectable = count_shadow[9];
+    commits = 0;
+    foreach (syndromes[s]) begin
+      inject = leaf_inject_for_syndrome(syndromes[s]);
+      if (inject[8:0] == 9'h1FF) begin
+        fail($sformatf("bench: no flips give leaf syndrome %h", syndromes[s]));
+        continue;
+      end
+      commit_inject(inject);
+      commits++;
+      lookup_through_known(4, index);
+    end
+    commit_clean(4, index);
+    check_counters("leaf double error sweep");
+    if (count_shadow[9] - uncorrectable != commits * 4)
+      fail($sformatf("leaf double error sweep: bench counts %0d uncorrectable words, expected %0d",
+                     count_shadow[9] - uncorrectable, commits * 4));
+    $display("[top] leaf %0d: %0d double errors checked at cycle %0d", index, commits, cycle);
+  endtask
+
+  // every near syndrome at every boundary of one node, one double error per commit
+  task automatic sweep_double_level(int level);
+    int address;
+    int commits;
+    longint unsigned uncorrectable;
+    address = loaded_node(level);
+    stage_node(table_image(NB, level, address));
+    stage_target_to(level, address);
+    drain();
+    uncorrectable = count_shadow[2 * level + 1];
+    commits = 0;
+    for (int boundary = 0; boundary < NB; boundary++)
+      foreach (near_syndrome[s]) begin
+        commit_inject(inject_for_syndrome(boundary, near_syndrome[s]));
+        commits++;
+        lookup_through_known(level, address);
+      end
+    commit_clean(level, address);
+    check_counters($sformatf("level %0d double error sweep", level));
+    if (count_shadow[2 * level + 1] - uncorrectable < commits * 4)
+      fail($sformatf("level %0d double error sweep: bench counts %0d uncorrectable lookups, expected at least %0d",
+                     level, count_shadow[2 * level + 1] - uncorrectable, commits * 4));
+    $display("[top] node %0d/%0d: %0d near syndromes at every boundary checked in %0d commits at cycle %0d", level,
+             address, near_syndrome.size(), commits, cycle);
+  endtask
+
   // run: commits against resets and busy
   task automatic run_commit_resets();
     int address;
@@ -1472,6 +1659,18 @@ module lpm_top_tb;
       commit_clean(level, address);
     end
     $display("[top] rst_n at each cycle of a commit checked");
+
+    // rst_n at each cycle of a leaf commit: the result tables are written last, so an early ack would lose them
+    for (int step = 0; step < 48; step++) begin
+      address = loaded_node(4);
+      commit_changed(4, address);
+      cycles(step);
+      core_reset(16);
+      finish_commit_keep();
+      resolve_commit(4, address, 1, 1);
+      commit_clean(4, address);
+    end
+    $display("[top] rst_n at each cycle of a leaf commit checked");
     check_counters("commit resets");
   endtask
 
