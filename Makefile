@@ -67,7 +67,7 @@ flow-ci: place-pipe
 # full sign-off of every level, partition first, then the own checks
 # Every step runs even when an earlier one fails, and the target fails at the
 # end if any did, so one run lists all that is open.
-OWN_CHECKS := check-flow check-scan check-reset equiv-final flat-timing measure
+OWN_CHECKS := check-flow check-routed check-scan check-reset equiv-final flat-timing measure
 
 signoff: flow-pipe flow-top
 	@failed=""; \

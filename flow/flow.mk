@@ -173,13 +173,20 @@ CHECK_TOP_LAYER_lpm_pipe := M6
 CHECK_TOP_LAYER_lpm_top := M7
 CHECK_UTILISATION_lpm_pipe := CHECK_DEF=$(FLOW_BUILD)/lpm_pipe/2_scan.def CHECK_TARGET=56 CHECK_TOLERANCE=0.5
 CHECK_UTILISATION_lpm_top := CHECK_DEF=$(FLOW_BUILD)/lpm_top/3_place.def CHECK_MAX=70
-.PHONY: check-flow check-flow-pipe check-flow-top check-flow-demos
+.PHONY: check-flow check-flow-pipe check-flow-top check-flow-demos check-routed
 
 check-flow: check-flow-pipe check-flow-top
 check-flow-pipe: $(FLOW_BUILD)/lpm_pipe/3_place.odb
 	@$(MAKE) -f flow/flow.mk --no-print-directory check-level-lpm_pipe
 check-flow-top: $(FLOW_BUILD)/lpm_top/3_place.odb
 	@$(MAKE) -f flow/flow.mk --no-print-directory check-level-lpm_top
+
+# bus plan and outline held to the routed layouts
+check-routed: $(FLOW_BUILD)/lpm_pipe/6_final.odb $(FLOW_BUILD)/lpm_top/6_final.odb
+	@$(MAKE) -f flow/flow.mk --no-print-directory check-routed-lpm_pipe check-routed-lpm_top
+check-routed-%:
+	$(call check_run,CHECK_DEF=$(FLOW_BUILD)/$*/6_final.def CHECK_LEFS="$(CHECK_LEFS_$*)" CHECK_PLAN=plan/bus_plan.tsv CHECK_LEVEL=$*,check_bus_plan)
+	$(call check_run,CHECK_DEF=$(FLOW_BUILD)/$*/6_final.def CHECK_LEFS="$(CHECK_LEFS_$*)" CHECK_TOP_LAYER=$(CHECK_TOP_LAYER_$*) CHECK_HALO=2.0 CHECK_CONFIG=flow/$*.cfg.tcl CHECK_OUTLINE=plan/outline.tsv CHECK_LEVEL=$*,check_floorplan)
 
 # run a check and keep its status
 # $(call check_run,ENVIRONMENT,SCRIPT) shows the check's own lines and exits with its status;
