@@ -55,6 +55,14 @@ def reader_options(lefs, pin_names=False, instance_names=False):
     return options
 
 
+# GDS without time stamps, so that a rebuild gives the same bytes
+def save_options():
+    options = db.SaveLayoutOptions()
+    options.format = "GDS2"
+    options.gds2_write_timestamps = False
+    return options
+
+
 # copy pin shapes onto the drawn metal
 # The kit's map writes pins on datatype 251 only. A pin that is not also
 # drawn leaves the wires that meet it from outside without metal to land on.
@@ -223,7 +231,7 @@ for cell in macros.each_cell():
         print(f"stream: memory {cell.name}, {pull_back_supplies(macros, cell, supplies)} supply bar ends pulled back")
         print(f"stream: memory {cell.name}, {draw_pins(macros, cell)} pin shapes drawn")
         drop_properties(macros, cell)
-macros.write(macro_gds_file)
+macros.write(macro_gds_file, save_options())
 print(f"stream: wrote {macro_gds_file}")
 
 # read the routed design
@@ -282,5 +290,8 @@ if failures:
     sys.exit(1)
 
 # write
-result.write(gds_file)
+# The file is written beside its name and moved there, so that a reader
+# never sees half of it.
+result.write(gds_file + ".part", save_options())
+os.replace(gds_file + ".part", gds_file)
 print(f"stream: wrote {gds_file} with {result.cells()} cells")
