@@ -35,7 +35,7 @@ LEVELS := lpm_pipe lpm_top
 all: flow-place
 
 # the test that CI runs
-# Model, vectors, benches, sign-off's source checks and mutants, the partition
+# Model, vectors, benches, sign-off's source checks, coverage and mutants, the partition
 # placed, equivalence of its placed netlist, the early constraint checks
 # of both levels and the own layout checks.
 test: lock model-test vectors-check bench signoff-ci flow-ci equiv-place-pipe signoff-early check-flow-pipe
@@ -46,11 +46,12 @@ lock:
 
 bench: bench-pipe bench-top
 
-# source checks and mutants of both levels
+# source checks, coverage and mutants of both levels
+# Coverage joined at the RTL freeze.
 signoff-ci:
 	@for level in $(LEVELS); do \
-	  echo "signoff: $$level lock,design,bench,mutants"; \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants \
+	  echo "signoff: $$level lock,design,bench,coverage,mutants"; \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants \
 	    --out $(SIGNOFF_BUILD)/ci_$$level || exit 1; \
 	done
 

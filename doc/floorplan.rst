@@ -91,11 +91,16 @@ Level        Straps                                                Joins
 ============ ===================================================== =========================================
 ``lpm_pipe`` M1 and M2 rails, M5 0.12 um every 5.4 um,              M4 macro bars to M5; M6 straps are the
              M6 0.288 um every 5.4 um                              supply pins
-``lpm_top``  M1 and M2 rails and M5 straps in the strip, M8 and M9  M7 straps of 0.544 um every 10.8 um over
-             1.6 um every 21.6 um over the whole die                each partition join its M6 pins to M8
+``lpm_top``  M1 and M2 rails, M5 0.12 um and M6 0.288 um every      M7 straps land on the partitions' M6
+             5.4 um outside the partitions, M7 0.544 um every      pins; M4 macro bars of the result tables
+             10.8 um, M8 and M9 1.6 um every 21.6 um, all three    to M5
+             over the whole die
 ============ ===================================================== =========================================
 
-The vias from M5 to M8 and from M6 to M7 use a cut pitch of 0.078 um, and those from M8 to M9 one of 0.114 um, to keep the cuts at the deck's spacing.
+Each layer from M5 up carries straps of its own at the top.
+A via stack from M5 straight to M8 would leave M6 and M7 pads as tall as an M8 strap, which breaks the deck's 640 nm width of M6 and its V7 enclosure.
+The partitions obstruct M5 and M6, so the top's M5 and M6 straps stop at their edges.
+The vias from M6 to M7 use a cut pitch of 0.078 um, and those from M8 to M9 one of 0.114 um, to keep the cuts at the deck's spacing.
 
 Placement results
 -----------------
