@@ -248,7 +248,7 @@ Every input is captured by a flop right behind its pin and every output is drive
 
 - The ``lpm_pipe`` register that drives ``ix_*`` loads a lookup 13 edges after the top register that drives ``lk_*`` loads it.
 - Every ``ix_*`` output is 0 when ``ix_valid`` is 0. A token produces no ``ix_valid``.
-- Beats of one node may come in any cycles, in beat order, before the token. The last beat arms the node buffer.
+- Beats of one node may come in any cycles, in beat order, before the token. Every beat arms the node buffer, and the token follows the last beat.
 - The token writes the buffered node at its level in the cycle in which the token's slot would read that level, then disarms the buffer. Without an armed buffer the token writes nothing.
 
 Result table and counting
