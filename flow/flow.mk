@@ -173,7 +173,7 @@ CHECK_TOP_LAYER_lpm_pipe := M6
 CHECK_TOP_LAYER_lpm_top := M7
 CHECK_UTILISATION_lpm_pipe := CHECK_DEF=$(FLOW_BUILD)/lpm_pipe/2_scan.def CHECK_TARGET=56 CHECK_TOLERANCE=0.5
 CHECK_UTILISATION_lpm_top := CHECK_DEF=$(FLOW_BUILD)/lpm_top/3_place.def CHECK_MAX=70
-.PHONY: check-flow check-flow-pipe check-flow-top check-flow-demos check-routed
+.PHONY: check-flow check-flow-pipe check-flow-top check-flow-demos check-routed check-bumps
 
 check-flow: check-flow-pipe check-flow-top
 check-flow-pipe: $(FLOW_BUILD)/lpm_pipe/3_place.odb
@@ -183,7 +183,17 @@ check-flow-top: $(FLOW_BUILD)/lpm_top/3_place.odb
 
 # bus plan and outline held to the routed layouts
 check-routed: $(FLOW_BUILD)/lpm_pipe/6_final.odb $(FLOW_BUILD)/lpm_top/6_final.odb
-	@$(MAKE) -f flow/flow.mk --no-print-directory check-routed-lpm_pipe check-routed-lpm_top
+	@$(MAKE) -f flow/flow.mk --no-print-directory check-routed-lpm_pipe check-routed-lpm_top check-bumps
+
+# The top's sign-off reads its bumps' supply points from a file made from
+# the routed DEF; the committed file must equal a fresh one.
+BUMPS_FILE ?= signoff/lpm_top.bumps.toml
+check-bumps:
+	@mkdir -p $(FLOW_BUILD)/checks
+	@python3 scripts/bump_points.py $(FLOW_BUILD)/lpm_top/6_final.def $(FLOW_BUILD)/checks/lpm_top.bumps.toml
+	@cmp -s $(FLOW_BUILD)/checks/lpm_top.bumps.toml $(BUMPS_FILE) || \
+		{ echo "bumps: FAIL $(BUMPS_FILE) differs from the routed top; run scripts/bump_points.py"; exit 1; }
+	@echo "bumps: PASS $(BUMPS_FILE) matches the routed top"
 check-routed-%:
 	$(call check_run,CHECK_DEF=$(FLOW_BUILD)/$*/6_final.def CHECK_LEFS="$(CHECK_LEFS_$*)" CHECK_PLAN=plan/bus_plan.tsv CHECK_LEVEL=$*,check_bus_plan)
 	$(call check_run,CHECK_DEF=$(FLOW_BUILD)/$*/6_final.def CHECK_LEFS="$(CHECK_LEFS_$*)" CHECK_TOP_LAYER=$(CHECK_TOP_LAYER_$*) CHECK_HALO=2.0 CHECK_CONFIG=flow/$*.cfg.tcl CHECK_OUTLINE=plan/outline.tsv CHECK_LEVEL=$*,check_floorplan)
@@ -212,4 +222,6 @@ check-flow-demos: $(FLOW_BUILD)/lpm_top/3_place.odb
 	$(call check_demo,CHECK_DEF=$(FLOW_BUILD)/lpm_top/3_place.def CHECK_LEFS="$(CHECK_LEFS_lpm_top)" CHECK_PLAN=tests/cases/flow_bus_plan_wrong_edge.tsv CHECK_LEVEL=lpm_top,check_bus_plan)
 	$(call check_demo,CHECK_DEF=tests/cases/flow_floorplan_pins_out.def CHECK_LEFS="$(KIT_LEF_DIR)/fakeram_256x128.lef" CHECK_TOP_LAYER=M6 CHECK_HALO=2.0 CHECK_CONFIG=flow/lpm_pipe.cfg.tcl,check_floorplan)
 	$(call check_demo,CHECK_DEF=$(FLOW_BUILD)/lpm_pipe/3_place.def CHECK_LEFS="$(CHECK_LEFS_lpm_pipe)" CHECK_TOP_LAYER=M6 CHECK_HALO=2.0 CHECK_CONFIG=flow/lpm_pipe.cfg.tcl CHECK_OUTLINE=tests/cases/flow_outline_wide.tsv CHECK_LEVEL=lpm_pipe,check_floorplan)
+	@if $(MAKE) -f flow/flow.mk --no-print-directory check-bumps BUMPS_FILE=tests/cases/flow_bumps_moved.toml; then \
+		echo "demo: check-bumps passed a bad input"; exit 1; fi
 	@echo "demo: PASS every check failed on its bad input"

@@ -37,8 +37,15 @@ if {$design eq "lpm_pipe"} {
   add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
   add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
   add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
-  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0
-  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0
+  # M8 and M9 carry the four partitions' current from the bumps, about
+  # 0.4 ohm a square each: at 21.6 um a pair the top dropped 12.7 %. M9
+  # carries power alone, so each rail takes near a third of it, at the
+  # 1.0 um that wide M9 needs between straps. M8 lies on the
+  # top's M7 signals: a third of it for each rail added so much load there
+  # that the error flags missed setup by 150 ps on global routes, so it
+  # takes half the pitch it had.
+  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
+  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.2 -pitch 5.6 -offset 2.0
   add_pdn_connect -grid core -layers {M1 M2}
   add_pdn_connect -grid core -layers {M2 M5}
   add_pdn_connect -grid core -layers {M5 M6}

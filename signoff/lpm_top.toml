@@ -1,6 +1,7 @@
 # lpm_top sign-off configuration: request intake, AHB-Lite slave, update engine, result tables and the long buses,
 # with the four partitions as hardened blocks.
-include = "signoff/lpm_top.limits.toml"
+# The bumps' supply points are generated from the routed DEF by scripts/bump_points.py.
+include = ["signoff/lpm_top.limits.toml", "signoff/lpm_top.bumps.toml"]
 design = "designs/lpm_top.json"
 
 
@@ -116,20 +117,3 @@ reason = "staging writes are refused while busy; the core's copy register is gat
 scheme = "qualified"
 from = ["u_counters.snapshot_values*"]
 reason = "COUNT reads are refused while snap_busy; the snapshot holds still from the acknowledge until the next SNAPSHOT write"
-
-# Bumps: VDD and VSS pads on the M9 straps, which run north to south, VDD at x = 6.28 + 21.6k um and VSS at
-# x = 3.08 + 21.6k um: every fifth strap of each rail, so pads stand about 108 um apart and 40 um between rails,
-# in four rows at y = 50, 130, 210 and 290 um of the 1,038.69 x 338.31 um die.
-[power]
-sources.VDD = [
-  ["M9", 49.48, 50.0], ["M9", 157.48, 50.0], ["M9", 265.48, 50.0], ["M9", 373.48, 50.0], ["M9", 481.48, 50.0], ["M9", 589.48, 50.0], ["M9", 697.48, 50.0], ["M9", 805.48, 50.0], ["M9", 913.48, 50.0], ["M9", 1021.48, 50.0],
-  ["M9", 49.48, 130.0], ["M9", 157.48, 130.0], ["M9", 265.48, 130.0], ["M9", 373.48, 130.0], ["M9", 481.48, 130.0], ["M9", 589.48, 130.0], ["M9", 697.48, 130.0], ["M9", 805.48, 130.0], ["M9", 913.48, 130.0], ["M9", 1021.48, 130.0],
-  ["M9", 49.48, 210.0], ["M9", 157.48, 210.0], ["M9", 265.48, 210.0], ["M9", 373.48, 210.0], ["M9", 481.48, 210.0], ["M9", 589.48, 210.0], ["M9", 697.48, 210.0], ["M9", 805.48, 210.0], ["M9", 913.48, 210.0], ["M9", 1021.48, 210.0],
-  ["M9", 49.48, 290.0], ["M9", 157.48, 290.0], ["M9", 265.48, 290.0], ["M9", 373.48, 290.0], ["M9", 481.48, 290.0], ["M9", 589.48, 290.0], ["M9", 697.48, 290.0], ["M9", 805.48, 290.0], ["M9", 913.48, 290.0], ["M9", 1021.48, 290.0],
-]
-sources.VSS = [
-  ["M9", 89.48, 50.0], ["M9", 197.48, 50.0], ["M9", 305.48, 50.0], ["M9", 413.48, 50.0], ["M9", 521.48, 50.0], ["M9", 629.48, 50.0], ["M9", 737.48, 50.0], ["M9", 845.48, 50.0], ["M9", 953.48, 50.0],
-  ["M9", 89.48, 130.0], ["M9", 197.48, 130.0], ["M9", 305.48, 130.0], ["M9", 413.48, 130.0], ["M9", 521.48, 130.0], ["M9", 629.48, 130.0], ["M9", 737.48, 130.0], ["M9", 845.48, 130.0], ["M9", 953.48, 130.0],
-  ["M9", 89.48, 210.0], ["M9", 197.48, 210.0], ["M9", 305.48, 210.0], ["M9", 413.48, 210.0], ["M9", 521.48, 210.0], ["M9", 629.48, 210.0], ["M9", 737.48, 210.0], ["M9", 845.48, 210.0], ["M9", 953.48, 210.0],
-  ["M9", 89.48, 290.0], ["M9", 197.48, 290.0], ["M9", 305.48, 290.0], ["M9", 413.48, 290.0], ["M9", 521.48, 290.0], ["M9", 629.48, 290.0], ["M9", 737.48, 290.0], ["M9", 845.48, 290.0], ["M9", 953.48, 290.0],
-]
