@@ -133,10 +133,9 @@ Results
 Latest run
 ~~~~~~~~~~
 
-This is the run on the layouts of commit ``e963dfb``, whose working tree held uncommitted flow changes: the new power grid above M5 and the router settings.
-The partition layout is the same as in the run before (its netlist and SPEF copies hash alike); the top has about 6,600 fewer buffers.
-``make flat-timing`` took 155 s of wall time for the four sessions.
-``build/flat/summary.txt`` keeps the input hashes: netlist copies ``052c3d7b`` (partition) and ``18a17edb`` (top), SPEF ``3fec8c3b`` (partition) and ``31472dfd`` (top).
+This is the run on the layouts of commit ``264836a`` (the top's grid with M9 every 5.6 um and M8 every 10.8 um for each rail).
+``make flat-timing`` took 205 s of wall time for the four sessions.
+``build/flat/summary.txt`` keeps the input hashes: netlist copies ``052c3d7b`` (partition) and ``f3232ea1`` (top), SPEF ``3fec8c3b`` (partition) and ``7d571a8c`` (top).
 
 Every class of every mode and corner has a path, and every class meets setup and hold. All four sessions pass.
 
@@ -146,11 +145,11 @@ Worst slack in ps:
 Class        func SS   func SS   func FF   func FF   shift SS  shift SS  shift FF  shift FF
              setup     hold      setup     hold      setup     hold      setup     hold
 ============ ========= ========= ========= ========= ========= ========= ========= =========
-top (a)      41.6      29.7      305.1     8.6       8,207.7   29.7      9,050.4   8.6
-into (b)     77.2      175.3     387.8     79.0      9,188.4   175.3     9,499.0   79.0
-out_of (c)   102.1     86.5      378.9     35.1      9,213.3   86.5      9,490.1   35.1
+top (a)      31.1      33.1      300.9     10.5      8,168.1   33.1      9,038.5   10.5
+into (b)     52.1      202.2     398.4     95.9      9,163.3   202.2     9,509.6   95.9
+out_of (c)   124.7     87.4      399.3     29.1      9,235.9   87.4      9,510.5   29.1
 inside (d)   9.5       37.9      277.4     11.2      9,120.7   37.9      9,388.6   11.2
-ports (e)    74.0      43.8      235.2     14.6      7,372.7   43.8      7,647.5   14.6
+ports (e)    37.7      28.9      227.6     9.6       7,374.1   28.9      7,643.3   9.6
 ============ ========= ========= ========= ========= ========= ========= ========= =========
 
 The port delays counted from these registers, the same in ``func`` and ``shift``:
@@ -159,32 +158,33 @@ The port delays counted from these registers, the same in ``func`` and ``shift``
 Corner Clock    Reference register                       Set mean     Early        Late
                                                          (ps)         (ps)         (ps)
 ====== ======== ======================================== ============ ============ ============
-SS     ``clk``  ``u_update.image_data[386]``             506.9        470.5        543.2
-SS     ``hclk`` ``u_ahb.image[13].value[19]``            446.2        413.9        478.5
-FF     ``clk``  ``u_req_west.data_out[122]``             313.3        292.7        333.9
-FF     ``hclk`` ``u_ahb.image[3].value[6]``              280.3        261.6        299.1
+SS     ``clk``  ``u_req_west.data_out[127]``             565.8        526.9        604.6
+SS     ``hclk`` ``u_ahb.image[8].value[12]``             469.0        438.6        499.4
+FF     ``clk``  ``u_update.beat_data[116]``              345.9        322.7        369.1
+FF     ``hclk`` ``u_ahb.image[10].value[12]``            286.1        268.0        304.2
 ====== ======== ======================================== ============ ============ ============
 
-The parasitics annotated every net that has a load: 26,875 nets of the top and 26,418 of each partition instance, none left out.
+The parasitics annotated every net that has a load: 27,797 nets of the top and 26,418 of each partition instance, none left out.
 
-The worst path of each class and check, with the run that gave it:
+The worst path of each class and check:
 
 ============ ====== ====================================================== =========================================================== =========
 Class        Check  Start                                                  End                                                         Slack
 ============ ====== ====================================================== =========================================================== =========
-top (a)      setup  ``u_rt0.u_ram_low.u_macro`` (func SS)                  ``u_rt0.table_uncorrectable``                               41.6
-top (a)      hold   ``u_update.leaf_pointer[1]`` (func FF)                 ``u_update.image_data[267]``                                8.6
-into (b)     setup  ``u_update_station2.data_out[261]`` (func SS)          ``u_pipe3/update_address[5]``                               77.2
-into (b)     hold   ``u_update.beat_data[16]`` (func FF)                   ``u_pipe0/update_data[16]``                                 79.0
-out_of (c)   setup  ``u_pipe3/ix_err[0]`` (func SS)                        ``u_counters.level_uncorrectable_held[12]``                 102.1
-out_of (c)   hold   ``u_pipe0/ix_index[0]`` (func FF)                      ``u_rt0.address_index[0]``                                  35.1
-inside (d)   setup  ``u_pipe3/g_l3[2].u_bank1.u_macro`` (func SS)          ``u_pipe3/u_l3.correct_uncorrectable``                      9.5
+top (a)      setup  ``u_rt3.u_ram_low.u_macro`` (func SS)                  ``u_rt3.table_corrected``                                   31.1
+top (a)      hold   ``u_rsp_east.data_out[198]`` (func FF)                 ``u_rsp_east.data_out[199]``                                10.5
+into (b)     setup  ``u_update_station2.data_out[194]`` (func SS)          ``u_pipe3/update_data[194]``                                52.1
+into (b)     hold   ``u_update.beat_data[58]`` (func FF)                   ``u_pipe0/update_data[58]``                                 95.9
+out_of (c)   setup  ``u_pipe3/ix_err[2]`` (func SS)                        ``u_counters.level_uncorrectable_held[14]``                 124.7
+out_of (c)   hold   ``u_pipe1/ix_index[8]`` (func FF)                      ``u_rt1.address_index[8]``                                  29.1
+inside (d)   setup  ``u_pipe2/g_l3[2].u_bank1.u_macro`` (func SS)          ``u_pipe2/u_l3.correct_uncorrectable``                      9.5
 inside (d)   hold   ``u_pipe0/u_root.out_side[35]`` (func FF)              ``u_pipe0/u_l1.g_read.side_q[35]``                          11.2
-ports (e)    setup  ``req0_valid`` (func SS)                               ``u_req_west.control_out[4]``                               74.0
-ports (e)    hold   ``ahb_hwdata[19]`` (func FF)                           ``u_ahb.image[4].value[19]``                                14.6
+ports (e)    setup  ``req2_valid`` (func SS)                               ``u_req_west.control_out[4]``                               37.7
+ports (e)    hold   ``ahb_hwdata[23]`` (func FF)                           ``u_ahb.image[5].value[23]``                                9.6
 ============ ====== ====================================================== =========================================================== =========
 
-In ``shift`` the same hold paths are worst; the worst ``shift`` setup paths run from ``u_ahb_reset_sync.reset_stage`` to ``u_ahb.read_data`` (top) and from ``scan_in[6]`` to ``u_pipe3/lookup_key[0]`` (ports), with more than 7 ns of slack.
+In ``shift`` the same hold paths are worst, with more than 7 ns of setup slack in every class.
+The partitions' registers lie within 17 ps of the top's mean clock arrival at SS and within 7 ps at FF (``summary.txt``, clock latency).
 
 Change of the port delay reference
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

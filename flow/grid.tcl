@@ -36,7 +36,12 @@ if {$design eq "lpm_pipe"} {
   add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
   add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
   add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
+  # Sign-off draws each partition's current into its M6 pins at the
+  # partition's centre line (x = 132.405 um in u_pipe0), so one M7 pair
+  # straddles that line in every partition: the partition pitch is 24 of
+  # these straps. At 1.36 um from the line, the M6 pin between took about
+  # 12 mV of the 22 mV that the partitions dropped.
+  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.748 -offset 1.533
   # M8 and M9 carry the four partitions' current from the bumps, about
   # 0.4 ohm a square each: at 21.6 um a pair the top dropped 12.7 %. M9
   # carries power alone, so each rail takes near a third of it, at the
