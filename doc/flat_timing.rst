@@ -133,9 +133,9 @@ Results
 Latest run
 ~~~~~~~~~~
 
-This is the run on the layouts of commit ``264836a`` (the top's grid with M9 every 5.6 um and M8 every 10.8 um for each rail).
-``make flat-timing`` took 205 s of wall time for the four sessions.
-``build/flat/summary.txt`` keeps the input hashes: netlist copies ``052c3d7b`` (partition) and ``f3232ea1`` (top), SPEF ``3fec8c3b`` (partition) and ``7d571a8c`` (top).
+This is the run on the layouts of commit ``a51869d``.
+``make flat-timing`` took 222 s of wall time for the four sessions.
+``build/flat/summary.txt`` keeps the input hashes: netlist copies ``052c3d7b`` (partition) and ``4c925fc4`` (top), SPEF ``3fec8c3b`` (partition) and ``51168d2b`` (top).
 
 Every class of every mode and corner has a path, and every class meets setup and hold. All four sessions pass.
 
@@ -145,11 +145,11 @@ Worst slack in ps:
 Class        func SS   func SS   func FF   func FF   shift SS  shift SS  shift FF  shift FF
              setup     hold      setup     hold      setup     hold      setup     hold
 ============ ========= ========= ========= ========= ========= ========= ========= =========
-top (a)      31.1      33.1      300.9     10.5      8,168.1   33.1      9,038.5   10.5
-into (b)     52.1      202.2     398.4     95.9      9,163.3   202.2     9,509.6   95.9
-out_of (c)   124.7     87.4      399.3     29.1      9,235.9   87.4      9,510.5   29.1
+top (a)      45.8      31.0      306.9     10.7      8,300.1   31.0      9,101.3   10.7
+into (b)     41.1      183.0     352.1     72.2      9,152.3   183.0     9,463.4   72.2
+out_of (c)   105.3     79.5      394.3     35.8      9,216.5   79.5      9,505.5   35.8
 inside (d)   9.5       37.9      277.4     11.2      9,120.7   37.9      9,388.6   11.2
-ports (e)    37.7      28.9      227.6     9.6       7,374.1   28.9      7,643.3   9.6
+ports (e)    25.1      18.0      221.4     1.7       7,390.1   18.0      7,657.8   1.7
 ============ ========= ========= ========= ========= ========= ========= ========= =========
 
 The port delays counted from these registers, the same in ``func`` and ``shift``:
@@ -158,33 +158,33 @@ The port delays counted from these registers, the same in ``func`` and ``shift``
 Corner Clock    Reference register                       Set mean     Early        Late
                                                          (ps)         (ps)         (ps)
 ====== ======== ======================================== ============ ============ ============
-SS     ``clk``  ``u_req_west.data_out[127]``             565.8        526.9        604.6
-SS     ``hclk`` ``u_ahb.image[8].value[12]``             469.0        438.6        499.4
-FF     ``clk``  ``u_update.beat_data[116]``              345.9        322.7        369.1
-FF     ``hclk`` ``u_ahb.image[10].value[12]``            286.1        268.0        304.2
+SS     ``clk``  ``u_req_west.data_out[313]``             508.5        467.7        549.3
+SS     ``hclk`` ``u_ahb.image[4].value[16]``             478.9        447.5        510.2
+FF     ``clk``  ``u_rsp_east.data_out[160]``             314.4        292.5        336.4
+FF     ``hclk`` ``u_ahb.image[9].value[1]``              290.1        271.8        308.5
 ====== ======== ======================================== ============ ============ ============
 
-The parasitics annotated every net that has a load: 27,797 nets of the top and 26,418 of each partition instance, none left out.
+The parasitics annotated every net that has a load: 27,309 nets of the top and 26,418 of each partition instance, none left out.
 
 The worst path of each class and check:
 
 ============ ====== ====================================================== =========================================================== =========
 Class        Check  Start                                                  End                                                         Slack
 ============ ====== ====================================================== =========================================================== =========
-top (a)      setup  ``u_rt3.u_ram_low.u_macro`` (func SS)                  ``u_rt3.table_corrected``                                   31.1
-top (a)      hold   ``u_rsp_east.data_out[198]`` (func FF)                 ``u_rsp_east.data_out[199]``                                10.5
-into (b)     setup  ``u_update_station2.data_out[194]`` (func SS)          ``u_pipe3/update_data[194]``                                52.1
-into (b)     hold   ``u_update.beat_data[58]`` (func FF)                   ``u_pipe0/update_data[58]``                                 95.9
-out_of (c)   setup  ``u_pipe3/ix_err[2]`` (func SS)                        ``u_counters.level_uncorrectable_held[14]``                 124.7
-out_of (c)   hold   ``u_pipe1/ix_index[8]`` (func FF)                      ``u_rt1.address_index[8]``                                  29.1
-inside (d)   setup  ``u_pipe2/g_l3[2].u_bank1.u_macro`` (func SS)          ``u_pipe2/u_l3.correct_uncorrectable``                      9.5
+top (a)      setup  ``u_rt0.u_ram_high.u_macro`` (func SS)                 ``u_rt0.table_uncorrectable``                               45.8
+top (a)      hold   ``u_rsp_east.data_out[64]`` (func FF)                  ``u_rsp_east.data_out[154]``                                10.7
+into (b)     setup  ``u_update_station2.data_out[183]`` (func SS)          ``u_pipe3/update_data[183]``                                41.1
+into (b)     hold   ``u_update.beat_data[52]`` (func FF)                   ``u_pipe0/update_data[52]``                                 72.2
+out_of (c)   setup  ``u_pipe3/ix_err[0]`` (func SS)                        ``u_counters.level_uncorrectable_held[12]``                 105.3
+out_of (c)   hold   ``u_pipe3/ix_index[3]`` (func FF)                      ``u_rt3.address_index[3]``                                  35.8
+inside (d)   setup  ``u_pipe3/g_l3[2].u_bank1.u_macro`` (func SS)          ``u_pipe3/u_l3.correct_uncorrectable``                      9.5
 inside (d)   hold   ``u_pipe0/u_root.out_side[35]`` (func FF)              ``u_pipe0/u_l1.g_read.side_q[35]``                          11.2
-ports (e)    setup  ``req2_valid`` (func SS)                               ``u_req_west.control_out[4]``                               37.7
-ports (e)    hold   ``ahb_hwdata[23]`` (func FF)                           ``u_ahb.image[5].value[23]``                                9.6
+ports (e)    setup  ``req3_key[45]`` (func SS)                             ``u_req_west.data_out[285]``                                25.1
+ports (e)    hold   ``ahb_hwdata[20]`` (func FF)                           ``u_ahb.image[12].value[20]``                               1.7
 ============ ====== ====================================================== =========================================================== =========
 
 In ``shift`` the same hold paths are worst, with more than 7 ns of setup slack in every class.
-The partitions' registers lie within 17 ps of the top's mean clock arrival at SS and within 7 ps at FF (``summary.txt``, clock latency).
+The port class holds by 1.7 ps at FF, on an AHB data input into a staging register; its input delay counts from the ``hclk`` reference register above.
 
 Change of the port delay reference
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
