@@ -39,8 +39,9 @@ The partition gets 1.0 % from its M6 pins, and the top 2.0 % from its bumps to t
 Results
 -------
 
-The figures are from the final layouts with their extracted SPEF: ``build/flow/lpm_pipe/6_final.def`` (SHA-256 ``3193d5b4``) and ``build/flow/lpm_top/6_final.def`` (SHA-256 ``7a8d2297``).
-The partition's IR drop is from the sign-off runs of its layout in ``build/flow/so_pipe_layout`` and ``build/signoff/lpm_pipe``, which agree.
+The figures are from the final layouts of commit ``a51869d``, with their extracted SPEF: ``build/flow/lpm_pipe/6_final.def`` (SHA-256 ``bf927d0c``) and ``build/flow/lpm_top/6_final.def`` (SHA-256 ``75e1b7c2``).
+The IR drops are from the whole sign-off runs of both levels on those layouts (``build/signoff/lpm_pipe`` and ``build/signoff/lpm_top``).
+The top's figures are its drop at the partitions' pins, read from that run's ``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv`` with the same computation as ``measure_ir.py``; the measure itself reads the run's ``report.json``, which the top's run had not yet written when these figures were taken, so ``make measure-ir-lpm_top`` was not run on it.
 At the top, the utilisation is that of the south strip, and ``hclk`` has a bar of 125 ps (5 % of 2.5 ns).
 
 ==================================== ===================== ===================== ==============
@@ -48,32 +49,32 @@ Figure                               ``lpm_pipe``          ``lpm_top``          
 ==================================== ===================== ===================== ==============
 Utilisation at the start             56.36 %               16.21 %               56 +- 0.5 %,
                                                                                  at most 70 %
-Utilisation, final                   57.68 %               17.10 %               0 to 100 %
-``clk`` register latency, SS         203.9 to 220.7 ps     596.1 to 697.0 ps
-``clk`` register spread, SS          16.9 ps               100.9 ps
-``clk`` macro pin latency, SS        203.3 to 231.2 ps     365.0 to 701.5 ps
-``clk`` port registers, SS           6.0 ps                5.9 ps                44.4 ps
-``clk`` register latency, FF         115.6 to 132.1 ps     340.9 to 393.0 ps
-``clk`` register spread, FF          16.5 ps               52.0 ps
-``clk`` macro pin latency, FF        121.5 to 138.2 ps     225.9 to 397.0 ps
-``clk`` port registers, FF           4.0 ps                11.1 ps               44.4 ps
-``hclk`` register latency, SS        none                  547.9 to 601.3 ps
-``hclk`` port registers, SS          none                  35.3 ps               125 ps
-``hclk`` port registers, FF          none                  23.9 ps               125 ps
-Timer's ``clk`` setup skew, SS       180.7 ps              352.9 ps
-Timer's ``clk`` setup skew, FF       115.2 ps              213.4 ps
+Utilisation, final                   57.71 %               16.76 %               0 to 100 %
+``clk`` register latency, SS         216.5 to 229.5 ps     486.8 to 544.1 ps
+``clk`` register spread, SS          13.0 ps               57.2 ps
+``clk`` macro pin latency, SS        217.3 to 234.9 ps     275.1 to 528.0 ps
+``clk`` port registers, SS           5.4 ps                11.7 ps               44.4 ps
+``clk`` register latency, FF         124.3 to 134.8 ps     297.4 to 338.3 ps
+``clk`` register spread, FF          10.5 ps               40.9 ps
+``clk`` macro pin latency, FF        133.4 to 144.6 ps     175.8 to 317.0 ps
+``clk`` port registers, FF           3.0 ps                5.9 ps                44.4 ps
+``hclk`` register latency, SS        none                  438.5 to 501.1 ps
+``hclk`` port registers, SS          none                  40.4 ps               125 ps
+``hclk`` port registers, FF          none                  21.6 ps               125 ps
+Timer's ``clk`` setup skew, SS       188.6 ps              307.8 ps
+Timer's ``clk`` setup skew, FF       121.7 ps              200.6 ps
 SLVT share                           0.0 %                 0.0 %                 at most 35 %
-Cells as placed                      23,703                32,342
-Static IR drop, VDD                  0.373 %               not measured          1.0 % and 2.0 %
-Static IR drop, VSS                  0.358 %               not measured          1.0 % and 2.0 %
+Cells as placed                      23,878                26,365
+Static IR drop, VDD                  0.382 %               1.641 %               1.0 % and 2.0 %
+Static IR drop, VSS                  0.342 %               1.918 %               1.0 % and 2.0 %
+Static IR drop, both levels          VDD 2.02 %, VSS 2.26 %                      3 %
 ==================================== ===================== ===================== ==============
 
 Latencies are midway between early and late arrival, and port registers are given as their largest distance from the mean arrival.
-With the derate, the partition's register latency runs from 186.2 to 239.4 ps at SS.
-The timer's setup skew in the partition pairs the register ``buffer_level[0]`` with the root clock gate ``u_root_gate``, which sits near the clock pin.
-At the top, the macro pins are the result tables' clock pins and the partitions' ``clk`` pins, and the partition's own latency follows its pin.
-The partitions' ``clk`` pins see 365.0 to 383.4 ps at SS and 225.9 to 229.9 ps at FF, and the result tables 640.2 to 701.5 ps at SS and 379.9 to 397.0 ps at FF.
-With the partition's own 203.9 to 220.7 ps added, its registers lie about 20 to 40 ps ahead of the top's mean arrival of 613.6 ps at SS.
+At the top, the macro pins are the partitions' ``clk`` pins and the result tables' clock pins.
+The partitions' pins see 275.1 to 314.4 ps at SS, and with the partition's own 216.5 to 229.5 ps their registers lie within about 20 ps of the top's mean arrival of 508.5 ps.
+The result tables' pins see 502.1 to 528.0 ps at SS.
+The timer's skew counts the clock gates' own checks as endpoints, so it reads far more than the register spread.
 
 Cells by class:
 
@@ -83,18 +84,17 @@ Class           ``lpm_pipe`` ``lpm_top``  Design, 4 x partition
 =============== ============ ============ =====================
 Flops           3,947        5,299        21,087
 Clock gates     17           35           103
-Clock buffers   180          671          1,391
-Buffers         7,229        21,699       50,615
-Logic           12,291       4,637        53,801
-Tie cells       39           1            157
-All             23,703       32,342       127,154
+Clock buffers   192          535          1,303
+Buffers         7,385        15,978       45,518
+Logic           12,299       4,518        53,714
+Tie cells       38           0            152
+All             23,878       26,365       121,877
 Taps            4,771        20,797
 Memories        12           8            56
 =============== ============ ============ =====================
 
-The design holds 127,154 cells as placed, 7.8 % over the planned 118,000, and 56 memories as planned.
+The design holds 121,877 cells as placed, 3.3 % over the planned 118,000, and 56 memories as planned.
 Clock buffers are buffers and inverters that drive a clock net; the other buffers and inverters were added by repair.
-The IR drop of both levels added is not measured yet, since the top has no sign-off report of its routed layout.
 
 Failure demonstrations
 ----------------------

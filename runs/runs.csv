@@ -19,3 +19,6 @@ pipe_memory_bars,lpm_pipe,6_final,12.6,0.0,11.4,0,0,3696.7,pipe_memory_bars.rst
 pipe_scan_tie,lpm_pipe,6_final,9.4,0.0,11.2,0,0,3707.5,scan_output_ties.rst
 top_scan_tie,lpm_top,6_final,5.6,0.0,6.6,0,0,4514.4,scan_output_ties.rst
 top_grid_buffers,lpm_top,6_final,34.7,0.0,8.6,0,not run,3690.9,top_grid_buffers.rst
+top_dense_m8,lpm_top,5_1_groute,-150.3,,,0,not run,,top_ir_grid.rst
+top_m9_pads,lpm_top,6_final,31.0,0.0,10.5,0,0,3784.6,top_ir_grid.rst
+top_m7_centres,lpm_top,6_final,36.6,0.0,10.7,0,0,3732.8,top_ir_grid.rst

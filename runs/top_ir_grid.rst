@@ -36,4 +36,18 @@ The branch currents showed where the partitions' drop arises: the solver draws e
 Results
 -------
 
-@RESULTS@
+The estimate on the final grid (same script, both rails) and the sign-off run agree:
+
+=============================== ============== ============== ============== ==============
+Top, worst static drop          VDD            VSS            Limit          Run
+=============================== ============== ============== ============== ==============
+Grid of ``cc35ac2``             12.66 %        12.38 %        3 %            sign-off
+M9 and pads, M7 at 10.8 um      3.21 %         not run        3 %            estimate
+Final grid (``a51869d``)        1.64 %         1.92 %         3 %            sign-off
+=============================== ============== ============== ============== ==============
+
+* On the final grid the worst drop is at the partitions' centres (``u_pipe0`` 11.49 mV on VDD, ``u_pipe3`` 13.43 mV on VSS), within the top's 2.0 % share; with the partition's own 0.38 % and 0.34 % the rails drop 2.02 % and 2.26 % over both levels.
+* The top's own cells drop at most 5.0 mV (0.7 %) in the estimate.
+* Routed top: 26,365 cells, SS setup +36.6 ps and FF hold +10.7 ps in the flow, no router violation; flat timing passes in all four sessions.
+* Not run: a second DRC draw on the final top, and the project's IR measure, which reads the run's ``report.json`` (not yet written when this record was made).
+

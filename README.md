@@ -9,23 +9,44 @@ The four partitions stand in one row along the north edge of the die, and the to
 
 ## Status
 
-Both levels are routed to GDS with their views. The design is **not signed off**: the partition passes its sign-off, and the top's whole sign-off has not yet passed.
+Both levels are routed to GDS with their views. The design is **not signed off**: the partition passes its whole sign-off, and the top's whole run had passed every check it had finished, but had not ended.
 
-- `lpm_pipe`: `signoff run signoff/lpm_pipe.toml` gives **SIGNOFF PASS** (27 checks passed, none failed) on the layout of commit `064a9ff`. Its figures are in `runs/signoff.csv`.
-- `lpm_top`: routed with no router violation and no overflow. Its whole sign-off run had passed 14 checks and failed `drc` (M4.W.5 on unconnected stand-in memory pins, M6.W.2 and V7.M7.EN.1 where the top's grid meets the partitions' supply pins) when these figures were taken; power, IR and timing had no verdict yet.
-- Own checks: flat timing across both levels passes in `func` at SS and FF and fails by 2.1 ps on one port hold in `shift` at FF (`doc/flat_timing.rst`); the scan shift through all 8 top chains and both partition chains, and the four-state reset check, pass (`tests/`); measures in `doc/measures.rst`.
+- `lpm_pipe`: `signoff run signoff/lpm_pipe.toml` gives **SIGNOFF PASS** (27 checks passed, none failed) on the layout of commit `a51869d`, whose partition is byte-identical to that of `cc35ac2`. Its figures are in `runs/signoff.csv`.
+- `lpm_top`: the whole run on the layout of commit `a51869d` had passed 26 checks and failed none (drc, lvs, slack, clocks, power, ir, mutants, coverage, gatesim, crossings among them) when the session ended. The `routing` check was still running; its first tiles report `Lef58EolKeepOut` on M2 and M3 and `Min Width` on M5 under the check's own router rules, where the flow's detailed route reports no violation. `levels` and `record` have no verdict. Listed in `signoff/pending`.
+- Own checks, all passing on the same layouts: flat timing across both levels in `func` and `shift` at SS and FF (`doc/flat_timing.rst`), the bus plan and frozen outline on the placed and routed layouts, equivalence of both final netlists with the RTL, scan shift through all 10 chains, the four-state reset check, and the measures (`doc/measures.rst`).
 - Open items with their figures are in `signoff/pending` and in the review table (`doc/design_review.rst`).
 
 Known weaknesses:
 
-- The DRC deck judges a draw of 78 of the partition's 390 windows. A second draw (`--seed 2`) found 16 `M4.W.5` markers on unconnected read-data pins (bits 504 to 511) of the L1 and L2 high memories, whose stand-in GDS is drawn from the kit's LEF because the kit ships none.
+- The DRC deck judges a draw of windows: 78 of the partition's 390 (the default draw and a second, `--seed 2`, found nothing) and 708 of the top's 3,536.
+- The kit ships no memory layout. The memories in the GDS are drawn from their abstracts (outline and pins), and memory pins on one-pin nets are drawn out to the deck's 44 nm; the memories' insides are neither drawn nor checked.
 - Every path through a memory is timed on a typical-only view with a 10 % derate, so those slacks are estimates.
-- Top mutants: survivors 0 (four beats sent for a two-beat node, not visible at a port), 23 and 28 (need a double error in one boundary).
-- The top holds about 11,000 hold and edge buffers, so it is 32,594 cells against the 14,000 estimate.
+- Mutant survivors that show at no port within the specification: `lpm_pipe` 94 (the node buffer stays armed after a root or L1 write until the next beat); `lpm_top` 0 (a two-beat node sends four beats, which only delays the token), 99 and 100 (a valid held one cycle inside a core reset that lasts at least 16 cycles) and 101 (counter saturation, about 2^32 events).
+- The routed top holds 26,365 cells against the 14,000 estimate: 4,311 hold buffers, 535 clock buffers and the repair of long wires across the strip (review finding DR-9).
+- The tree of the gated clock of `u_update`'s image registers misses the flow's own 45 ps slew aim at SS by up to 7.5 ps on 30 register clock pins; sign-off's clock checks pass.
+- CI took 32 minutes in a clean clone on a machine shared with a sign-off run, against an aim of 20.
 
-Figures below come from commit `064a9ff` (layouts rebuilt by `make flow-pipe flow-top` there) unless a row says otherwise.
+## RTL freeze and outline
+
+The RTL is frozen at commit `3660728`, the last commit that changed `rtl/`.
+After the freeze an RTL change needs a reason from a report, a review or a failing test, named in its commit.
+The outline below is frozen with it; `plan/outline.tsv` lists it, and `make check-flow check-routed` fail on a layout that differs.
+
+| Item | Value |
+|---|---|
+| Die | 1,038.690 x 338.310 um (3.07:1) |
+| Partition `lpm_pipe` | 253.962 x 148.770 um, four in a row at y = 184.140 um, in R0 |
+| Partition x | 5.424, 263.376, 521.328 and 779.328 um |
+| Channels between partitions | 3.990, 3.990 and 4.038 um (at most 8 um) |
+| Margins | 5.424 um west, 5.400 um east and north |
+| South strip | 184.140 um high, the full die width |
+| Pin edges, top | requests west (M6), responses east (M6), AHB, scan, clocks and resets south (M5) |
+| Pin edges, partition | all signal pins on the south edge (M5), supply pins on the M6 straps |
+| Layers | partition M1 to M6; top M1 to M7, with M8 and M9 for power |
 
 ## Targets and results
+
+Figures come from the layouts of commit `a51869d` (a rebuild from the same inputs gives the same DEF, netlist, SPEF and GDS bytes), unless a row says otherwise.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -33,40 +54,67 @@ Figures below come from commit `064a9ff` (layouts rebuilt by `make flow-pipe flo
 | Throughput at 888.8 ps | 4.5 G lookups/s | 4.50 G lookups/s | from the line above |
 | Latency, west request register to east response register | at most 25 cycles | 20 cycles | every `lpm_top_tb` run |
 | Latency spread over the four pipes | 0 | 0 cycles | every `lpm_top_tb` run |
-| Cells per partition | about 26,000 (ceiling 52,000) | 18,855 synthesised, 23,878 routed | synthesis; placement |
-| Cells in the top | about 14,000 (ceiling 28,000) | 14,306 synthesised, 32,594 routed (about 11,000 of them hold and edge buffers) | synthesis; placement |
-| Cells as placed, all levels | about 118,000 | 128,106 routed (4 x 23,878 + 32,594), 8.6 % over | 4 x partition + top |
-| Partition utilisation at start | 56 % | 56.0 % | `make check-flow-pipe` |
+| Cells per partition | about 26,000 | 18,855 synthesised, 23,878 routed | `make measure` |
+| Cells in the top | about 14,000 | 14,306 synthesised, 26,365 routed | `make measure` |
+| Cells as placed, all levels | about 118,000 | 121,877 (4 x 23,878 + 26,365), +3.3 % | `make measure` |
+| SRAMs | 56 | 56 | `make measure` |
+| Partition utilisation at start | 56 % | 56.36 % | `make measure` |
 | Channels between partitions | at most 8 um | 4.0 um | floorplan |
 | Die | about 3:1 | 1,038.69 x 338.31 um (3.07) | floorplan |
-| Sign-off, `lpm_pipe` | SIGNOFF PASS | SIGNOFF PASS: setup +10.3 ps (SS), hold +11.1 ps (FF), clock skew 14.5 ps, port skew 5.1 ps | `runs/signoff.csv` |
-| Sign-off, `lpm_top` | SIGNOFF PASS | not finished: 14 checks passed, `drc` failed, the rest not reached | `signoff/pending` |
-| Placed setup slack at SS, `lpm_pipe` | at least -44 ps (trial goal) | +20.8 ps placed; +9.4 ps routed (SS), hold +11.2 ps (FF) | `runs/runs.csv` |
-| Placed setup slack at SS, `lpm_top` | at least -44 ps (trial goal) | +7.7 ps placed; +5.6 ps routed (SS), hold +6.6 ps (FF) | `runs/runs.csv` |
-| SLVT share | at most 35 % | 0 % both levels | `make check-flow` |
-| Static IR drop per rail, both levels added | at most 3 % | partition 0.38 %; top not measured | sign-off `ir`; `make measure` |
-| Setup and hold, flat, SS and FF | met | func met (worst +9.5 ps setup, +6.8 ps hold); shift FF port hold -2.1 ps | `make flat-timing` |
+| Sign-off, `lpm_pipe` | SIGNOFF PASS | SIGNOFF PASS: setup +10.3 ps (SS), hold +11.1 ps (FF) | `signoff run signoff/lpm_pipe.toml` |
+| Sign-off, `lpm_top` | SIGNOFF PASS | not finished: 26 checks passed, none failed, `routing` still running (flow: setup +36.6 ps SS, hold +10.7 ps FF) | `signoff run signoff/lpm_top.toml` |
+| Setup and hold, flat, SS and FF, `func` and `shift` | met | met: worst setup +9.5 ps (func SS, inside a partition), worst hold +1.7 ps (FF, an AHB data input) | `make flat-timing` |
+| Port registers from the mean clock arrival | at most 44.4 ps (5 %) | partition 5.4 ps, top 11.7 ps (SS) | `make measure` |
+| SLVT share | at most 35 % | 0 % both levels | `make measure` |
+| Static IR drop per rail, both levels added | at most 3 % (1.0 % partition, 2.0 % top) | partition VDD 0.38 %, VSS 0.34 %; top at the partitions' pins VDD 1.64 %, VSS 1.92 %; sum VDD 2.02 %, VSS 2.26 % | sign-off `ir` of both levels |
+| Equivalence, final netlists against RTL | proved | both levels, no point open | `make equiv-final` |
 | Mutants caught, `lpm_pipe` | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | `signoff run --only mutants` |
-| Mutants caught, `lpm_top` | 26 of 30 and 14 of 20 | 27 of 30 and 16 of 20 | `signoff run --only mutants` |
-| Line and branch coverage | 90 % | `lpm_pipe` 100 % and 100 %; `lpm_top` 99.3 % and 98.4 % | `signoff run --only coverage` |
+| Mutants caught, `lpm_top` | 26 of 30 and 14 of 20 | 29 of 30 and 17 of 20 | `signoff run --only mutants` |
+| Line and branch coverage | 90 % | `lpm_pipe` 100 % and 100 %; `lpm_top` passes with two points left (counter saturation, the update engine's default state) | `signoff run --only coverage` |
 
 `NB`, the boundaries per node, is 7: the largest value accepted (5 to 7), and the one whose partition comes nearest 26,000 cells.
 
+Short excerpts of the sign-off reports:
+
+```text
+lpm_pipe: SIGNOFF PASS lpm_pipe: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+  slack setup/func/SS: 0.010255 ns (at least 0), g_l3[2].u_bank1.u_macro/rd_out[26] to u_l3.correct_uncorrectable$_DFF_P_/D
+  slack hold/func/FF: 0.011137 ns (at least 0), u_root.out_side[35]$_DFF_P_/QN to u_l1.g_read.side_q[35]$_DFF_P_/SI
+  clocks port_skew/func/SS/clk: 0.0051005 ns (at most 0.04444), 0 of 379 port registers over
+  clocks slew/func/TT: 28.955 ps (at most 60), 0 of 3947 pins over
+  ir drop/VDD: 0.38214 % (at most 3), 2.67 mV
+  power total: 59.87 mW on the run test=workload, mode func, corner TT
+  mutants all: 30 of 30 caught; control: 19 of 20 caught
+  drc: the deck ran on 78 of the die's 390 windows (a second draw, --seed 2, also passed)
+
+lpm_top (run not finished at landing):
+PASS  drc          3 of 3 items passed, 3826 s
+        note: the deck ran on 708 of the die's 3536 windows; --seed draws others
+PASS  slack        36 of 36 items passed, 4671 s
+PASS  ir           2 of 2 items passed, 6811 s
+        note: static, with ideal supplies: VDD at the 540 points of power.sources; VSS at the 540 points of power.sources
+PASS  clocks       16 of 16 items passed, 7011 s
+PASS  mutants      2 of 2 items passed, 1509 s    (29 of 30 and 17 of 20 caught)
+routing: running; tile reports list Lef58EolKeepOut (M2, M3) and Min Width (M5)
+```
+
 ## Build and test
 
-You need these installed tools: `signoff` (the sign-off command), the synthesis, place-and-route, simulation and equivalence tools named in `tools/README.rst`, Verilator, OpenROAD (pictures only), Python 3.11 and GNU make.
+You need these installed tools: `signoff` (the sign-off command), the synthesis, place-and-route, simulation and equivalence tools named in `tools/README.rst`, Verilator, OpenSTA and OpenROAD (flat timing, measures and pictures), KLayout's Python module (the GDS stream), Python 3.11 and GNU make.
 
 | Command | What it does |
 |---|---|
-| `make test` | The test that CI runs: model tests, vectors, both benches, sign-off's source checks and mutants, synthesis, the partition placed, equivalence, early constraint checks and the own layout checks |
+| `make test` | The test that CI runs: model tests, vectors, both benches, sign-off's source checks, coverage and mutants, synthesis, the partition placed, equivalence of its placed netlist, early constraint checks and the own layout checks |
 | `make bench` | Both benches in Verilator |
 | `make bench-fourstate` | Both benches in the four-state simulator |
 | `make synth-pipe synth-top` | Synthesis of each level |
 | `make place-pipe place-top` | Floorplan, scan and placement of each level |
 | `make flow-pipe flow-top` | Each level from synthesis to GDS and views |
+| `make handoff` | Both levels built, and their hand-off views gathered in `build/handoff` |
 | `make flat-timing` | Both levels timed flat with their parasitics |
+| `make equiv-final` | Both final netlists proved equal to the RTL |
 | `make check-scan check-reset measure` | Scan shift through every chain, four-state reset check, layout measures |
-| `make check-flow` | Own checks: utilisation, SLVT share, bus plan, floorplan |
+| `make check-flow check-routed` | Own checks: utilisation, SLVT share, bus plan, floorplan and outline, placed and routed |
 | `make signoff` | Both levels rebuilt to GDS, sign-off of the partition, then the top, then every own check |
 
 Make `build/` a link to a folder outside the checkout before you start, for example `ln -s /var/cache/panpipe/build build`.
@@ -77,6 +125,9 @@ A stage is redone only when the content of one of its inputs changes.
 - `doc/spec.rst`: the specification.
 - `doc/interface.rst`: ports, register map and the outcome wherever requests meet.
 - `doc/floorplan.rst`: outline, macros, pins, grid and placement results.
+- `doc/integration.rst`: hand-off views and how to place the block.
+- `doc/flat_timing.rst`: flat timing across both levels.
+- `doc/measures.rst`: utilisation, clocks, SLVT share, cells and IR drop.
 - `doc/design_review.rst`: review findings with their tests.
 - `plan/bus_plan.tsv`: the bus plan that the floorplan reads and the bus-plan check holds the layout to.
 - `runs/`: one table of the runs and a record of each run that decided something.
