@@ -64,6 +64,24 @@ def rail_is_power(rail):
     return not re.search(r"(VSS|GND)", rail)
 
 
+# Rail voltage from the top's solution, more exactly than the report's
+# rounded millivolts give it: the worst node of the rail stands at the
+# report's percentage, so a power rail's supply is its lowest voltage over
+# (1 - percent / 100), and a ground rail's its highest over percent / 100.
+# None when the rail's file is missing or holds no row.
+def rail_supply(folder, rail, percent):
+    path = os.path.join(folder, "ir", f"{rail}.voltage.csv")
+    if not os.path.isfile(path) or percent <= 0:
+        return None
+    with open(path) as handle:
+        volts = [float(row["Voltage"]) for row in csv.DictReader(handle)]
+    if not volts:
+        return None
+    if rail_is_power(rail):
+        return min(volts) / (1.0 - percent / 100.0)
+    return max(volts) / (percent / 100.0)
+
+
 # Drop at the partitions' supply pins, from the top's solution: the worst
 # voltage on any pin of a partition instance. None when no such pin is listed.
 def pin_drops(folder, rail, supply_volts, pattern):
@@ -104,7 +122,7 @@ if top_path:
         if rail not in partition or rail not in top:
             fail(f"rail {rail} is not in both reports")
         top_percent, top_millivolts = top[rail]
-        supply_volts = top_millivolts / top_percent / 10.0 if top_percent > 0 else None
+        supply_volts = rail_supply(os.path.dirname(top_path), rail, top_percent)
         at_pins = pin_drops(os.path.dirname(top_path), rail, supply_volts, pattern) if supply_volts else None
         if at_pins is None:
             source = "worst anywhere, no partition pin in the solution"
