@@ -41,7 +41,7 @@ Results
 
 The figures are from the final layouts of commit ``a51869d``, with their extracted SPEF: ``build/flow/lpm_pipe/6_final.def`` (SHA-256 ``bf927d0c``) and ``build/flow/lpm_top/6_final.def`` (SHA-256 ``75e1b7c2``).
 The IR drops are from the whole sign-off runs of both levels on those layouts (``build/signoff/lpm_pipe`` and ``build/signoff/lpm_top``).
-The top's figures are its drop at the partitions' pins, read from that run's ``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv`` with the same computation as ``measure_ir.py``; the measure itself reads the run's ``report.json``, which the top's run had not yet written when these figures were taken, so ``make measure-ir-lpm_top`` was not run on it.
+The top's figures are its drop at the partitions' pins, read by ``make measure-ir-lpm_top`` from that run's ``report.json``, ``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv``; each rail's supply comes from its voltage file and its reported percentage (0.700 V for both rails).
 At the top, the utilisation is that of the south strip, and ``hclk`` has a bar of 125 ps (5 % of 2.5 ns).
 
 ==================================== ===================== ===================== ==============
@@ -67,7 +67,7 @@ SLVT share                           0.0 %                 0.0 %                
 Cells as placed                      23,878                26,365
 Static IR drop, VDD                  0.382 %               1.641 %               1.0 % and 2.0 %
 Static IR drop, VSS                  0.342 %               1.918 %               1.0 % and 2.0 %
-Static IR drop, both levels          VDD 2.02 %, VSS 2.26 %                      3 %
+Static IR drop, both levels          VDD 2.023 %, VSS 2.261 %                    3 %
 ==================================== ===================== ===================== ==============
 
 Latencies are midway between early and late arrival, and port registers are given as their largest distance from the mean arrival.

@@ -22,3 +22,4 @@ top_grid_buffers,lpm_top,6_final,34.7,0.0,8.6,0,not run,3690.9,top_grid_buffers.
 top_dense_m8,lpm_top,5_1_groute,-150.3,,,0,not run,,top_ir_grid.rst
 top_m9_pads,lpm_top,6_final,31.0,0.0,10.5,0,0,3784.6,top_ir_grid.rst
 top_m7_centres,lpm_top,6_final,36.6,0.0,10.7,0,0,3732.8,top_ir_grid.rst
+top_ref_after_estimate,lpm_top,5_1_groute,47.6,0.0,10.0,0,not run,3743.4,top_hold_buffers.rst

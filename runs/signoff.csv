@@ -14,3 +14,20 @@ lpm_pipe,setup_slack_ns,0.010255
 lpm_pipe,synth_cells,18855
 lpm_pipe,timed_endpoints,20112
 lpm_pipe,wire_length_um,365605
+lpm_top,bench_latency_cycles,20
+lpm_top,bench_latency_spread_cycles,0
+lpm_top,bench_lookups_per_cycle,4
+lpm_top,cell_area_um2,3732.77
+lpm_top,core_area_um2,187508
+lpm_top,die_area_um2,351399
+lpm_top,excepted_endpoints,2220
+lpm_top,exceptions,9
+lpm_top,hold_slack_ns,0.001282
+lpm_top,lookups_g_per_s,4.50045
+lpm_top,max_delays_ns,13.3888
+lpm_top,period_ns,0.8888
+lpm_top,power_mw,294.039
+lpm_top,setup_slack_ns,0.025436
+lpm_top,synth_cells,14281
+lpm_top,timed_endpoints,25266
+lpm_top,wire_length_um,844681

@@ -9,12 +9,12 @@ The four partitions stand in one row along the north edge of the die, and the to
 
 ## Status
 
-Both levels are routed to GDS with their views. The design is **not signed off**: the partition passes its whole sign-off, and the top's whole run had passed every check it had finished, but had not ended.
+Both levels are routed to GDS with their views, and both pass their whole sign-off.
 
 - `lpm_pipe`: `signoff run signoff/lpm_pipe.toml` gives **SIGNOFF PASS** (27 checks passed, none failed) on the layout of commit `a51869d`, whose partition is byte-identical to that of `cc35ac2`. Its figures are in `runs/signoff.csv`.
-- `lpm_top`: the whole run on the layout of commit `a51869d` had passed 26 checks and failed none (drc, lvs, slack, clocks, power, ir, mutants, coverage, gatesim, crossings among them) when the session ended. The `routing` check was still running; its first tiles report `Lef58EolKeepOut` on M2 and M3 and `Min Width` on M5 under the check's own router rules, where the flow's detailed route reports no violation. `levels` and `record` have no verdict. Listed in `signoff/pending`.
+- `lpm_top`: `signoff run signoff/lpm_top.toml` gives **SIGNOFF PASS** (29 checks passed, none failed, `routing` and `levels` among them) on the layout of commit `a51869d`, in 1 h 56 min at 8 cores. Its figures are in `runs/signoff.csv`.
 - Own checks, all passing on the same layouts: flat timing across both levels in `func` and `shift` at SS and FF (`doc/flat_timing.rst`), the bus plan and frozen outline on the placed and routed layouts, equivalence of both final netlists with the RTL, scan shift through all 10 chains, the four-state reset check, and the measures (`doc/measures.rst`).
-- Open items with their figures are in `signoff/pending` and in the review table (`doc/design_review.rst`).
+- Open items with their figures are in `signoff/pending` and in the review table (`doc/design_review.rst`); no sign-off check fails.
 
 Known weaknesses:
 
@@ -22,9 +22,10 @@ Known weaknesses:
 - The kit ships no memory layout. The memories in the GDS are drawn from their abstracts (outline and pins), and memory pins on one-pin nets are drawn out to the deck's 44 nm; the memories' insides are neither drawn nor checked.
 - Every path through a memory is timed on a typical-only view with a 10 % derate, so those slacks are estimates.
 - Mutant survivors that show at no port within the specification: `lpm_pipe` 94 (the node buffer stays armed after a root or L1 write until the next beat); `lpm_top` 0 (a two-beat node sends four beats, which only delays the token), 99 and 100 (a valid held one cycle inside a core reset that lasts at least 16 cycles) and 101 (counter saturation, about 2^32 events).
-- The routed top holds 26,365 cells against the 14,000 estimate: 4,311 hold buffers, 535 clock buffers and the repair of long wires across the strip (review finding DR-9).
+- The routed top holds 26,365 cells against the 14,000 estimate, within the 28,000-cell ceiling of its limits: 6,448 repeaters on long wires, 4,314 hold buffers and 535 clock buffers (review finding DR-9). 2,323 of the hold buffers sit on the 320 request inputs, padded at the tree stage, where the reference register of the port budgets stood 21.6 ps before the mean arrival at FF and the request registers up to 27 ps after it (`runs/top_hold_buffers.rst`).
+- Sign-off's worst hold is +1.3 ps (top, FF, `ahb_hwdata[20]` into `u_ahb.image[12].value[20]`), and flat timing's +1.7 ps on the same class of path.
 - The tree of the gated clock of `u_update`'s image registers misses the flow's own 45 ps slew aim at SS by up to 7.5 ps on 30 register clock pins; sign-off's clock checks pass.
-- CI took 32 minutes in a clean clone on a machine shared with a sign-off run, against an aim of 20.
+- CI took 31.5 minutes in a clean clone at commit `5ce9a42`, on a machine shared with a sign-off run, against an aim of 20.
 
 ## RTL freeze and outline
 
@@ -62,11 +63,11 @@ Figures come from the layouts of commit `a51869d` (a rebuild from the same input
 | Channels between partitions | at most 8 um | 4.0 um | floorplan |
 | Die | about 3:1 | 1,038.69 x 338.31 um (3.07) | floorplan |
 | Sign-off, `lpm_pipe` | SIGNOFF PASS | SIGNOFF PASS: setup +10.3 ps (SS), hold +11.1 ps (FF) | `signoff run signoff/lpm_pipe.toml` |
-| Sign-off, `lpm_top` | SIGNOFF PASS | not finished: 26 checks passed, none failed, `routing` still running (flow: setup +36.6 ps SS, hold +10.7 ps FF) | `signoff run signoff/lpm_top.toml` |
+| Sign-off, `lpm_top` | SIGNOFF PASS | SIGNOFF PASS: setup +25.4 ps (SS), hold +1.3 ps (FF) | `signoff run signoff/lpm_top.toml` |
 | Setup and hold, flat, SS and FF, `func` and `shift` | met | met: worst setup +9.5 ps (func SS, inside a partition), worst hold +1.7 ps (FF, an AHB data input) | `make flat-timing` |
 | Port registers from the mean clock arrival | at most 44.4 ps (5 %) | partition 5.4 ps, top 11.7 ps (SS) | `make measure` |
 | SLVT share | at most 35 % | 0 % both levels | `make measure` |
-| Static IR drop per rail, both levels added | at most 3 % (1.0 % partition, 2.0 % top) | partition VDD 0.38 %, VSS 0.34 %; top at the partitions' pins VDD 1.64 %, VSS 1.92 %; sum VDD 2.02 %, VSS 2.26 % | sign-off `ir` of both levels |
+| Static IR drop per rail, both levels added | at most 3 % (1.0 % partition, 2.0 % top) | partition VDD 0.38 %, VSS 0.34 %; top at the partitions' pins VDD 1.64 %, VSS 1.92 %; sum VDD 2.02 %, VSS 2.26 % | `make measure` on sign-off `ir` of both levels |
 | Equivalence, final netlists against RTL | proved | both levels, no point open | `make equiv-final` |
 | Mutants caught, `lpm_pipe` | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | `signoff run --only mutants` |
 | Mutants caught, `lpm_top` | 26 of 30 and 14 of 20 | 29 of 30 and 17 of 20 | `signoff run --only mutants` |
@@ -87,15 +88,17 @@ lpm_pipe: SIGNOFF PASS lpm_pipe: 27 passed; not applicable: frozen, antenna, reb
   mutants all: 30 of 30 caught; control: 19 of 20 caught
   drc: the deck ran on 78 of the die's 390 windows (a second draw, --seed 2, also passed)
 
-lpm_top (run not finished at landing):
-PASS  drc          3 of 3 items passed, 3826 s
-        note: the deck ran on 708 of the die's 3536 windows; --seed draws others
-PASS  slack        36 of 36 items passed, 4671 s
-PASS  ir           2 of 2 items passed, 6811 s
-        note: static, with ideal supplies: VDD at the 540 points of power.sources; VSS at the 540 points of power.sources
-PASS  clocks       16 of 16 items passed, 7011 s
-PASS  mutants      2 of 2 items passed, 1509 s    (29 of 30 and 17 of 20 caught)
-routing: running; tile reports list Lef58EolKeepOut (M2, M3) and Min Width (M5)
+lpm_top: SIGNOFF PASS lpm_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+  slack setup/func/SS: 0.025436 ns (at least 0), req3_key[45] to u_req_west.data_out[285]$_DFF_P_/D
+  slack hold/func/FF: 0.001282 ns (at least 0), ahb_hwdata[20] to u_ahb.image[12].value[20]$_DFF_P_/D
+  clocks port_skew/func/SS/clk: 0.011629 ns (at most 0.04444), 0 of 535 port registers over
+  clocks slew/func/TT: 40.664 ps (at most 60), 0 of 5299 pins over
+  ir drop/VDD: 1.641 % (at most 3), 11.5 mV at u_pipe0 (132.405, 256.317)
+  ir drop/VSS: 1.9184 % (at most 3), 13.4 mV at u_pipe3 (906.309, 258.633)
+  routing rules: 0 violations; opens: 0 of 27301 signal nets open; shorts: 0 shorts
+  lvs: 7 of 7 items passed; asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+  drc: the deck ran on 708 of the die's 3536 windows
+  power: 294.04 mW; goals: 4.000 lookups per cycle, 4.50 G lookups/s, latency 20 cycles, spread 0
 ```
 
 ## Build and test
