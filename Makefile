@@ -35,10 +35,12 @@ LEVELS := lpm_pipe lpm_top
 all: flow-place
 
 # the test that CI runs
-# Model, vectors, benches, sign-off's source checks, coverage and mutants, the partition
-# placed, equivalence of its placed netlist, the early constraint checks
-# of both levels and the own layout checks.
-test: lock model-test vectors-check bench signoff-ci flow-ci equiv-place-pipe signoff-early check-flow-pipe
+# Model, vectors, sign-off's source checks with both benches, coverage and mutants, the
+# partition placed, equivalence of its placed netlist, the early constraint checks of both
+# levels and the own layout checks. Sign-off's bench check builds and runs every run of
+# both benches, so CI leaves out make bench, which built the top's bench a second time
+# (17 of CI's 31.5 minutes).
+test: lock model-test vectors-check signoff-ci flow-ci equiv-place-pipe signoff-early check-flow-pipe
 	@echo "test: every step passed"
 
 lock:

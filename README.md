@@ -107,7 +107,7 @@ You need these installed tools: `signoff` (the sign-off command), the synthesis,
 
 | Command | What it does |
 |---|---|
-| `make test` | The test that CI runs: model tests, vectors, both benches, sign-off's source checks, coverage and mutants, synthesis, the partition placed, equivalence of its placed netlist, early constraint checks and the own layout checks |
+| `make test` | The test that CI runs: model tests, vectors, sign-off's source checks with both benches, coverage and mutants, synthesis, the partition placed, equivalence of its placed netlist, early constraint checks and the own layout checks |
 | `make bench` | Both benches in Verilator |
 | `make bench-fourstate` | Both benches in the four-state simulator |
 | `make synth-pipe synth-top` | Synthesis of each level |
