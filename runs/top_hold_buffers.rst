@@ -47,3 +47,4 @@ Open
 
 * The next pass can draw the request registers' leaves to the mean at the tree stage (a leaf of their own, or a tighter skew bound on the port registers) and judge the hold buffers at global route.
 * The router's padding for coupling (RSZ-9495) stays: sign-off's worst hold at FF is +1.3 ps.
+* The stage reader still reads the constraints before any wire estimate. On the routed top at FF that picks ``u_rt3.output_err$_DFF_P_/CLK`` as the ``clk`` reference (284.6 ps, against an extracted mean of 337.3 ps), and the view sessions of ``make handoff`` report -6.3 ps of hold at FF where sign-off finds +1.3 ps.
