@@ -75,7 +75,7 @@ Three reviews by reading, each aimed at one kind of failure: ordinary operation,
      - medium
      - One driver per hop of at most one partition pitch, counted bottom-up.
      - Cells by class at synthesis and placement (README, Results)
-     - open: 14,306 cells at synthesis, 26,365 routed, with 4,314 hold buffers, 2,323 of them on the 320 request inputs, padded at the tree stage against a reference register 21.6 ps early and request registers up to 27 ps late at FF (runs/top_hold_buffers.rst); the router's crosstalk buffers (5,473) are turned off (runs/top_grid_buffers.rst); within the 28,000-cell ceiling of the limits
+     - open: 14,306 cells at synthesis, 26,365 routed, with 4,314 hold buffers, 2,323 of them on the 320 request inputs, padded at the tree stage, where at FF the reference register's early clock arrival and the request registers' late arrival lay 49 ps apart, mostly the 5 % derate on about 300 ps of latency with no reconvergence credit on port paths (runs/top_hold_buffers.rst); the router's crosstalk buffers (5,473) are turned off (runs/top_grid_buffers.rst); within the 28,000-cell ceiling of the limits
    * - DR-10
      - Twelve macros in side columns leave no room for the L3 pin channels.
      - medium

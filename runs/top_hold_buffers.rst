@@ -30,9 +30,11 @@ Counts
 Cause at the request ports
 --------------------------
 
-* The port budgets count from the register nearest the mean clock arrival at every corner (the constraints' ``at_mean_arrival``).
-* At the clock-tree stage, with wires estimated from placement, that register arrives 21.6 ps before the mean at FF (292.8 ps against 314.4 ps), and the request registers at the west edge up to 27 ps after it (341.8 ps).
-* A request bit then needs about 65 ps of delay at FF for hold: the 49 ps between the two registers, 8 ps of hold uncertainty and the flop's hold time.
+* The port budgets count from the register nearest the mean clock arrival at every corner (the constraints' ``at_mean_arrival``), midway between early and late.
+* A hold check on an input launches at that register's early arrival and captures at the request register's late arrival, with the 5 % derates on both, and the timer gives no reconvergence credit for the common trunk (``clock reconvergence pessimism 0.0`` in the path report).
+* At the clock-tree stage, with wires estimated from placement, the reference register's early arrival at FF was 292.8 ps and the request registers' late arrival up to 341.8 ps, against a mean of 314.4 ps.
+* A request bit then needed about 65 ps of delay at FF: the 49 ps between the two arrivals, 8 ps of hold uncertainty and the flop's 7.9 ps hold time.
+* About 30 ps of the 49 ps is the derate on the top's clock latency of about 300 ps at FF, which is as deep as it is because the top's registers are balanced to the partitions' inside registers.
 * On the extracted layout the request registers lie within 8 ps of the mean (``make measure``: the ``clk`` port registers within 5.9 ps at FF, 11.7 ps at SS), and sign-off takes ``u_req_west.data_out[13]$_DFF_P_/CLK`` as these ports' reference pin at FF.
 
 A trial that was not kept
@@ -45,6 +47,6 @@ A trial that was not kept
 Open
 ----
 
-* The next pass can draw the request registers' leaves to the mean at the tree stage (a leaf of their own, or a tighter skew bound on the port registers) and judge the hold buffers at global route.
+* The next pass can shorten the top's clock latency or draw the request registers' leaves earlier at the tree stage, and judge the hold buffers at global route.
 * The router's padding for coupling (RSZ-9495) stays: sign-off's worst hold at FF is +1.3 ps.
-* The stage reader still reads the constraints before any wire estimate. On the routed top at FF that picks ``u_rt3.output_err$_DFF_P_/CLK`` as the ``clk`` reference (284.6 ps, against an extracted mean of 337.3 ps), and the view sessions of ``make handoff`` report -6.3 ps of hold at FF where sign-off finds +1.3 ps.
+* The stage reader still reads the constraints before any wire estimate. On the routed top at FF that picks ``u_rt3.output_err$_DFF_P_/CLK`` as the ``clk`` reference (305.5 ps midway, 9 ps before the extracted mean of 314.5 ps), and the view sessions of ``make handoff`` report -6.3 ps of hold at FF where sign-off finds +1.3 ps.

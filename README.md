@@ -22,8 +22,8 @@ Known weaknesses:
 - The kit ships no memory layout. The memories in the GDS are drawn from their abstracts (outline and pins), and memory pins on one-pin nets are drawn out to the deck's 44 nm; the memories' insides are neither drawn nor checked.
 - Every path through a memory is timed on a typical-only view with a 10 % derate, so those slacks are estimates.
 - Mutant survivors that show at no port within the specification: `lpm_pipe` 94 (the node buffer stays armed after a root or L1 write until the next beat); `lpm_top` 0 (a two-beat node sends four beats, which only delays the token), 99 and 100 (a valid held one cycle inside a core reset that lasts at least 16 cycles) and 101 (counter saturation, about 2^32 events).
-- The routed top holds 26,365 cells against the 14,000 estimate, within the 28,000-cell ceiling of its limits: 6,448 repeaters on long wires, 4,314 hold buffers and 535 clock buffers (review finding DR-9). 2,323 of the hold buffers sit on the 320 request inputs, padded at the tree stage, where the reference register of the port budgets stood 21.6 ps before the mean arrival at FF and the request registers up to 27 ps after it (`runs/top_hold_buffers.rst`).
-- The flow's stage reader reads the constraints before any wire estimate, so the top's reference register for the port budgets is picked from arrivals without wires (`u_rt3.output_err` at FF, 53 ps before the extracted mean, where sign-off picks `u_req_west.data_out[13]`). The top's view sessions therefore report a worst hold of -4.6 ps (TT) and -6.3 ps (FF) where sign-off finds +9.4 ps and +1.3 ps. The written Liberty views carry no port delays; a scratch build that read the constraints after the wire estimate gave nearly the same global route (`runs/top_hold_buffers.rst`).
+- The routed top holds 26,365 cells against the 14,000 estimate, within the 28,000-cell ceiling of its limits: 6,448 repeaters on long wires, 4,314 hold buffers and 535 clock buffers (review finding DR-9). 2,323 of the hold buffers sit on the 320 request inputs, padded at the tree stage: at FF the reference register's early clock arrival and the request registers' late arrival lay 49 ps apart, most of it the 5 % derate on about 300 ps of clock latency, for which a port path gets no reconvergence credit (`runs/top_hold_buffers.rst`).
+- The flow's stage reader reads the constraints before any wire estimate, so the top's reference register for the port budgets is picked from arrivals without wires (`u_rt3.output_err` at FF, 9 ps before the extracted mean arrival of 314.5 ps, midway between early and late, where sign-off picks `u_req_west.data_out[13]` at 313.8 ps). The top's view sessions, which also leave out the driving cells, report a worst hold of -4.6 ps (TT) and -6.3 ps (FF) where sign-off finds +9.4 ps and +1.3 ps. The written Liberty views carry no port delays; a scratch build that read the constraints after the wire estimate gave nearly the same global route (`runs/top_hold_buffers.rst`).
 - Sign-off's worst hold is +1.3 ps (top, FF, `ahb_hwdata[20]` into `u_ahb.image[12].value[20]`), and flat timing's +1.7 ps on the same class of path.
 - The tree of the gated clock of `u_update`'s image registers misses the flow's own 45 ps slew aim at SS by up to 7.5 ps on 30 register clock pins; sign-off's clock checks pass.
 - CI took 31.5 minutes in a clean clone at commit `5ce9a42`, on a machine shared with a sign-off run, against an aim of 20.
