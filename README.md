@@ -18,7 +18,7 @@ Both levels are routed to GDS with their views, and both pass their whole sign-o
 
 Known weaknesses:
 
-- The DRC deck judges a draw of windows: 78 of the partition's 390 (the default draw and a second, `--seed 2`, found nothing) and 708 of the top's 3,536.
+- The DRC deck judges a draw of windows: 78 of the partition's 390 and 708 of the top's 3,536. At each level the default draw and a second (`--seed 2`) found nothing.
 - The kit ships no memory layout. The memories in the GDS are drawn from their abstracts (outline and pins), and memory pins on one-pin nets are drawn out to the deck's 44 nm; the memories' insides are neither drawn nor checked.
 - Every path through a memory is timed on a typical-only view with a 10 % derate, so those slacks are estimates.
 - Mutant survivors that show at no port within the specification: `lpm_pipe` 94 (the node buffer stays armed after a root or L1 write until the next beat); `lpm_top` 0 (a two-beat node sends four beats, which only delays the token), 99 and 100 (a valid held one cycle inside a core reset that lasts at least 16 cycles) and 101 (counter saturation, about 2^32 events).
@@ -98,7 +98,7 @@ lpm_top: SIGNOFF PASS lpm_top: 29 passed; not applicable: frozen, antenna, rebui
   ir drop/VSS: 1.9184 % (at most 3), 13.4 mV at u_pipe3 (906.309, 258.633)
   routing rules: 0 violations; opens: 0 of 27301 signal nets open; shorts: 0 shorts
   lvs: 7 of 7 items passed; asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
-  drc: the deck ran on 708 of the die's 3536 windows
+  drc: the deck ran on 708 of the die's 3536 windows (a second draw, --seed 2, also passed)
   power: 294.04 mW; goals: 4.000 lookups per cycle, 4.50 G lookups/s, latency 20 cycles, spread 0
 ```
 
