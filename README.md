@@ -14,6 +14,7 @@ Both levels are routed to GDS with their views, and both pass their whole sign-o
 - `lpm_pipe`: `signoff run signoff/lpm_pipe.toml` gives **SIGNOFF PASS** (27 checks passed, none failed) on the layout of commit `a51869d`, whose partition is byte-identical to that of `cc35ac2`. Its figures are in `runs/signoff.csv`.
 - `lpm_top`: `signoff run signoff/lpm_top.toml` gives **SIGNOFF PASS** (29 checks passed, none failed, `routing` and `levels` among them) on the layout of commit `a51869d`, in 1 h 56 min at 8 cores. Its figures are in `runs/signoff.csv`.
 - Own checks, all passing on the same layouts: flat timing across both levels in `func` and `shift` at SS and FF (`doc/flat_timing.rst`), the bus plan and frozen outline on the placed and routed layouts, equivalence of both final netlists with the RTL, scan shift through all 10 chains, the four-state reset check, and the measures (`doc/measures.rst`).
+- `make signoff`, which rebuilds both levels from a clean checkout and runs all of the above in one command, has not been run as one command. Its parts were run on the layouts of commit `a51869d`, which a rebuild from the same inputs gives byte for byte (DEF, netlist, SPEF and GDS).
 - Open items with their figures are in `signoff/pending` and in the review table (`doc/design_review.rst`); no sign-off check fails.
 
 Known weaknesses:
