@@ -15,6 +15,7 @@ Both levels are routed to GDS with their views, and both pass their whole sign-o
 - `lpm_top`: `signoff run signoff/lpm_top.toml` gives **SIGNOFF PASS** (29 checks passed, none failed, `routing` and `levels` among them) on the layout of commit `a51869d`, in 1 h 56 min at 8 cores. Its figures are in `runs/signoff.csv`.
 - Own checks, all passing on the same layouts: flat timing across both levels in `func` and `shift` at SS and FF (`doc/flat_timing.rst`), the bus plan and frozen outline on the placed and routed layouts, equivalence of both final netlists with the RTL, scan shift through all 10 chains, the four-state reset check, and the measures (`doc/measures.rst`).
 - `make signoff`, which rebuilds both levels from a clean checkout and runs all of the above in one command, has not been run as one command. Its parts were run on the layouts of commit `a51869d`, which a rebuild from the same inputs gives byte for byte (DEF, netlist, SPEF and GDS).
+- CI (`.ci/run`, which runs `make test`) passed in a clean clone at commit `69703d7` in 14.7 minutes, against an aim of 20.
 - Open items with their figures are in `signoff/pending` and in the review table (`doc/design_review.rst`); no sign-off check fails.
 
 Known weaknesses:
@@ -27,7 +28,6 @@ Known weaknesses:
 - The flow's stage reader reads the constraints before any wire estimate, so the top's reference register for the port budgets is picked from arrivals without wires (`u_rt3.output_err` at FF, 9 ps before the extracted mean arrival of 314.5 ps, midway between early and late, where sign-off picks `u_req_west.data_out[13]` at 313.8 ps). The top's view sessions, which also leave out the driving cells, report a worst hold of -4.6 ps (TT) and -6.3 ps (FF) where sign-off finds +9.4 ps and +1.3 ps. The written Liberty views carry no port delays; a scratch build that read the constraints after the wire estimate gave nearly the same global route (`runs/top_hold_buffers.rst`).
 - Sign-off's worst hold is +1.3 ps (top, FF, `ahb_hwdata[20]` into `u_ahb.image[12].value[20]`), and flat timing's +1.7 ps on the same class of path.
 - The tree of the gated clock of `u_update`'s image registers misses the flow's own 45 ps slew aim at SS by up to 7.5 ps on 30 register clock pins; sign-off's clock checks pass.
-- CI took 31.5 minutes in a clean clone at commit `5ce9a42`, on a machine shared with a sign-off run, against an aim of 20.
 
 ## RTL freeze and outline
 
