@@ -6,7 +6,8 @@ kit = "asap7"
 cells = 52000                    # ceiling: twice the 26,000-cell estimate
 
 [limits]
-ir_drop_pct = 3                  # static drop per rail
+ir_drop_pct = 1.0                # static drop per rail: the partition's share of 3%,
+                                 # since its drop adds to the top's
 
 [routing]
 top_layer = "M6"                 # partitions route M1 to M6
@@ -26,3 +27,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0                 # scan shift at 100 MHz
 uncertainty_ns = [0.008, 0.035]
+
+# Outline frozen with the RTL: 253.962 x 148.770 um, sized for 56% utilisation.
+[[goal]]
+figure = "die_area_um2"
+max = 37782

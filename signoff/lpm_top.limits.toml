@@ -7,7 +7,8 @@ kit = "asap7"
 cells = 28000                    # ceiling: twice the 14,000-cell estimate
 
 [limits]
-ir_drop_pct = 3                  # static drop per rail
+ir_drop_pct = 2.0                # static drop per rail: the top's share of 3%,
+                                 # measured at the partitions' supply pins too
 
 [routing]
 top_layer = "M7"                 # the top routes M1 to M7
@@ -49,6 +50,12 @@ name = ["ahb_*"]
 modes = ["func"]
 input_ns = [0.0, 1.1]
 output_ns = [0.0, 1.1]
+
+# Outline frozen with the RTL: 1,038.690 x 338.310 um, four partitions at 56%
+# utilisation in a row over the south strip.
+[[goal]]
+figure = "die_area_um2"
+max = 351400
 
 # Throughput: four lookups per cycle, one per pipe, from the workload run's
 # line 'FIGURE lookups_per_cycle N', and 4.5 G lookups/s at the signed-off clock.
