@@ -53,7 +53,11 @@ if {$design eq "lpm_top"} {
 # Slew is aimed at SS, where it is largest; the skew bound keeps the port
 # registers close to the mean arrival. The partitions' clock pins carry
 # their insertion delay in their timing view, which the tree balances.
-clock_tree_synthesis -max_slew $cts_max_slew -max_skew $cts_max_skew
+# The same aim also stands as the sink limit, which the tree builder meets
+# with room for the routed wires (nine tenths of it, with the extraction
+# rules loaded): with the aim alone, the leaves behind the update engine's
+# copy gate reached 46 ps at SS once routed.
+clock_tree_synthesis -max_slew $cts_max_slew -max_sink_slew $cts_max_slew -max_skew $cts_max_skew
 puts "cts: tree built"
 
 # A clock net that no gate stops: only buffers and an even number of
@@ -125,7 +129,13 @@ if {$design eq "lpm_top"} {
         set leaf_driver [$iterm getInst]
       }
     }
-    set copy [odb::dbInst_create $block [$leaf_driver getMaster] clkbuf_memory_$memory_index]
+    # A memory's clock pin is a heavy load: a copy weaker than BUFx8 left
+    # it at 66 ps at SS, so the copy takes at least that drive.
+    set copy_master [$leaf_driver getMaster]
+    if {[regexp {^BUFx(\d+)[a-z]*_ASAP7_75t_(\w+)$} [$copy_master getName] -> drive vt] && $drive < 8} {
+      set copy_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_$vt]
+    }
+    set copy [odb::dbInst_create $block $copy_master clkbuf_memory_$memory_index]
     set memory_net [odb::dbNet_create $block clknet_memory_$memory_index]
     $memory_net setSigType CLOCK
     foreach iterm [$leaf_driver getITerms] {
@@ -206,15 +216,15 @@ if {$design eq "lpm_top"} {
 # Port budgets now count from the mean clock arrival, so the constraints
 # are read again with the tree in place.
 set clock_tree_built 1
-read_constraints
 estimate_parasitics -placement
+read_constraints
 report_clock_skew -digits 1 > $report_dir/4_cts_skew.rpt
 puts [format "cts: before repair, SS setup %.1f ps, FF hold %.1f ps" [worst_slack -max -corner ss] [worst_slack -min -corner ff]]
 
 # repair limits, setup, then hold at both corners
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold -hold_margin $hold_margin
 puts "cts: repair done"
 
 # legalise

@@ -17,6 +17,7 @@ set overflow unknown
 regexp {\nTotal\s+\d+\s+\d+\s+[\d.]+%\s+(\d+) /\s+(\d+) /\s+(\d+)} [read [open $report_dir/5_route_groute.rpt]] -> horizontal vertical overflow
 puts "route: global route overflow $overflow"
 estimate_parasitics -global_routing
+reread_constraints
 puts [format "route: global route, SS setup %.1f ps, FF hold %.1f ps" [worst_slack -max -corner ss] [worst_slack -min -corner ff]]
 
 # repair on global routes
@@ -25,7 +26,10 @@ puts [format "route: global route, SS setup %.1f ps, FF hold %.1f ps" [worst_sla
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+# Only ends that miss the margin get hold cells: by default the repair
+# also pads ends that meet it narrowly, for coupling (RSZ-9495), which no
+# limit asks for; that took 1,530 buffers at the top.
+repair_hold -hold_margin $hold_margin -hold_missed_only
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
@@ -59,10 +63,11 @@ puts "route: detailed route done"
 # Routing and extraction move the slacks by a few ps, so setup and hold
 # are repaired once more on the extracted wires, with rerouting.
 extract_parasitics -for_timing
+reread_constraints
 puts [format "route: extracted, SS setup %.1f ps, FF hold %.1f ps" [worst_slack -max -corner ss] [worst_slack -min -corner ff]]
 if {[worst_slack -max -corner ss] < 0 || [worst_slack -min] < $hold_margin} {
   repair_routed_timing -setup_margin 0 -hold_margin $hold_margin \
-    -route_args [list -output_drc $report_dir/5_route_drc.rpt]
+    -hold_args [list -hold_missed_only] -route_args [list -output_drc $report_dir/5_route_drc.rpt]
 }
 
 # checks

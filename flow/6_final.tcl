@@ -34,6 +34,7 @@ puts "final: wrote $build_dir/6_final.odb, 6_final.def and 6_final.v"
 # extract
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 write_spef $build_dir/6_final.spef
+reread_constraints
 
 # timing at each corner
 foreach corner $corners {

@@ -48,6 +48,11 @@ proc read_corner_libs {corners} {
 # clock arrival, so it is read with clock_tree_built set. scan_en is left
 # free, so that one session times the functional and the shift paths
 # (flops behind clock gates included) and hold repair covers both.
+# The port budgets' reference register is picked from the clock arrivals
+# as the constraints are read, so they are read once more after the wire
+# estimate: read before it, the pick came from arrivals without wires,
+# 9 ps early at the top at FF. Stages that extract read them again after
+# extraction (reread_constraints).
 proc read_stage {name corners {tree_built 1}} {
   set ::clock_tree_built $tree_built
   read_corner_libs $corners
@@ -58,6 +63,25 @@ proc read_stage {name corners {tree_built 1}} {
   set_wire_rc -clock -layer $::clock_rc_layer
   set_extraction_rules_file $::platform_dir/rcx_patterns.rules
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
+  estimate_parasitics -placement
+  read_constraints
+}
+
+# read the constraints again on the wires in place, so that the reference
+# register is the one nearest the mean arrival on those wires
+proc reread_constraints {} {
+  read_constraints
+}
+
+# Hold repair may take the kit's delay cells (HB1xp67 to HB4xp67), which
+# the bar on sub-x1 cells keeps from every other repair: one delay cell
+# gives the tens of ps that a request input needs at FF, where a chain of
+# five to nine BUFx2 stood before.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+proc repair_hold {args} {
+  unset_dont_use [get_lib_cells $::hold_cells]
+  repair_timing -hold {*}$args
+  set_dont_use [get_lib_cells $::hold_cells]
 }
 
 # read the SDC, free scan_en and bound the clock slew

@@ -37,6 +37,7 @@ read_stage 6_final [list $corner]
 
 # extract
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+reread_constraints
 puts [format "views: %s worst setup %.1f ps, worst hold %.1f ps" $corner [worst_slack -max] [worst_slack -min]]
 
 # timing view
