@@ -13,8 +13,8 @@ PIPE_VIEWS := $(addprefix $(FLOW_BUILD)/lpm_pipe/views/,lpm_pipe.lef lpm_pipe_ss
 .PHONY: floorplan-pipe scan-pipe place-pipe abstract-pipe picture-pipe
 .PHONY: cts-pipe route-pipe final-pipe gds-pipe views-pipe picture-route-pipe flow-pipe
 .PHONY: floorplan-top scan-top place-top picture-top flow-place FORCE
-.PHONY: cts-top route-top final-top gds-top picture-route-top flow-top
-.PRECIOUS: $(FLOW_BUILD)/%.sha
+.PHONY: cts-top route-top final-top gds-top picture-route-top flow-top timing-pipe timing-top
+.PRECIOUS: $(FLOW_BUILD)/%.sha $(FLOW_BUILD)/lpm_pipe/timing.sha $(FLOW_BUILD)/lpm_top/timing.sha
 .DELETE_ON_ERROR:
 FORCE:
 
@@ -34,13 +34,15 @@ final-pipe: $(FLOW_BUILD)/lpm_pipe/6_final.odb
 gds-pipe: $(FLOW_BUILD)/lpm_pipe/6_final.gds
 views-pipe: $(PIPE_VIEWS)
 picture-route-pipe: doc/img/lpm_pipe_route.png
-flow-pipe: gds-pipe views-pipe picture-route-pipe
+timing-pipe: $(FLOW_BUILD)/lpm_pipe/reports/timing.tsv
+flow-pipe: gds-pipe views-pipe picture-route-pipe timing-pipe
 cts-top: $(FLOW_BUILD)/lpm_top/4_cts.odb
 route-top: $(FLOW_BUILD)/lpm_top/5_route.odb
 final-top: $(FLOW_BUILD)/lpm_top/6_final.odb
 gds-top: $(FLOW_BUILD)/lpm_top/6_final.gds
 picture-route-top: doc/img/lpm_top_route.png
-flow-top: gds-top picture-route-top
+timing-top: $(FLOW_BUILD)/lpm_top/reports/timing.tsv
+flow-top: gds-top picture-route-top timing-top
 
 # stamp a stage's inputs
 # The stamp holds the SHA-256 of each input and is rewritten only when that
@@ -137,6 +139,23 @@ $(FLOW_BUILD)/%/6_final.gds: $(FLOW_BUILD)/%/6_final_gds.sha
 		$(PYTHON) flow/stream.py > $(FLOW_BUILD)/$*/stream.log 2>&1 \
 		|| { rm -f $@; tail -20 $(FLOW_BUILD)/$*/stream.log; exit 1; }
 	@grep -E '^stream: (FAIL|wrote)' $(FLOW_BUILD)/$*/stream.log
+
+# Final timing as sign-off reads it: one session for each mode and corner,
+# on the final layout and its parasitics (flow/timing.tcl). The table
+# joins the six sessions' lines; measure-agreement sets it beside
+# sign-off's figures.
+FLOW_TIMING_RUNS := func_ss func_tt func_ff shift_ss shift_tt shift_ff
+$(FLOW_BUILD)/%/timing.sha: $(FLOW_BUILD)/%/6_final.odb FORCE
+	$(call flow_stamp,flow/timing.tcl constraints/$*.sdc $(FLOW_BUILD)/$*/6_final.sha)
+$(FLOW_BUILD)/%/reports/timing.tsv: $(FLOW_BUILD)/%/timing.sha
+	@echo "flow: $* timing"
+	@cd $(FLOW_BUILD)/$* && for run in $(FLOW_TIMING_RUNS); do \
+	  FLOW_MODE=$${run%_*} FLOW_CORNER=$${run#*_} FLOW_LEVEL=$* FLOW_REPO=$(CURDIR) FLOW_BUILD=$(abspath $(FLOW_BUILD)) FLOW_THREADS=$(FLOW_THREADS) \
+	    FLOW_ROUTER_SETTINGS=$(abspath $(PNR_SETTINGS)) $(PNR) $(CURDIR)/flow/timing.tcl > timing_$$run.log 2>&1 \
+	    || { tail -30 timing_$$run.log; exit 1; }; \
+	  grep -E '^timing: ' timing_$$run.log; \
+	done
+	@{ printf 'mode\tcorner\tsetup_ps\thold_ps\n'; for run in $(FLOW_TIMING_RUNS); do tail -n 1 $(FLOW_BUILD)/$*/reports/timing_$$run.tsv; done; } > $@
 
 # Partition views for the top: LEF abstract, and Liberty at SS, TT and FF,
 # each corner in a session of its own.

@@ -37,8 +37,8 @@ MEASURE_SIGNOFF_lpm_top ?= build/signoff/lpm_top/report.json
 
 measure: measure-pipe measure-top
 	@echo "measure: PASS every measure of both levels"
-measure-pipe: measure-utilisation-lpm_pipe measure-clock-lpm_pipe measure-vt-lpm_pipe measure-cells-lpm_pipe measure-ir-lpm_pipe
-measure-top: measure-utilisation-lpm_top measure-clock-lpm_top measure-vt-lpm_top measure-cells-lpm_top measure-ir-lpm_top
+measure-pipe: measure-utilisation-lpm_pipe measure-clock-lpm_pipe measure-vt-lpm_pipe measure-cells-lpm_pipe measure-ir-lpm_pipe measure-agreement-lpm_pipe
+measure-top: measure-utilisation-lpm_top measure-clock-lpm_top measure-vt-lpm_top measure-cells-lpm_top measure-ir-lpm_top measure-agreement-lpm_top
 
 # run a measure and keep its log
 # $(call measure_run,LEVEL,NAME,ENVIRONMENT,COMMAND) shows the measure's own lines and exits with its status.
@@ -102,4 +102,10 @@ measure-demos:
 	$(call measure_demo,cells,CHECK_DEF=tests/cases/measure_cells_no_partitions.def CHECK_LEFS="" MEASURE_LEVEL=lpm_top \
 		MEASURE_OUT=$(MEASURE_BUILD)/demos/cells.tsv MEASURE_PARTITION_CELLS=$(MEASURE_BUILD)/lpm_pipe/cells.tsv,$(MEASURE_RUN) scripts/measure_cells.tcl,cells: FAIL lpm_top holds no partition)
 	$(call measure_demo,ir,MEASURE_PARTITION_REPORT=tests/cases/measure_ir_over_share.json,$(PYTHON) scripts/measure_ir.py,ir: FAIL partition VDD drops .* share)
+	$(call measure_demo,agreement,,$(PYTHON) scripts/measure_agreement.py lpm_top tests/cases/agreement tests/cases/agreement/report.json $(MEASURE_BUILD)/demos/agreement.tsv,agreement: FAIL lpm_top: a judged final slack of the flow differs from sign-off.s by up to 8.1 ps)
 	@echo "demo: PASS every measure failed on its bad input"
+
+# The flow's final slacks (flow/timing.tcl, one session a mode and corner)
+# beside sign-off's, within 5 ps at SS and FF.
+measure-agreement-%:
+	$(call measure_run,$*,agreement,,$(PYTHON) scripts/measure_agreement.py $* $(MEASURE_FLOW)/$*/reports $(MEASURE_SIGNOFF_$*) $(MEASURE_BUILD)/$*/agreement.tsv)
