@@ -4,8 +4,11 @@
 # Reads the flat netlist that the flow writes, finds the cells that hold
 # repair added (instances named hold*), follows each chain to the pins that
 # its last buffer drives and counts those pins by module and pin name, and
-# each chain's start by what drives it (a port or a cell). Prints a table;
-# exits 1 when the netlist can't be read or holds no hold buffer.
+# each chain's start by what drives it (a port or a cell), and the hold
+# buffers by class of their chain's start: request inputs (ports req*), AHB
+# inputs (ports ahb_*), other ports, station hops (driven by a station, the
+# west request or the east response register) and other cells. Prints
+# tables; exits 1 when the netlist can't be read or holds no hold buffer.
 import collections
 import re
 import sys
@@ -72,4 +75,47 @@ for (name, pin), count in ends.most_common():
     print(f"  {count:6d}  {name}.{pin}")
 print("hold_chains: starts by driver (port, or the module of the driving cell)")
 for name, count in starts.most_common():
+    print(f"  {count:6d}  {name}")
+
+
+# each hold buffer by the class of its chain's start
+def chain_start(name):
+    seen = set()
+    while name in hold and name not in seen:
+        seen.add(name)
+        source = cells[name][1].get("A", "")
+        if driver.get(source) in hold:
+            name = driver[source]
+        else:
+            return source
+    fail(f"hold chain through {name} has no start")
+
+
+classes = collections.Counter()
+masters = collections.Counter()
+for name in hold:
+    masters[cells[name][0]] += 1
+    source = chain_start(name)
+    # an input that meets logic enters through a buffer named after its port
+    port = None
+    if source not in driver:
+        port = source.lstrip("\\")
+    elif driver[source].startswith("port_buffer_"):
+        port = driver[source][len("port_buffer_"):]
+    if port is not None:
+        if port.startswith("req"):
+            classes["request inputs"] += 1
+        elif port.startswith("ahb_"):
+            classes["AHB inputs"] += 1
+        else:
+            classes["other ports"] += 1
+    elif re.match(r"\\?u_(req|rsp|update)_(station\d*|west|east)\.", driver[source]):
+        classes["station hops"] += 1
+    else:
+        classes["other cells"] += 1
+print("hold_chains: hold buffers by class of their chain's start")
+for name in ("request inputs", "AHB inputs", "other ports", "station hops", "other cells"):
+    print(f"  {classes[name]:6d}  {name}")
+print("hold_chains: hold buffers by cell")
+for name, count in masters.most_common():
     print(f"  {count:6d}  {name}")

@@ -69,6 +69,41 @@ foreach class $classes {
   puts [format "cells: %s %-14s %7d" $level $class [dict get $counts $class]]
 }
 puts [format "cells: %s %d cells as placed, taps and fill left out" $level $placed]
+
+# Buffers and inverters off the clock by the step that added them, from the
+# names that each step gives: hold repair (hold*), repair of long wires
+# (rebuffer*, split*), repair of slew and load (load_slew*, max_cap*,
+# max_length*), the flow's input-port buffers (port_buffer_*); the rest
+# came from synthesis.
+set origins {hold_buffers long_wire_repeaters slew_buffers port_buffers synthesis_buffers}
+set origin_counts [dict create]
+foreach origin $origins {
+  dict set origin_counts $origin 0
+}
+foreach inst [$block getInsts] {
+  if {[cell_class $inst] ne "buffers"} {
+    continue
+  }
+  set name [$inst getName]
+  if {[string match hold* $name]} {
+    dict incr origin_counts hold_buffers
+  } elseif {[regexp {^(rebuffer|split)} $name]} {
+    dict incr origin_counts long_wire_repeaters
+  } elseif {[regexp {^(load_slew|max_cap|max_length|wire)} $name]} {
+    dict incr origin_counts slew_buffers
+  } elseif {[string match port_buffer_* $name]} {
+    dict incr origin_counts port_buffers
+  } else {
+    dict incr origin_counts synthesis_buffers
+  }
+}
+set channel [open [file rootname $::env(MEASURE_OUT)]_buffers.tsv w]
+puts $channel "origin\tcount"
+foreach origin $origins {
+  puts [format "cells: %s buffers %-20s %7d" $level $origin [dict get $origin_counts $origin]]
+  puts $channel "$origin\t[dict get $origin_counts $origin]"
+}
+close $channel
 set channel [open $::env(MEASURE_OUT) w]
 puts $channel "class\tcount"
 foreach class $classes {
