@@ -183,7 +183,37 @@ check-flow-top: $(FLOW_BUILD)/lpm_top/3_place.odb
 
 # bus plan and outline held to the routed layouts
 check-routed: $(FLOW_BUILD)/lpm_pipe/6_final.odb $(FLOW_BUILD)/lpm_top/6_final.odb
-	@$(MAKE) -f flow/flow.mk --no-print-directory check-routed-lpm_pipe check-routed-lpm_top check-bumps
+	@$(MAKE) -f flow/flow.mk --no-print-directory check-routed-lpm_pipe check-routed-lpm_top check-bumps check-bus-routes
+
+# bus routes: layers, repeaters, lengths and stations of every hop
+# The check writes one table for each level into BUS_CHECK_DIR, and the top's
+# table of every driver-to-load connection beside it. Both levels run even
+# when the first fails.
+BUS_ROUTES ?= plan/bus_routes.tsv
+BUS_CHECK_DIR ?= $(FLOW_BUILD)/checks
+.PHONY: check-bus-routes check-routed-demos
+bus_routes_run = CHECK_DEF=$(FLOW_BUILD)/$(1)/6_final.def CHECK_LEFS="$(CHECK_LEFS_$(1))" CHECK_ROUTES=$(2) CHECK_LEVEL=$(1) \
+	CHECK_REPORT=$(BUS_CHECK_DIR)/$(3).tsv $(CHECK_RUN) scripts/check_bus_routes.tcl > $(BUS_CHECK_DIR)/$(3).log 2>&1
+check-bus-routes:
+	@mkdir -p $(BUS_CHECK_DIR)
+	@status=0; \
+	for level in lpm_pipe lpm_top; do \
+	  if [ $$level = lpm_pipe ]; then $(call bus_routes_run,lpm_pipe,$(BUS_ROUTES),bus_routes_lpm_pipe) || status=1; \
+	  else $(call bus_routes_run,lpm_top,$(BUS_ROUTES),bus_routes_lpm_top) || status=1; fi; \
+	  grep -E '^bus_routes: ' $(BUS_CHECK_DIR)/bus_routes_$$level.log || { echo "bus_routes: FAIL $$level gave no verdict"; status=1; }; \
+	done; exit $$status
+
+# The bus route check on a plan that holds the requests to M5 and M6 and
+# puts station 1 in the region of station 2: the target passes only when the
+# check fails for both reasons.
+check-routed-demos:
+	@mkdir -p $(BUS_CHECK_DIR)
+	@$(call bus_routes_run,lpm_top,tests/cases/flow_bus_routes_off_plan.tsv,bus_routes_demo); status=$$?; \
+	grep -E '^bus_routes: (PASS|FAIL)' $(BUS_CHECK_DIR)/bus_routes_demo.log | head -4; \
+	if [ $$status -ne 0 ] && grep -q '^bus_routes: FAIL requests W-S1: .* um of wire on M2, planned M5,M6' $(BUS_CHECK_DIR)/bus_routes_demo.log \
+	  && grep -q '^bus_routes: FAIL requests W-S1: .* cells of station S2 lie outside region station_S2' $(BUS_CHECK_DIR)/bus_routes_demo.log; then \
+	  echo "demo: PASS the bus route check failed on tests/cases/flow_bus_routes_off_plan.tsv"; \
+	else echo "demo: FAIL the bus route check did not find the planned faults"; exit 1; fi
 
 # The top's sign-off reads its bumps' supply points from a file made from
 # the routed DEF; the committed file must equal a fresh one.
