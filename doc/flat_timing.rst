@@ -23,13 +23,14 @@ File                              Contents
 ``reference_MODE_CORNER.txt``     reference register of each clock, its clock arrival, and the register set it is taken over
 ``constraints_MODE_CORNER.sdc``   the constraints as the session holds them, port delays with their reference pins
 ``clock_MODE_CORNER.txt``         clock latency by level, and the timer's own skew report
+``hops_MODE_CORNER.txt``          worst setup and hold slack of every bus hop in ``plan/bus_routes.tsv``
 ``unannotated_MODE_CORNER.txt``   drivers that the parasitics leave out
 ``MODE_CORNER.log``               the session's log
 ================================= ================================================================
 
 The target fails when a class has negative slack or no path at all, when an input file is missing, when the parasitics cover less than 99 % of the nets of any level or instance, when a path outside the five classes is worse than every class, or when a register gets no rising clock edge.
 It also fails when a top port delay counts from anything but a register of the top's reference set (see Port delay reference).
-A session that stops without a verdict fails too.
+A session that stops without a verdict fails too, and so does a bus hop with no setup or no hold path (see the bus plan chapter).
 
 ``make flat-timing FLAT_TOP=0`` times the partition alone with its own constraints and writes to ``build/flat/partition``.
 ``make flat-timing-demo`` runs the check on two bad inputs and passes only when both fail for the expected reason.

@@ -11,13 +11,14 @@ FLAT_BUILD := build/flat
 FLAT_LAYOUT := build/flow
 FLAT_INSTANCES := u_pipe0 u_pipe1 u_pipe2 u_pipe3
 FLAT_MODES := func shift
+FLAT_BUS_ROUTES ?= plan/bus_routes.tsv
 FLAT_CORNERS := ss ff
 
 # inputs of both levels
 FLAT_NETLISTS := $(addprefix $(FLAT_BUILD)/netlist/,lpm_pipe.v lpm_pipe.spef $(if $(filter 1,$(FLAT_TOP)),lpm_top.v lpm_top.spef))
 FLAT_INPUTS := FLAT_PIPE_NETLIST=$(FLAT_BUILD)/netlist/lpm_pipe.v FLAT_PIPE_SPEF=$(FLAT_BUILD)/netlist/lpm_pipe.spef \
 	FLAT_TOP_NETLIST=$(FLAT_BUILD)/netlist/lpm_top.v FLAT_TOP_SPEF=$(FLAT_BUILD)/netlist/lpm_top.spef \
-	FLAT_INSTANCES="$(FLAT_INSTANCES)"
+	FLAT_INSTANCES="$(FLAT_INSTANCES)" FLAT_BUS_ROUTES=$(FLAT_BUS_ROUTES)
 FLAT_SDC_1 := constraints/lpm_top.sdc
 FLAT_SDC_0 := constraints/lpm_pipe.sdc
 FLAT_OUT_1 := $(FLAT_BUILD)
@@ -48,7 +49,7 @@ $(FLAT_BUILD)/netlist/%.spef: $(FLAT_LAYOUT)/%/6_final.spef
 flat-timing: $(FLAT_NETLISTS)
 	@$(if $(FLAT_RUN),,echo "flat: FAIL FLAT_RUN, the timer's command, is not set"; exit 1)
 	@mkdir -p $(FLAT_OUT)
-	@rm -f $(foreach kind,summary annotation unannotated paths clock reference,$(FLAT_OUT)/$(kind)_*.txt) $(FLAT_OUT)/constraints_*.sdc \
+	@rm -f $(foreach kind,summary annotation unannotated paths clock reference hops,$(FLAT_OUT)/$(kind)_*.txt) $(FLAT_OUT)/constraints_*.sdc \
 	  $(FLAT_OUT)/*.log $(FLAT_OUT)/*.status
 	@start=$$(date +%s); \
 	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
@@ -70,6 +71,9 @@ flat-timing: $(FLAT_NETLISTS)
 	  for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
 	    cat $(FLAT_OUT)/summary_$${mode}_$$corner.txt 2>/dev/null || echo "$$mode $$corner no result"; \
 	  done; done; \
+	  echo; echo "Bus hops, worst slack (ps)"; \
+	  echo "mode   cnr bus        hop              setup_ps   hold_ps"; \
+	  cat $(FLAT_OUT)/hops_*.txt 2>/dev/null; \
 	  echo; echo "Port delay reference (ps): top registers on the clock, their mean arrival, the SDC's own figure, the reference register's clock"; \
 	  echo "mode   cnr clock registers     mean      sdc    early     late register"; \
 	  cat $(FLAT_OUT)/reference_*.txt 2>/dev/null; \

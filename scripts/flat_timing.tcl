@@ -446,6 +446,105 @@ foreach class $classes {
   puts [format "flat: %-7s setup %9s ps, hold %9s ps (%s)" $name $setup $hold $description]
 }
 
+# worst slack of each bus hop
+# The hops come from the bus route plan: from and to are regular
+# expressions on INSTANCE/PIN (PORT/NAME for a port), as the bus route check
+# reads them. A hop is timed through its driver pins to its load pins; each
+# hop must have a setup and a hold path.
+set hop_lines {}
+if {$flat_top} {
+  if {![info exists ::env(FLAT_BUS_ROUTES)] || ![file readable $::env(FLAT_BUS_ROUTES)]} {
+    flat_fail "FLAT_BUS_ROUTES does not name a readable bus route plan"
+  }
+  set pin_objects [dict create]
+  foreach pin [get_pins */*] {
+    dict set pin_objects [get_full_name $pin] $pin
+  }
+  foreach port [get_ports *] {
+    dict set pin_objects PORT/[get_full_name $port] $port
+  }
+  set pin_names [dict keys $pin_objects]
+  set header {}
+  set channel [open $::env(FLAT_BUS_ROUTES)]
+  while {[gets $channel line] >= 0} {
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    set fields [split $line "\t"]
+    if {$header eq ""} {
+      set header $fields
+      continue
+    }
+    set hop [dict create]
+    foreach key $header value $fields {
+      dict set hop $key $value
+    }
+    set label "[dict get $hop bus] [dict get $hop hop]"
+
+    # driver and load objects
+    # A port starts or ends a path; a driver's output pin and a partition
+    # pin are passed through; a load register's pin ends the path.
+    set objects [dict create from_ports {} from_pins {} to_ports {} to_pins {} to_through {}]
+    foreach side {from to} {
+      foreach name [lsearch -all -inline -regexp $pin_names [dict get $hop $side]] {
+        set object [dict get $pin_objects $name]
+        if {[string match PORT/* $name]} {
+          dict lappend objects ${side}_ports $object
+        } elseif {$side eq "from"} {
+          if {[get_property $object is_hierarchical] || [get_property $object direction] eq "output"} {
+            dict lappend objects from_pins $object
+          }
+        } elseif {[get_property $object is_hierarchical]} {
+          dict lappend objects to_through $object
+        } else {
+          dict lappend objects to_pins $object
+        }
+      }
+    }
+    set starts {}
+    if {[llength [dict get $objects from_ports]]} {
+      lappend starts [list -from [dict get $objects from_ports]]
+    }
+    if {[llength [dict get $objects from_pins]]} {
+      lappend starts [list -through [dict get $objects from_pins]]
+    }
+    set ends {}
+    if {[llength [dict get $objects to_ports]]} {
+      lappend ends [list -to [dict get $objects to_ports]]
+    }
+    if {[llength [dict get $objects to_pins]]} {
+      lappend ends [list -to [dict get $objects to_pins]]
+    }
+    if {[llength [dict get $objects to_through]]} {
+      lappend ends [list -through [dict get $objects to_through]]
+    }
+    set filters {}
+    foreach start $starts {
+      foreach end $ends {
+        lappend filters [concat $start $end]
+      }
+    }
+    set row [list [dict get $hop bus] [dict get $hop hop]]
+    foreach side {max min} {
+      set worst none
+      foreach filter $filters {
+        set text [report_text [list report_checks -path_delay $side {*}$filter -group_path_count 1 -digits 1]]
+        set slack [worst_slack $text]
+        if {$slack ne "none" && ($worst eq "none" || $slack < $worst)} {
+          set worst $slack
+        }
+      }
+      lappend row $worst
+      if {$worst eq "none"} {
+        lappend failures "bus hop $label has no [dict get {max setup min hold} $side] path"
+      }
+    }
+    lappend hop_lines [format "%-6s %-3s %-10s %-15s %9s %9s" $mode $corner {*}$row]
+    puts [format "flat: hop %-10s %-15s setup %9s ps, hold %9s ps" {*}$row]
+  }
+  close $channel
+}
+
 # every path in one of the classes
 # The worst path of the whole design must be no worse than the worst class,
 # or a path escaped the classes.
@@ -525,6 +624,9 @@ set annotation_file [open $out_dir/annotation_$run.txt w]
 puts $annotation_file [join $annotation_lines "\n"]
 close $annotation_file
 if {$flat_top} {
+  set hop_file [open $out_dir/hops_$run.txt w]
+  puts $hop_file [join $hop_lines "\n"]
+  close $hop_file
   set reference_file [open $out_dir/reference_$run.txt w]
   puts $reference_file [join $reference_lines "\n"]
   close $reference_file
