@@ -203,6 +203,19 @@ check-bus-routes:
 	  grep -E '^bus_routes: ' $(BUS_CHECK_DIR)/bus_routes_$$level.log || { echo "bus_routes: FAIL $$level gave no verdict"; status=1; }; \
 	done; exit $$status
 
+# bus plan tables for the documents
+# The tables come from the bus route check in BUS_CHECK_DIR and the hop
+# reports of flat timing in BUS_TIMING_DIR. BUS_LAYOUT_COMMIT names the commit
+# whose layouts both were run on, and has no default.
+BUS_TIMING_DIR ?= build/flat
+.PHONY: doc-bus-plan
+doc-bus-plan:
+	@test -n "$(BUS_LAYOUT_COMMIT)" || { echo "bus_doc: FAIL set BUS_LAYOUT_COMMIT to the commit of the layouts"; exit 1; }
+	@python3 scripts/bus_plan_doc.py --routes $(BUS_CHECK_DIR)/bus_routes_lpm_top.tsv \
+	  --partition $(BUS_CHECK_DIR)/bus_routes_lpm_pipe.tsv --log $(BUS_CHECK_DIR)/bus_routes_lpm_top.log \
+	  --plan $(BUS_ROUTES) --timing $(BUS_TIMING_DIR) \
+	  --commit $(BUS_LAYOUT_COMMIT) --out doc/bus_plan_tables.rst
+
 # The bus route check on a plan that holds the requests to M5 and M6 and
 # puts station 1 in the region of station 2: the target passes only when the
 # check fails for both reasons.
