@@ -363,12 +363,34 @@ foreach scope $scopes {
 }
 
 # sort the registers by level
-# Memories count as registers, and so do clock gates, whose enables are
-# checked against the clock.
+# Clock gates count as registers, since their enables are checked against
+# the clock. Memories form classes of their own: their one typical view makes
+# every path that starts or ends at a memory an estimate.
+set memory_names [dict create]
+set top_memories {}
+set pipe_memories {}
+foreach cell [get_cells -hierarchical -filter "ref_name =~ fakeram*" *] {
+  set name [get_full_name $cell]
+  dict set memory_names $name 1
+  set inside 0
+  foreach instance $found {
+    if {[string match $instance/* $name]} {
+      set inside 1
+    }
+  }
+  if {$inside || !$flat_top} {
+    lappend pipe_memories $cell
+  } else {
+    lappend top_memories $cell
+  }
+}
 set top_registers {}
 set pipe_registers {}
 foreach cell [concat [all_registers] [get_cells -hierarchical -filter "ref_name =~ ICG*" *]] {
   set name [get_full_name $cell]
+  if {[dict exists $memory_names $name]} {
+    continue
+  }
   set inside 0
   foreach instance $found {
     if {[string match $instance/* $name]} {
@@ -381,21 +403,28 @@ foreach cell [concat [all_registers] [get_cells -hierarchical -filter "ref_name 
     lappend top_registers $cell
   }
 }
-puts "flat: [llength $top_registers] top registers, [llength $pipe_registers] partition registers"
+puts "flat: [llength $top_registers] top registers, [llength $pipe_registers] partition registers, [llength $top_memories] top memories, [llength $pipe_memories] partition memories"
+if {[llength $pipe_memories] == 0 || ($flat_top && [llength $top_memories] == 0)} {
+  flat_fail "a level holds no memory, so the memory classes would be empty"
+}
 
 # path classes
-# Each is {name description filter...}. A class with two filters takes the
-# worst of both.
+# Each is {name description filter...}. A class with several filters takes
+# the worst of them.
+set memories_all [concat $top_memories $pipe_memories]
 if {$flat_top} {
   set classes [list \
     [list top "top register to top register" [list -from $top_registers -to $top_registers]] \
     [list into "top register to partition register" [list -from $top_registers -to $pipe_registers]] \
     [list out_of "partition register to top register" [list -from $pipe_registers -to $top_registers]] \
     [list inside "partition register to partition register" [list -from $pipe_registers -to $pipe_registers]] \
+    [list mem_pipe "to or from a partition memory" [list -from $pipe_memories] [list -to $pipe_memories]] \
+    [list mem_top "to or from a top memory" [list -from $top_memories] [list -to $top_memories]] \
     [list ports "top ports" [list -from [all_inputs]] [list -to [all_outputs]]]]
 } else {
   set classes [list \
     [list inside "partition register to partition register" [list -from $pipe_registers -to $pipe_registers]] \
+    [list mem_pipe "to or from a partition memory" [list -from $pipe_memories] [list -to $pipe_memories]] \
     [list ports "partition ports" [list -from [all_inputs]] [list -to [all_outputs]]]]
 }
 
@@ -410,40 +439,79 @@ proc worst_slack {text} {
   return $worst
 }
 
+# worst path of one report: {slack startpoint endpoint}, or {none - -}
+proc worst_path {text} {
+  set worst [list none - -]
+  foreach block [lrange [regexp -all -inline -indices {Startpoint: } $text] 0 end] {
+    set from [lindex $block 0]
+    set rest [string range $text $from end]
+    set next [string first "Startpoint: " $rest 1]
+    if {$next > 0} {
+      set rest [string range $rest 0 [expr {$next - 1}]]
+    }
+    if {![regexp {Startpoint: (\S+)} $rest -> start] || ![regexp {Endpoint: (\S+)} $rest -> end]} {
+      continue
+    }
+    set slack [worst_slack $rest]
+    if {$slack ne "none" && ([lindex $worst 0] eq "none" || $slack < [lindex $worst 0])} {
+      set worst [list $slack $start $end]
+    }
+  }
+  return $worst
+}
+
+# a path is an estimate when it starts or ends at a memory
+proc path_basis {start end} {
+  foreach name [list $start $end] {
+    if {[dict exists $::memory_names $name]} {
+      return estimate
+    }
+  }
+  return extracted
+}
+
 # time each class
 # Clock paths are expanded, so a port path shows the register that the SDC
 # took as the mean clock arrival.
 set paths_file [open $out_dir/paths_$run.txt w]
 puts $paths_file "Worst paths by class, $run"
+puts $paths_file "A path that starts or ends at a memory rests on the memory's typical-only view with a 10 % derate: an estimate."
 set summary_lines {}
+set worst_lines {}
 set class_worst {max none min none}
 foreach class $classes {
   set filters [lassign $class name description]
   set row [list $name]
   foreach side {max min} {
-    set worst none
+    set worst [list none - -]
+    set side_name [dict get {max setup min hold} $side]
     foreach filter $filters {
       set text [report_text [list report_checks -path_delay $side {*}$filter -group_path_count 1 -format full_clock_expanded -fields {slew cap fanout} -digits 1]]
-      puts $paths_file "\n==== $name ($description), [dict get {max setup min hold} $side]\n$text"
-      set slack [worst_slack $text]
-      if {$slack ne "none" && ($worst eq "none" || $slack < $worst)} {
-        set worst $slack
+      set path [worst_path $text]
+      set basis [expr {[lindex $path 0] eq "none" ? "-" : [path_basis {*}[lrange $path 1 2]]}]
+      puts $paths_file "\n==== $name ($description), $side_name, $basis\n$text"
+      if {[lindex $path 0] ne "none" && ([lindex $worst 0] eq "none" || [lindex $path 0] < [lindex $worst 0])} {
+        set worst $path
       }
     }
-    lappend row $worst
-    set side_name [dict get {max setup min hold} $side]
-    if {$worst eq "none"} {
+    lassign $worst slack start end
+    lappend row $slack
+    if {$slack eq "none"} {
       lappend failures "$name has no $side_name path"
-    } elseif {$worst < 0} {
-      lappend failures "$name $side_name slack $worst ps"
+      lappend worst_lines [format "%-6s %-3s %-8s %-5s %9s %-9s - -" $mode $corner $name $side_name none -]
+    } else {
+      if {$slack < 0} {
+        lappend failures "$name $side_name slack $slack ps"
+      }
+      lappend worst_lines [format "%-6s %-3s %-8s %-5s %9s %-9s %s %s" $mode $corner $name $side_name $slack [path_basis $start $end] $start $end]
     }
-    if {$worst ne "none" && ([dict get $class_worst $side] eq "none" || $worst < [dict get $class_worst $side])} {
-      dict set class_worst $side $worst
+    if {$slack ne "none" && ([dict get $class_worst $side] eq "none" || $slack < [dict get $class_worst $side])} {
+      dict set class_worst $side $slack
     }
   }
   lassign $row name setup hold
-  lappend summary_lines [format "%-6s %-3s %-7s %9s %9s" $mode $corner $name $setup $hold]
-  puts [format "flat: %-7s setup %9s ps, hold %9s ps (%s)" $name $setup $hold $description]
+  lappend summary_lines [format "%-6s %-3s %-8s %9s %9s" $mode $corner $name $setup $hold]
+  puts [format "flat: %-8s setup %9s ps, hold %9s ps (%s)" $name $setup $hold $description]
 }
 
 # every path in one of the classes
@@ -517,6 +585,125 @@ set hold_skew [report_text {report_clock_skew -hold -digits 1}]
 puts $clock_file "\n$setup_skew\n$hold_skew"
 close $clock_file
 
+# partition port groups
+# One set of port budgets serves all four placements, so each group is timed
+# through the pins of the four instances at once, and the worst instance shows
+# in the path. The outside delay is the part of the worst path that lies in
+# the top, in the terms of the partition's SDC: counted from the mean clock
+# arrival (midway between early and late) at that instance's registers, to
+# the first cell input inside the partition for an input, and from the last
+# cell output inside to the required time for an output. It holds the
+# partition's own wire to that pin. The budget holds when the setup figure is
+# at most the SDC's -max delay and the hold figure at least its -min delay.
+set port_group_lines {}
+if {$flat_top} {
+  set port_groups {
+    lookup   in  {lk_valid lk_upd lk_key*}
+    update   in  {up_*}
+    reset    in  {rst_n}
+    scan_en  in  {scan_en}
+    scan_in  in  {scan_in*}
+    index    out {ix_valid ix_index*}
+    flags    out {ix_err* ix_corr*}
+    scan_out out {scan_out*}
+  }
+  set period [get_property [get_clocks clk] period]
+
+  # mean clock arrival of each instance's registers
+  set instance_mean [dict create]
+  foreach instance $found {
+    set times {}
+    foreach pin [all_registers -clock clk -clock_pins] {
+      set name [get_full_name $pin]
+      if {![string match $instance/* $name]} {
+        continue
+      }
+      set cell_type [get_property [get_cells -of_objects $pin] ref_name]
+      if {[string match ICG* $cell_type] || $cell_type in $memories} {
+        continue
+      }
+      set early_time [get_property $pin arrival_min_rise]
+      set late_time [get_property $pin arrival_max_rise]
+      if {[string is double -strict $early_time] && [string is double -strict $late_time] && abs($late_time) < 1e6 && abs($early_time) < 1e6} {
+        lappend times [expr {($early_time + $late_time) / 2}]
+      }
+    }
+    if {[llength $times] == 0} {
+      lappend failures "no register of $instance gets a clock arrival, so its port budgets have no reference"
+      continue
+    }
+    dict set instance_mean $instance [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  }
+
+  set ports_file [open $out_dir/ports_$run.txt w]
+  puts $ports_file "Worst paths through the partition port groups, $run"
+  foreach {group direction patterns} $port_groups {
+    set pins {}
+    foreach instance $found {
+      foreach pattern $patterns {
+        lappend pins {*}[get_pins -quiet $instance/$pattern]
+      }
+    }
+    if {[llength $pins] == 0} {
+      lappend failures "port group $group matches no partition pin"
+      continue
+    }
+    set row [list $group $direction [expr {[llength $pins] / [llength $found]}]]
+    foreach side {max min} {
+      set side_name [dict get {max setup min hold} $side]
+      set text [report_text [list report_checks -path_delay $side -through $pins -group_path_count 1 -format full_clock_expanded -fields {input_pin} -digits 1]]
+      lassign [worst_path $text] slack start end
+      if {$slack eq "none"} {
+        puts $ports_file "\n==== $group ($direction), $side_name: no path\n$text"
+        lappend row none -
+        continue
+      }
+      set basis [path_basis $start $end]
+      puts $ports_file "\n==== $group ($direction), $side_name, $basis\n$text"
+      lappend row [expr {$basis eq "estimate" ? "$slack*" : $slack}]
+
+      # arrival at the partition's edge, from the path with that slack
+      set from [string first "Startpoint: $start" $text]
+      set block [string range $text $from end]
+      set stop [string first "data arrival time" $block]
+      set instance ""
+      set pin_time ""
+      foreach line [split [string range $block 0 $stop] "\n"] {
+        if {![regexp {(-?[0-9]+\.[0-9]+) [\^v] (\S+) \(} $line -> time pin]} {
+          continue
+        }
+        foreach candidate $found {
+          if {[string match $candidate/* $pin] && ($direction eq "out" || $pin_time eq "")} {
+            set instance $candidate
+            set pin_time $time
+          }
+        }
+      }
+      if {$pin_time eq "" || ![dict exists $instance_mean $instance]} {
+        lappend failures "the worst $side_name path through port group $group crosses no partition pin in its report"
+        lappend row -
+        continue
+      }
+
+      # outside delay against the budget: at most the budget, at least 0
+      set mean [dict get $instance_mean $instance]
+      if {$direction eq "in"} {
+        set outside [expr {$pin_time - $mean}]
+      } elseif {$side eq "max"} {
+        set outside [expr {$period + $mean - $pin_time - $slack}]
+      } else {
+        set outside [expr {$mean - $pin_time + $slack}]
+      }
+      lappend row "[format %.1f $outside]/$instance"
+    }
+    lassign $row group direction bits setup setup_outside hold hold_outside
+    set line [format "%-6s %-3s %-8s %-3s %4d %9s %-16s %9s %-16s" $mode $corner $group $direction $bits $setup $setup_outside $hold $hold_outside]
+    lappend port_group_lines $line
+    puts "flat: port group $line"
+  }
+  close $ports_file
+}
+
 # write the summary rows
 set summary_file [open $out_dir/summary_$run.txt w]
 puts $summary_file [join $summary_lines "\n"]
@@ -524,7 +711,13 @@ close $summary_file
 set annotation_file [open $out_dir/annotation_$run.txt w]
 puts $annotation_file [join $annotation_lines "\n"]
 close $annotation_file
+set worst_file [open $out_dir/worst_$run.txt w]
+puts $worst_file [join $worst_lines "\n"]
+close $worst_file
 if {$flat_top} {
+  set port_group_file [open $out_dir/port_groups_$run.txt w]
+  puts $port_group_file [join $port_group_lines "\n"]
+  close $port_group_file
   set reference_file [open $out_dir/reference_$run.txt w]
   puts $reference_file [join $reference_lines "\n"]
   close $reference_file
