@@ -11,63 +11,64 @@ Hand-off views
 ``make handoff`` builds both levels from the checkout and writes the views that chip integration needs.
 It then copies them into ``build/handoff/lpm_pipe/`` and ``build/handoff/lpm_top/``.
 None of these files is committed.
+``make handoff HANDOFF_REBUILD=0`` takes the routed layouts already in ``build/flow`` as they stand and runs no layout stage.
+The views, the SDC files and flat timing are still made again when their own inputs have changed.
+
 Each folder holds the files below, where ``LEVEL`` is the name of the folder.
+The second column gives the file that is copied and the step that wrote it, and the third the checks that have read it.
 
 .. list-table::
    :header-rows: 1
 
    * - file
-     - content
-     - corner
-     - mode
+     - written from
+     - read by
    * - ``LEVEL.gds``
-     - final layout with the kit's cells and the memories, which are drawn from their abstracts because the kit has no layout for them; ``lpm_top`` holds the layout of ``lpm_pipe`` four times
-     - none
-     - none
+     - ``build/flow/LEVEL/6_final.gds``, streamed by ``flow/stream.py`` from the final DEF with the kit's cell layouts; the memories are drawn from their abstracts, since the kit has no layout for them; ``lpm_top`` holds the layout of ``lpm_pipe`` four times
+     - sign-off's DRC and LVS (the ``gds`` entry of the level's sign-off configuration names the same file)
    * - ``LEVEL.lef``
-     - abstract with the signal pins and the supply pins ``VDD`` and ``VSS``, and every layer in use blocked over the outline
-     - none
-     - none
-   * - ``LEVEL_ss.lib``
-     - timing model
-     - SS, 0.63 V, 100 C
-     - functional clocks, ``scan_en`` free
-   * - ``LEVEL_tt.lib``
-     - timing model
-     - TT, 0.70 V, 25 C
-     - functional clocks, ``scan_en`` free
-   * - ``LEVEL_ff.lib``
-     - timing model
-     - FF, 0.77 V, 0 C
-     - functional clocks, ``scan_en`` free
+     - ``build/flow/LEVEL/views/LEVEL.lef``, written by ``flow/views.tcl`` in the SS session from the final database
+     - the hand-off check (pins against the netlist); for ``lpm_pipe`` also the top's layout flow, the top's GDS stream and the top's sign-off
+   * - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
+     - ``build/flow/LEVEL/views/``, written by ``flow/views.tcl``, one corner per session, from the final database with extracted parasitics
+     - the hand-off check (the timer reads each, pins against the netlist); for ``lpm_pipe`` also the top's layout flow and the top's sign-off
    * - ``LEVEL.v``
-     - final netlist, fill and tap cells included
-     - none
-     - none
-   * - ``LEVEL.spef``
-     - parasitics extracted from the final layout
-     - every corner, since the kit has one set of extraction rules
-     - none
-   * - ``LEVEL_func.sdc``
-     - constraints as the timer reads them on the extracted layout
-     - SS
-     - ``func``
-   * - ``LEVEL_shift.sdc``
-     - constraints as the timer reads them on the extracted layout
-     - SS
-     - ``shift``
+     - ``build/flow/LEVEL/6_final.v``, written by ``flow/6_final.tcl``, fill and tap cells included
+     - the hand-off check (its ports are the reference), ``make equiv-final`` (equivalence with the RTL), flat timing (a copy without fill and taps)
+   * - ``LEVEL_ss.spef``, ``LEVEL_tt.spef``, ``LEVEL_ff.spef``
+     - ``build/flow/LEVEL/6_final.spef``, extracted by ``flow/6_final.tcl`` with the kit's one set of extraction rules; the three files are byte copies of that one extraction
+     - flat timing, at SS and FF (the hand-off fails unless the flat timing summary lists the file's SHA-256)
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - ``build/flow/LEVEL/views/``, written by ``flow/views.tcl`` from ``constraints/LEVEL.sdc`` with ``LPM_MODE`` set, on the layout extracted at SS
+     - the hand-off check (the timer reads each on ``LEVEL.v``, for the top with ``lpm_pipe_ss.lib``, and fails on a warning)
    * - ``bus_plan.tsv``
-     - bus plan of both levels: route, layer, stations, repeaters and pins of each bus
-     - none
-     - none
+     - ``plan/bus_plan.tsv``
+     - ``make check-routed`` (the routed layouts against the plan) and the floorplan script
    * - ``flat_timing_summary.txt``
-     - worst slack of flat timing across both levels with extracted parasitics
-     - SS and FF
-     - ``func`` and ``shift``
+     - ``build/flat/summary.txt``, written by ``make flat-timing``
+     - the hand-off check (every session ended with a verdict, and the SPEF files are among its inputs)
+   * - ``flat_timing_paths_MODE_CORNER.txt`` (``lpm_top`` only)
+     - ``build/flat/paths_MODE_CORNER.txt``: the worst setup and hold path of each path class
+     - none beyond flat timing's own verdict
+   * - ``flat_timing_ports_MODE_CORNER.txt`` (``lpm_top`` only)
+     - ``build/flat/ports_MODE_CORNER.txt``: the worst setup and hold path through each port group of the partitions
+     - none beyond flat timing's own verdict
    * - ``manifest.tsv``
      - name, size in bytes and SHA-256 of every other file in the folder
      - none
-     - none
+
+Corners and modes:
+
+========== ============================ =====================================================
+Corner     Conditions                   Files
+========== ============================ =====================================================
+SS         0.63 V, 100 C                ``LEVEL_ss.lib``, ``LEVEL_ss.spef``, both SDC files
+TT         0.70 V, 25 C                 ``LEVEL_tt.lib``, ``LEVEL_tt.spef``
+FF         0.77 V, 0 C                  ``LEVEL_ff.lib``, ``LEVEL_ff.spef``
+========== ============================ =====================================================
+
+The timing models use the functional clocks with ``scan_en`` free.
+The SDC files hold one mode each: ``func`` (``clk`` 888.8 ps, ``hclk`` 2.5 ns) and ``shift`` (both clocks 10 ns).
 
 Timing models
 ~~~~~~~~~~~~~
@@ -102,8 +103,13 @@ The input and output delays of ``lpm_pipe_func.sdc`` are the port budgets of the
 Parasitics
 ~~~~~~~~~~
 
-``lpm_top.spef`` covers the nets of the top only.
-For flat timing, read ``lpm_pipe.spef`` once for each of ``u_pipe0`` to ``u_pipe3``.
+The kit has one set of extraction rules, for typical wires.
+The final stage therefore extracts each level once, and the SPEF of every corner is a copy of that extraction under the corner's name.
+The three files of a level are byte-identical, as their SHA-256 in ``manifest.tsv`` shows.
+No corner scales wire resistance or capacitance, so the SS and FF figures differ from typical only in the cells.
+
+``lpm_top_*.spef`` covers the nets of the top only.
+For flat timing, read ``lpm_pipe_*.spef`` once for each of ``u_pipe0`` to ``u_pipe3``.
 
 Checks
 ~~~~~~
@@ -114,12 +120,129 @@ It also checks each level against its final netlist:
 - The signal pins of the LEF are exactly the ports of the netlist (364 bits for ``lpm_pipe`` and 662 for ``lpm_top``).
 - The LEF has the supply pins ``VDD`` and ``VSS``.
 - The open timer reads every timing model, and the pins of each model are exactly the ports of the netlist.
+- The open timer reads each SDC file on the netlist, and no line of it draws a warning (an object that the netlist does not hold).
 
-``make handoff-demo`` shows that this check fails on a LEF with one pin removed and on a Liberty file that is cut short.
+``make handoff-demo`` shows that this check fails on a LEF with one pin removed, on a Liberty file that is cut short and on an SDC file that names a port the partition does not have.
 
 If the inputs of flat timing have changed, ``make handoff`` runs ``make flat-timing`` again.
 A timing miss does not stop the copy, and the summary shows the miss.
 A timing session that ends without a verdict fails the target.
+
+Port budgets of the partition
+-----------------------------
+
+``constraints/lpm_pipe.sdc`` gives every port of ``lpm_pipe`` the same budget, in both modes and for all four placements.
+Each side of a port gets half the ``clk`` period less half the setup uncertainty: 888.8 / 2 - 35 / 2 = 426.9 ps for the outside, counted from the mean clock arrival at the partition's registers.
+The inputs are driven through a ``BUFx4_ASAP7_75t_R`` and every output carries 6 fF.
+``scan_en`` is held by case analysis (0 in ``func``, 1 in ``shift``), so it has no timed path.
+
+Flat timing times each group through the pins of all four instances at once.
+The outside delay is the part of the worst setup path that lies in the top, in the partition's terms: from the instance's mean clock arrival to the first cell input inside the partition, or from the last cell output inside to the required time.
+It includes the partition's own wire to that cell, so it is slightly pessimistic.
+Figures from ``make flat-timing`` on the layouts of commit ``a51869d``, ``func`` mode, in ps (``build/flat/summary.txt``, section Partition port groups; committed excerpt ``runs/flat_timing_excerpt.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Ports
+     - Dir
+     - Bits
+     - Budget max
+     - Budget min
+     - SS setup slack
+     - SS outside delay of that path
+     - FF hold slack
+     - FF outside delay of the worst setup path
+   * - lookup
+     - ``lk_valid``, ``lk_upd``, ``lk_key``
+     - in
+     - 66
+     - 426.9
+     - 0
+     - 236.8
+     - 403.1
+     - 108.8
+     - 216.0
+   * - update
+     - ``up_valid``, ``up_level``, ``up_beat``, ``up_addr``, ``up_data``
+     - in
+     - 270
+     - 426.9
+     - 0
+     - 41.1
+     - **568.2**
+     - 72.2
+     - 377.2
+   * - reset
+     - ``rst_n``
+     - in
+     - 1
+     - 426.9
+     - 0
+     - 127.2
+     - 393.0
+     - 145.4
+     - 220.4
+   * - scan_en
+     - ``scan_en``
+     - in
+     - 1
+     - case analysis
+     - case analysis
+     - no path
+     - none
+     - no path
+     - none
+   * - scan_in
+     - ``scan_in``
+     - in
+     - 2
+     - 426.9
+     - 0
+     - 141.7
+     - **520.7**
+     - 118.5
+     - 374.9
+   * - index
+     - ``ix_valid``, ``ix_index``
+     - out
+     - 13
+     - 426.9
+     - 0
+     - 532.4
+     - 182.0
+     - 35.8
+     - 106.4
+   * - flags
+     - ``ix_err``, ``ix_corr``
+     - out
+     - 8
+     - 426.9
+     - 0
+     - 105.3
+     - **647.1**
+     - 44.5
+     - 423.0
+   * - scan_out
+     - ``scan_out``
+     - out
+     - 2
+     - 426.9
+     - 0
+     - 195.6
+     - **461.5**
+     - 106.7
+     - 257.4
+
+The SS hold slack and the FF setup slack of each group are in the excerpt.
+Every group meets setup and hold in flat timing at both corners, and no group's hold outside delay is below 0.
+
+Four groups take more of the cycle in the top than their budget at SS (in bold).
+Their flat paths pass only because the partition's side of each path is shorter than its half.
+The top's sign-off times these pins on the partition's timing view, which holds the partition's real delays, not the budget, so it passes as well.
+A new partition layout that used its full budget on these ports would therefore fail at the top even though it passed its own sign-off.
+Flat timing reports these figures but does not fail on them.
 
 Placement in the chip
 ---------------------
