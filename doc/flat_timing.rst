@@ -20,6 +20,9 @@ File                              Contents
 ================================= ================================================================
 ``summary.txt``                   input hashes, worst slack per class, port delay reference, annotation, clock latency
 ``paths_MODE_CORNER.txt``         worst setup and hold path of every class, clock paths expanded
+``worst_MODE_CORNER.txt``         one line per class and check: slack, estimate or extracted, start and end
+``port_groups_MODE_CORNER.txt``   worst slack and outside delay of each partition port group
+``ports_MODE_CORNER.txt``         worst setup and hold path through each partition port group
 ``reference_MODE_CORNER.txt``     reference register of each clock, its clock arrival, and the register set it is taken over
 ``constraints_MODE_CORNER.sdc``   the constraints as the session holds them, port delays with their reference pins
 ``clock_MODE_CORNER.txt``         clock latency by level, and the timer's own skew report
@@ -27,12 +30,14 @@ File                              Contents
 ``MODE_CORNER.log``               the session's log
 ================================= ================================================================
 
-The target fails when a class has negative slack or no path at all, when an input file is missing, when the parasitics cover less than 99 % of the nets of any level or instance, when a path outside the five classes is worse than every class, or when a register gets no rising clock edge.
+The target fails when a class has negative slack or no path at all, when an input file is missing, when the parasitics cover less than 99 % of the nets of any level or instance, when a path outside the seven classes is worse than every class, or when a register gets no rising clock edge.
 It also fails when a top port delay counts from anything but a register of the top's reference set (see Port delay reference).
 A session that stops without a verdict fails too.
 
 ``make flat-timing FLAT_TOP=0`` times the partition alone with its own constraints and writes to ``build/flat/partition``.
 ``make flat-timing-demo`` runs the check on two bad inputs and passes only when both fail for the expected reason.
+``make flat-excerpt FLAT_LAYOUT_COMMIT=COMMIT`` writes ``runs/flat_timing_excerpt.txt`` from the latest run: the verdicts, input hashes, worst slack and worst path of each class, and the port groups.
+The build folder does not record which commit built the layouts, so the target fails unless ``FLAT_LAYOUT_COMMIT`` names it.
 The timer is OpenSTA's ``sta`` command, named by ``STA`` (default ``sta -no_splash -exit``).
 OpenROAD's hierarchical link was tried first and dropped the top's part of the 1,364 nets that enter the partitions, so it is not used.
 
@@ -111,8 +116,9 @@ With the flow's SPEF the mean is 3.3 ps earlier at FF, and 2.2 ps earlier at SS 
 Path classes
 ------------
 
-Registers include the memories and the clock gates, whose enables are checked against the clock.
-A register belongs to the partition when its name starts with a ``u_pipe`` instance.
+Registers include the clock gates, whose enables are checked against the clock.
+The memories form classes of their own, because their typical-only view makes every path that starts or ends at one an estimate.
+A register or memory belongs to the partition when its name starts with a ``u_pipe`` instance.
 
 ======== ========================================= ====================================== =====================================
 Class    Name in the reports                       From                                   To
@@ -121,11 +127,30 @@ a        ``top``                                   top registers                
 b        ``into``                                  top registers                          partition registers (``lk_*``, ``up_*``, ``rst_n``, ``scan_in``)
 c        ``out_of``                                partition registers                    top registers (``ix_*``, ``scan_out``)
 d        ``inside``                                partition registers                    partition registers
-e        ``ports``                                 top input ports                        top output ports
+e        ``mem_pipe``                              partition memories, or any register    any register, or partition memories
+f        ``mem_top``                               result-table memories, or any register any register, or result-table memories
+g        ``ports``                                 top input ports                        top output ports
 ======== ========================================= ====================================== =====================================
 
-Class (e) takes the worst of the paths from every input and the paths to every output.
+Classes (e), (f) and (g) take the worst of their paths from and their paths to.
 The worst path of the whole design is also compared with the worst class, so that a path that lies in no class cannot hide.
+Each class line in ``worst_MODE_CORNER.txt`` says ``estimate`` when its path starts or ends at a memory and ``extracted`` otherwise.
+
+Partition port groups
+~~~~~~~~~~~~~~~~~~~~~
+
+Each port group of the partition is also timed through the pins of all four instances at once, since one set of budgets serves every placement.
+The groups are ``lookup`` (``lk_*``), ``update`` (``up_*``), ``reset`` (``rst_n``), ``scan_en``, ``scan_in``, ``index`` (``ix_valid``, ``ix_index``), ``flags`` (``ix_err``, ``ix_corr``) and ``scan_out``.
+Beside the worst slack, the script gives the outside delay of the worst path: the part of it that lies in the top, counted as ``constraints/lpm_pipe.sdc`` counts its budget.
+
+* For an input, it runs from the instance's mean clock arrival to the first cell input inside the partition.
+* For an output, it runs from the last cell output inside the partition to the required time, less the period (setup) or from the required time to the mean arrival (hold).
+* The mean clock arrival is taken over the instance's registers, clock gates and memories left out, midway between early and late.
+* The figure includes the partition's own wire to that cell, so it errs on the high side.
+
+The budget holds when the setup figure is at most 426.9 ps and the hold figure at least 0 ps.
+The script reports the figures and does not fail on them.
+The integration chapter holds the table of budgets and figures.
 
 Results
 -------
@@ -133,23 +158,26 @@ Results
 Latest run
 ~~~~~~~~~~
 
-This is the run on the layouts of commit ``a51869d``.
-``make flat-timing`` took 222 s of wall time for the four sessions.
+This is the run on the layouts of commit ``a51869d``, with the classes above.
+``make flat-timing FLOW_THREADS=4`` took 180 s of wall time for the four sessions.
 ``build/flat/summary.txt`` keeps the input hashes: netlist copies ``052c3d7b`` (partition) and ``4c925fc4`` (top), SPEF ``3fec8c3b`` (partition) and ``51168d2b`` (top).
+``runs/flat_timing_excerpt.txt`` is the committed excerpt of this run.
 
 Every class of every mode and corner has a path, and every class meets setup and hold. All four sessions pass.
 
-Worst slack in ps:
+Worst slack in ps (figures marked E start or end at a memory and are estimates):
 
 ============ ========= ========= ========= ========= ========= ========= ========= =========
 Class        func SS   func SS   func FF   func FF   shift SS  shift SS  shift FF  shift FF
              setup     hold      setup     hold      setup     hold      setup     hold
 ============ ========= ========= ========= ========= ========= ========= ========= =========
-top (a)      45.8      31.0      306.9     10.7      8,300.1   31.0      9,101.3   10.7
+top (a)      46.8      31.0      400.5     10.7      8,300.1   31.0      9,101.3   10.7
 into (b)     41.1      183.0     352.1     72.2      9,152.3   183.0     9,463.4   72.2
 out_of (c)   105.3     79.5      394.3     35.8      9,216.5   79.5      9,505.5   35.8
-inside (d)   9.5       37.9      277.4     11.2      9,120.7   37.9      9,388.6   11.2
-ports (e)    25.1      18.0      221.4     1.7       7,390.1   18.0      7,657.8   1.7
+inside (d)   37.9      37.9      409.4     11.2      9,149.1   37.9      9,520.6   11.2
+mem_pipe (e) 9.5 E     125.5 E   277.4 E   24.8 E    9,120.7 E 125.5 E   9,388.6 E 24.8 E
+mem_top (f)  45.8 E    94.3 E    306.9 E   13.7 E    9,157.0 E 94.3 E    9,418.1 E 13.7 E
+ports (g)    25.1      18.0      221.4     1.7       7,390.1   18.0      7,657.8   1.7
 ============ ========= ========= ========= ========= ========= ========= ========= =========
 
 The port delays counted from these registers, the same in ``func`` and ``shift``:
@@ -166,25 +194,33 @@ FF     ``hclk`` ``u_ahb.image[9].value[1]``              290.1        271.8     
 
 The parasitics annotated every net that has a load: 27,309 nets of the top and 26,418 of each partition instance, none left out.
 
-The worst path of each class and check:
+The worst path of each class and check, ``func`` mode:
 
 ============ ====== ====================================================== =========================================================== =========
 Class        Check  Start                                                  End                                                         Slack
 ============ ====== ====================================================== =========================================================== =========
-top (a)      setup  ``u_rt0.u_ram_high.u_macro`` (func SS)                 ``u_rt0.table_uncorrectable``                               45.8
-top (a)      hold   ``u_rsp_east.data_out[64]`` (func FF)                  ``u_rsp_east.data_out[154]``                                10.7
-into (b)     setup  ``u_update_station2.data_out[183]`` (func SS)          ``u_pipe3/update_data[183]``                                41.1
-into (b)     hold   ``u_update.beat_data[52]`` (func FF)                   ``u_pipe0/update_data[52]``                                 72.2
-out_of (c)   setup  ``u_pipe3/ix_err[0]`` (func SS)                        ``u_counters.level_uncorrectable_held[12]``                 105.3
-out_of (c)   hold   ``u_pipe3/ix_index[3]`` (func FF)                      ``u_rt3.address_index[3]``                                  35.8
-inside (d)   setup  ``u_pipe3/g_l3[2].u_bank1.u_macro`` (func SS)          ``u_pipe3/u_l3.correct_uncorrectable``                      9.5
-inside (d)   hold   ``u_pipe0/u_root.out_side[35]`` (func FF)              ``u_pipe0/u_l1.g_read.side_q[35]``                          11.2
-ports (e)    setup  ``req3_key[45]`` (func SS)                             ``u_req_west.data_out[285]``                                25.1
-ports (e)    hold   ``ahb_hwdata[20]`` (func FF)                           ``u_ahb.image[12].value[20]``                               1.7
+top (a)      setup  ``u_update.step[0]`` (SS)                              ``u_update.check_bits[49]``                                 46.8
+top (a)      hold   ``u_rsp_east.data_out[64]`` (FF)                       ``u_rsp_east.data_out[154]``                                10.7
+into (b)     setup  ``u_update_station2.data_out[183]`` (SS)               ``u_pipe3/update_data[183]``                                41.1
+into (b)     hold   ``u_update.beat_data[52]`` (FF)                        ``u_pipe0/update_data[52]``                                 72.2
+out_of (c)   setup  ``u_pipe3/ix_err[0]`` (SS)                             ``u_counters.level_uncorrectable_held[12]``                 105.3
+out_of (c)   hold   ``u_pipe3/ix_index[3]`` (FF)                           ``u_rt3.address_index[3]``                                  35.8
+inside (d)   setup  ``u_pipe3/l3_read_bank`` (SS)                          ``u_pipe3/u_l3.correct_uncorrectable``                      37.9
+inside (d)   hold   ``u_pipe0/u_root.out_side[35]`` (FF)                   ``u_pipe0/u_l1.g_read.side_q[35]``                          11.2
+mem_pipe (e) setup  ``u_pipe3/g_l3[2].u_bank1.u_macro`` (SS)               ``u_pipe3/u_l3.correct_uncorrectable``                      9.5 E
+mem_pipe (e) hold   ``u_pipe0/g_slice[3].slice[22]`` (FF)                  ``u_pipe0/u_l1_high.u_macro``                               24.8 E
+mem_top (f)  setup  ``u_rt0.u_ram_high.u_macro`` (SS)                      ``u_rt0.table_uncorrectable``                               45.8 E
+mem_top (f)  hold   ``u_rt1.address_index[3]`` (FF)                        ``u_rt1.u_ram_low.u_macro``                                 13.7 E
+ports (g)    setup  ``req3_key[45]`` (SS)                                  ``u_req_west.data_out[285]``                                25.1
+ports (g)    hold   ``ahb_hwdata[20]`` (FF)                                ``u_ahb.image[12].value[20]``                               1.7
 ============ ====== ====================================================== =========================================================== =========
 
+The worst setup path of the whole design is the L3 memory read into its correct stage (9.5 ps at SS), an estimate.
+The worst extracted setup path is the top's own port path ``req3_key[45]`` (25.1 ps), and the worst extracted hold path an AHB data input at FF (1.7 ps); its input delay counts from the ``hclk`` reference register above.
 In ``shift`` the same hold paths are worst, with more than 7 ns of setup slack in every class.
-The port class holds by 1.7 ps at FF, on an AHB data input into a staging register; its input delay counts from the ``hclk`` reference register above.
+
+The earlier runs on the same layouts counted the memories as registers, so their classes (a) to (d) mixed memory paths with extracted ones.
+The totals are unchanged: the worst setup (9.5 ps) and hold (1.7 ps) are the same paths.
 
 Change of the port delay reference
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -222,30 +258,30 @@ Clock latency
 Latency is the propagated arrival of the rising ``clk`` edge at the register clock pins, with the derates.
 Clock gates and memories are left out, as in the port delay reference.
 The last column is the level's mean late latency less that of the top's registers.
-Figures from the latest run:
+Figures from the latest run (``build/flat/clock_func_ss.txt`` and ``clock_func_ff.txt``, layouts of commit ``a51869d``):
 
 ======== ========== ============ ============ ============ ========== ============ ============ ============ ==========
 Level    Registers  SS early     SS late      SS late      SS vs top  FF early     FF late      FF late      FF vs top
                     min (ps)     mean (ps)    max (ps)     (ps)       min (ps)     mean (ps)    max (ps)     (ps)
 ======== ========== ============ ============ ============ ========== ============ ============ ============ ==========
-lpm_top  4,728      448.0        541.4        583.1        0.0        271.0        333.9        380.5        0.0
-u_pipe0  3,947      481.3        562.8        569.6        21.3       294.8        343.5        349.6        9.6
-u_pipe1  3,947      478.1        559.7        566.5        18.3       287.6        335.6        341.7        1.7
-u_pipe2  3,947      483.9        565.2        572.0        23.8       292.3        340.4        346.5        6.5
-u_pipe3  3,947      455.3        532.1        538.9        -9.3       277.3        323.1        329.2        -10.8
+lpm_top  4,728      453.2        546.4        585.3        0.0        277.4        337.3        363.6        0.0
+u_pipe0  3,947      485.1        574.4        581.2        28.0       300.7        355.5        361.6        18.2
+u_pipe1  3,947      470.2        552.6        559.4        6.2        283.5        332.4        338.5        -4.9
+u_pipe2  3,947      452.5        533.8        540.6        -12.6      277.1        326.3        332.4        -11.0
+u_pipe3  3,947      450.7        531.5        538.3        -14.9      277.0        326.0        332.1        -11.3
 ======== ========== ============ ============ ============ ========== ============ ============ ============ ==========
 
-The partitions' mean late latency lies within 24 ps of the top's at SS and within 11 ps at FF.
+The partitions' mean late latency lies within 28 ps of the top's at SS and within 19 ps at FF.
 
 Failure demonstration
 ---------------------
 
-``make flat-timing-demo`` ran two bad inputs on the latest layouts:
+``make flat-timing-demo`` ran two bad inputs on the layouts of commit ``a51869d``, with the seven classes:
 
 ============================================== ============================ ===================================================
 Bad input                                      Run                          Result
 ============================================== ============================ ===================================================
-``tests/cases/flat_tight_period.sdc``          partition alone, func SS     fails, class d setup -90.5 ps
+``tests/cases/flat_tight_period.sdc``          partition alone, func SS     fails, class d setup -62.1 ps and class e -90.5 ps
 ``u_pipe3`` left out of ``FLAT_INSTANCES``     both levels, func SS         fails, ``u_pipe3`` parasitics cover 2.06 %, under 99 %
 ============================================== ============================ ===================================================
 
@@ -262,3 +298,5 @@ What is not covered
 * The parasitics are the flow's, one RC set without coupling, so crosstalk is not timed. The top's sign-off extracts its own, which moves the reference mean by about 3 ps (see Comparison with the top's sign-off).
 * Slew, capacitance, fanout and pulse width are not checked flat.
 * The partition's timing view is not compared with these flat figures.
+* ``scan_en`` has no timed path: the SDC holds it by case analysis in each mode.
+* The port groups' outside delays are reported, not checked. At SS the ``update``, ``scan_in``, ``flags`` and ``scan_out`` groups take more than their 426.9 ps budget (integration chapter, Port budgets of the partition).
