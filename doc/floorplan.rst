@@ -22,16 +22,16 @@ It counts every plain flop at the area of its scan twin, because the scan stage 
 The L3 row sets the core width. It holds four facing pairs of ``fakeram_256x128`` (16.72 um wide) with a pin channel of 29.5 um in each pair.
 The core height then follows from the area.
 
-========================================= ============= ================================
-Quantity                                  Value         Source
-========================================= ============= ================================
-Standard cells with scan flops            3,206.2 um2   netlist, 18,855 cells, 3,947 flops
-Macros (4 x 64x256, 8 x 256x128)          17,460.2 um2  kit LEFs
-Core width, 4 x (2 x 16.72 + 29.5) um     251.802 um    rounded up to the 0.054 um site
-Core height, area / 0.56 / width          146.610 um    rounded up to the 0.270 um row
-Die, core plus 1.08 um on each side       253.962 x 148.770 um
-Utilisation at the start                  56.0 %        56.4 % with taps
-========================================= ============= ================================
+===================================== ==================== ==================================
+Quantity                              Value                Source
+===================================== ==================== ==================================
+Standard cells with scan flops        3,206.2 um2          netlist, 18,855 cells, 3,947 flops
+Macros (4 x 64x256, 8 x 256x128)      17,460.2 um2         kit LEFs
+Core width, 4 x (2 x 16.72 + 29.5) um 251.802 um           rounded up to the 0.054 um site
+Core height, area / 0.56 / width      146.610 um           rounded up to the 0.270 um row
+Die, core plus 1.08 um on each side   253.962 x 148.770 um
+Utilisation at the start              56.0 %               56.4 % with taps
+===================================== ==================== ==================================
 
 The script stops when the height leaves less than 10 um between the L3 row and the L1 and L2 macros.
 That band must hold the 2 um keep-outs of both rows and the exits of the L1 and L2 pin channels.
@@ -60,15 +60,15 @@ The supply pins are the M6 straps of the partition grid.
 Top outline
 -----------
 
-========================================== ===================== =====================================
-Quantity                                   Value                 Derivation
-========================================== ===================== =====================================
-Partition                                  253.962 x 148.770 um  from its abstract
-Channel between partitions                 4.0 um                at most 8 um by the specification
-Edge margin west, east and north           5.4 um
-Strip height                               184.14 um             166.6 um result table, 15.12 um above and 2.16 um below
-Die                                        1,038.690 x 338.310 um  ratio 3.07
-========================================== ===================== =====================================
+================================ ====================== =======================================================
+Quantity                         Value                  Derivation
+================================ ====================== =======================================================
+Partition                        253.962 x 148.770 um   from its abstract
+Channel between partitions       4.0 um                 at most 8 um by the specification
+Edge margin west, east and north 5.4 um
+Strip height                     184.14 um              166.6 um result table, 15.12 um above and 2.16 um below
+Die                              1,038.690 x 338.310 um ratio 3.07
+================================ ====================== =======================================================
 
 Rows exist only in the strip. A hard blockage covers everything above it.
 
@@ -102,26 +102,136 @@ A via stack from M5 straight to M8 would leave M6 and M7 pads as tall as an M8 s
 The partitions obstruct M5 and M6, so the top's M5 and M6 straps stop at their edges.
 The vias from M6 to M7 use a cut pitch of 0.078 um, and those from M8 to M9 one of 0.114 um, to keep the cuts at the deck's spacing.
 
-Placement results
------------------
+Layout results
+--------------
 
-Both levels were placed with timing-driven global placement, scan stitching by location, design repair, setup repair and detailed placement.
-Slacks are at SS (0.63 V, 100 C) with 5 % OCV, 35 ps setup uncertainty and ideal clocks.
-The SRAMs have a typical view only and carry 10 %, so every figure is an estimate.
-The top is timed against the partition's timing view written from its placed layout.
+Both levels were routed to GDS at commit ``a51869d``, in the runs ``pipe_scan_tie`` (partition, ``runs/scan_output_ties.rst``) and ``top_m7_centres`` (top, ``runs/top_ir_grid.rst``).
+Every figure below comes from the flow's own summary of one stage, named in the last column.
+The files lie under ``build/flow/LEVEL/reports/``, so a new run of ``make flow-pipe flow-top`` refreshes them.
 
-============ ========= ========= ========= ======== ============ ==================
-Level        WNS (ps)  TNS (ps)  Hold (ps) Cells    Area (um2)   Route overflow
-============ ========= ========= ========= ======== ============ ==================
-``lpm_pipe`` 21.5      0         -6.7      21,433   3,474.4      0
-``lpm_top``  -42.3     -78.3     -5.0      22,164   3,404.3      0
-============ ========= ========= ========= ======== ============ ==================
+The stages time SS (0.63 V, 100 C) for setup and FF (0.77 V, 0 C) for hold, with 5 % OCV, 35 ps setup and 8 ps hold uncertainty.
+The memories have a typical view only and carry 10 %, so every figure that a memory path sets is an estimate.
+The top sees each partition through its timing view, so the top's figures leave out the paths inside the partitions (the flat timing chapter has both levels together).
+Placement uses ideal clocks, and the later stages the propagated tree with extracted or estimated wires.
 
-* The partition's worst paths run from an L3 macro read to the correct stage (``u_l3`` uncorrectable and corrected flags).
-* The top's worst path is the request hop from the west register to station S1, 260 um (-42.3 ps).
-  The next is the read of pipe 3's low result table into its corrected flag, ``u_rt3.table_corrected`` (-34.9 ps), in one cycle with the SEC-DED decode.
-* Hold is not repaired before the clock tree; the figures above are with ideal clocks.
-* A global route of each placed level shows no overflow. The partition's tightest spot is at the mouth of the L1 pin channel (120 % of what detailed routing can fill over 2.2 % of the die).
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Stage
+     - Setup SS (ps)
+     - TNS SS (ps)
+     - Hold FF (ps)
+     - Cells
+     - Area (um2)
+     - Overflow
+     - DRC
+     - Antenna
+     - Report
+   * - ``lpm_pipe``
+     - placement
+     - 20.8
+     - 0
+     - -6.7
+     - 21,429
+     - 3,474.7
+     - 0
+     - -
+     - -
+     - ``3_place_summary.tsv``
+   * - ``lpm_pipe``
+     - clock tree
+     - 6.3
+     - 0
+     - 7.4
+     - 23,032
+     - 3,628.7
+     - -
+     - -
+     - -
+     - ``4_cts_summary.tsv``
+   * - ``lpm_pipe``
+     - route
+     - 9.4
+     - 0
+     - 11.2
+     - 23,878
+     - 3,707.5
+     - 0
+     - 0
+     - 0
+     - ``5_route_summary.tsv``
+   * - ``lpm_pipe``
+     - final
+     - 9.4
+     - 0
+     - 11.2
+     - 23,878
+     - 3,707.5
+     - -
+     - 0
+     - 0
+     - ``6_final_summary.tsv``
+   * - ``lpm_top``
+     - placement
+     - -995.2
+     - -5,098.3
+     - -3.4
+     - 21,723
+     - 3,345.1
+     - 0
+     - -
+     - -
+     - ``3_place_summary.tsv``
+   * - ``lpm_top``
+     - clock tree
+     - -126.6
+     - -1,181.7
+     - 6.3
+     - 25,106
+     - 3,607.9
+     - -
+     - -
+     - -
+     - ``4_cts_summary.tsv``
+   * - ``lpm_top``
+     - route
+     - 36.6
+     - 0
+     - 10.7
+     - 26,365
+     - 3,732.8
+     - 0
+     - 0
+     - 0
+     - ``5_route_summary.tsv``
+   * - ``lpm_top``
+     - final
+     - 36.6
+     - 0
+     - 10.7
+     - 26,365
+     - 3,732.8
+     - -
+     - 0
+     - 0
+     - ``6_final_summary.tsv``
+
+A dash marks a figure that the stage does not report.
+The placement stage times SS alone, so its hold figure is at SS with ideal clocks.
+The final stage also times TT: ``lpm_pipe`` 158.4 ps setup and 22.9 ps hold, ``lpm_top`` 148.7 ps and 18.2 ps (``6_final_summary.tsv``).
+Neither level uses SLVT cells. LVT cells number 9,525 in the partition and 6,020 in the top after routing.
+
+* The partition's worst setup path at the final stage is an L3 memory read into its correct stage, ``g_l3[2].u_bank1.u_macro`` to ``u_l3.correct_uncorrectable`` (9.4 ps, an estimate; ``6_final_setup_ss.rpt``).
+* The partition's worst hold path is ``u_root.out_side[35]`` into the scan input of ``u_l1.g_read.side_q[35]`` (11.2 ps at FF; ``6_final_hold_ff.rpt``).
+* The top's worst setup path at the final stage is the request input ``req3_key[45]`` into the west register ``u_req_west.data_out[285]`` (36.6 ps; ``6_final_setup_ss.rpt``).
+* The top's worst hold path is between two bits of the east response register, ``u_rsp_east.data_out[64]`` to ``u_rsp_east.data_out[154]`` (10.7 ps at FF; ``6_final_hold_ff.rpt``).
+* At placement the top's worst path is the update broadcast's hop from ``u_update.beat_data[255]`` to station S2 (-995.2 ps with ideal clocks and no repair yet; ``3_place_setup.rpt``).
+  By the routing stage the top meets setup by 36.6 ps. The earlier placements' records are in ``runs/top_route.rst``.
+* Neither level's final stage finds a router violation or an antenna violation (``6_final_drc.rpt``, ``6_final_antenna.rpt``).
+
+The placement figures of the first runs (top setup -42.3 ps) are kept with their runs in ``runs/runs.csv``.
+Sign-off's figures for the same layouts are in the README, and the flat timing of both levels together in the flat timing chapter.
 
 Checks
 ------
@@ -140,4 +250,4 @@ Script                    Holds                                                 
                           keep-outs, no pin above the top layer, flow layer settings
 ========================= ============================================================== ================================
 
-The placement figures above are from the first placements. Both levels have since been routed: see ``runs/pipe_route.rst`` and ``runs/top_route.rst`` for the clock tree and routing, and the flat timing chapter for both levels timed together.
+The routing records are ``runs/pipe_route.rst`` and ``runs/top_route.rst``.
