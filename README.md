@@ -115,7 +115,7 @@ You need these installed tools: `signoff` (the sign-off command), the synthesis,
 | `make synth-pipe synth-top` | Synthesis of each level |
 | `make place-pipe place-top` | Floorplan, scan and placement of each level |
 | `make flow-pipe flow-top` | Each level from synthesis to GDS and views |
-| `make handoff` | Both levels built, and their hand-off views gathered in `build/handoff` |
+| `make handoff` | Both levels built, and their hand-off views gathered in `build/handoff`; `HANDOFF_REBUILD=0` takes the routed layouts as they stand |
 | `make flat-timing` | Both levels timed flat with their parasitics |
 | `make equiv-final` | Both final netlists proved equal to the RTL |
 | `make check-scan check-reset measure` | Scan shift through every chain, four-state reset check, layout measures |
@@ -132,6 +132,7 @@ A stage is redone only when the content of one of its inputs changes.
 - `doc/floorplan.rst`: outline, macros, pins, grid and placement results.
 - `doc/integration.rst`: hand-off views and how to place the block.
 - `doc/flat_timing.rst`: flat timing across both levels.
+- `doc/release.rst`: release notes for version 1.0 (draft).
 - `doc/measures.rst`: utilisation, clocks, SLVT share, cells and IR drop.
 - `doc/design_review.rst`: review findings with their tests.
 - `plan/bus_plan.tsv`: the bus plan that the floorplan reads and the bus-plan check holds the layout to.
