@@ -49,15 +49,54 @@ set sram_cells [get_lib_cells {*/fakeram7_64x256 */fakeram_256x128}]
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
 
-# port budget
-# Every input is captured by a flop next to its pin and every output leaves a flop, and the top does the same on
-# its side, so each side of a port gets half the clk period less half the setup uncertainty:
-# 888.8 / 2 - 35 / 2 = 426.9 ps for the outside, counted from the mean clock arrival. One set serves all four
-# placements and both modes.
-set port_budget 426.9
-set data_inputs [all_inputs -no_clocks]
+# port budgets
+# Every input is captured by a flop near its pin and every output leaves a flop, and the top does the same on its
+# side. Each group has three figures in ps, counted from the mean clock arrival: the outside delay for setup (-max)
+# in func and in shift, and the earliest outside delay for hold (-min). One set serves all four placements.
+# Half the period less half the setup uncertainty, 888.8 / 2 - 35 / 2 = 426.9 ps, was the first split. The top's
+# side of most groups runs far along its strip and took more: flat timing measured the outside delay at SS over
+# five layouts of the top, and each figure below is the largest of those plus about 60 ps, while the partition
+# keeps more than its side took (inside delay at SS in brackets):
+# lookup 403 to 474 ps (152), update 568 to 609 (190), reset 361 to 476 (222), scan_in 512 to 577 (179),
+# index 182 to 226 (under 130), error flags 626 to 647 (103), scan_out 462 to 545 (158).
+# The top's flow times these paths against the partition's timing view, not against these figures, so flat timing
+# holds the top to them. In shift the scan ports meet the tester's 2000 ps at the top, so they get half the 10 ns
+# scan period. Hold: the top brings the lookup, update and reset groups at least 27 ps after the mean arrival at
+# FF, so their hold figure is 20 ps and the partition pads those inputs only for the rest. The index outputs and
+# the error flags, which the top takes to its result tables and counters close by, leave the top up to 3 ps short
+# on hold: the partition holds them 10 ps after the mean arrival, which its output flops' clock-to-output covers. Scan chain 6 runs from
+# scan_out[0] of u_pipe3 straight back into its scan_in[1], a bare wire at the top: the scan inputs keep 0 ps,
+# and the scan outputs, which leave a flop, are held 20 ps by the partition.
+set port_budgets {
+    lookup   {540.0 540.0 20.0}
+    update   {650.0 650.0 20.0}
+    reset    {540.0 540.0 20.0}
+    scan_en  {426.9 426.9 0.0}
+    scan_in  {620.0 4982.5 0.0}
+    index    {426.9 426.9 -10.0}
+    flags    {700.0 700.0 -10.0}
+    scan_out {600.0 4982.5 -20.0}
+}
+set port_groups {
+    lookup   in  {lk_valid lk_upd lk_key*}
+    update   in  {up_*}
+    reset    in  {rst_n}
+    scan_en  in  {scan_en}
+    scan_in  in  {scan_in*}
+    index    out {ix_valid ix_index*}
+    flags    out {ix_err* ix_corr*}
+    scan_out out {scan_out*}
+}
 set core [at_mean_arrival clk]
-set_input_delay {*}$core -max $port_budget $data_inputs
-set_input_delay {*}$core -min 0 $data_inputs
-set_output_delay {*}$core -max $port_budget [all_outputs]
-set_output_delay {*}$core -min 0 [all_outputs]
+foreach {group direction patterns} $port_groups {
+    lassign [dict get $port_budgets $group] func_budget shift_budget hold_budget
+    set budget [expr {$mode eq "func" ? $func_budget : $shift_budget}]
+    set ports [get_ports $patterns]
+    if {$direction eq "in"} {
+        set_input_delay {*}$core -max $budget $ports
+        set_input_delay {*}$core -min $hold_budget $ports
+    } else {
+        set_output_delay {*}$core -max $budget $ports
+        set_output_delay {*}$core -min $hold_budget $ports
+    }
+}

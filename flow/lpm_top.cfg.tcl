@@ -91,8 +91,11 @@ set cts_max_skew 30
 # buffer for input ports that meet logic
 set port_buffer_cell BUFx2_ASAP7_75t_R
 
-# Hold: 5 ps kept in hand at SS and FF.
-set hold_margin 5
+# Hold: 7 ps kept in hand at SS and FF. The repair sessions time SS and FF
+# together, where the port budgets' reference register is the one nearest
+# the mean at both corners; sign-off, one corner a session, read the
+# response outputs up to 4 ps under the flow's figure at FF.
+set hold_margin 7
 set setup_margin 5
 
 # Global route: overflow and setup at which detailed routing starts, and

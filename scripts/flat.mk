@@ -12,13 +12,14 @@ FLAT_LAYOUT := build/flow
 FLAT_INSTANCES := u_pipe0 u_pipe1 u_pipe2 u_pipe3
 FLAT_MODES := func shift
 FLAT_BUS_ROUTES ?= plan/bus_routes.tsv
+FLAT_PIPE_SDC ?= constraints/lpm_pipe.sdc
 FLAT_CORNERS := ss ff
 
 # inputs of both levels
 FLAT_NETLISTS := $(addprefix $(FLAT_BUILD)/netlist/,lpm_pipe.v lpm_pipe.spef $(if $(filter 1,$(FLAT_TOP)),lpm_top.v lpm_top.spef))
 FLAT_INPUTS := FLAT_PIPE_NETLIST=$(FLAT_BUILD)/netlist/lpm_pipe.v FLAT_PIPE_SPEF=$(FLAT_BUILD)/netlist/lpm_pipe.spef \
 	FLAT_TOP_NETLIST=$(FLAT_BUILD)/netlist/lpm_top.v FLAT_TOP_SPEF=$(FLAT_BUILD)/netlist/lpm_top.spef \
-	FLAT_INSTANCES="$(FLAT_INSTANCES)" FLAT_BUS_ROUTES=$(FLAT_BUS_ROUTES)
+	FLAT_INSTANCES="$(FLAT_INSTANCES)" FLAT_BUS_ROUTES=$(FLAT_BUS_ROUTES) FLAT_PIPE_SDC=$(FLAT_PIPE_SDC)
 FLAT_SDC_1 := constraints/lpm_top.sdc
 FLAT_SDC_0 := constraints/lpm_pipe.sdc
 FLAT_OUT_1 := $(FLAT_BUILD)
@@ -81,7 +82,7 @@ flat-timing: $(FLAT_NETLISTS)
 	  done; done; \
 	  if [ "$(FLAT_TOP)" = 1 ]; then \
 	    echo; echo "Partition port groups, all four instances (ps): worst slack, and outside delay/instance of that path"; \
-	    echo "Budget of constraints/lpm_pipe.sdc: outside delay at most 426.9 ps (setup), at least 0 ps (hold); * marks an estimate"; \
+	    echo "Budgets: the table port_budgets of constraints/lpm_pipe.sdc (setup: outside delay at most the group's figure for the mode; hold: at least its hold figure); * marks an estimate"; \
 	    echo "mode   cnr group    dir bits  setup_ps outside          hold_ps outside"; \
 	    for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
 	      cat $(FLAT_OUT)/port_groups_$${mode}_$$corner.txt 2>/dev/null || echo "$$mode $$corner no result"; \
@@ -117,7 +118,13 @@ flat-timing-demo: $(addprefix $(FLAT_BUILD)/netlist/,lpm_pipe.v lpm_pipe.spef lp
 	  status=$$?; grep -E '^flat: (PASS|FAIL)' $(FLAT_BUILD)/demo/missing_instance.log; \
 	  if [ $$status -eq 0 ] || ! grep -q '^flat: FAIL func_ss parasitics cover u_pipe3' $(FLAT_BUILD)/demo/missing_instance.log; then \
 	    echo "demo: FAIL the missing parasitics of u_pipe3 did not fail the annotation check"; exit 1; fi
-	@echo "demo: PASS the flat timing check failed on both bad inputs"
+	@FLAT_MODE=func FLAT_CORNER=ss FLAT_TOP=1 FLAT_OUT=$(FLAT_BUILD)/demo FLAT_SDC=$(FLAT_SDC_1) \
+	  $(FLAT_INPUTS) FLAT_PIPE_SDC=tests/cases/flat_budget_half.sdc \
+	  $(FLAT_RUN) scripts/flat_timing.tcl > $(FLAT_BUILD)/demo/budget_half.log 2>&1; \
+	  status=$$?; grep -E '^flat: (PASS|FAIL)' $(FLAT_BUILD)/demo/budget_half.log | head -3; \
+	  if [ $$status -eq 0 ] || ! grep -q '^flat: FAIL func_ss port group update: outside delay .* over its budget of 426.9 ps' $(FLAT_BUILD)/demo/budget_half.log; then \
+	    echo "demo: FAIL the half-period budget of the update group did not fail"; exit 1; fi
+	@echo "demo: PASS the flat timing check failed on all three bad inputs"
 
 # short excerpt of the latest flat timing, for the run records
 # The build folder does not record which commit built the layouts, so

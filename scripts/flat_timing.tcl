@@ -708,6 +708,22 @@ if {$flat_top} {
   }
   set period [get_property [get_clocks clk] period]
 
+  # the partition's budgets, read from the table in its SDC (FLAT_PIPE_SDC):
+  # each group's outside delay in ps, for func and for shift
+  set budgets {}
+  if {![info exists ::env(FLAT_PIPE_SDC)] || ![file readable $::env(FLAT_PIPE_SDC)]} {
+    lappend failures "the partition's constraints (FLAT_PIPE_SDC) can't be read, so its port budgets are unknown"
+  } else {
+    set channel [open $::env(FLAT_PIPE_SDC)]
+    set sdc_text [read $channel]
+    close $channel
+    if {![regexp {\nset port_budgets \{([^\}]*(?:\{[^\}]*\}[^\}]*)*)\n\}} $sdc_text -> budget_text]} {
+      lappend failures "$::env(FLAT_PIPE_SDC) holds no port_budgets table"
+    } else {
+      set budgets $budget_text
+    }
+  }
+
   # mean clock arrival of each instance's registers
   set instance_mean [dict create]
   foreach instance $found {
@@ -765,18 +781,58 @@ if {$flat_top} {
       set from [string first "Startpoint: $start" $text]
       set block [string range $text $from end]
       set stop [string first "data arrival time" $block]
+      # Only the data path counts: the launch clock's own path, which the
+      # expanded report lists first, is skipped up to the startpoint. An
+      # input's pin time is the first partition pin after a top cell; an
+      # output's, the last partition pin before one.
       set instance ""
       set pin_time ""
+      set in_data 0
+      set outside_seen 0
+      set loop 1
       foreach line [split [string range $block 0 $stop] "\n"] {
         if {![regexp {(-?[0-9]+\.[0-9]+) [\^v] (\S+) \(} $line -> time pin]} {
           continue
         }
+        if {!$in_data} {
+          if {[string first $start $pin] == 0} {
+            set in_data 1
+          } else {
+            continue
+          }
+        }
+        set inside ""
         foreach candidate $found {
-          if {[string match $candidate/* $pin] && ($direction eq "out" || $pin_time eq "")} {
-            set instance $candidate
+          if {[string match $candidate/* $pin]} {
+            set inside $candidate
+          }
+        }
+        if {$inside eq ""} {
+          set outside_seen 1
+          set loop 0
+          continue
+        }
+        # a bare wire from one partition into another leaves the first too
+        if {$instance ne "" && $inside ne $instance && !$outside_seen} {
+          set outside_seen 1
+          set loop 0
+        }
+        if {$direction eq "in" && $outside_seen && $pin_time eq ""} {
+          set instance $inside
+          set pin_time $time
+        } elseif {!$outside_seen} {
+          set instance $inside
+          if {$direction eq "out"} {
             set pin_time $time
           }
         }
+      }
+      # A path that never meets a top cell runs from a partition back into
+      # itself by a bare wire (scan chain 6 on u_pipe3): it has no outside
+      # part to hold to the budget, and flat slack alone judges it.
+      if {$loop} {
+        lappend row "loop"
+        continue
       }
       if {$pin_time eq "" || ![dict exists $instance_mean $instance]} {
         lappend failures "the worst $side_name path through port group $group crosses no partition pin in its report"
@@ -794,6 +850,16 @@ if {$flat_top} {
         set outside [expr {$mean - $pin_time + $slack}]
       }
       lappend row "[format %.1f $outside]/$instance"
+      if {![dict exists $budgets $group]} {
+        lappend failures "port group $group has no budget in the partition's constraints"
+      } elseif {$side eq "max"} {
+        set budget [lindex [dict get $budgets $group] [expr {$mode eq "func" ? 0 : 1}]]
+        if {$outside > $budget} {
+          lappend failures [format "port group %s: outside delay %.1f ps at %s over its budget of %.1f ps" $group $outside $instance $budget]
+        }
+      } elseif {$outside < [lindex [dict get $budgets $group] 2]} {
+        lappend failures [format "port group %s: outside hold delay %.1f ps at %s under its budget of %.1f ps" $group $outside $instance [lindex [dict get $budgets $group] 2]]
+      }
     }
     lassign $row group direction bits setup setup_outside hold hold_outside
     set line [format "%-6s %-3s %-8s %-3s %4d %9s %-16s %9s %-16s" $mode $corner $group $direction $bits $setup $setup_outside $hold $hold_outside]
