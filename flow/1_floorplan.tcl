@@ -74,7 +74,27 @@ if {$design eq "lpm_pipe"} {
   lassign [master_size $l3_master] l3_width l3_height
   lassign [master_size $l12_master] l12_width l12_height
   set core_width [snap_up [expr {4 * (2 * $l3_width + $l3_channel)}] $site_width]
-  set core_height [snap_up [expr {($cell_area + $macro_area) / $target_utilisation / $core_width}] $row_height]
+  # The outline was frozen with the RTL (plan/outline.tsv), at the height
+  # that the target utilisation gave then. Synthesis under later constraints
+  # moves the cell area a little, which would move the height by a row: the
+  # frozen height stands, and the utilisation it gives is printed.
+  set sized_height [snap_up [expr {($cell_area + $macro_area) / $target_utilisation / $core_width}] $row_height]
+  set frozen_height ""
+  set channel [open $repo_dir/plan/outline.tsv r]
+  foreach line [split [read $channel] "\n"] {
+    set fields [split $line "\t"]
+    if {[lindex $fields 0] eq "lpm_pipe" && [lindex $fields 1] eq "die"} {
+      set frozen_height [lindex $fields 5]
+    }
+  }
+  close $channel
+  if {![string is double -strict $frozen_height]} {
+    puts "floorplan: FAIL plan/outline.tsv gives no die height for lpm_pipe"
+    exit 1
+  }
+  set core_height [expr {$frozen_height - 2 * $die_margin}]
+  puts [format "floorplan: frozen core height %.3f um (%.3f um at %.0f %% utilisation), utilisation %.2f %%" \
+    $core_height $sized_height [expr {100 * $target_utilisation}] [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
   if {$core_height < $l3_height + $l12_height + $min_band} {
     puts "floorplan: FAIL core height $core_height um leaves less than $min_band um between the macro rows"
     exit 1

@@ -7,7 +7,7 @@ FLOW_BUILD := build/flow
 FLOW_THREADS ?= 8
 VIEWER ?= openroad -no_splash -exit
 KIT_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
-FLOW_COMMON := flow/setup.tcl flow/pins.tcl flow/grid.tcl plan/bus_plan.tsv $(PNR_SETTINGS)
+FLOW_COMMON := flow/setup.tcl flow/pins.tcl flow/grid.tcl plan/bus_plan.tsv plan/outline.tsv $(PNR_SETTINGS)
 PIPE_VIEWS := $(addprefix $(FLOW_BUILD)/lpm_pipe/views/,lpm_pipe.lef lpm_pipe_ss.lib lpm_pipe_tt.lib lpm_pipe_ff.lib)
 
 .PHONY: floorplan-pipe scan-pipe place-pipe abstract-pipe picture-pipe
