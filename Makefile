@@ -68,15 +68,33 @@ signoff-early: $(FLOW_BUILD)/lpm_pipe/3_place.odb synth-top
 flow-ci: place-pipe
 
 # full sign-off of every level, partition first, then the own checks
-# Every step runs even when an earlier one fails, and the target fails at the
-# end if any did, so one run lists all that is open.
-OWN_CHECKS := check-flow check-routed check-scan check-reset equiv-final flat-timing measure
+# Both levels are rebuilt to GDS, then signoff runs in full on the partition
+# and then on the top, each with --record so that runs/signoff.csv holds
+# both records of this run. The own checks that read only the layouts run
+# beside the top's sign-off, each with its log in build/signoff_checks; the
+# measures, which read both sign-off reports, run last. Every step runs even
+# when an earlier one fails, and the target fails at the end if any did, so
+# one run lists all that is open. The wall time of each part is printed.
+OWN_CHECKS := check-flow check-routed check-scan check-reset equiv-final flat-timing
+SIGNOFF_LOGS := build/signoff_checks
 
 signoff: flow-pipe flow-top
-	@failed=""; \
-	$(SIGNOFF) run signoff/lpm_pipe.toml -j $(SIGNOFF_CORES) || failed="$$failed lpm_pipe"; \
-	$(SIGNOFF) run signoff/lpm_top.toml -j $(SIGNOFF_CORES) || failed="$$failed lpm_top"; \
-	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	@mkdir -p $(SIGNOFF_LOGS); failed=""; start=$$(date +%s); \
+	echo "signoff: lpm_pipe"; \
+	$(SIGNOFF) run signoff/lpm_pipe.toml -j $(SIGNOFF_CORES) --record || failed="$$failed lpm_pipe"; \
+	echo "signoff: lpm_pipe done after $$(( $$(date +%s) - start )) s"; \
+	echo "signoff: lpm_top, with the own checks beside it"; \
+	( $(SIGNOFF) run signoff/lpm_top.toml -j $(SIGNOFF_CORES) --record > $(SIGNOFF_LOGS)/lpm_top.log 2>&1; \
+	  echo $$? > $(SIGNOFF_LOGS)/lpm_top.status ) & top=$$!; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check > $(SIGNOFF_LOGS)/$$check.log 2>&1 && echo "signoff: $$check passed" \
+	    || { echo "signoff: $$check FAILED (log $(SIGNOFF_LOGS)/$$check.log)"; failed="$$failed $$check"; }; \
+	done; \
+	wait $$top; cat $(SIGNOFF_LOGS)/lpm_top.log; \
+	[ "$$(cat $(SIGNOFF_LOGS)/lpm_top.status 2>/dev/null)" = 0 ] || failed="$$failed lpm_top"; \
+	echo "signoff: lpm_top done after $$(( $$(date +%s) - start )) s"; \
+	$(MAKE) --no-print-directory measure || failed="$$failed measure"; \
+	echo "signoff: all parts done after $$(( $$(date +%s) - start )) s"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every level and every own check passed"
 

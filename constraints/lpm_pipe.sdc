@@ -55,7 +55,7 @@ set_timing_derate -late 1.10 -cell_delay $sram_cells
 # in func and in shift, and the earliest outside delay for hold (-min). One set serves all four placements.
 # Half the period less half the setup uncertainty, 888.8 / 2 - 35 / 2 = 426.9 ps, was the first split. The top's
 # side of most groups runs far along its strip and took more: flat timing measured the outside delay at SS over
-# seven layouts of the top, and each figure below is the largest of those plus about 60 ps, while the partition
+# seven layouts of the top, and each figure below is the largest of those plus 30 to 60 ps, while the partition
 # keeps more than its side took (inside delay at SS in brackets):
 # lookup 403 to 474 ps (152), update 562 to 658 (128 to 190), reset 361 to 476 (222), scan_in 512 to 577 (179),
 # index 182 to 226 (under 130), error flags 626 to 647 (103), scan_out 462 to 545 (158).
@@ -69,7 +69,7 @@ set_timing_derate -late 1.10 -cell_delay $sram_cells
 # and the scan outputs, which leave a flop, are held 20 ps by the partition.
 set port_budgets {
     lookup   {540.0 540.0 20.0}
-    update   {720.0 720.0 20.0}
+    update   {690.0 690.0 20.0}
     reset    {540.0 540.0 20.0}
     scan_en  {426.9 426.9 0.0}
     scan_in  {620.0 4982.5 0.0}
