@@ -61,16 +61,18 @@ set_timing_derate -late 1.10 -cell_delay $sram_cells
 # index 182 to 226 (under 130), error flags 626 to 647 (103), scan_out 462 to 545 (158).
 # The top's flow times these paths against the partition's timing view, not against these figures, so flat timing
 # holds the top to them. In shift the scan ports meet the tester's 2000 ps at the top, so they get half the 10 ns
-# scan period. Hold: the top brings the lookup, update and reset groups at least 27 ps after the mean arrival at
-# FF, so their hold figure is 20 ps and the partition pads those inputs only for the rest. The index outputs and
-# the error flags, which the top takes to its result tables and counters close by, leave the top up to 3 ps short
-# on hold: the partition holds them 10 ps after the mean arrival, which its output flops' clock-to-output covers. Scan chain 6 runs from
-# scan_out[0] of u_pipe3 straight back into its scan_in[1], a bare wire at the top: the scan inputs keep 0 ps,
-# and the scan outputs, which leave a flop, are held 20 ps by the partition.
+# scan period. Hold: the specification's limits let no input count on the top for hold (-min at most 0), so every
+# input keeps 0 ps and the partition pads its input paths for the whole hold. The update figure is then bound from
+# both sides: the partition's update registers need about 120 ps at SS of hold padding on their inputs, so 660 ps
+# leaves the partition about 13 ps of setup, and the top's side measured up to 658 ps. The index outputs and the
+# error flags, which the top takes to its result tables and counters close by, leave the top up to 3 ps short on
+# hold: the partition holds them 10 ps after the mean arrival, which its output flops' clock-to-output covers.
+# Scan chain 6 runs from scan_out[0] of u_pipe3 straight back into its scan_in[1], a bare wire at the top: the
+# scan inputs keep 0 ps, and the scan outputs, which leave a flop, are held 20 ps by the partition.
 set port_budgets {
-    lookup   {540.0 540.0 20.0}
-    update   {690.0 690.0 20.0}
-    reset    {540.0 540.0 20.0}
+    lookup   {540.0 540.0 0.0}
+    update   {660.0 660.0 0.0}
+    reset    {540.0 540.0 0.0}
     scan_en  {426.9 426.9 0.0}
     scan_in  {620.0 4982.5 0.0}
     index    {426.9 426.9 -10.0}

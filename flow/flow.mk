@@ -16,6 +16,10 @@ PIPE_VIEWS := $(addprefix $(FLOW_BUILD)/lpm_pipe/views/,lpm_pipe.lef lpm_pipe_ss
 .PHONY: cts-top route-top final-top gds-top picture-route-top flow-top timing-pipe timing-top
 .PRECIOUS: $(FLOW_BUILD)/%.sha $(FLOW_BUILD)/lpm_pipe/timing.sha $(FLOW_BUILD)/lpm_top/timing.sha
 .DELETE_ON_ERROR:
+# The final netlist, DEF and parasitics come with the final database and are
+# kept: make would take them for intermediates of the flat timing and delete
+# them after a run that named them.
+.SECONDARY: $(foreach level,lpm_pipe lpm_top,$(addprefix $(FLOW_BUILD)/$(level)/6_final.,v spef def))
 FORCE:
 
 floorplan-pipe: $(FLOW_BUILD)/lpm_pipe/1_floorplan.odb

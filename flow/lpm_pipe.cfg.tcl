@@ -58,11 +58,11 @@ set clock_rc_layer M5
 set cts_max_slew 45
 set cts_max_skew 30
 
-# Hold: 10 ps kept inside the partition. Flat timing at the top reads hold
-# 4 to 6 ps worse than the partition alone, and sign-off read the partition
-# 1 ps under the flow's 5 ps once the repair stopped padding the ends that
-# meet the margin.
-set hold_margin 10
+# Hold: 7 ps kept inside the partition. Flat timing at the top reads hold
+# 4 to 6 ps worse than the partition alone; 10 ps left the update inputs no
+# setup, since their hold padding and the top's long update wires share one
+# period.
+set hold_margin 7
 set setup_margin 5
 
 # Global route: overflow and setup at which detailed routing starts.
