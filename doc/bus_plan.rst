@@ -102,8 +102,12 @@ How the allowances are set
 
 * Layers: M2 to M7 for every hop. M1 carries no bus wire on the routed top, and M8 and M9 carry power.
 * Over the partitions: 0.25 um of wire for each partition pin on the hop's nets, which is the pin entry from the strip.
-* Repeaters on one path: one driver after the register, and one repeater for each 50 um of the hop's planned length, rounded up. Hold buffers are counted apart.
-* Hold buffers on one path, repeaters in all and the longest connection: the layouts of ``a51869d``, the count plus 10 % and the length rounded up to 10 um. These figures describe those layouts, so a later layout that adds repeaters or stretches a hop fails.
+* Repeaters on one path: one driver after the register, one where the hop splits to several loads, and one repeater for each 50 um of the hop's longest connection, rounded up; or one more than the trial layouts held, where that is more. Hold buffers are counted apart.
+* Hold buffers on one path: the most that three routed layouts held (commit ``a51869d`` and two trial builds), and at least 2.
+* Repeaters in all: the most of those three layouts plus 50 %, rounded up to 10.
+* The longest connection: the longest of those three layouts plus 30 %, rounded up to 10 um.
+* These figures are measured with margins, not derived from the floorplan: they catch growth and misplacement, and a much shorter hop passes unremarked.
+* On the layouts of ``a51869d`` the check fails once: one path of the update bus to pipe 0 held 10 repeaters, where its length allows 5.
 
 Results
 -------

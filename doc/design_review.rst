@@ -73,9 +73,9 @@ Three reviews by reading, each aimed at one kind of failure: ordinary operation,
    * - DR-9
      - Repeaters every 100 um push the top over its cell estimate.
      - medium
-     - One driver per hop of at most one partition pitch, counted bottom-up.
-     - Cells by class at synthesis and placement (README, Results)
-     - open: 14,306 cells at synthesis, 26,365 routed, with 4,314 hold buffers, 2,323 of them on the 320 request inputs, padded at the tree stage, where at FF the reference register's early clock arrival and the request registers' late arrival lay 49 ps apart, mostly the 5 % derate on about 300 ps of latency with no reconvergence credit on port paths (runs/top_hold_buffers.rst); the router's crosstalk buffers (5,473) are turned off (runs/top_grid_buffers.rst); within the 28,000-cell ceiling of the limits
+     - One driver per hop of at most one partition pitch, counted bottom-up; hold repair with the kit's delay cells, padding only the ends that miss the margin.
+     - Cells by class at synthesis and after routing (the specification, section Size; ``runs/top_hold_buffers.rst``)
+     - closed at commit ``958f219``: 14,281 cells at synthesis against 14,000; routed 23,812 (was 26,365), within the 28,000-cell ceiling of the limits. Hold buffers 1,533 (was 4,314), 681 of them on the 320 request inputs (was 2,326): one delay cell where a chain of five to nine ``BUFx2`` stood. What remains on the request inputs is the 5 % derate on about 300 ps of clock latency at FF, with no reconvergence credit on a port path. The long buses carry 6,498 repeaters, held to the bus route plan (``plan/bus_routes.tsv``).
    * - DR-10
      - Twelve macros in side columns leave no room for the L3 pin channels.
      - medium

@@ -529,3 +529,35 @@ Clock gating
 - Gated registers are the root flops, the node buffer, the staging registers, the leaf buffers, the counters and the snapshot registers. Synthesis can infer more.
 - A gated register with a reset has its enable ORed with its domain's internal reset.
 - Synchronisers stand behind ``lpm_sync`` (2 flops) and reset synchronisers behind ``lpm_rst_sync``.
+
+Size
+----
+
+The top was estimated at 14,000 cells; synthesis gives 14,281 standard cells at commit ``958f219`` (``build/syn/lpm_top/synth.log``).
+As placed and routed, the top holds more, since the flow adds repeaters on the long buses, hold buffers and the clock tree.
+Cells of the routed top by class, from ``make measure`` (``scripts/measure_cells.tcl`` on ``6_final.def``) on the layouts of commit ``958f219``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - cells
+     - what they are
+   * - logic
+     - 13,703
+     - 5,299 flops, 35 clock gates, 4,538 logic cells and 3,831 buffers and inverters from synthesis
+   * - long-wire repeaters
+     - 7,935
+     - 6,498 repeaters that repair puts on long wires, 1,391 buffers for slew and load, 46 input-port buffers
+   * - hold buffers
+     - 1,533
+     - delay cells and buffers from hold repair; 681 of them on the 320 request inputs
+   * - clock buffers
+     - 641
+     - the two clock trees and the memories' leaves
+   * - as placed
+     - 23,812
+     - taps and fill left out
+
+- The four partitions hold 22,725 cells each, so the design as placed holds 114,712 cells, 2.8 % under the 118,000 planned, and 56 memories.
+- The limits bound the top at 28,000 cells.

@@ -23,3 +23,6 @@ top_dense_m8,lpm_top,5_1_groute,-150.3,,,0,not run,,top_ir_grid.rst
 top_m9_pads,lpm_top,6_final,31.0,0.0,10.5,0,0,3784.6,top_ir_grid.rst
 top_m7_centres,lpm_top,6_final,36.6,0.0,10.7,0,0,3732.8,top_ir_grid.rst
 top_ref_after_estimate,lpm_top,5_1_groute,47.6,0.0,10.0,0,not run,3743.4,top_hold_buffers.rst
+top_hold_cells_trial,lpm_top,4_cts,-143.3,-1353.8,8.1,,not run,,top_hold_buffers.rst
+pipe_signoff_958f219,lpm_pipe,6_final,12.6,0.0,7.0,0,0,3620.4,make_signoff_958f219.rst
+top_signoff_958f219,lpm_top,6_final,34.9,0.0,7.1,0,0,3507.7,make_signoff_958f219.rst

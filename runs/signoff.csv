@@ -2,32 +2,32 @@ name,figure,value
 lpm_pipe,bench_latency_cycles,13
 lpm_pipe,bench_latency_spread_cycles,0
 lpm_pipe,bench_lookups_per_cycle,1
-lpm_pipe,cell_area_um2,3707.53
+lpm_pipe,cell_area_um2,3620.36
 lpm_pipe,core_area_um2,36916.7
 lpm_pipe,die_area_um2,37781.9
 lpm_pipe,excepted_endpoints,0
 lpm_pipe,exceptions,1
-lpm_pipe,hold_slack_ns,0.011137
+lpm_pipe,hold_slack_ns,0.005579
 lpm_pipe,period_ns,0.8888
-lpm_pipe,power_mw,59.8655
-lpm_pipe,setup_slack_ns,0.010255
-lpm_pipe,synth_cells,18855
+lpm_pipe,power_mw,59.7983
+lpm_pipe,setup_slack_ns,0.012627
+lpm_pipe,synth_cells,18874
 lpm_pipe,timed_endpoints,20112
-lpm_pipe,wire_length_um,365605
+lpm_pipe,wire_length_um,363880
 lpm_top,bench_latency_cycles,20
 lpm_top,bench_latency_spread_cycles,0
 lpm_top,bench_lookups_per_cycle,4
-lpm_top,cell_area_um2,3732.77
+lpm_top,cell_area_um2,3507.69
 lpm_top,core_area_um2,187508
 lpm_top,die_area_um2,351399
 lpm_top,excepted_endpoints,2220
 lpm_top,exceptions,9
-lpm_top,hold_slack_ns,0.001282
+lpm_top,hold_slack_ns,0.004031
 lpm_top,lookups_g_per_s,4.50045
 lpm_top,max_delays_ns,13.3888
 lpm_top,period_ns,0.8888
-lpm_top,power_mw,294.039
-lpm_top,setup_slack_ns,0.025436
+lpm_top,power_mw,293.896
+lpm_top,setup_slack_ns,0.038766
 lpm_top,synth_cells,14281
 lpm_top,timed_endpoints,25266
-lpm_top,wire_length_um,844681
+lpm_top,wire_length_um,835562

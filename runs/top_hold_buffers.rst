@@ -44,9 +44,53 @@ A trial that was not kept
 * The clock-tree stage came out the same (25,106 cells, SS setup -126.6 ps, FF hold 6.3 ps), and global route nearly so (26,397 cells against 26,365 routed before): the tree stage already estimated the wires before it read the constraints.
 * The padding belongs to the tree's spread at the placement estimate, not to the order of reading.
 
-Open
-----
+Fix at the cause (commit ``958f219``)
+------------------------------------
 
-* The next pass can shorten the top's clock latency or draw the request registers' leaves earlier at the tree stage, and judge the hold buffers at global route.
-* The router's padding for coupling (RSZ-9495) stays: sign-off's worst hold at FF is +1.3 ps.
-* The stage reader still reads the constraints before any wire estimate. On the routed top at FF that picks ``u_rt3.output_err$_DFF_P_/CLK`` as the ``clk`` reference (305.5 ps midway, 9 ps before the extracted mean of 314.5 ps), and the view sessions of ``make handoff`` report -6.3 ps of hold at FF where sign-off finds +1.3 ps.
+One attempt, with three changes, judged first at the clock-tree stage of a scratch build from the ``a51869d`` placement and partition views, then on the full rebuild of ``958f219`` (the layouts of the ``make signoff`` run):
+
+* Hold repair takes the kit's delay cells ``HB1xp67`` to ``HB4xp67``, which the bar on sub-x1 cells had kept from every repair: one delay cell gives the 20 to 40 ps at FF that a chain of ``BUFx2`` gave five to nine cells at a time.
+* The repair on global routes and on extracted wires pads only the ends that miss the hold margin (``repair_timing -hold_missed_only``); the padding of ends that meet it narrowly (RSZ-9495) had added 1,530 buffers.
+* Every repairing and reporting stage reads the constraints again once the wire estimate or the extracted parasitics are in (``runs/flow_signoff_agreement.rst``).
+
+The partition's port budgets, its hold margin (7 ps, was 5) and the top's (7 ps, was 5) changed in the same commits; the partition then holds 756 hold buffers, against 2,335 at ``a51869d``.
+
+Hold buffers of the top by class of their chain's start (``scripts/hold_chains.py`` on the netlist written from ``4_cts.odb`` and on ``6_final.v``):
+
+.. code-block:: text
+
+   layout                        stage    request  AHB  station  other   total
+                                          inputs   inputs hops   cells
+   a51869d                       4_cts     1,841     1     90     852    2,784
+   a51869d                       6_final   2,326     1    344   1,643    4,314
+   scratch, a51869d placement    4_cts       706     5     47     872    1,630
+   958f219                       4_cts       680     0     45     806    1,531
+   958f219                       6_final     681     0     44     808    1,533
+
+* ``958f219`` at the clock-tree stage: SS setup -171.7 ps (``a51869d``: -126.6 ps), FF hold +7.8 ps (+6.3 ps); before repair -827.7 ps and -65.7 ps. Setup closes on global routes (+34.9 ps SS on the final layout, ``reports/timing_func_ss.tsv``).
+* The request inputs keep 681 hold cells on 320 bits, about two a bit, since the 49 ps at FF between the reference register's early arrival and the request registers' late arrival stands: it is the 5 % derate on the top's deep clock latency, with no reconvergence credit on a port path.
+* ``958f219`` hold cells by kind at the top: 588 ``HB1xp67``, 537 ``HB3xp67``, 245 ``HB2xp67``, 115 ``HB4xp67``, 48 ``BUFx2``, ``BUFx3`` and ``BUFx4``.
+
+Cells of the routed top by class (``scripts/measure_cells.tcl`` on ``6_final.def``):
+
+.. code-block:: text
+
+   class                  a51869d   958f219
+   flops                    5,299     5,299
+   clock gates                 35        35
+   logic                    4,518     4,538
+   synthesis buffers        3,810     3,831
+   long-wire repeaters      6,443     6,498
+   slew buffers             1,373     1,391
+   port buffers                38        46
+   hold buffers             4,314     1,533
+   clock buffers              535       641
+   as placed               26,365    23,812
+
+* The design as placed: 114,712 cells (23,812 + 4 x 22,725), 2.8 % under the 118,000 planned; at ``a51869d`` 121,877 (23,878 a partition).
+
+Not tried
+---------
+
+* A shallower top clock tree: the 5 % derate on about 300 ps of latency at FF is most of what the request inputs still need. The top's registers are balanced to the partitions' inside registers, so a shallower top tree needs a shallower partition tree too.
+

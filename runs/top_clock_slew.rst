@@ -1,0 +1,42 @@
+Top, clock slew at the registers
+================================
+
+The flow aims the clock tree at 45 ps of slew at SS (``cts_max_slew``), under the specification's 60 ps at TT.
+On the routed top of commit ``a51869d`` some register clock pins behind the update engine's copy gate missed that aim.
+This record gives the slews as the flow reads them: one SS session on the final database with ``6_final.spef``, every input pin on a clock network (scratch script, not committed; it prints each pin over 45 ps).
+
+Findings
+--------
+
+.. code-block:: text
+
+   layout                               register pins over 45 ps   worst register pin           memory clock pins
+   a51869d                              15                         46.0 ps  u_update.image_data   under 45 ps
+   trial: sink slew bound               0                          -                            up to 66.7 ps
+   trial: and memory copies >= BUFx8    0                          -                            under 45 ps
+   958f219 (make signoff run)           32                         60.9 ps  u_ahb.leaf          under 45 ps
+
+* ``a51869d``: the leaves of ``u_update.u_copy_gate`` (``BUFx6f`` for about 23 registers) gave 46.0 ps once routed; the tree builder had sized them on the placement estimate.
+* Change 1 (kept): ``clock_tree_synthesis -max_sink_slew 45``, which aims at nine tenths of the bound with the extraction rules loaded. The leaves came out smaller and more numerous, and the copies of a leaf driver that clock the result tables became ``BUFx4``, which left the memory clock pins at up to 66.7 ps.
+* Change 2 (kept): each memory's copy takes at least ``BUFx8``. The memory pins fell under 45 ps.
+* On the layout of ``958f219`` the 32 registers of ``u_ahb.leaf`` miss the aim, at up to 60.9 ps, on one net, ``clknet_leaf_0__05711_``.
+
+Cause on the layout of ``958f219``
+----------------------------------
+
+* The leaf buffer ``clkbuf_leaf_0__05711_`` (``BUFx24``) stands at x = 97.1 um, just east of the south-west placement region (x 27.1 to 96.0 um), while its 32 registers lie at x 47.5 to 82.9 um: 151 um of leaf wire.
+* The tree builder's new buffers join no placement region, and detailed placement keeps a cell that is no member out of every region, so a leaf of registers inside the region ends at the region's edge.
+
+Trial not kept
+--------------
+
+* At the tree stage of a scratch build of ``45e9f5f``, each leaf buffer whose registers all lie in one region joined that region (214 of 333), and every leaf moved to the centre of its registers before legalisation.
+* No register pin stayed over 45 ps at SS.
+* On the build of ``45e9f5f`` the request inputs' hold buffers rose from 695 to 1,124, since the moved leaves changed the request registers' arrivals, and flat timing then failed on the update group's hold budget of that build.
+* It was not taken into the ``make signoff`` run, which was already under way; the miss stays open.
+
+Open
+----
+
+* 32 register clock pins of ``u_ahb`` at up to 60.9 ps at SS against the flow's 45 ps aim. Sign-off's own limit is 60 ps at TT.
+* The next pass puts only the leaves of region registers into their region, and judges the request inputs' hold buffers and the port budgets at the tree stage.

@@ -9,25 +9,30 @@ The four partitions stand in one row along the north edge of the die, and the to
 
 ## Status
 
-Both levels are routed to GDS with their views, and both pass their whole sign-off.
+`make signoff` ran as one command from a fresh clone of commit `958f219` into an empty build folder, at 8 threads and 8 sign-off cores, in 1 h 52 min (`runs/make_signoff_958f219.rst`). Every figure below comes from the layouts of that run unless a row says otherwise.
 
-- `lpm_pipe`: `signoff run signoff/lpm_pipe.toml` gives **SIGNOFF PASS** (27 checks passed, none failed) on the layout of commit `a51869d`, whose partition is byte-identical to that of `cc35ac2`. Its figures are in `runs/signoff.csv`.
-- `lpm_top`: `signoff run signoff/lpm_top.toml` gives **SIGNOFF PASS** (29 checks passed, none failed, `routing` and `levels` among them) on the layout of commit `a51869d`, in 1 h 56 min at 8 cores. Its figures are in `runs/signoff.csv`.
-- Own checks, all passing on the same layouts: flat timing across both levels in `func` and `shift` at SS and FF (`doc/flat_timing.rst`), the bus plan and frozen outline on the placed and routed layouts, equivalence of both final netlists with the RTL, scan shift through all 10 chains, the four-state reset check, and the measures (`doc/measures.rst`).
-- `make signoff`, which rebuilds both levels from a clean checkout and runs all of the above in one command, has not been run as one command. Its parts were run on the layouts of commit `a51869d`, which a rebuild from the same inputs gives byte for byte (DEF, netlist, SPEF and GDS).
-- CI (`.ci/run`, which runs `make test`) passed in a clean clone at commit `69703d7` in 14.7 minutes, against an aim of 20.
-- Open items with their figures are in `signoff/pending` and in the review table (`doc/design_review.rst`); no sign-off check fails.
+- `lpm_pipe`: **SIGNOFF PASS** (27 checks passed, none failed): setup +12.6 ps (SS), hold +5.6 ps (FF).
+- `lpm_top`: **SIGNOFF PASS** (28 checks passed, none failed, `routing` and `levels` among them): setup +38.8 ps (SS), hold +4.0 ps (FF).
+- Own checks that passed in that run: `check-flow`, `check-routed` (bus plan, outline, bump points and bus routes), `check-scan` (all ten chains), `check-reset`, `equiv-final`, `flat-timing` (func and shift at SS and FF, port budgets held).
+- `make signoff` exited 2: `make measure` failed on one measure, the agreement of the flow's final FF setup with sign-off's (13.6 ps at `lpm_pipe`, 13.3 ps at `lpm_top`, aim 5 ps). Every other measure passed (`make -k measure` in the same clone). The item stands in `signoff/pending`.
+- Sign-off's `lock` check was not applicable in the clone, which lay outside the workplace that holds the locked limits; `signoff run --only lock` passed at both levels in the main checkout, with the same limits files.
+- The design is therefore not signed off as one command: both levels give SIGNOFF PASS, and one own measure fails.
+- CI (`.ci/run`, which runs `make test`) passed in a clean clone at commit `958f219` in 20.0 minutes, at 3 cores beside the sign-off run.
 
 Known weaknesses:
 
-- The DRC deck judges a draw of windows: 78 of the partition's 390 and 708 of the top's 3,536. At each level the default draw and a second (`--seed 2`) found nothing.
-- The kit ships no memory layout. The memories in the GDS are drawn from their abstracts (outline and pins), and memory pins on one-pin nets are drawn out to the deck's 44 nm; the memories' insides are neither drawn nor checked.
+- The flow's final FF setup reads 13 ps under sign-off's at both levels: each timer, on its own extraction, picks a different register as the port budgets' reference at FF (`runs/flow_signoff_agreement.rst`). SS setup and every hold agree within 3.9 ps.
+- The flow's own clock slew aim, 45 ps at SS, is missed on 32 register clock pins of `u_ahb.leaf` at up to 60.9 ps: the leaf buffer stands outside the south-west placement region, since new clock buffers join no region (`runs/top_clock_slew.rst`). Sign-off reads 54.8 ps at TT against its 60 ps bar.
+- The top's port registers lie within 39.2 ps of the mean arrival at sign-off, against the 44.4 ps bar.
+- The top's flow times the partition ports against the partition's timing view, not against the port budgets; flat timing holds the top to the budgets (`constraints/lpm_pipe.sdc`, port budgets). The top's side of the update bus measured 562 to 658 ps at SS over the trial layouts, against the 660 ps figure.
+- The bus route figures (`plan/bus_routes.tsv`) are measured layouts with margins, not derived from the floorplan; they catch growth and misplacement only.
+- The worst hold margins are thin: +4.0 ps at the top (sign-off, FF) and +5.6 ps in the partition; flat timing +7.0 ps.
+- The DRC deck judges a draw of windows: 78 of the partition's 390 and 708 of the top's 3,536.
+- The kit ships no memory layout. The memories in the GDS are drawn from their abstracts (outline and pins); the memories' insides are neither drawn nor checked.
 - Every path through a memory is timed on a typical-only view with a 10 % derate, so those slacks are estimates.
 - Mutant survivors that show at no port within the specification: `lpm_pipe` 94 (the node buffer stays armed after a root or L1 write until the next beat); `lpm_top` 0 (a two-beat node sends four beats, which only delays the token), 99 and 100 (a valid held one cycle inside a core reset that lasts at least 16 cycles) and 101 (counter saturation, about 2^32 events).
-- The routed top holds 26,365 cells against the 14,000 estimate, within the 28,000-cell ceiling of its limits: 6,448 repeaters on long wires, 4,314 hold buffers and 535 clock buffers (review finding DR-9). 2,323 of the hold buffers sit on the 320 request inputs, padded at the tree stage: at FF the reference register's early clock arrival and the request registers' late arrival lay 49 ps apart, most of it the 5 % derate on about 300 ps of clock latency, for which a port path gets no reconvergence credit (`runs/top_hold_buffers.rst`).
-- The flow's stage reader reads the constraints before any wire estimate, so the top's reference register for the port budgets is picked from arrivals without wires (`u_rt3.output_err` at FF, 9 ps before the extracted mean arrival of 314.5 ps, midway between early and late, where sign-off picks `u_req_west.data_out[13]` at 313.8 ps). The top's view sessions, which also leave out the driving cells, report a worst hold of -4.6 ps (TT) and -6.3 ps (FF) where sign-off finds +9.4 ps and +1.3 ps. The written Liberty views carry no port delays; a scratch build that read the constraints after the wire estimate gave nearly the same global route (`runs/top_hold_buffers.rst`).
-- Sign-off's worst hold is +1.3 ps (top, FF, `ahb_hwdata[20]` into `u_ahb.image[12].value[20]`), and flat timing's +1.7 ps on the same class of path.
-- The tree of the gated clock of `u_update`'s image registers misses the flow's own 45 ps slew aim at SS by up to 7.5 ps on 30 register clock pins; sign-off's clock checks pass.
+- The request inputs still carry 681 hold cells on 320 bits: the 5 % derate on about 300 ps of top clock latency at FF, with no reconvergence credit on a port path (`runs/top_hold_buffers.rst`).
+- Release 1.0 is not made: `signoff run --release` has not been run, and `doc/release.rst` is a draft. The chapters `doc/floorplan.rst`, `doc/measures.rst` and `doc/flat_timing.rst` still give figures of earlier layouts, each naming its commit.
 
 ## RTL freeze and outline
 
@@ -49,7 +54,7 @@ The outline below is frozen with it; `plan/outline.tsv` lists it, and `make chec
 
 ## Targets and results
 
-Figures come from the layouts of commit `a51869d` (a rebuild from the same inputs gives the same DEF, netlist, SPEF and GDS bytes), unless a row says otherwise.
+Figures come from the `make signoff` run of commit `958f219`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -57,50 +62,37 @@ Figures come from the layouts of commit `a51869d` (a rebuild from the same input
 | Throughput at 888.8 ps | 4.5 G lookups/s | 4.50 G lookups/s | from the line above |
 | Latency, west request register to east response register | at most 25 cycles | 20 cycles | every `lpm_top_tb` run |
 | Latency spread over the four pipes | 0 | 0 cycles | every `lpm_top_tb` run |
-| Cells per partition | about 26,000 | 18,855 synthesised, 23,878 routed | `make measure` |
-| Cells in the top | about 14,000 | 14,306 synthesised, 26,365 routed | `make measure` |
-| Cells as placed, all levels | about 118,000 | 121,877 (4 x 23,878 + 26,365), +3.3 % | `make measure` |
+| Cells per partition | about 26,000 | 18,874 synthesised, 22,725 routed | `make measure` |
+| Cells in the top | about 14,000 | 14,281 synthesised, 23,812 routed (1,533 hold buffers, 6,498 long-wire repeaters) | `make measure` |
+| Cells as placed, all levels | about 118,000 | 114,712 (4 x 22,725 + 23,812), -2.8 % | `make measure` |
 | SRAMs | 56 | 56 | `make measure` |
-| Partition utilisation at start | 56 % | 56.36 % | `make measure` |
-| Channels between partitions | at most 8 um | 4.0 um | floorplan |
-| Die | about 3:1 | 1,038.69 x 338.31 um (3.07) | floorplan |
-| Sign-off, `lpm_pipe` | SIGNOFF PASS | SIGNOFF PASS: setup +10.3 ps (SS), hold +11.1 ps (FF) | `signoff run signoff/lpm_pipe.toml` |
-| Sign-off, `lpm_top` | SIGNOFF PASS | SIGNOFF PASS: setup +25.4 ps (SS), hold +1.3 ps (FF) | `signoff run signoff/lpm_top.toml` |
-| Setup and hold, flat, SS and FF, `func` and `shift` | met | met: worst setup +9.5 ps (func SS, inside a partition), worst hold +1.7 ps (FF, an AHB data input) | `make flat-timing` |
-| Port registers from the mean clock arrival | at most 44.4 ps (5 %) | partition 5.4 ps, top 11.7 ps (SS) | `make measure` |
+| Partition utilisation at start | 56 % | 56.38 % | `make measure` |
+| Die area | at most 37,782 um2 (partition), 351,400 um2 (top) | 37,782 um2, 351,399 um2 | sign-off `goals` |
+| Sign-off, `lpm_pipe` | SIGNOFF PASS | SIGNOFF PASS: setup +12.6 ps (SS), hold +5.6 ps (FF) | `signoff run signoff/lpm_pipe.toml --record` |
+| Sign-off, `lpm_top` | SIGNOFF PASS | SIGNOFF PASS: setup +38.8 ps (SS), hold +4.0 ps (FF) | `signoff run signoff/lpm_top.toml --record` |
+| Setup and hold, flat, SS and FF, `func` and `shift` | met | met: worst setup +14.3 ps (func SS, a memory read, estimate; +22.4 ps extracted), worst hold +7.0 ps (FF, inside a partition) | `make flat-timing` |
+| Partition port budgets, flat | held | held in every group (`constraints/lpm_pipe.sdc`) | `make flat-timing` |
+| Flow against sign-off, SS and FF | within 5 ps | within 3.9 ps but FF setup: 13.6 ps (partition), 13.3 ps (top) | `make measure` |
+| Port registers from the mean clock arrival | at most 44.4 ps (5 %) | partition 7.6 ps, top 39.2 ps (sign-off) | sign-off `clocks` |
+| Clock-pin slew at TT | at most 60 ps | partition 30.6 ps, top 54.8 ps | sign-off `clocks` |
 | SLVT share | at most 35 % | 0 % both levels | `make measure` |
-| Static IR drop per rail, both levels added | at most 3 % (1.0 % partition, 2.0 % top) | partition VDD 0.38 %, VSS 0.34 %; top at the partitions' pins VDD 1.64 %, VSS 1.92 %; sum VDD 2.02 %, VSS 2.26 % | `make measure` on sign-off `ir` of both levels |
-| Equivalence, final netlists against RTL | proved | both levels, no point open | `make equiv-final` |
-| Mutants caught, `lpm_pipe` | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | `signoff run --only mutants` |
-| Mutants caught, `lpm_top` | 26 of 30 and 14 of 20 | 29 of 30 and 17 of 20 | `signoff run --only mutants` |
-| Line and branch coverage | 90 % | `lpm_pipe` 100 % and 100 %; `lpm_top` passes with two points left (counter saturation, the update engine's default state) | `signoff run --only coverage` |
+| Static IR drop per rail | partition 1.0 %, top 2.0 %, both added 3 % | partition VDD 0.351 %, VSS 0.343 %; top at the partitions' pins VDD 1.639 %, VSS 1.917 %; sum VDD 1.990 %, VSS 2.259 % | `make measure` on sign-off `ir` of both levels |
+| Equivalence, final netlists against RTL | proved | both levels | `make equiv-final` |
+| Mutants caught | 26 of 30 and 14 of 20 | `lpm_pipe` 30 of 30 and 19 of 20; `lpm_top` 29 of 30 and 17 of 20 | sign-off `mutants` |
+| Line and branch coverage | 90 % | `lpm_pipe` 100 % and 100 %; `lpm_top` 99.3 % and 98.4 % | sign-off `coverage` |
 
 `NB`, the boundaries per node, is 7: the largest value accepted (5 to 7), and the one whose partition comes nearest 26,000 cells.
 
-Short excerpts of the sign-off reports:
+Short excerpts of the sign-off reports (run of commit `958f219`):
 
 ```text
-lpm_pipe: SIGNOFF PASS lpm_pipe: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
-  slack setup/func/SS: 0.010255 ns (at least 0), g_l3[2].u_bank1.u_macro/rd_out[26] to u_l3.correct_uncorrectable$_DFF_P_/D
-  slack hold/func/FF: 0.011137 ns (at least 0), u_root.out_side[35]$_DFF_P_/QN to u_l1.g_read.side_q[35]$_DFF_P_/SI
-  clocks port_skew/func/SS/clk: 0.0051005 ns (at most 0.04444), 0 of 379 port registers over
-  clocks slew/func/TT: 28.955 ps (at most 60), 0 of 3947 pins over
-  ir drop/VDD: 0.38214 % (at most 3), 2.67 mV
-  power total: 59.87 mW on the run test=workload, mode func, corner TT
-  mutants all: 30 of 30 caught; control: 19 of 20 caught
-  drc: the deck ran on 78 of the die's 390 windows (a second draw, --seed 2, also passed)
-
-lpm_top: SIGNOFF PASS lpm_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
-  slack setup/func/SS: 0.025436 ns (at least 0), req3_key[45] to u_req_west.data_out[285]$_DFF_P_/D
-  slack hold/func/FF: 0.001282 ns (at least 0), ahb_hwdata[20] to u_ahb.image[12].value[20]$_DFF_P_/D
-  clocks port_skew/func/SS/clk: 0.011629 ns (at most 0.04444), 0 of 535 port registers over
-  clocks slew/func/TT: 40.664 ps (at most 60), 0 of 5299 pins over
-  ir drop/VDD: 1.641 % (at most 3), 11.5 mV at u_pipe0 (132.405, 256.317)
-  ir drop/VSS: 1.9184 % (at most 3), 13.4 mV at u_pipe3 (906.309, 258.633)
-  routing rules: 0 violations; opens: 0 of 27301 signal nets open; shorts: 0 shorts
-  lvs: 7 of 7 items passed; asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
-  drc: the deck ran on 708 of the die's 3536 windows (a second draw, --seed 2, also passed)
-  power: 294.04 mW; goals: 4.000 lookups per cycle, 4.50 G lookups/s, latency 20 cycles, spread 0
+SIGNOFF PASS lpm_pipe: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+  figures: setup_slack_ns=0.012627 hold_slack_ns=0.005579 port_skew_ns=0.0076 clock_slew_ps=30.583 ir_drop_pct=0.351 power_mw=59.80
+  drc: the deck ran on 78 of the die's 390 windows
+SIGNOFF PASS lpm_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+  figures: setup_slack_ns=0.038766 hold_slack_ns=0.004031 port_skew_ns=0.0392 clock_slew_ps=54.817 ir_drop_pct=1.917 power_mw=293.9
+  figures: bench_lookups_per_cycle=4 bench_latency_cycles=20 bench_latency_spread_cycles=0 lookups_g_per_s=4.5005
+  drc: the deck ran on 708 of the die's 3536 windows
 ```
 
 ## Build and test
@@ -120,7 +112,7 @@ You need these installed tools: `signoff` (the sign-off command), the synthesis,
 | `make equiv-final` | Both final netlists proved equal to the RTL |
 | `make check-scan check-reset measure` | Scan shift through every chain, four-state reset check, layout measures |
 | `make check-flow check-routed` | Own checks: utilisation, SLVT share, bus plan, floorplan and outline, placed and routed |
-| `make signoff` | Both levels rebuilt to GDS, sign-off of the partition, then the top, then every own check |
+| `make signoff` | Both levels rebuilt to GDS, sign-off of the partition, then the top with `--record`, the own checks beside the top, then the measures |
 
 Make `build/` a link to a folder outside the checkout before you start, for example `ln -s /var/cache/panpipe/build build`.
 A stage is redone only when the content of one of its inputs changes.
@@ -136,5 +128,6 @@ A stage is redone only when the content of one of its inputs changes.
 - `doc/measures.rst`: utilisation, clocks, SLVT share, cells and IR drop.
 - `doc/design_review.rst`: review findings with their tests.
 - `plan/bus_plan.tsv`: the bus plan that the floorplan reads and the bus-plan check holds the layout to.
+- `plan/bus_routes.tsv`: each bus hop's layers, repeaters and length, which the bus route check holds the routed top to; `doc/bus_plan.rst` is the chapter for integration.
 - `runs/`: one table of the runs and a record of each run that decided something.
 - `tools/README.rst`: which tool runs each step, with versions.
