@@ -32,8 +32,9 @@ write_verilog $build_dir/6_final.v
 puts "final: wrote $build_dir/6_final.odb, 6_final.def and 6_final.v"
 
 # extract
+# This extraction serves the stage's own reports. The final parasitics,
+# 6_final.spef, are extracted from the DEF in openroad (flow/extract.tcl).
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
-write_spef $build_dir/6_final.spef
 reread_constraints
 
 # timing at each corner

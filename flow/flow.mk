@@ -6,6 +6,9 @@
 FLOW_BUILD := build/flow
 FLOW_THREADS ?= 8
 VIEWER ?= openroad -no_splash -exit
+# The final timing runs in openroad, whose OpenSTA has the inner commands
+# that the constraints' mean-arrival helper uses (flow/timing.tcl).
+TIMER ?= openroad -no_init -no_splash -exit
 KIT_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
 FLOW_COMMON := flow/setup.tcl flow/pins.tcl flow/grid.tcl plan/bus_plan.tsv plan/outline.tsv $(PNR_SETTINGS)
 PIPE_VIEWS := $(addprefix $(FLOW_BUILD)/lpm_pipe/views/,lpm_pipe.lef lpm_pipe_ss.lib lpm_pipe_tt.lib lpm_pipe_ff.lib)
@@ -14,7 +17,7 @@ PIPE_VIEWS := $(addprefix $(FLOW_BUILD)/lpm_pipe/views/,lpm_pipe.lef lpm_pipe_ss
 .PHONY: cts-pipe route-pipe final-pipe gds-pipe views-pipe picture-route-pipe flow-pipe
 .PHONY: floorplan-top scan-top place-top picture-top flow-place FORCE
 .PHONY: cts-top route-top final-top gds-top picture-route-top flow-top timing-pipe timing-top
-.PRECIOUS: $(FLOW_BUILD)/%.sha $(FLOW_BUILD)/lpm_pipe/timing.sha $(FLOW_BUILD)/lpm_top/timing.sha
+.PRECIOUS: $(FLOW_BUILD)/%.sha $(foreach level,lpm_pipe lpm_top,$(FLOW_BUILD)/$(level)/timing.sha $(FLOW_BUILD)/$(level)/extract.sha) $(FLOW_BUILD)/libs/libs.sha
 .DELETE_ON_ERROR:
 # The final netlist, DEF and parasitics come with the final database and are
 # kept: make would take them for intermediates of the flat timing and delete
@@ -122,9 +125,18 @@ $(FLOW_BUILD)/%/5_route.odb: $(FLOW_BUILD)/%/5_route.sha
 	$(call flow_run,$*,5_route)
 $(FLOW_BUILD)/%/6_final.odb: $(FLOW_BUILD)/%/6_final.sha
 	$(call flow_run,$*,6_final)
-# The final stage writes the netlist and parasitics with its database.
-$(FLOW_BUILD)/%/6_final.v $(FLOW_BUILD)/%/6_final.spef $(FLOW_BUILD)/%/6_final.def: $(FLOW_BUILD)/%/6_final.odb
+# The final stage writes the netlist and DEF with its database.
+$(FLOW_BUILD)/%/6_final.v $(FLOW_BUILD)/%/6_final.def: $(FLOW_BUILD)/%/6_final.odb
 	@test -f $@ || { echo "flow: $@ was not written"; exit 1; }
+# Final parasitics: openroad extracts the final DEF (flow/extract.tcl), as
+# sign-off does; the router's extractor gave about 5 % more capacitance.
+$(FLOW_BUILD)/%/extract.sha: $(FLOW_BUILD)/%/6_final.odb FORCE
+	$(call flow_stamp,flow/extract.tcl $(FLOW_BUILD)/$*/6_final.sha)
+$(FLOW_BUILD)/%/6_final.spef: $(FLOW_BUILD)/%/extract.sha $(FLOW_BUILD)/%/6_final.def
+	@echo "flow: $* extract"
+	@cd $(FLOW_BUILD)/$* && FLOW_LEVEL=$* FLOW_REPO=$(CURDIR) FLOW_BUILD=$(abspath $(FLOW_BUILD)) FLOW_THREADS=$(FLOW_THREADS) \
+	  $(TIMER) $(CURDIR)/flow/extract.tcl > extract.log 2>&1 || { tail -30 extract.log; exit 1; }
+	@grep -E '^extract: ' $(FLOW_BUILD)/$*/extract.log
 $(FLOW_BUILD)/lpm_pipe/lpm_pipe.lef: $(FLOW_BUILD)/lpm_pipe/abstract.sha
 	$(call flow_run,lpm_pipe,abstract)
 
@@ -144,18 +156,28 @@ $(FLOW_BUILD)/%/6_final.gds: $(FLOW_BUILD)/%/6_final_gds.sha
 		|| { rm -f $@; tail -20 $(FLOW_BUILD)/$*/stream.log; exit 1; }
 	@grep -E '^stream: (FAIL|wrote)' $(FLOW_BUILD)/$*/stream.log
 
+# Sequential Liberty for the final timing: run-time copies with the clock
+# gates' CLK to GCLK arcs free of their condition (flow/icg_libs.py).
+FLOW_SEQ_DIR := $(FLOW_BUILD)/libs
+$(FLOW_SEQ_DIR)/libs.sha: FORCE
+	$(call flow_stamp,flow/icg_libs.py)
+$(FLOW_SEQ_DIR)/libs.done: $(FLOW_SEQ_DIR)/libs.sha
+	@$(PYTHON) flow/icg_libs.py $(FLOW_HOME)/platforms/asap7/lib/NLDM $(FLOW_SEQ_DIR) > $(FLOW_SEQ_DIR)/icg_libs.log 2>&1 \
+	  || { cat $(FLOW_SEQ_DIR)/icg_libs.log; exit 1; }
+	@touch $@
+
 # Final timing as sign-off reads it: one session for each mode and corner,
 # on the final layout and its parasitics (flow/timing.tcl). The table
 # joins the six sessions' lines; measure-agreement sets it beside
 # sign-off's figures.
 FLOW_TIMING_RUNS := func_ss func_tt func_ff shift_ss shift_tt shift_ff
-$(FLOW_BUILD)/%/timing.sha: $(FLOW_BUILD)/%/6_final.odb FORCE
-	$(call flow_stamp,flow/timing.tcl constraints/$*.sdc $(FLOW_BUILD)/$*/6_final.sha)
-$(FLOW_BUILD)/%/reports/timing.tsv: $(FLOW_BUILD)/%/timing.sha
+$(FLOW_BUILD)/%/timing.sha: $(FLOW_BUILD)/%/6_final.odb $(FLOW_SEQ_DIR)/libs.sha FORCE
+	$(call flow_stamp,flow/timing.tcl flow/corners.tcl constraints/$*.sdc $(FLOW_SEQ_DIR)/libs.sha $(FLOW_BUILD)/$*/6_final.sha)
+$(FLOW_BUILD)/%/reports/timing.tsv: $(FLOW_BUILD)/%/timing.sha $(FLOW_SEQ_DIR)/libs.done $(FLOW_BUILD)/%/6_final.def $(FLOW_BUILD)/%/6_final.spef
 	@echo "flow: $* timing"
 	@cd $(FLOW_BUILD)/$* && for run in $(FLOW_TIMING_RUNS); do \
 	  FLOW_MODE=$${run%_*} FLOW_CORNER=$${run#*_} FLOW_LEVEL=$* FLOW_REPO=$(CURDIR) FLOW_BUILD=$(abspath $(FLOW_BUILD)) FLOW_THREADS=$(FLOW_THREADS) \
-	    FLOW_ROUTER_SETTINGS=$(abspath $(PNR_SETTINGS)) $(PNR) $(CURDIR)/flow/timing.tcl > timing_$$run.log 2>&1 \
+	    FLOW_SEQ_DIR=$(abspath $(FLOW_SEQ_DIR)) $(TIMER) $(CURDIR)/flow/timing.tcl > timing_$$run.log 2>&1 \
 	    || { tail -30 timing_$$run.log; exit 1; }; \
 	  grep -E '^timing: ' timing_$$run.log; \
 	done
@@ -282,9 +304,12 @@ check-level-%:
 
 # Each check once on a bad input from tests/cases: the target passes only
 # when every one of them fails. The bus plan case needs the placed top.
-check-flow-demos: $(FLOW_BUILD)/lpm_top/3_place.odb
+check-flow-demos: $(FLOW_BUILD)/lpm_top/3_place.odb $(FLOW_SEQ_DIR)/libs.done
 	$(call check_demo,CHECK_DEF=tests/cases/flow_utilisation_sparse.def CHECK_LEFS="" CHECK_TARGET=56 CHECK_TOLERANCE=0.5,check_utilisation)
 	$(call check_demo,CHECK_DEF=tests/cases/flow_vt_slvt.def CHECK_LEFS="",check_vt)
+	@# the Liberty copier, given its own copies, finds no conditioned arc left to take off
+	@if $(PYTHON) flow/icg_libs.py $(FLOW_SEQ_DIR) $(FLOW_BUILD)/checks/icg_libs_again > $(FLOW_BUILD)/checks/icg_libs.demo.log 2>&1; then \
+		echo "demo: icg_libs passed a bad input"; exit 1; fi; grep -E '^icg_libs: FAIL' $(FLOW_BUILD)/checks/icg_libs.demo.log | head -1
 	$(call check_demo,CHECK_DEF=$(FLOW_BUILD)/lpm_top/3_place.def CHECK_LEFS="$(CHECK_LEFS_lpm_top)" CHECK_PLAN=tests/cases/flow_bus_plan_wrong_edge.tsv CHECK_LEVEL=lpm_top,check_bus_plan)
 	$(call check_demo,CHECK_DEF=tests/cases/flow_floorplan_pins_out.def CHECK_LEFS="$(KIT_LEF_DIR)/fakeram_256x128.lef" CHECK_TOP_LAYER=M6 CHECK_HALO=2.0 CHECK_CONFIG=flow/lpm_pipe.cfg.tcl,check_floorplan)
 	$(call check_demo,CHECK_DEF=$(FLOW_BUILD)/lpm_pipe/3_place.def CHECK_LEFS="$(CHECK_LEFS_lpm_pipe)" CHECK_TOP_LAYER=M6 CHECK_HALO=2.0 CHECK_CONFIG=flow/lpm_pipe.cfg.tcl CHECK_OUTLINE=tests/cases/flow_outline_wide.tsv CHECK_LEVEL=lpm_pipe,check_floorplan)

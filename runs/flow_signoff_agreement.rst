@@ -53,5 +53,34 @@ After: the layouts of ``958f219`` (the ``make signoff`` run)
 * Hold at both corners and setup at SS now agree within 3.9 ps at both levels; the top's hold at FF was 9.4 ps apart (7.6 ps in the view sessions) and is 3.1 ps.
 * Setup at FF misses the aim by 8 ps at both levels, with over 86 ps of slack.
 * Cause, read at the partition: the flow's FF session takes ``u_l3.correct_boundaries[164]`` as the reference register (145.43 ps midway against its mean of 145.43 ps), sign-off takes ``root_node[463]``, which stands behind the root's clock gate, on its own extraction (mean 145.16 ps). The worst FF setup path, an error flag's output port, counts from that register, whose early arrival differs by about 13 ps between the two picks.
-* The aim stays open in ``signoff/pending``; the next pass can pick the reference by the same rule from arrivals that both timers share, or hold the flow's FF setup figure with a matching allowance.
+* The aim was left open in ``signoff/pending`` for that run (row ``flow_agreement``).
 * Not judged: TT, and setup in ``shift`` (over 4.7 ns of slack), where the two extractions of the long scan wires differ by up to 22 ps.
+
+Second fix: the final timing in openroad, on openroad's extraction
+------------------------------------------------------------------
+
+Three causes were found by timing the layouts of ``958f219`` again in scratch sessions, one change at a time, each against sign-off's ``report.json`` of the ``make signoff`` run:
+
+* The timer. The router lacks OpenSTA's inner commands, so the constraints' mean-arrival helper takes its reduced form there and ranks the registers on other arrivals. Read in openroad with the flow's SPEF, the partition's FF setup went from 86.2 to 98.9 ps (sign-off 99.8 ps); the reference register became ``u_l1.out_side[19]``.
+* The clock gates' Liberty. The kit's ``ICG*`` cells condition their CLK to GCLK arcs on ``(ENA) + (!ENA * SE)``; with ``scan_en`` held at 1, openroad dropped those arcs and left every register behind a gate untimed in ``shift`` (7,225 unconstrained endpoints on the partition; shift setup at SS read 9,125 ps against sign-off's 4,781 ps). The final timing now reads run-time copies of the sequential libraries with that condition taken off the GCLK arcs only (``flow/icg_libs.py``); they equal the copies that sign-off times with, blank lines aside.
+* The extraction. The router's extractor gave the partition 62.6 pF of net capacitance where openroad, extracting the final DEF with the kit's rules and via resistances, gave 59.3 pF, equal to sign-off's SPEF on every net (capacitance and resistance totals equal). ``6_final.spef`` is now openroad's extraction of the DEF (``flow/extract.tcl``); the final stage keeps the router's extraction for its own reports only.
+
+``make flow-pipe flow-top`` in a scratch build of the layouts of ``958f219`` (the final stage rerun, same layout; ``reports/timing.tsv``), against sign-off's figures of the ``make signoff`` run of ``958f219``:
+
+.. code-block:: text
+
+   level     mode   corner  setup flow / sign-off     hold flow / sign-off
+   lpm_pipe  func   SS         12.6 /   12.6 ps        27.1 / 27.1 ps
+   lpm_pipe  func   TT         71.9 /   71.9 ps        15.2 / 15.2 ps
+   lpm_pipe  func   FF         99.8 /   99.8 ps         5.6 /  5.6 ps
+   lpm_pipe  shift  SS       4780.9 / 4780.9 ps        27.1 / 27.1 ps
+   lpm_pipe  shift  FF       4875.0 / 4875.0 ps         5.6 /  5.6 ps
+   lpm_top   func   SS         38.8 /   38.8 ps        26.1 / 26.1 ps
+   lpm_top   func   TT        178.1 /  178.1 ps        15.6 / 15.6 ps
+   lpm_top   func   FF        233.6 /  233.6 ps         4.0 /  4.0 ps
+   lpm_top   shift  SS       7359.8 / 7359.8 ps        26.1 / 26.1 ps
+   lpm_top   shift  FF       7625.4 / 7625.4 ps         4.0 /  4.0 ps
+
+* Every judged figure agrees to 0.1 ps at both levels.
+* The stages before the final one still repair on the router's timer and extraction. On the top that extraction read FF hold 3.7 ps above sign-off's (7.7 against 4.0 ps); the flow's hold margin has to cover it.
+* Flat timing and the hand-off SPEF take the new ``6_final.spef`` too.
