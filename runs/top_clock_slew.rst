@@ -35,8 +35,18 @@ Trial not kept
 * On the build of ``45e9f5f`` the request inputs' hold buffers rose from 695 to 1,124, since the moved leaves changed the request registers' arrivals, and flat timing then failed on the update group's hold budget of that build.
 * It was not taken into the ``make signoff`` run, which was already under way; the miss stays open.
 
+Two more trials on the layouts of ``958f219``
+---------------------------------------------
+
+Scratch build of ``958f219`` with the stages up to placement kept, ``make flow-pipe flow-top`` at 8 threads; slews from one SS session on the final database (scratch script, every clock input pin over 45 ps).
+
+* Where the tree builder leaves the gates' leaves: the 14 ``u_ahb`` clock gates stand at x = 40 to 45 um, their 32 registers each at x = 42 to 88 um; after legalisation the leaf drivers of these gates stand at x = 96 to 98 um (the region's east edge) or at y = 169.2 um (its north edge), up to 25 um outside their loads' bounding box. Detailed placement pushes a cell that is no member to the nearest place outside the region.
+* Trial A, membership only: every clock buffer whose loads all lie in one region joins it (259 buffers). ``clkbuf_leaf_0__05711_`` then stands at x = 94.3 um, inside the region but still at its east edge, and the ``u_ahb.leaf`` pins read 57.0 ps. Clock pins over 45 ps: 74 (was 70), among them the inputs of the memory copies on ``clknet_14_28__f_clk`` at 75.6 ps (was 72.2 ps). Routed: SS setup 43.1 ps, FF hold 8.0 ps in the flow; hold buffers 1,565 (was 1,533), slew buffers 1,183 (was 1,391), 23,946 cells (was 23,812). Not kept: the aim is still missed.
+* Trial B, membership and a move: besides trial A, each leaf driver more than 5 um outside its loads' bounding box moves to the loads' centre before legalisation (123 leaves). After the tree stage's repair SS setup read -826.8 ps (958f219: -171.7 ps), on the update bus from ``u_update`` to ``u_update_station2``, whose long wires repair left as chains of ``BUFx2`` and ``BUFx3`` with up to 1,400 ps of slew; repair at global route left -456.4 ps, and the flow stopped before detailed routing. Not kept.
+
 Open
 ----
 
-* 32 register clock pins of ``u_ahb`` at up to 60.9 ps at SS against the flow's 45 ps aim. Sign-off's own limit is 60 ps at TT.
-* The next pass puts only the leaves of region registers into their region, and judges the request inputs' hold buffers and the port budgets at the tree stage.
+* 32 register clock pins of ``u_ahb`` at up to 60.9 ps at SS against the flow's 45 ps aim, on the layout of ``958f219``, which the release keeps. Sign-off's own limit is 60 ps at TT (54.8 ps measured).
+* The tree builder's buffer inputs also reach 72.2 ps at SS (``clknet_14_28__f_clk``, which feeds two memory copies and a leaf); the aim has so far been read at register and memory clock pins only.
+* Both trials moved the long buses' repair: the update bus's repair depends on where the tree stage leaves cells in the south-west region. A fix in the tree needs the gates placed at their registers' centre (with room in the region for their leaves) and the bus hops buffered before the tree stage, so that the tree's changes don't reach the repair of the long wires.
