@@ -75,19 +75,21 @@ flow-ci: place-pipe
 # measures, which read both sign-off reports, run last. Every step runs even
 # when an earlier one fails, and the target fails at the end if any did, so
 # one run lists all that is open. The wall time of each part is printed.
-# SIGNOFF_RELEASE=--release applies the release bars at both levels, under
-# which any open item fails; the release is made so from a clean checkout.
-SIGNOFF_RELEASE ?=
+# SIGNOFF_RUN_FLAGS is --record for a closure run, which writes both levels'
+# figures to runs/signoff.csv. A release run (SIGNOFF_RUN_FLAGS=--release)
+# applies the release bars, under which any open item fails, and compares
+# its figures with that committed record, which it cannot write itself.
+SIGNOFF_RUN_FLAGS ?= --record
 OWN_CHECKS := check-flow check-routed check-scan check-reset equiv-final flat-timing
 SIGNOFF_LOGS := build/signoff_checks
 
 signoff: flow-pipe flow-top
 	@mkdir -p $(SIGNOFF_LOGS); failed=""; start=$$(date +%s); \
 	echo "signoff: lpm_pipe"; \
-	$(SIGNOFF) run signoff/lpm_pipe.toml -j $(SIGNOFF_CORES) --record $(SIGNOFF_RELEASE) || failed="$$failed lpm_pipe"; \
+	$(SIGNOFF) run signoff/lpm_pipe.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RUN_FLAGS) || failed="$$failed lpm_pipe"; \
 	echo "signoff: lpm_pipe done after $$(( $$(date +%s) - start )) s"; \
 	echo "signoff: lpm_top, with the own checks beside it"; \
-	( $(SIGNOFF) run signoff/lpm_top.toml -j $(SIGNOFF_CORES) --record $(SIGNOFF_RELEASE) > $(SIGNOFF_LOGS)/lpm_top.log 2>&1; \
+	( $(SIGNOFF) run signoff/lpm_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RUN_FLAGS) > $(SIGNOFF_LOGS)/lpm_top.log 2>&1; \
 	  echo $$? > $(SIGNOFF_LOGS)/lpm_top.status ) & top=$$!; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check > $(SIGNOFF_LOGS)/$$check.log 2>&1 && echo "signoff: $$check passed" \
