@@ -36,8 +36,8 @@ The second column gives the file that is copied and the step that wrote it, and 
      - ``build/flow/LEVEL/6_final.v``, written by ``flow/6_final.tcl``, fill and tap cells included
      - the hand-off check (its ports are the reference), ``make equiv-final`` (equivalence with the RTL), flat timing (a copy without fill and taps)
    * - ``LEVEL_ss.spef``, ``LEVEL_tt.spef``, ``LEVEL_ff.spef``
-     - ``build/flow/LEVEL/6_final.spef``, extracted by ``flow/6_final.tcl`` with the kit's one set of extraction rules; the three files are byte copies of that one extraction
-     - flat timing, at SS and FF (the hand-off fails unless the flat timing summary lists the file's SHA-256)
+     - ``build/flow/LEVEL/6_final.spef``, extracted by ``flow/extract.tcl`` in openroad from the final DEF with the kit's one set of extraction rules and its via resistances; the three files are byte copies of that one extraction
+     - the flow's final timing (``flow/timing.tcl``), flat timing at SS and FF (the hand-off fails unless the flat timing summary lists the file's SHA-256)
    * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
      - ``build/flow/LEVEL/views/``, written by ``flow/views.tcl`` from ``constraints/LEVEL.sdc`` with ``LPM_MODE`` set, on the layout extracted at SS
      - the hand-off check (the timer reads each on ``LEVEL.v``, for the top with ``lpm_pipe_ss.lib``, and fails on a warning)
@@ -73,7 +73,7 @@ The SDC files hold one mode each: ``func`` (``clk`` 888.8 ps, ``hclk`` 2.5 ns) a
 Timing models
 ~~~~~~~~~~~~~
 
-Each timing model is written in a session that loads only its own corner.
+Each timing model is written in a session that loads only its own corner, on the router's extraction of the final layout.
 With several corners loaded, the FF model would take the SS clock-to-output times and hide hold misses at the level above.
 The models are written from the constraints without their driving cells, because a driving cell on the clock port adds its delay to every arc.
 They use the functional clock periods (888.8 ps for ``clk`` and 2.5 ns for ``hclk``) with ``scan_en`` left free, so their arcs cover the shift paths as well.
@@ -96,6 +96,7 @@ Constraints
 The SDC files come from the level's file in ``constraints/`` with ``LPM_MODE`` set to the mode.
 The timer reads that file on the layout extracted at SS and writes it out again with the driving cells, loads, port delays and exceptions in place.
 The reference pin of each port delay is the register clock pin nearest the mean clock arrival at SS.
+That pick is made in the router's session, where the mean-arrival helper takes its reduced form, so the named register can differ from the one that sign-off's timer picks; both lie at the mean arrival.
 Those names come from the final netlist, so read each SDC with the ``LEVEL.v`` in the same folder.
 
 The input and output delays of ``lpm_pipe_func.sdc`` are the port budgets of the partition, one set for all four placements.
@@ -104,7 +105,9 @@ Parasitics
 ~~~~~~~~~~
 
 The kit has one set of extraction rules, for typical wires.
-The final stage therefore extracts each level once, and the SPEF of every corner is a copy of that extraction under the corner's name.
+Each level is therefore extracted once, and the SPEF of every corner is a copy of that extraction under the corner's name.
+The extraction is openroad's, from the final DEF (``flow/extract.tcl``): on the layouts of commit ``958f219`` it equalled sign-off's own extraction on every net, in capacitance and resistance.
+The router's extractor, which the layout stages and the timing models use, gave the same partition about 5 % more net capacitance (62.6 against 59.3 pF).
 The three files of a level are byte-identical, as their SHA-256 in ``manifest.tsv`` shows.
 No corner scales wire resistance or capacitance, so the SS and FF figures differ from typical only in the cells.
 
