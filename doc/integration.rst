@@ -131,15 +131,13 @@ A timing session that ends without a verdict fails the target.
 Port budgets of the partition
 -----------------------------
 
-``constraints/lpm_pipe.sdc`` gives every port of ``lpm_pipe`` the same budget, in both modes and for all four placements.
-Each side of a port gets half the ``clk`` period less half the setup uncertainty: 888.8 / 2 - 35 / 2 = 426.9 ps for the outside, counted from the mean clock arrival at the partition's registers.
+``constraints/lpm_pipe.sdc`` gives each port group of ``lpm_pipe`` its own budget, one set for all four placements, in the table ``port_budgets``.
+A budget is the delay outside the partition, counted from the mean clock arrival at the partition's registers.
+Each group has three figures: the outside delay for setup (``-max``) in ``func`` and in ``shift``, and the earliest outside delay for hold (``-min``).
 The inputs are driven through a ``BUFx4_ASAP7_75t_R`` and every output carries 6 fF.
 ``scan_en`` is held by case analysis (0 in ``func``, 1 in ``shift``), so it has no timed path.
 
-Flat timing times each group through the pins of all four instances at once.
-The outside delay is the part of the worst setup path that lies in the top, in the partition's terms: from the instance's mean clock arrival to the first cell input inside the partition, or from the last cell output inside to the required time.
-It includes the partition's own wire to that cell, so it is slightly pessimistic.
-Figures from ``make flat-timing`` on the layouts of commit ``a51869d``, ``func`` mode, in ps (``build/flat/summary.txt``, section Partition port groups; committed excerpt ``runs/flat_timing_excerpt.txt``):
+Budgets in ps:
 
 .. list-table::
    :header-rows: 1
@@ -148,101 +146,182 @@ Figures from ``make flat-timing`` on the layouts of commit ``a51869d``, ``func``
      - Ports
      - Dir
      - Bits
-     - Budget max
-     - Budget min
-     - SS setup slack
-     - SS outside delay of that path
-     - FF hold slack
-     - FF outside delay of the worst setup path
+     - Setup, ``func``
+     - Setup, ``shift``
+     - Hold
+     - Basis
    * - lookup
      - ``lk_valid``, ``lk_upd``, ``lk_key``
      - in
      - 66
-     - 426.9
-     - 0
-     - 236.8
-     - 403.1
-     - 108.8
-     - 216.0
+     - 540.0
+     - 540.0
+     - 0.0
+     - top's side measured 403 to 474 ps at SS, plus margin
    * - update
      - ``up_valid``, ``up_level``, ``up_beat``, ``up_addr``, ``up_data``
      - in
      - 270
-     - 426.9
-     - 0
-     - 41.1
-     - **568.2**
-     - 72.2
-     - 377.2
+     - 660.0
+     - 660.0
+     - 0.0
+     - top's side measured 562 to 658 ps; at 660 ps the partition keeps about 13 ps of setup after its hold padding
    * - reset
      - ``rst_n``
      - in
      - 1
-     - 426.9
-     - 0
-     - 127.2
-     - 393.0
-     - 145.4
-     - 220.4
+     - 540.0
+     - 540.0
+     - 0.0
+     - top's side measured 361 to 476 ps, plus margin
    * - scan_en
      - ``scan_en``
      - in
      - 1
-     - case analysis
-     - case analysis
-     - no path
-     - none
-     - no path
-     - none
+     - 426.9
+     - 426.9
+     - 0.0
+     - half period less half the setup uncertainty; no timed path
    * - scan_in
      - ``scan_in``
      - in
      - 2
-     - 426.9
-     - 0
-     - 141.7
-     - **520.7**
-     - 118.5
-     - 374.9
+     - 620.0
+     - 4,982.5
+     - 0.0
+     - ``func``: top's side measured 512 to 577 ps, plus margin; ``shift``: half the 10 ns scan period less half the setup uncertainty
    * - index
      - ``ix_valid``, ``ix_index``
      - out
      - 13
      - 426.9
-     - 0
-     - 532.4
-     - 182.0
-     - 35.8
-     - 106.4
+     - 426.9
+     - -10.0
+     - half period less half the setup uncertainty (top's side measured 182 to 226 ps); the top is up to 3 ps short on hold, so the partition holds the outputs 10 ps after the mean arrival
    * - flags
      - ``ix_err``, ``ix_corr``
      - out
      - 8
-     - 426.9
-     - 0
-     - 105.3
-     - **647.1**
-     - 44.5
-     - 423.0
+     - 700.0
+     - 700.0
+     - -10.0
+     - top's side measured 626 to 647 ps, plus margin; hold as for index
    * - scan_out
      - ``scan_out``
      - out
      - 2
-     - 426.9
-     - 0
-     - 195.6
-     - **461.5**
-     - 106.7
-     - 257.4
+     - 600.0
+     - 4,982.5
+     - -20.0
+     - ``func``: top's side measured 462 to 545 ps, plus margin; ``shift`` as for scan_in; held 20 ps by the partition
 
-The SS hold slack and the FF setup slack of each group are in the excerpt.
-Every group meets setup and hold in flat timing at both corners, and no group's hold outside delay is below 0.
+The half-period split, 888.8 / 2 - 35 / 2 = 426.9 ps, was the first budget for every group.
+The top's side of most groups runs far along its strip and took more.
+Each raised figure lies above the largest outside delay that flat timing measured at SS over seven layouts of the top (the ranges in the table), and the partition keeps more than its side of each path took.
+The ``update`` figure is bound from both sides: the top's side took up to 658 ps, and the partition needs about 120 ps of hold padding on these inputs at SS.
+The specification's limits let no input count on the top for hold, so every input has a hold figure of 0 ps and the partition pads its input paths for the whole hold.
 
-Four groups take more of the cycle in the top than their budget at SS (in bold).
-Their flat paths pass only because the partition's side of each path is shorter than its half.
-The top's sign-off times these pins on the partition's timing view, which holds the partition's real delays, not the budget, so it passes as well.
-A new partition layout that used its full budget on these ports would therefore fail at the top even though it passed its own sign-off.
-Flat timing reports these figures but does not fail on them.
+The top's sign-off times these pins on the partition's timing view, which holds the partition's real delays, not these budgets.
+Flat timing therefore holds the top to the budgets.
+It times each group through the pins of all four instances at once.
+The outside delay is the part of the group's worst path that lies in the top, in the partition's terms: from the instance's mean clock arrival to the first cell input inside the partition, or from the last cell output inside to the required time.
+It includes the partition's own wire to that cell, so it is slightly pessimistic.
+Flat timing fails when a group's setup outside delay is above its figure for the mode, or its hold outside delay is below its hold figure.
+It judges the worst-slack path of each group and check only.
+A worst path that runs from a partition back into itself by a bare wire (scan chain 6 on ``u_pipe3``) is listed as ``loop``, has no outside part and is held to no budget.
+
+Figures from the ``make signoff`` run of commit ``6701e6d`` (``build/flat/summary.txt``, section Partition port groups; committed excerpt ``runs/flat_timing_excerpt.txt``).
+Each cell gives the worst slack and, after the slash, the outside delay of that path with its instance, in ps.
+``func`` mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - SS setup
+     - SS hold
+     - FF setup
+     - FF hold
+   * - lookup
+     - 284.8 / 430.1 (``u_pipe0``)
+     - 231.5 / 150.3 (``u_pipe3``)
+     - 567.6 / 220.3 (``u_pipe0``)
+     - 103.1 / 67.1 (``u_pipe3``)
+   * - update
+     - 58.5 / 610.4 (``u_pipe3``)
+     - 166.3 / 77.8 (``u_pipe0``)
+     - 355.3 / 398.8 (``u_pipe1``)
+     - 75.9 / 35.8 (``u_pipe0``)
+   * - reset
+     - 219.7 / 403.8 (``u_pipe2``)
+     - 228.7 / 128.5 (``u_pipe0``)
+     - 514.1 / 220.8 (``u_pipe2``)
+     - 109.8 / 64.5 (``u_pipe0``)
+   * - scan_en
+     - no path
+     - no path
+     - no path
+     - no path
+   * - scan_in
+     - 88.2 / 567.0 (``u_pipe0``)
+     - 196.9 / loop
+     - 336.2 / 402.8 (``u_pipe0``)
+     - 93.2 / 75.7 (``u_pipe1``)
+   * - index
+     - 561.5 / 165.4 (``u_pipe3``)
+     - 50.5 / 11.7 (``u_pipe0``)
+     - 698.5 / 108.9 (``u_pipe3``)
+     - 16.9 / 1.6 (``u_pipe0``)
+   * - flags
+     - 65.5 / 678.6 (``u_pipe3``)
+     - 90.1 / 42.2 (``u_pipe0``)
+     - 355.8 / 456.0 (``u_pipe3``)
+     - 37.1 / 15.7 (``u_pipe0``)
+   * - scan_out
+     - 252.6 / 409.2 (``u_pipe2``)
+     - 176.6 / 84.7 (``u_pipe2``)
+     - 528.0 / 244.4 (``u_pipe2``)
+     - 94.4 / loop
+
+``shift`` mode, setup (the hold figures are those of ``func``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - SS setup
+     - FF setup
+   * - lookup
+     - 9,396.0 / 430.1 (``u_pipe0``)
+     - 9,678.8 / 220.3 (``u_pipe0``)
+   * - update
+     - 9,169.7 / 610.4 (``u_pipe3``)
+     - 9,466.5 / 398.8 (``u_pipe1``)
+   * - reset
+     - 9,330.9 / 403.8 (``u_pipe2``)
+     - 9,625.3 / 220.8 (``u_pipe2``)
+   * - scan_en
+     - no path
+     - no path
+   * - scan_in
+     - 7,377.1 / 2,389.3 (``u_pipe0``)
+     - 7,625.1 / 2,225.0 (``u_pipe0``)
+   * - index
+     - 9,672.7 / 165.4 (``u_pipe3``)
+     - 9,809.7 / 108.9 (``u_pipe3``)
+   * - flags
+     - 9,176.7 / 678.6 (``u_pipe3``)
+     - 9,467.0 / 456.0 (``u_pipe3``)
+   * - scan_out
+     - 9,363.8 / 409.2 (``u_pipe2``)
+     - 9,639.2 / 244.4 (``u_pipe2``)
+
+Every group is within its budget in both modes at SS and FF, and flat timing passes all four sessions.
+The largest outside delays lie at SS.
+The closest groups are ``flags``, 678.6 ps against 700.0 ps (21.4 ps in hand), and ``update``, 610.4 ps against 660.0 ps (49.6 ps in hand).
+The closest hold figure is ``index`` at FF, 1.6 ps against -10.0 ps.
+In ``shift`` the scan inputs take 2,389.3 ps at SS against 4,982.5 ps.
+The ``scan_in`` hold at SS and the ``scan_out`` hold at FF are the loop of scan chain 6, so no budget is checked on them in this run.
 
 Placement in the chip
 ---------------------
