@@ -18,7 +18,7 @@ The results go to ``build/flat``:
 ================================= ================================================================
 File                              Contents
 ================================= ================================================================
-``summary.txt``                   input hashes, worst slack per class, port delay reference, annotation, clock latency
+``summary.txt``                   input hashes, worst slack per class, bus hops, port groups, port delay reference, annotation, clock latency
 ``paths_MODE_CORNER.txt``         worst setup and hold path of every class, clock paths expanded
 ``worst_MODE_CORNER.txt``         one line per class and check: slack, estimate or extracted, start and end
 ``port_groups_MODE_CORNER.txt``   worst slack and outside delay of each partition port group
@@ -34,9 +34,10 @@ File                              Contents
 The target fails when a class has negative slack or no path at all, when an input file is missing, when the parasitics cover less than 99 % of the nets of any level or instance, when a path outside the seven classes is worse than every class, or when a register gets no rising clock edge.
 It also fails when a top port delay counts from anything but a register of the top's reference set (see Port delay reference).
 A session that stops without a verdict fails too, and so does a bus hop with no setup or no hold path (see the bus plan chapter).
+It fails as well when a partition port group's outside delay is above its setup budget or below its hold budget in ``constraints/lpm_pipe.sdc`` (see Partition port groups).
 
 ``make flat-timing FLAT_TOP=0`` times the partition alone with its own constraints and writes to ``build/flat/partition``.
-``make flat-timing-demo`` runs the check on two bad inputs and passes only when both fail for the expected reason.
+``make flat-timing-demo`` runs the check on three bad inputs and passes only when each fails for the expected reason.
 ``make flat-excerpt FLAT_LAYOUT_COMMIT=COMMIT`` writes ``runs/flat_timing_excerpt.txt`` from the latest run: the verdicts, input hashes, worst slack and worst path of each class, and the port groups.
 The build folder does not record which commit built the layouts, so the target fails unless ``FLAT_LAYOUT_COMMIT`` names it.
 The timer is OpenSTA's ``sta`` command, named by ``STA`` (default ``sta -no_splash -exit``).
@@ -55,6 +56,7 @@ Top netlist            ``build/flow/lpm_top/6_final.v``                         
 Top parasitics         ``build/flow/lpm_top/6_final.spef``                                     top nets
 Partition parasitics   ``build/flow/lpm_pipe/6_final.spef``                                    ``read_spef -path u_pipe0`` to ``u_pipe3``
 Constraints            ``constraints/lpm_top.sdc``                                             ``LPM_MODE`` set to the mode
+Port budgets           ``constraints/lpm_pipe.sdc``, table ``port_budgets``                     read as text (``FLAT_PIPE_SDC``)
 ====================== ======================================================================= ==========================================
 
 The partition's Liberty view is not read, so each ``lpm_pipe`` instance links to the partition's own netlist and the hierarchy is kept.
@@ -62,7 +64,9 @@ The make rules copy both netlists and both SPEF files into ``build/flat/netlist`
 The netlist copies leave out fill and tap cells, which have no pins and make up 99 % of the top's instances.
 The copies also keep the inputs fixed while the flow rewrites a level.
 
-The flow extracts one SPEF per level, since the kit has one RC set, so SS and FF read the same parasitics.
+Each ``6_final.spef`` is openroad's extraction of the level's final DEF (``flow/extract.tcl``), with the kit's one set of extraction rules, so SS and FF read the same parasitics.
+It is the same extraction that sign-off makes of the same DEF.
+Before commit ``3beb385`` ``6_final.spef`` came from the router's extractor, which gave about 5 % more net capacitance (partition of commit ``958f219``: 62.6 pF against 59.3 pF).
 The SPEF files are read before the SDC, so that the SDC measures the port budgets on the extracted tree.
 ``clock_tree_built`` is set, ``LPM_VIEWS`` is left unset, and every clock is propagated.
 The SDC sets 5 % early and late derates on cells and nets and 10 % on ``fakeram7_2048x39``.
@@ -87,32 +91,36 @@ The flat session holds the registers of both levels, so the script does the foll
 The script enables these pins again before any path is timed.
 It then reads the port delays back with ``write_sdc`` and fails unless every one of them counts from a register of the top's set.
 
+The counts below are from the ``make signoff`` run of commit ``6701e6d``, the same in both modes and at both corners (``reference_MODE_CORNER.txt``):
+
 ========= ============================== ======================================================
-Clock     Register set                   Count (latest run)
+Clock     Register set                   Count
 ========= ============================== ======================================================
 ``clk``   top registers on ``clk``       4,728 (clock gates and the 8 result-table memories left out)
 ``hclk``  top registers on ``hclk``      571
 ========= ============================== ======================================================
 
-The top's sign-off records the same counts, 4,728 and 571, on the layouts of commit ``064a9ff``.
+The top's sign-off recorded the same counts, 4,728 and 571, on the layouts of commit ``064a9ff``.
 
 Comparison with the top's sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The top's sign-off extracts its own parasitics from the layout, with its own via resistance settings, while the flat session reads the flow's SPEF.
-On the layouts of commit ``064a9ff`` (func, FF) this was compared directly:
+This comparison was made once, on the layouts of commit ``064a9ff`` (func, FF), and is not current.
+At that time the flat session read the router's SPEF, while the top's sign-off extracted its own parasitics from the layout with its own via resistance settings:
 
 ==================================================== ============== ========================================== ==============
 Session                                              ``clk`` mean   ``clk`` reference register                 ``hclk`` mean
 ==================================================== ============== ========================================== ==============
 top's sign-off (its own record)                      350.5 ps       ``u_update.beat_data[196]`` (350.5 ps)     317.3 ps
 flat, the sign-off's extracted top SPEF              350.5 ps       ``u_req_station2.data_out[90]`` (350.6 ps) 317.3 ps
-flat, the flow's top SPEF (``make flat-timing``)     347.2 ps       ``u_tag_line3.tag_line[221]`` (347.2 ps)   316.7 ps
+flat, the router's top SPEF (``make flat-timing``)   347.2 ps       ``u_tag_line3.tag_line[221]`` (347.2 ps)   316.7 ps
 ==================================================== ============== ========================================== ==============
 
-With the same parasitics the mean and the register set agree, and the ``hclk`` reference is the same register (``u_ahb.image[7].value[21]``).
-The two ``clk`` references lie 0.015 ps apart in the sign-off's record, so they are a tie.
-With the flow's SPEF the mean is 3.3 ps earlier at FF, and 2.2 ps earlier at SS (607.8 ps against 610.0 ps).
+With the same parasitics the mean and the register set agreed, and the ``hclk`` reference was the same register (``u_ahb.image[7].value[21]``).
+The two ``clk`` references lay 0.015 ps apart in the sign-off's record, so they were a tie.
+With the router's SPEF the mean was 3.3 ps earlier at FF, and 2.2 ps earlier at SS (607.8 ps against 610.0 ps).
+
+Flat timing now reads openroad's extraction of the final DEF, which is the extraction that sign-off makes, so this offset no longer applies.
 
 Path classes
 ------------
@@ -149,8 +157,17 @@ Beside the worst slack, the script gives the outside delay of the worst path: th
 * The mean clock arrival is taken over the instance's registers, clock gates and memories left out, midway between early and late.
 * The figure includes the partition's own wire to that cell, so it errs on the high side.
 
-The budget holds when the setup figure is at most 426.9 ps and the hold figure at least 0 ps.
-The script reports the figures and does not fail on them.
+Each group has its own budget in the table ``port_budgets`` of ``constraints/lpm_pipe.sdc``: an outside delay for setup in ``func``, one in ``shift``, and a hold figure.
+The script reads that table and fails the session in these cases:
+
+* The setup outside delay of a group is above the group's figure for the mode.
+* The hold outside delay of a group is below the group's hold figure.
+* A group has no budget in the table, or the table cannot be read.
+* The worst path of a group crosses no partition pin in its report.
+
+The figure is taken from the worst-slack path of each group and check only.
+A path from a partition back into itself by a bare wire (scan chain 6, from ``scan_out[0]`` of ``u_pipe3`` into its ``scan_in[1]``) has no outside part, is listed as ``loop``, and is judged by its flat slack alone.
+A group with no timed path (``scan_en``) is listed as ``none`` and is not checked.
 The integration chapter holds the table of budgets and figures.
 
 Results
@@ -159,12 +176,14 @@ Results
 Latest run
 ~~~~~~~~~~
 
-This is the run on the layouts of commit ``a51869d``, with the classes above.
-``make flat-timing FLOW_THREADS=4`` took 180 s of wall time for the four sessions.
-``build/flat/summary.txt`` keeps the input hashes: netlist copies ``052c3d7b`` (partition) and ``4c925fc4`` (top), SPEF ``3fec8c3b`` (partition) and ``51168d2b`` (top).
+This is the ``make signoff`` run of commit ``6701e6d`` (layouts of that commit), which ran ``make flat-timing`` beside the top's sign-off.
+The four sessions took 204 s of wall time.
+``build/flat/summary.txt`` keeps the input hashes: netlist copies ``3568146d`` (partition) and ``28586aca`` (top), SPEF ``54555c4b`` (partition) and ``db50b05b`` (top).
 ``runs/flat_timing_excerpt.txt`` is the committed excerpt of this run.
 
-Every class of every mode and corner has a path, and every class meets setup and hold. All four sessions pass.
+Every class of every mode and corner has a path, and every class meets setup and hold.
+Every port group is within its budget (integration chapter, Port budgets of the partition).
+All four sessions pass.
 
 Worst slack in ps (figures marked E start or end at a memory and are estimates):
 
@@ -172,14 +191,25 @@ Worst slack in ps (figures marked E start or end at a memory and are estimates):
 Class        func SS   func SS   func FF   func FF   shift SS  shift SS  shift FF  shift FF
              setup     hold      setup     hold      setup     hold      setup     hold
 ============ ========= ========= ========= ========= ========= ========= ========= =========
-top (a)      46.8      31.0      400.5     10.7      8,300.1   31.0      9,101.3   10.7
-into (b)     41.1      183.0     352.1     72.2      9,152.3   183.0     9,463.4   72.2
-out_of (c)   105.3     79.5      394.3     35.8      9,216.5   79.5      9,505.5   35.8
-inside (d)   37.9      37.9      409.4     11.2      9,149.1   37.9      9,520.6   11.2
-mem_pipe (e) 9.5 E     125.5 E   277.4 E   24.8 E    9,120.7 E 125.5 E   9,388.6 E 24.8 E
-mem_top (f)  45.8 E    94.3 E    306.9 E   13.7 E    9,157.0 E 94.3 E    9,418.1 E 13.7 E
-ports (g)    25.1      18.0      221.4     1.7       7,390.1   18.0      7,657.8   1.7
+top (a)      67.6      26.1      362.2     4.8       8,305.6   26.1      9,094.2   4.8
+into (b)     58.5      166.3     355.3     75.9      9,169.7   166.3     9,466.5   75.9
+out_of (c)   65.5      50.5      355.8     16.9      9,176.7   50.5      9,467.0   16.9
+inside (d)   32.0      27.1      401.4     5.6       9,143.2   27.1      9,512.6   5.6
+mem_pipe (e) 18.7 E    83.7 E    282.5 E   14.7 E    9,129.9 E 83.7 E    9,393.7 E 14.7 E
+mem_top (f)  38.8 E    89.2 E    297.1 E   11.2 E    9,150.0 E 89.2 E    9,408.3 E 11.2 E
+ports (g)    76.8      26.5      233.7     4.2       7,359.8   26.5      7,625.1   4.2
 ============ ========= ========= ========= ========= ========= ========= ========= =========
+
+The worst figure of each mode and corner:
+
+====== ====== ==================================================================== ==================
+Mode   Corner Worst setup (ps)                                                     Worst hold (ps)
+====== ====== ==================================================================== ==================
+func   SS     18.7 E (``mem_pipe``); 32.0 the worst extracted (``inside``)          26.1 (``top``)
+func   FF     233.7 (``ports``)                                                    4.2 (``ports``)
+shift  SS     7,359.8 (``ports``)                                                  26.1 (``top``)
+shift  FF     7,625.1 (``ports``)                                                  4.2 (``ports``)
+====== ====== ==================================================================== ==================
 
 The port delays counted from these registers, the same in ``func`` and ``shift``:
 
@@ -187,54 +217,56 @@ The port delays counted from these registers, the same in ``func`` and ``shift``
 Corner Clock    Reference register                       Set mean     Early        Late
                                                          (ps)         (ps)         (ps)
 ====== ======== ======================================== ============ ============ ============
-SS     ``clk``  ``u_req_west.data_out[313]``             508.5        467.7        549.3
-SS     ``hclk`` ``u_ahb.image[4].value[16]``             478.9        447.5        510.2
-FF     ``clk``  ``u_rsp_east.data_out[160]``             314.4        292.5        336.4
-FF     ``hclk`` ``u_ahb.image[9].value[1]``              290.1        271.8        308.5
+SS     ``clk``  ``u_rsp_east.data_out[97]``              566.0        529.0        603.1
+SS     ``hclk`` ``u_ahb.image[6].value[9]``              489.8        458.2        521.3
+FF     ``clk``  ``u_rsp_station2.data_out[71]``          352.5        329.6        375.4
+FF     ``hclk`` ``u_ahb.image[8].value[3]``              294.3        276.1        312.5
 ====== ======== ======================================== ============ ============ ============
 
-The parasitics annotated every net that has a load: 27,309 nets of the top and 26,418 of each partition instance, none left out.
+The SDC's own mean agrees with the script's to 0.1 ps (566.1 ps against 566.0 ps for ``clk`` at SS, equal elsewhere).
+
+The parasitics annotated every net: 24,749 nets of the top and 25,243 of each partition instance, none left out.
 
 The worst path of each class and check, ``func`` mode:
 
 ============ ====== ====================================================== =========================================================== =========
 Class        Check  Start                                                  End                                                         Slack
 ============ ====== ====================================================== =========================================================== =========
-top (a)      setup  ``u_update.step[0]`` (SS)                              ``u_update.check_bits[49]``                                 46.8
-top (a)      hold   ``u_rsp_east.data_out[64]`` (FF)                       ``u_rsp_east.data_out[154]``                                10.7
-into (b)     setup  ``u_update_station2.data_out[183]`` (SS)               ``u_pipe3/update_data[183]``                                41.1
-into (b)     hold   ``u_update.beat_data[52]`` (FF)                        ``u_pipe0/update_data[52]``                                 72.2
-out_of (c)   setup  ``u_pipe3/ix_err[0]`` (SS)                             ``u_counters.level_uncorrectable_held[12]``                 105.3
-out_of (c)   hold   ``u_pipe3/ix_index[3]`` (FF)                           ``u_rt3.address_index[3]``                                  35.8
-inside (d)   setup  ``u_pipe3/l3_read_bank`` (SS)                          ``u_pipe3/u_l3.correct_uncorrectable``                      37.9
-inside (d)   hold   ``u_pipe0/u_root.out_side[35]`` (FF)                   ``u_pipe0/u_l1.g_read.side_q[35]``                          11.2
-mem_pipe (e) setup  ``u_pipe3/g_l3[2].u_bank1.u_macro`` (SS)               ``u_pipe3/u_l3.correct_uncorrectable``                      9.5 E
-mem_pipe (e) hold   ``u_pipe0/g_slice[3].slice[22]`` (FF)                  ``u_pipe0/u_l1_high.u_macro``                               24.8 E
-mem_top (f)  setup  ``u_rt0.u_ram_high.u_macro`` (SS)                      ``u_rt0.table_uncorrectable``                               45.8 E
-mem_top (f)  hold   ``u_rt1.address_index[3]`` (FF)                        ``u_rt1.u_ram_low.u_macro``                                 13.7 E
-ports (g)    setup  ``req3_key[45]`` (SS)                                  ``u_req_west.data_out[285]``                                25.1
-ports (g)    hold   ``ahb_hwdata[20]`` (FF)                                ``u_ahb.image[12].value[20]``                               1.7
+top (a)      setup  ``u_update.step[2]`` (SS)                              ``u_update.check_bits[50]``                                 67.6
+top (a)      hold   ``u_req_west.data_out[1]`` (FF)                        ``u_req_west.data_out[57]``                                 4.8
+into (b)     setup  ``u_update_station2.data_out[246]`` (SS)               ``u_pipe3/update_data[246]``                                58.5
+into (b)     hold   ``u_update.beat_data[10]`` (FF)                        ``u_pipe0/update_data[10]``                                 75.9
+out_of (c)   setup  ``u_pipe3/ix_err[2]`` (SS)                             ``u_counters.level_uncorrectable_held[14]``                 65.5
+out_of (c)   hold   ``u_pipe0/ix_valid`` (FF)                              ``u_rt0.address_valid``                                     16.9
+inside (d)   setup  ``u_pipe3/root_node[204]`` (SS)                        ``u_pipe3/u_root.correct_uncorrectable``                    32.0
+inside (d)   hold   ``u_pipe0/u_l1.g_read.side_q[8]`` (FF)                 ``u_pipe0/u_l1.correct_side[5]``                            5.6
+mem_pipe (e) setup  ``u_pipe0/g_l3[1].u_bank1.u_macro`` (SS)               ``u_pipe0/u_l3.correct_uncorrectable``                      18.7 E
+mem_pipe (e) hold   ``u_pipe0/g_slice[1].slice[115]`` (FF)                 ``u_pipe0/u_l2_low.u_macro``                                14.7 E
+mem_top (f)  setup  ``u_rt0.u_ram_high.u_macro`` (SS)                      ``u_rt0.table_corrected``                                   38.8 E
+mem_top (f)  hold   ``u_rt0.leaf_word_held[26]`` (FF)                      ``u_rt0.u_ram_low.u_macro``                                 11.2 E
+ports (g)    setup  ``req0_valid`` (SS)                                    ``u_req_west.control_out[4]``                               76.8
+ports (g)    hold   ``req3_tag[9]`` (FF)                                   ``u_req_west.data_out[313]``                                4.2
 ============ ====== ====================================================== =========================================================== =========
 
-The worst setup path of the whole design is the L3 memory read into its correct stage (9.5 ps at SS), an estimate.
-The worst extracted setup path is the top's own port path ``req3_key[45]`` (25.1 ps), and the worst extracted hold path an AHB data input at FF (1.7 ps); its input delay counts from the ``hclk`` reference register above.
-In ``shift`` the same hold paths are worst, with more than 7 ns of setup slack in every class.
-
-The earlier runs on the same layouts counted the memories as registers, so their classes (a) to (d) mixed memory paths with extracted ones.
-The totals are unchanged: the worst setup (9.5 ps) and hold (1.7 ps) are the same paths.
+The worst setup path of the whole design is the L3 memory read into its correct stage in ``u_pipe0`` (18.7 ps at SS), an estimate.
+The worst extracted setup path lies inside the partition, from ``u_pipe3/root_node[204]`` into the root's correct stage (32.0 ps).
+The worst hold path is the top's port path ``req3_tag[9]`` into ``u_req_west.data_out[313]`` at FF (4.2 ps).
+Its input delay counts from the ``clk`` reference register above, ``u_rsp_station2.data_out[71]`` (early arrival 329.6 ps).
+In ``shift`` the same hold paths are worst, and every class has more than 7 ns of setup slack.
 
 Change of the port delay reference
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The runs before took the mean clock arrival over every register that the clock reached when the SDC was read: the registers of both levels and the memories, and in ``shift`` the ungated registers alone, since ``scan_en`` closed the gates at that moment.
+This change was made and timed once, on the layouts of commit ``064a9ff``, with the router's SPEF and five path classes, and was not repeated on later layouts.
+The runs before it took the mean clock arrival over every register that the clock reached when the SDC was read: the registers of both levels and the memories, and in ``shift`` the ungated registers alone, since ``scan_en`` closed the gates at that moment.
 On the layouts of commit ``064a9ff`` the ``shift`` FF references were then ``u_pipe3/update_data[243]`` on ``clk`` and ``u_ahb.snapshot_pending`` on ``hclk``, the latter taken over 56 ungated ``hclk`` registers.
 The port class failed by 2.1 ps in hold on ``ahb_hwdata[24]`` into ``u_ahb.image[5].value[24]``, whose input delay counted from ``u_ahb.snapshot_pending`` at 286.8 ps.
 The earlier record named ``req3_valid`` into ``u_req_west.control_out[3]``, the first path of that report; that path had 12.1 ps.
 
-The same layouts were timed again with the top's reference. Only the port class changed:
+The same layouts were timed again with the top's reference. Only the port class (then class e) changed:
 
 =================== ========= ========= ========= ========= ========= ========= ========= =========
-Port class (e)      func SS   func SS   func FF   func FF   shift SS  shift SS  shift FF  shift FF
+Port class          func SS   func SS   func FF   func FF   shift SS  shift SS  shift FF  shift FF
                     setup     hold      setup     hold      setup     hold      setup     hold
 =================== ========= ========= ========= ========= ========= ========= ========= =========
 reference before    18.5      30.9      209.3     6.8       7,133.4   12.9      7,561.2   **-2.1**
@@ -252,52 +284,72 @@ The timer then disables the unconditional ``CLK`` to ``GCLK`` arc of the ``ICGx`
 Every register behind a clock gate would get no active edge and would not be timed in ``shift``: 15,960 of 20,572 registers on ``clk`` and 515 of 571 on ``hclk`` in the first flat run (partition netlist copy ``37a1a4d6``, top ``a5f9543d``).
 The script therefore moves the case from the ``scan_en`` port onto the ``SE`` pins of the scan flops once the SDC is read, and the gates keep their enables.
 Every register then gets its rising edge.
+In the ``make signoff`` run of commit ``6701e6d`` the case sat on 21,069 scan flop ``SE`` pins, and no register clock pin was left without a rising arrival in either mode.
 
 Clock latency
 -------------
 
-Latency is the propagated arrival of the rising ``clk`` edge at the register clock pins, with the derates.
+Latency is the propagated arrival of the rising clock edge at the register clock pins, with the derates.
 Clock gates and memories are left out, as in the port delay reference.
-The last column is the level's mean late latency less that of the top's registers.
-Figures from the latest run (``build/flat/clock_func_ss.txt`` and ``clock_func_ff.txt``, layouts of commit ``a51869d``):
+The last column is the level's mean late latency less that of the top's registers on the same clock.
+Figures from the ``make signoff`` run of commit ``6701e6d`` (``build/flat/clock_func_ss.txt`` and ``clock_func_ff.txt``; ``shift`` gives the same figures):
 
-======== ========== ============ ============ ============ ========== ============ ============ ============ ==========
-Level    Registers  SS early     SS late      SS late      SS vs top  FF early     FF late      FF late      FF vs top
-                    min (ps)     mean (ps)    max (ps)     (ps)       min (ps)     mean (ps)    max (ps)     (ps)
-======== ========== ============ ============ ============ ========== ============ ============ ============ ==========
-lpm_top  4,728      453.2        546.4        585.3        0.0        277.4        337.3        363.6        0.0
-u_pipe0  3,947      485.1        574.4        581.2        28.0       300.7        355.5        361.6        18.2
-u_pipe1  3,947      470.2        552.6        559.4        6.2        283.5        332.4        338.5        -4.9
-u_pipe2  3,947      452.5        533.8        540.6        -12.6      277.1        326.3        332.4        -11.0
-u_pipe3  3,947      450.7        531.5        538.3        -14.9      277.0        326.0        332.1        -11.3
-======== ========== ============ ============ ============ ========== ============ ============ ============ ==========
+================ ========== ============ ============ ============ ========== ============ ============ ============ ==========
+Level, clock     Registers  SS early     SS late      SS late      SS vs top  FF early     FF late      FF late      FF vs top
+                            min (ps)     mean (ps)    max (ps)     (ps)       min (ps)     mean (ps)    max (ps)     (ps)
+================ ========== ============ ============ ============ ========== ============ ============ ============ ==========
+lpm_top, clk     4,728      507.3        604.4        637.7        0.0        307.3        375.7        403.6        0.0
+u_pipe0, clk     3,947      526.4        614.4        621.4        10.0       325.6        381.4        386.3        5.7
+u_pipe1, clk     3,947      525.8        614.3        621.3        9.9        323.5        379.6        384.5        3.8
+u_pipe2, clk     3,947      529.2        617.9        624.9        13.5       326.8        383.1        388.0        7.4
+u_pipe3, clk     3,947      534.5        623.2        630.2        18.8       325.0        380.6        385.5        4.8
+lpm_top, hclk    571        422.6        521.4        538.5        0.0        255.0        312.8        325.9        0.0
+================ ========== ============ ============ ============ ========== ============ ============ ============ ==========
 
-The partitions' mean late latency lies within 28 ps of the top's at SS and within 19 ps at FF.
+The partitions' mean late latency lies within 19 ps of the top's at SS and within 8 ps at FF, and every partition is later than the top.
 
 Failure demonstration
 ---------------------
 
-``make flat-timing-demo`` ran two bad inputs on the layouts of commit ``a51869d``, with the seven classes:
+``make flat-timing-demo`` has three bad inputs:
+
+============================================== ============================ ===================================================================
+Bad input                                      Run                          Expected failure
+============================================== ============================ ===================================================================
+``tests/cases/flat_tight_period.sdc``          partition alone, func SS     setup slack of class ``inside`` below 0
+``u_pipe3`` left out of ``FLAT_INSTANCES``     both levels, func SS         ``u_pipe3`` parasitics under 99 %
+``tests/cases/flat_budget_half.sdc``           both levels, func SS         ``update`` outside delay over its budget of 426.9 ps
+============================================== ============================ ===================================================================
+
+The third input gives every group 426.9 ps, half the period less half the setup uncertainty, as the budgets stood at the RTL freeze.
+
+The demonstration was not run on the layouts of commit ``6701e6d``.
+Its last recorded results are from the layouts of commit ``a51869d``, when it had the first two inputs only:
 
 ============================================== ============================ ===================================================
-Bad input                                      Run                          Result
+Bad input                                      Run                          Result on the layouts of ``a51869d``
 ============================================== ============================ ===================================================
 ``tests/cases/flat_tight_period.sdc``          partition alone, func SS     fails, class d setup -62.1 ps and class e -90.5 ps
 ``u_pipe3`` left out of ``FLAT_INSTANCES``     both levels, func SS         fails, ``u_pipe3`` parasitics cover 2.06 %, under 99 %
 ============================================== ============================ ===================================================
 
+No result of the third input is recorded.
+
 The reference check was shown to fail once by hand, on the layouts of commit ``064a9ff`` in ``shift`` at FF, with a copy of the script in which the clock pins were not disabled and the gates not opened.
-That copy takes the old ``clk`` reference, ``u_pipe3/update_data[243]``, and fails on all 1,084 ``clk`` port delays (542 ports, ``-min`` and ``-max``) because that register is not a top register.
-It also reproduces the 2.1 ps port hold miss.
-On the latest layouts the same copy picks a top register, ``u_req_west.data_out[26]`` over 3,044 ungated registers, so the check alone would not catch it there.
+That copy took the old ``clk`` reference, ``u_pipe3/update_data[243]``, and failed on all 1,084 ``clk`` port delays (542 ports, ``-min`` and ``-max``) because that register is not a top register.
+It also reproduced the 2.1 ps port hold miss.
+On the layouts of commit ``a51869d`` the same copy picked a top register, ``u_req_west.data_out[26]`` over 3,044 ungated registers, so the check alone would not have caught it there.
+This was not repeated on later layouts.
 
 What is not covered
 -------------------
 
 * TT is not timed. Both modes are timed at SS and FF only.
 * Every path through a memory rests on a typical-only view with 10 % derate, so those slacks are estimates.
-* The parasitics are the flow's, one RC set without coupling, so crosstalk is not timed. The top's sign-off extracts its own, which moves the reference mean by about 3 ps (see Comparison with the top's sign-off).
+* The parasitics are one RC set without coupling, so crosstalk is not timed.
 * Slew, capacitance, fanout and pulse width are not checked flat.
 * The partition's timing view is not compared with these flat figures.
-* ``scan_en`` has no timed path: the SDC holds it by case analysis in each mode.
-* The port groups' outside delays are reported, not checked. At SS the ``update``, ``scan_in``, ``flags`` and ``scan_out`` groups take more than their 426.9 ps budget (integration chapter, Port budgets of the partition).
+* ``scan_en`` has no timed path: the SDC holds it by case analysis in each mode, so its budget is not checked.
+* A port group's budget is checked on the worst-slack path of the group only. Another path of the group with more slack and a larger outside delay is not checked.
+* A worst path listed as ``loop`` (scan chain 6 on ``u_pipe3``) is held to no budget. In the ``make signoff`` run of commit ``6701e6d`` this was the ``scan_in`` hold at SS and the ``scan_out`` hold at FF.
+* ``make flat-timing-demo`` was not run on the layouts of commit ``6701e6d``, and its third bad input has no recorded result.
