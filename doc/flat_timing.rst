@@ -65,7 +65,8 @@ The netlist copies leave out fill and tap cells, which have no pins and make up 
 The copies also keep the inputs fixed while the flow rewrites a level.
 
 Each ``6_final.spef`` is openroad's extraction of the level's final DEF (``flow/extract.tcl``), with the kit's one set of extraction rules, so SS and FF read the same parasitics.
-It is the same extraction that sign-off makes of the same DEF.
+It is the same extraction that sign-off makes of the same layout.
+In the ``make signoff`` run of commit ``6701e6d`` the SPEF files that sign-off wrote for both levels equal ``6_final.spef`` byte for byte apart from their date line.
 Before commit ``3beb385`` ``6_final.spef`` came from the router's extractor, which gave about 5 % more net capacitance (partition of commit ``958f219``: 62.6 pF against 59.3 pF).
 The SPEF files are read before the SDC, so that the SDC measures the port budgets on the extracted tree.
 ``clock_tree_built`` is set, ``LPM_VIEWS`` is left unset, and every clock is propagated.
