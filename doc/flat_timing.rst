@@ -106,7 +106,26 @@ The top's sign-off recorded the same counts, 4,728 and 571, on the layouts of co
 Comparison with the top's sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-This comparison was made once, on the layouts of commit ``064a9ff`` (func, FF), and is not current.
+Flat timing and the top's sign-off read the same extraction of the top (see What is read).
+The top's sign-off in the ``make signoff`` run of commit ``6701e6d`` names its reference pins in ``build/signoff/lpm_top/timing/func/CORNER/effective.sdc``.
+Its ``setup.rpt`` and ``hold.rpt`` give the late and early clock arrival at a reference pin where a port path starts from it.
+Its files do not give the mean itself, so the means are not compared here, only the reference registers and their arrivals (``func``, in ps):
+
+====== ======== ========================================== ============== ========================================== ==============
+Corner Clock    Sign-off reference register                Early / late   Flat reference register                    Early / late
+====== ======== ========================================== ============== ========================================== ==============
+FF     ``clk``  ``u_req_station2.data_out[30]``            329.4 / 375.5  ``u_rsp_station2.data_out[71]``            329.6 / 375.4
+FF     ``hclk`` ``u_ahb.image[8].value[3]``                276.1 / 312.5  ``u_ahb.image[8].value[3]``                276.1 / 312.5
+SS     ``clk``  ``u_update.image_data[298]``               not reported   ``u_rsp_east.data_out[97]``                529.0 / 603.1
+SS     ``hclk`` ``u_ahb.image[6].value[9]``                458.2 / 521.3  ``u_ahb.image[6].value[9]``                458.2 / 521.3
+====== ======== ========================================== ============== ========================================== ==============
+
+The ``hclk`` reference is the same register at both corners, with the same arrivals.
+The ``clk`` references are different registers.
+At FF their arrivals lie within 0.2 ps of each other.
+At SS no port path in sign-off's reports starts from its ``clk`` reference, so that arrival is not compared.
+
+On the layouts of commit ``064a9ff`` (func, FF) the comparison was made once with the means, and is not current.
 At that time the flat session read the router's SPEF, while the top's sign-off extracted its own parasitics from the layout with its own via resistance settings:
 
 ==================================================== ============== ========================================== ==============
@@ -120,8 +139,7 @@ flat, the router's top SPEF (``make flat-timing``)   347.2 ps       ``u_tag_line
 With the same parasitics the mean and the register set agreed, and the ``hclk`` reference was the same register (``u_ahb.image[7].value[21]``).
 The two ``clk`` references lay 0.015 ps apart in the sign-off's record, so they were a tie.
 With the router's SPEF the mean was 3.3 ps earlier at FF, and 2.2 ps earlier at SS (607.8 ps against 610.0 ps).
-
-Flat timing now reads openroad's extraction of the final DEF, which is the extraction that sign-off makes, so this offset no longer applies.
+That offset came from the router's extraction, which flat timing no longer reads.
 
 Path classes
 ------------
