@@ -133,8 +133,8 @@ A second reading of the plan against the requirements, with six cases.
      - medium
      - Shares of 1 % inside ``lpm_pipe`` and 2 % for the top. Sign-off holds each level to the full 3 % only, since a
        configuration cannot tighten a locked bar, so the project's own check must hold the shares and their sum.
-     - Own IR-sum check at the partitions' supply pins
-     - open: the check is not written yet
+     - Own IR-sum measure at the partitions' supply pins (``make measure``, ``scripts/measure_ir.py``)
+     - passes: the specification's limits now hold each level to its share; both levels added, VDD 1.990 %, VSS 2.259 % (``make signoff`` run of commit ``6701e6d``)
    * - R2-6
      - One-bit ``ix_err`` and ``ix_corr`` cannot tell the top which level's counter to raise.
      - medium
@@ -194,9 +194,9 @@ A reading of the plan as changed by the two rounds above, by a reviewer who had 
    * - R3-6
      - Hold at the SRAM pins at FF is not budgeted, about 2,160 pins in the partition.
      - medium
-     - Not fixed yet. Write data is stable from the last beat to the write; a hold exception on it needs an assertion.
-     - Hold repair counts after the clock tree
-     - open
+     - No hold exception: hold repair pads the memory inputs at FF like any other endpoint.
+     - Hold repair after the clock tree; flat timing's memory classes at FF
+     - passes: flat hold at FF into and out of the partition's memories +14.7 ps (estimate, typical-only view), sign-off hold of ``lpm_pipe`` +5.6 ps (``make signoff`` run of commit ``6701e6d``)
    * - R3-7
      - One synchronised core reset register drives flops across the whole die in one cycle.
      - medium
@@ -215,7 +215,7 @@ A reading of the plan as changed by the two rounds above, by a reviewer who had 
      - medium
      - As R2-5.
      - As R2-5
-     - open
+     - passes, as R2-5
    * - R3-10
      - Scan chain 6 holds both of ``u_pipe3``'s chains, about 1.6 times a balanced chain.
      - low

@@ -105,133 +105,31 @@ The vias from M6 to M7 use a cut pitch of 0.078 um, and those from M8 to M9 one 
 Layout results
 --------------
 
-Both levels were routed to GDS at commit ``a51869d``, in the runs ``pipe_scan_tie`` (partition, ``runs/scan_output_ties.rst``) and ``top_m7_centres`` (top, ``runs/top_ir_grid.rst``).
-Every figure below comes from the flow's own summary of one stage, named in the last column.
-The files lie under ``build/flow/LEVEL/reports/``, so a new run of ``make flow-pipe flow-top`` refreshes them.
+Both levels were routed to GDS by ``make signoff`` in a fresh clone of commit ``6701e6d`` (``runs/make_signoff_6701e6d.rst``).
+Every figure below comes from the flow's own summary of one stage; ``make doc-stage-table`` writes the table from the files under ``build/flow/LEVEL/reports/``.
 
 The stages time SS (0.63 V, 100 C) for setup and FF (0.77 V, 0 C) for hold, with 5 % OCV, 35 ps setup and 8 ps hold uncertainty.
 The memories have a typical view only and carry 10 %, so every figure that a memory path sets is an estimate.
 The top sees each partition through its timing view, so the top's figures leave out the paths inside the partitions (the flat timing chapter has both levels together).
-Placement uses ideal clocks, and the later stages the propagated tree with extracted or estimated wires.
+Placement uses ideal clocks, and the later stages the propagated tree with estimated or extracted wires (the router's own extraction).
+Sign-off's figures for the same layouts are in the README; the flow's final timing (``flow/timing.tcl``, on the final SPEF) equals them.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Level
-     - Stage
-     - Setup SS (ps)
-     - TNS SS (ps)
-     - Hold FF (ps)
-     - Cells
-     - Area (um2)
-     - Overflow
-     - DRC
-     - Antenna
-     - Report
-   * - ``lpm_pipe``
-     - placement
-     - 20.8
-     - 0
-     - -6.7
-     - 21,429
-     - 3,474.7
-     - 0
-     - -
-     - -
-     - ``3_place_summary.tsv``
-   * - ``lpm_pipe``
-     - clock tree
-     - 6.3
-     - 0
-     - 7.4
-     - 23,032
-     - 3,628.7
-     - -
-     - -
-     - -
-     - ``4_cts_summary.tsv``
-   * - ``lpm_pipe``
-     - route
-     - 9.4
-     - 0
-     - 11.2
-     - 23,878
-     - 3,707.5
-     - 0
-     - 0
-     - 0
-     - ``5_route_summary.tsv``
-   * - ``lpm_pipe``
-     - final
-     - 9.4
-     - 0
-     - 11.2
-     - 23,878
-     - 3,707.5
-     - -
-     - 0
-     - 0
-     - ``6_final_summary.tsv``
-   * - ``lpm_top``
-     - placement
-     - -995.2
-     - -5,098.3
-     - -3.4
-     - 21,723
-     - 3,345.1
-     - 0
-     - -
-     - -
-     - ``3_place_summary.tsv``
-   * - ``lpm_top``
-     - clock tree
-     - -126.6
-     - -1,181.7
-     - 6.3
-     - 25,106
-     - 3,607.9
-     - -
-     - -
-     - -
-     - ``4_cts_summary.tsv``
-   * - ``lpm_top``
-     - route
-     - 36.6
-     - 0
-     - 10.7
-     - 26,365
-     - 3,732.8
-     - 0
-     - 0
-     - 0
-     - ``5_route_summary.tsv``
-   * - ``lpm_top``
-     - final
-     - 36.6
-     - 0
-     - 10.7
-     - 26,365
-     - 3,732.8
-     - -
-     - 0
-     - 0
-     - ``6_final_summary.tsv``
+.. include:: stage_table.rst
 
 A dash marks a figure that the stage does not report.
 The placement stage times SS alone, so its hold figure is at SS with ideal clocks.
-The final stage also times TT: ``lpm_pipe`` 158.4 ps setup and 22.9 ps hold, ``lpm_top`` 148.7 ps and 18.2 ps (``6_final_summary.tsv``).
-Neither level uses SLVT cells. LVT cells number 9,525 in the partition and 6,020 in the top after routing.
+The final stage also times TT: ``lpm_pipe`` 59.6 ps setup and 15.8 ps hold, ``lpm_top`` 153.7 ps and 16.2 ps (``6_final_summary.tsv``).
+Neither level uses SLVT cells. LVT cells number 9,489 in the partition and 6,139 in the top after routing.
 
-* The partition's worst setup path at the final stage is an L3 memory read into its correct stage, ``g_l3[2].u_bank1.u_macro`` to ``u_l3.correct_uncorrectable`` (9.4 ps, an estimate; ``6_final_setup_ss.rpt``).
-* The partition's worst hold path is ``u_root.out_side[35]`` into the scan input of ``u_l1.g_read.side_q[35]`` (11.2 ps at FF; ``6_final_hold_ff.rpt``).
-* The top's worst setup path at the final stage is the request input ``req3_key[45]`` into the west register ``u_req_west.data_out[285]`` (36.6 ps; ``6_final_setup_ss.rpt``).
-* The top's worst hold path is between two bits of the east response register, ``u_rsp_east.data_out[64]`` to ``u_rsp_east.data_out[154]`` (10.7 ps at FF; ``6_final_hold_ff.rpt``).
-* At placement the top's worst path is the update broadcast's hop from ``u_update.beat_data[255]`` to station S2 (-995.2 ps with ideal clocks and no repair yet; ``3_place_setup.rpt``).
-  By the routing stage the top meets setup by 36.6 ps. The earlier placements' records are in ``runs/top_route.rst``.
+* The partition's worst setup path at the final stage is the update input ``up_data[107]`` into ``update_data[107]`` (12.5 ps; ``6_final_setup_ss.rpt``), behind the input's hold delay cell.
+* The partition's worst hold path is ``u_l3.correct_side[78]`` into ``u_l3.out_side[8]`` (7.0 ps at FF; ``6_final_hold_ff.rpt``).
+* The top's worst setup path at the final stage is the east response register ``u_rsp_east.data_out[29]`` to the output ``rsp0_ptr[11]`` (34.6 ps; ``6_final_setup_ss.rpt``).
+* The top's worst hold path is the request input ``req1_tag[15]`` into ``u_req_west.data_out[159]`` (7.5 ps at FF; ``6_final_hold_ff.rpt``).
+* At placement the partition's worst path is an L2 memory read into ``u_l2.correct_uncorrectable`` (-29.5 ps, an estimate), and the top's the update broadcast's hop from ``u_update.beat_data[241]`` to station S2 (-656.6 ps with ideal clocks and no repair yet; ``3_place_setup.rpt``).
+  Both meet setup from global route on.
 * Neither level's final stage finds a router violation or an antenna violation (``6_final_drc.rpt``, ``6_final_antenna.rpt``).
 
-The placement figures of the first runs (top setup -42.3 ps) are kept with their runs in ``runs/runs.csv``.
-Sign-off's figures for the same layouts are in the README, and the flat timing of both levels together in the flat timing chapter.
+Earlier layouts' figures are kept with their runs in ``runs/runs.csv``; the first placements' records are in ``runs/pipe_first_place.rst`` and ``runs/top_route.rst``.
 
 Checks
 ------

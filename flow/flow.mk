@@ -253,6 +253,13 @@ check-bus-routes:
 # reports of flat timing in BUS_TIMING_DIR. BUS_LAYOUT_COMMIT names the commit
 # whose layouts both were run on, and has no default.
 BUS_TIMING_DIR ?= build/flat
+# The floorplan chapter's table of layout results per stage, from the stage
+# summaries in build/flow; STAGE_LAYOUT_COMMIT names the commit that built them.
+.PHONY: doc-stage-table
+doc-stage-table:
+	@test -n "$(STAGE_LAYOUT_COMMIT)" || { echo "stage_table: FAIL set STAGE_LAYOUT_COMMIT to the commit of the layouts"; exit 1; }
+	@python3 scripts/stage_table_doc.py $(FLOW_BUILD) $(STAGE_LAYOUT_COMMIT) doc/stage_table.rst
+
 .PHONY: doc-bus-plan
 doc-bus-plan:
 	@test -n "$(BUS_LAYOUT_COMMIT)" || { echo "bus_doc: FAIL set BUS_LAYOUT_COMMIT to the commit of the layouts"; exit 1; }
