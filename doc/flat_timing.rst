@@ -342,17 +342,17 @@ Bad input                                      Run                          Expe
 
 The third input gives every group 426.9 ps, half the period less half the setup uncertainty, as the budgets stood at the RTL freeze.
 
-The demonstration was not run on the layouts of commit ``6701e6d``.
-Its last recorded results are from the layouts of commit ``a51869d``, when it had the first two inputs only:
+Results of ``make flat-timing-demo`` on the layouts of the ``make signoff`` run of commit ``6701e6d`` (run after it in the same clone, 371 s; ``build/flat/demo``):
 
-============================================== ============================ ===================================================
-Bad input                                      Run                          Result on the layouts of ``a51869d``
-============================================== ============================ ===================================================
-``tests/cases/flat_tight_period.sdc``          partition alone, func SS     fails, class d setup -62.1 ps and class e -90.5 ps
-``u_pipe3`` left out of ``FLAT_INSTANCES``     both levels, func SS         fails, ``u_pipe3`` parasitics cover 2.06 %, under 99 %
-============================================== ============================ ===================================================
+============================================== ============================ ===================================================================
+Bad input                                      Run                          Result
+============================================== ============================ ===================================================================
+``tests/cases/flat_tight_period.sdc``          partition alone, func SS     fails, class ``inside`` setup -68.0 ps, ``mem_pipe`` -81.3 ps, ``ports`` -89.9 ps
+``u_pipe3`` left out of ``FLAT_INSTANCES``     both levels, func SS         fails, ``u_pipe3`` parasitics cover 2.06 % and the top's 98.63 %, under 99 %; with ``u_pipe3`` unextracted, ``out_of`` hold -11.9 ps and four port groups beyond their budgets
+``tests/cases/flat_budget_half.sdc``           both levels, func SS         fails, ``lookup`` 430.1 ps, ``update`` 610.4 ps, ``scan_in`` 567.0 ps and ``flags`` 678.6 ps over 426.9 ps
+============================================== ============================ ===================================================================
 
-No result of the third input is recorded.
+The target passed: the check failed on all three bad inputs.
 
 The reference check was shown to fail once by hand, on the layouts of commit ``064a9ff`` in ``shift`` at FF, with a copy of the script in which the clock pins were not disabled and the gates not opened.
 That copy took the old ``clk`` reference, ``u_pipe3/update_data[243]``, and failed on all 1,084 ``clk`` port delays (542 ports, ``-min`` and ``-max``) because that register is not a top register.

@@ -3,36 +3,50 @@ Release notes
 
 Panpipe-LPM is a longest-prefix-match engine for the IPv6 /64 forwarding stage, with four search partitions ``lpm_pipe`` under one top ``lpm_top``, in ASAP7 at 1.125 GHz (SS, 0.63 V, 100 C).
 These notes describe release 1.0 of the hard macro and list what was run on its layouts and what was not.
-This is a draft. The layouts will be built again before the release, and every figure below names the report that holds it, so it can be refreshed.
 
 Version
 -------
 
-===============.. list-table::
+============================ ==========================================================================
+Item                         Value
+============================ ==========================================================================
+Version                      1.0
+Release commit               ``6701e6d``
+Release run                  ``make signoff SIGNOFF_RUN_FLAGS=--release FLOW_THREADS=8 SIGNOFF_CORES=8``
+                             in a fresh clone with an empty build folder (``runs/make_signoff_6701e6d.rst``)
+Record compared              ``runs/signoff.csv``, the closure run of commit ``958f219``, whose layouts
+                             the flow rebuilds unchanged
+RTL freeze                   commit ``3660728``
+============================ ==========================================================================
+
+Verdicts
+--------
+
+Both levels were signed off under the release bars (``signoff run --release``), which fail on any open item and compare the figures with the committed record.
+``signoff/pending`` is empty, and there is no ``tb/pending``.
+
+.. list-table::
    :header-rows: 1
 
    * - Level
      - Verdict
-     - Command
-     - Source
+     - Main figures
    * - ``lpm_pipe``
-     - SIGNOFF PASS, 27 checks passed, none failed
-     - ``signoff run signoff/lpm_pipe.toml``
-     - README (Status), ``runs/signoff.csv``
-   * - ``lpm_top``
      - SIGNOFF PASS, 29 checks passed, none failed
-     - ``signoff run signoff/lpm_top.toml``
-     - README (Status), ``runs/signoff.csv``
+     - setup +12.6 ps (SS), hold +5.6 ps (FF), port skew 7.6 ps, clock slew 30.6 ps (TT), IR 0.351 %, 59.8 mW
+   * - ``lpm_top``
+     - SIGNOFF PASS, 30 checks passed, none failed
+     - setup +38.8 ps (SS), hold +4.0 ps (FF), port skew 39.2 ps, clock slew 54.8 ps (TT), IR 1.917 %, 293.9 mW
 
-* Both verdicts are on the layouts of commit ``a51869d``.
-* ``make signoff``, which rebuilds both levels from a clean checkout and runs sign-off and every own check in one command: not yet run.
-* Flat timing across both levels: all four sessions (``func`` and ``shift``, SS and FF) pass (``make flat-timing``, ``build/flat/summary.txt``; excerpt ``runs/flat_timing_excerpt.txt``).
+* Not applicable at both levels: ``frozen`` (no ECO), ``antenna`` (the kit has no antenna rules), ``rebuilt`` (no committed view), ``faults`` (none listed); at ``lpm_pipe`` also ``levels`` (it holds no hardened block).
+* The same run passed every own check: ``check-flow``, ``check-routed``, ``check-scan``, ``check-reset``, ``equiv-final``, ``flat-timing`` and ``make measure``. It took 7,962 s (2 h 13 min) and exited 0.
+* The record that the release bars compared with is ``runs/signoff.csv`` from the closure run of commit ``958f219``; the flow rebuilt the same layouts at ``6701e6d``.
 
 Targets and results
 -------------------
 
-The targets are those of the Panpipe-LPM requirements (sections Targets for the bus job, Clocks and modes, Floorplan and Hand-off).
-The results are on the layouts of commit ``a51869d``.
+The targets are those of the Panpipe-LPM requirements (sections Floorplan, Targets for the bus job and Hand-off) and of the specification's limits.
+Every result is from the release run unless its row names another source.
 
 .. list-table::
    :header-rows: 1
@@ -44,67 +58,75 @@ The results are on the layouts of commit ``a51869d``.
    * - Latency, west request register to east response register
      - at most 25 cycles
      - 20 cycles
-     - ``lpm_top_tb``, every run (README, Targets and results)
+     - ``lpm_top_tb``, every run
    * - Latency spread over the four pipes
      - identical
      - 0 cycles
      - ``lpm_top_tb``, every run
-   * - Bus plan matched by the layout (route, layer, stations, repeaters, pins)
-     - matched
-     - PASS on the routed layouts
-     - ``make check-routed`` (``build/flow/checks/check_bus_plan.log``)
-   * - Feedthroughs identical in all four partitions
-     - identical
-     - one partition layout placed four times, no feedthrough
-     - ``make check-routed``
-   * - Top register-to-register paths, flat, SS and FF
-     - setup and hold met
-     - met: top class setup 46.8 ps (SS), hold 10.7 ps (FF)
-     - ``make flat-timing`` (``build/flat/summary.txt``)
-   * - Every path, flat, SS and FF, both modes
-     - met
-     - met: worst setup 9.5 ps (SS, memory read, estimate), worst extracted setup 25.1 ps, worst hold 1.7 ps (FF)
-     - ``make flat-timing``
-   * - Core clock at SS, each level's sign-off
-     - 888.8 ps
-     - ``lpm_pipe`` setup +10.3 ps, hold +11.1 ps; ``lpm_top`` setup +25.4 ps, hold +1.3 ps
-     - ``runs/signoff.csv``
    * - Throughput
      - 4.5 G lookups/s
      - 4.50 G lookups/s (4.000 lookups per cycle)
      - ``lpm_top_tb`` run ``workload``
+   * - Core clock at SS, each level's sign-off
+     - 888.8 ps
+     - ``lpm_pipe`` setup +12.6 ps, hold +5.6 ps; ``lpm_top`` setup +38.8 ps, hold +4.0 ps
+     - ``signoff run --release``
+   * - Top register-to-register paths, flat, SS and FF
+     - setup and hold met
+     - met: setup +67.6 ps (SS), hold +4.8 ps (FF)
+     - ``make flat-timing`` (``runs/flat_timing_excerpt.txt``)
+   * - Every path, flat, SS and FF, both modes
+     - met
+     - met: worst setup +18.7 ps (func SS, memory read, estimate), worst extracted setup +32.0 ps, worst hold +4.2 ps (FF)
+     - ``make flat-timing``
+   * - Partition port budgets, flat
+     - held
+     - held in every group at SS and FF (integration chapter, Port budgets of the partition)
+     - ``make flat-timing``
+   * - Bus plan matched by the layout (route, layers, stations, repeaters, pins)
+     - matched
+     - PASS on the routed layouts (bus plan chapter)
+     - ``make check-routed``
+   * - Feedthroughs identical in all four partitions
+     - identical
+     - no feedthrough; one partition layout placed four times
+     - ``make check-routed``
    * - Static IR drop per rail, both levels added
-     - at most 3 %
-     - VDD 2.02 %, VSS 2.26 %
+     - at most 3 % (1.0 % partition, 2.0 % top)
+     - VDD 1.990 %, VSS 2.259 % (partition 0.351 % and 0.343 %, top 1.639 % and 1.917 %)
      - ``make measure`` on sign-off's ``ir`` of both levels
    * - SLVT share
      - at most 35 %
      - 0 % at both levels
-     - ``build/flow/LEVEL/reports/6_final_summary.tsv``
+     - ``make measure``
    * - Partition utilisation at the start
      - 56 %
-     - 56.36 %
+     - 56.38 %
      - ``make measure``
    * - Channels between partitions
      - at most 8 um
      - 4.0 um
      - ``plan/outline.tsv``, ``make check-routed``
-   * - Die aspect
-     - about 3:1
-     - 1,038.69 x 338.31 um (3.07)
-     - ``plan/outline.tsv``
+   * - Die aspect and area
+     - about 3:1; at most 37,782 um2 and 351,400 um2
+     - 1,038.69 x 338.31 um (3.07); 37,782 um2 and 351,399 um2
+     - ``plan/outline.tsv``, sign-off ``goals``
    * - Cells as placed, all levels
      - about 118,000
-     - 121,877 (4 x 23,878 + 26,365)
-     - ``build/flow/LEVEL/reports/6_final_summary.tsv``
+     - 114,712 (4 x 22,725 + 23,812), 2.8 % under
+     - ``make measure``
+   * - Flow's final slack against sign-off
+     - within 5 ps
+     - 0.0 ps at both levels
+     - ``make measure``
    * - Hand-off views of both levels
      - GDS, LEF, Liberty, netlist, SPEF, SDC
      - written and checked
      - ``make handoff HANDOFF_REBUILD=0``
    * - Sign-off of both levels from one clean build
      - SIGNOFF PASS
-     - not yet run
-     - ``make signoff``
+     - SIGNOFF PASS at both levels, every own check passed
+     - ``make signoff SIGNOFF_RUN_FLAGS=--release``
 
 Hand-off files
 --------------
@@ -140,18 +162,19 @@ The integration chapter (Hand-off views) gives each file's source and the checks
    * - ``manifest.tsv``
      - size and SHA-256 of every file
 
-``make handoff HANDOFF_REBUILD=0`` on the layouts of commit ``a51869d`` passed: 13 files (140 MB) for ``lpm_pipe`` and 21 files (645 MB) for ``lpm_top``.
+``make handoff HANDOFF_REBUILD=0`` on the layouts of the release run passed: 13 files (222 MB) for ``lpm_pipe`` and 21 files (1,055 MB) for ``lpm_top``. Its checks: each LEF and the three timing views match the netlist's ports (364 and 662 bits), and the SDC of both modes reads on the netlist without a warning.
 
 Known limitations
 -----------------
 
-* The DRC deck judges a draw of windows: 78 of the partition's 390 and 708 of the top's 3,536. The default draw and a second (``--seed 2``) found nothing at each level.
+* The DRC deck judges a draw of windows: 78 of the partition's 390 and 708 of the top's 3,536.
 * The kit ships no memory layout. The memories in the GDS are drawn from their abstracts, and their insides are neither drawn nor checked.
-* The memories have a typical-only timing view, read at every corner with a 10 % derate. Every path that starts or ends at a memory is an estimate, among them the worst flat setup path (9.5 ps).
-* Review finding DR-9 is open: the routed top holds 26,365 cells against the 14,000 estimate, within the 28,000-cell ceiling of its limits (``signoff/pending``, ``doc/design_review.rst``).
+* The memories have a typical-only timing view, read at every corner with a 10 % derate. Every path that starts or ends at a memory is an estimate, among them the worst flat setup path.
 * The kit has one set of extraction rules. The SPEF of every corner is the same extraction, and no corner scales wire resistance or capacitance. Crosstalk is not timed.
-* At SS the top takes more than the partition's 426.9 ps outside budget on four port groups: ``update`` 568.2 ps, ``flags`` 647.1 ps, ``scan_in`` 520.7 ps and ``scan_out`` 461.5 ps. The flat paths pass because the partition's side is shorter than its half. A partition that used its full budget on these ports would fail at the top. Flat timing reports these figures and does not fail on them (integration chapter, Port budgets of the partition).
+* The timing models and the hand-off SDC are written in the router's sessions, on the router's extraction (about 5 % more net capacitance than the final SPEF), and the SDC's reference registers are picked by the mean-arrival helper's reduced form there.
 * Flat timing covers SS and FF only. TT is not timed flat.
 * ``scan_en`` has no timed path in either mode: the constraints hold it by case analysis.
-* The top's timing views are checked for their pins and read by the timer, but are not compared with flat timing. The top's view sessions report a worst hold of -4.6 ps (TT) and -6.3 ps (FF) where sign-off finds +1.3 ps at FF (README, Known weaknesses).
-* ``make signoff`` has not been run as one command.
+* The top's flow times the partition pins against the partition's timing view, not against the port budgets; flat timing holds the top to the budgets.
+* The flow's own clock-slew aim (45 ps at SS) is missed on 32 register clock pins of ``u_ahb.leaf`` at up to 60.9 ps (``runs/top_clock_slew.rst``); sign-off's limit of 60 ps at TT holds.
+* Hold margins are thin: +4.0 ps at the top and +5.6 ps in the partition at sign-off (FF), +4.2 ps flat.
+* The request inputs carry 681 hold cells on 320 bits (``runs/top_hold_buffers.rst``).

@@ -535,7 +535,7 @@ Size
 
 The top was estimated at 14,000 cells; synthesis gives 14,281 standard cells at commit ``958f219`` (``build/syn/lpm_top/synth.log``).
 As placed and routed, the top holds more, since the flow adds repeaters on the long buses, hold buffers and the clock tree.
-Cells of the routed top by class, from ``make measure`` (``scripts/measure_cells.tcl`` on ``6_final.def``) on the layouts of commit ``958f219``:
+Cells of the routed top by class, from ``make measure`` (``scripts/measure_cells.tcl`` on ``6_final.def``) on the layouts of commit ``958f219``, which the release run of commit ``6701e6d`` rebuilt with the same counts:
 
 .. list-table::
    :header-rows: 1

@@ -26,3 +26,5 @@ top_ref_after_estimate,lpm_top,5_1_groute,47.6,0.0,10.0,0,not run,3743.4,top_hol
 top_hold_cells_trial,lpm_top,4_cts,-143.3,-1353.8,8.1,,not run,,top_hold_buffers.rst
 pipe_signoff_958f219,lpm_pipe,6_final,12.6,0.0,7.0,0,0,3620.4,make_signoff_958f219.rst
 top_signoff_958f219,lpm_top,6_final,34.9,0.0,7.1,0,0,3507.7,make_signoff_958f219.rst
+pipe_release_6701e6d,lpm_pipe,6_final,12.6,0.0,5.6,0,0,3620.4,make_signoff_6701e6d.rst
+top_release_6701e6d,lpm_top,6_final,38.8,0.0,4.0,0,0,3507.7,make_signoff_6701e6d.rst

@@ -7,32 +7,83 @@ The four partitions stand in one row along the north edge of the die, and the to
 
 ![Routed top level](doc/img/lpm_top_route.png)
 
+## Targets and results
+
+Every figure comes from the release run: `make signoff SIGNOFF_RUN_FLAGS=--release` in a fresh clone of commit `6701e6d` with an empty build folder (`runs/make_signoff_6701e6d.rst`).
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Sign-off, `lpm_pipe` | SIGNOFF PASS | SIGNOFF PASS under the release bars: setup +12.6 ps (SS), hold +5.6 ps (FF) | `signoff run signoff/lpm_pipe.toml --release` |
+| Sign-off, `lpm_top` | SIGNOFF PASS | SIGNOFF PASS under the release bars: setup +38.8 ps (SS), hold +4.0 ps (FF) | `signoff run signoff/lpm_top.toml --release` |
+| Lookups per cycle | 4 | 4.000 | `lpm_top_tb` run `workload` |
+| Throughput at 888.8 ps | 4.5 G lookups/s | 4.50 G lookups/s | from the line above |
+| Latency, west request register to east response register | at most 25 cycles | 20 cycles | every `lpm_top_tb` run |
+| Latency spread over the four pipes | 0 | 0 cycles | every `lpm_top_tb` run |
+| Top register-to-register paths, flat, SS and FF | met | met: setup +67.6 ps (SS), hold +4.8 ps (FF) | `make flat-timing` |
+| Every path, flat, SS and FF, `func` and `shift` | met | met: worst setup +18.7 ps (func SS, a memory read, estimate; +32.0 ps extracted), worst hold +4.2 ps (FF, a request input) | `make flat-timing` |
+| Partition port budgets, flat | held | held in every group; closest `flags`, 678.6 ps of 700 ps (`doc/integration.rst`) | `make flat-timing` |
+| Bus plan matched by the routed layout | matched | route, layers, stations, repeaters and pins held on both levels | `make check-routed` |
+| Feedthroughs identical in all four partitions | identical | none: every bus runs in the strip; one partition layout placed four times | `make check-routed` |
+| Port registers from the mean clock arrival | at most 44.4 ps (5 %) | partition 7.6 ps, top 39.2 ps | sign-off `clocks` |
+| Clock-pin slew at TT | at most 60 ps | partition 30.6 ps, top 54.8 ps | sign-off `clocks` |
+| Static IR drop per rail | partition 1.0 %, top 2.0 %, both added 3 % | partition VDD 0.351 %, VSS 0.343 %; top at the partitions' pins VDD 1.639 %, VSS 1.917 %; sum VDD 1.990 %, VSS 2.259 % | `make measure` on sign-off `ir` of both levels |
+| Die area | at most 37,782 um2 (partition), 351,400 um2 (top) | 37,782 um2, 351,399 um2 | sign-off `goals` |
+| Die aspect, channels between partitions | about 3:1, at most 8 um | 1,038.69 x 338.31 um (3.07:1), 4.0 um | `plan/outline.tsv`, `make check-routed` |
+| Partition utilisation at start | 56 % | 56.38 % | `make measure` |
+| SLVT share | at most 35 % | 0 % both levels | `make measure` |
+| Cells as placed, all levels | about 118,000 | 114,712 (4 x 22,725 + 23,812), -2.8 % | `make measure` |
+| SRAMs | 56 | 56 | `make measure` |
+| Flow's final slack against sign-off, SS and FF | within 5 ps | 0.0 ps at both levels | `make measure` |
+| Equivalence, final netlists against RTL | proved | both levels | `make equiv-final` |
+| Scan shift, four-state reset | pass | all ten chains shift; no control output unknown after reset | `make check-scan check-reset` |
+| Mutants caught (release bars) | 85 % and 70 % | `lpm_pipe` 30 of 30 and 19 of 20; `lpm_top` 29 of 30 and 17 of 20 | sign-off `mutants` |
+| Line and branch coverage | 90 % | `lpm_pipe` 100 % and 100 %; `lpm_top` 99.3 % and 98.4 % | sign-off `coverage` |
+
+`NB`, the boundaries per node, is 7: the largest value accepted (5 to 7), and the one whose partition comes nearest 26,000 cells.
+
+## Release 1.0
+
+Release 1.0 is the design at commit `6701e6d`, signed off.
+One `make signoff SIGNOFF_RUN_FLAGS=--release FLOW_THREADS=8 SIGNOFF_CORES=8` from a fresh clone of that commit into an empty build folder rebuilt both levels to GDS and ran sign-off under the release bars, then every own check and measure, in 2 h 13 min, and exited 0.
+
+```text
+SIGNOFF PASS lpm_pipe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  figures: setup_slack_ns=0.012627 hold_slack_ns=0.005579 port_skew_ns=0.0076 clock_slew_ps=30.583 ir_drop_pct=0.351 power_mw=59.80
+  drc: the deck ran on 78 of the die's 390 windows
+SIGNOFF PASS lpm_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  figures: setup_slack_ns=0.038766 hold_slack_ns=0.004031 port_skew_ns=0.0392 clock_slew_ps=54.817 ir_drop_pct=1.917 power_mw=293.9
+  figures: bench_lookups_per_cycle=4 bench_latency_cycles=20 bench_latency_spread_cycles=0 lookups_g_per_s=4.5005
+  drc: the deck ran on 708 of the die's 3536 windows
+signoff: every level and every own check passed
+```
+
+- The release bars compared both levels' figures with the committed record in `runs/signoff.csv`, written by the closure run of commit `958f219` (`runs/make_signoff_958f219.rst`), whose layouts the flow rebuilt unchanged at `6701e6d`.
+- Nothing is open in `signoff/pending`, and there is no `tb/pending`.
+- Release notes, targets against results and the hand-off file list: `doc/release.rst`.
+- Later commits change only documents and run records.
+
 ## Status
 
-`make signoff` ran as one command from a fresh clone of commit `958f219` into an empty build folder, at 8 threads and 8 sign-off cores, in 1 h 52 min (`runs/make_signoff_958f219.rst`). Every figure below comes from the layouts of that run unless a row says otherwise.
+Closed:
 
-- `lpm_pipe`: **SIGNOFF PASS** (27 checks passed, none failed): setup +12.6 ps (SS), hold +5.6 ps (FF).
-- `lpm_top`: **SIGNOFF PASS** (28 checks passed, none failed, `routing` and `levels` among them): setup +38.8 ps (SS), hold +4.0 ps (FF).
-- Own checks that passed in that run: `check-flow`, `check-routed` (bus plan, outline, bump points and bus routes), `check-scan` (all ten chains), `check-reset`, `equiv-final`, `flat-timing` (func and shift at SS and FF, port budgets held).
-- `make signoff` exited 2: `make measure` failed on one measure, the agreement of the flow's final FF setup with sign-off's (13.6 ps at `lpm_pipe`, 13.3 ps at `lpm_top`, aim 5 ps). Every other measure passed (`make -k measure` in the same clone). The item stands in `signoff/pending`.
-- Sign-off's `lock` check was not applicable in the clone, which lay outside the workplace that holds the locked limits; `signoff run --only lock` passed at both levels in the main checkout, with the same limits files.
-- The design is therefore not signed off as one command: both levels give SIGNOFF PASS, and one own measure fails.
-- CI (`.ci/run`, which runs `make test`) passed in a clean clone at commit `958f219` in 20.0 minutes, at 3 cores beside the sign-off run.
+- Both levels give SIGNOFF PASS under the release bars, from one `make signoff` in a clean clone (above).
+- Own checks in that run: `check-flow`, `check-routed` (bus plan, outline, bump points and bus routes), `check-scan` (all ten chains), `check-reset`, `equiv-final`, `flat-timing` (func and shift at SS and FF, port budgets held), and every measure (`make measure`).
+- The flow's final timing equals sign-off's to 0.1 ps at both levels, in both modes and at SS, TT and FF: it runs in openroad on openroad's extraction of the final DEF, with the clock gates' arcs read as sign-off reads them (`runs/flow_signoff_agreement.rst`).
+- CI (`.ci/run`, which runs `make test`) @@CI@@.
 
-Known weaknesses:
+Open, and known weaknesses:
 
-- The flow's final FF setup reads 13 ps under sign-off's at both levels: each timer, on its own extraction, picks a different register as the port budgets' reference at FF (`runs/flow_signoff_agreement.rst`). SS setup and every hold agree within 3.9 ps.
-- The flow's own clock slew aim, 45 ps at SS, is missed on 32 register clock pins of `u_ahb.leaf` at up to 60.9 ps: the leaf buffer stands outside the south-west placement region, since new clock buffers join no region (`runs/top_clock_slew.rst`). Sign-off reads 54.8 ps at TT against its 60 ps bar.
+- The flow's own clock slew aim, 45 ps at SS, is missed on 32 register clock pins of `u_ahb.leaf` at up to 60.9 ps: the tree builder's leaf buffer stands at the edge of the south-west placement region, since new clock buffers join no region. Two trials in the tree moved the repair of the update bus and were not kept (`runs/top_clock_slew.rst`). Sign-off reads 54.8 ps at TT against its 60 ps limit.
 - The top's port registers lie within 39.2 ps of the mean arrival at sign-off, against the 44.4 ps bar.
-- The top's flow times the partition ports against the partition's timing view, not against the port budgets; flat timing holds the top to the budgets (`constraints/lpm_pipe.sdc`, port budgets). The top's side of the update bus measured 562 to 658 ps at SS over the trial layouts, against the 660 ps figure.
+- The top's flow times the partition ports against the partition's timing view, not against the port budgets; flat timing holds the top to the budgets and fails beyond them (`constraints/lpm_pipe.sdc`, port budgets).
+- The stages before the final timing repair on the router's timer and extraction, which read the top's FF hold 3.7 ps above sign-off's; the worst hold margins are thin: +4.0 ps at the top and +5.6 ps in the partition at sign-off, +4.2 ps flat.
+- The timing models and the hand-off SDC are written on the router's extraction, and the SDC's reference registers are picked by the mean-arrival helper's reduced form in the router's session.
 - The bus route figures (`plan/bus_routes.tsv`) are measured layouts with margins, not derived from the floorplan; they catch growth and misplacement only.
-- The worst hold margins are thin: +4.0 ps at the top (sign-off, FF) and +5.6 ps in the partition; flat timing +7.0 ps.
 - The DRC deck judges a draw of windows: 78 of the partition's 390 and 708 of the top's 3,536.
 - The kit ships no memory layout. The memories in the GDS are drawn from their abstracts (outline and pins); the memories' insides are neither drawn nor checked.
 - Every path through a memory is timed on a typical-only view with a 10 % derate, so those slacks are estimates.
 - Mutant survivors that show at no port within the specification: `lpm_pipe` 94 (the node buffer stays armed after a root or L1 write until the next beat); `lpm_top` 0 (a two-beat node sends four beats, which only delays the token), 99 and 100 (a valid held one cycle inside a core reset that lasts at least 16 cycles) and 101 (counter saturation, about 2^32 events).
-- The request inputs still carry 681 hold cells on 320 bits: the 5 % derate on about 300 ps of top clock latency at FF, with no reconvergence credit on a port path (`runs/top_hold_buffers.rst`).
-- Release 1.0 is not made: `signoff run --release` has not been run, and `doc/release.rst` is a draft. The chapters `doc/floorplan.rst`, `doc/measures.rst` and `doc/flat_timing.rst` still give figures of earlier layouts, each naming its commit.
+- The request inputs carry 681 hold cells on 320 bits: the 5 % derate on about 300 ps of top clock latency at FF, with no reconvergence credit on a port path (`runs/top_hold_buffers.rst`).
 
 ## RTL freeze and outline
 
@@ -52,52 +103,9 @@ The outline below is frozen with it; `plan/outline.tsv` lists it, and `make chec
 | Pin edges, partition | all signal pins on the south edge (M5), supply pins on the M6 straps |
 | Layers | partition M1 to M6; top M1 to M7, with M8 and M9 for power |
 
-## Targets and results
-
-Figures come from the `make signoff` run of commit `958f219`.
-
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Lookups per cycle | 4 | 4.000 | `lpm_top_tb` run `workload` |
-| Throughput at 888.8 ps | 4.5 G lookups/s | 4.50 G lookups/s | from the line above |
-| Latency, west request register to east response register | at most 25 cycles | 20 cycles | every `lpm_top_tb` run |
-| Latency spread over the four pipes | 0 | 0 cycles | every `lpm_top_tb` run |
-| Cells per partition | about 26,000 | 18,874 synthesised, 22,725 routed | `make measure` |
-| Cells in the top | about 14,000 | 14,281 synthesised, 23,812 routed (1,533 hold buffers, 6,498 long-wire repeaters) | `make measure` |
-| Cells as placed, all levels | about 118,000 | 114,712 (4 x 22,725 + 23,812), -2.8 % | `make measure` |
-| SRAMs | 56 | 56 | `make measure` |
-| Partition utilisation at start | 56 % | 56.38 % | `make measure` |
-| Die area | at most 37,782 um2 (partition), 351,400 um2 (top) | 37,782 um2, 351,399 um2 | sign-off `goals` |
-| Sign-off, `lpm_pipe` | SIGNOFF PASS | SIGNOFF PASS: setup +12.6 ps (SS), hold +5.6 ps (FF) | `signoff run signoff/lpm_pipe.toml --record` |
-| Sign-off, `lpm_top` | SIGNOFF PASS | SIGNOFF PASS: setup +38.8 ps (SS), hold +4.0 ps (FF) | `signoff run signoff/lpm_top.toml --record` |
-| Setup and hold, flat, SS and FF, `func` and `shift` | met | met: worst setup +14.3 ps (func SS, a memory read, estimate; +22.4 ps extracted), worst hold +7.0 ps (FF, inside a partition) | `make flat-timing` |
-| Partition port budgets, flat | held | held in every group (`constraints/lpm_pipe.sdc`) | `make flat-timing` |
-| Flow against sign-off, SS and FF | within 5 ps | within 3.9 ps but FF setup: 13.6 ps (partition), 13.3 ps (top) | `make measure` |
-| Port registers from the mean clock arrival | at most 44.4 ps (5 %) | partition 7.6 ps, top 39.2 ps (sign-off) | sign-off `clocks` |
-| Clock-pin slew at TT | at most 60 ps | partition 30.6 ps, top 54.8 ps | sign-off `clocks` |
-| SLVT share | at most 35 % | 0 % both levels | `make measure` |
-| Static IR drop per rail | partition 1.0 %, top 2.0 %, both added 3 % | partition VDD 0.351 %, VSS 0.343 %; top at the partitions' pins VDD 1.639 %, VSS 1.917 %; sum VDD 1.990 %, VSS 2.259 % | `make measure` on sign-off `ir` of both levels |
-| Equivalence, final netlists against RTL | proved | both levels | `make equiv-final` |
-| Mutants caught | 26 of 30 and 14 of 20 | `lpm_pipe` 30 of 30 and 19 of 20; `lpm_top` 29 of 30 and 17 of 20 | sign-off `mutants` |
-| Line and branch coverage | 90 % | `lpm_pipe` 100 % and 100 %; `lpm_top` 99.3 % and 98.4 % | sign-off `coverage` |
-
-`NB`, the boundaries per node, is 7: the largest value accepted (5 to 7), and the one whose partition comes nearest 26,000 cells.
-
-Short excerpts of the sign-off reports (run of commit `958f219`):
-
-```text
-SIGNOFF PASS lpm_pipe: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
-  figures: setup_slack_ns=0.012627 hold_slack_ns=0.005579 port_skew_ns=0.0076 clock_slew_ps=30.583 ir_drop_pct=0.351 power_mw=59.80
-  drc: the deck ran on 78 of the die's 390 windows
-SIGNOFF PASS lpm_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
-  figures: setup_slack_ns=0.038766 hold_slack_ns=0.004031 port_skew_ns=0.0392 clock_slew_ps=54.817 ir_drop_pct=1.917 power_mw=293.9
-  figures: bench_lookups_per_cycle=4 bench_latency_cycles=20 bench_latency_spread_cycles=0 lookups_g_per_s=4.5005
-  drc: the deck ran on 708 of the die's 3536 windows
-```
-
 ## Build and test
 
-You need these installed tools: `signoff` (the sign-off command), the synthesis, place-and-route, simulation and equivalence tools named in `tools/README.rst`, Verilator, OpenSTA and OpenROAD (flat timing, measures and pictures), KLayout's Python module (the GDS stream), Python 3.11 and GNU make.
+You need these installed tools: `signoff` (the sign-off command), the synthesis, place-and-route, simulation and equivalence tools named in `tools/README.rst`, Verilator, OpenSTA and OpenROAD (final extraction and timing, flat timing, measures and pictures), KLayout's Python module (the GDS stream), Python 3.11 and GNU make.
 
 | Command | What it does |
 |---|---|
@@ -112,7 +120,8 @@ You need these installed tools: `signoff` (the sign-off command), the synthesis,
 | `make equiv-final` | Both final netlists proved equal to the RTL |
 | `make check-scan check-reset measure` | Scan shift through every chain, four-state reset check, layout measures |
 | `make check-flow check-routed` | Own checks: utilisation, SLVT share, bus plan, floorplan and outline, placed and routed |
-| `make signoff` | Both levels rebuilt to GDS, sign-off of the partition, then the top with `--record`, the own checks beside the top, then the measures |
+| `make signoff` | Both levels rebuilt to GDS, sign-off of the partition, then the top, each with `--record`, the own checks beside the top, then the measures |
+| `make signoff SIGNOFF_RUN_FLAGS=--release` | The same with the release bars, against the committed record in `runs/signoff.csv` |
 
 Make `build/` a link to a folder outside the checkout before you start, for example `ln -s /var/cache/panpipe/build build`.
 A stage is redone only when the content of one of its inputs changes.
@@ -124,7 +133,7 @@ A stage is redone only when the content of one of its inputs changes.
 - `doc/floorplan.rst`: outline, macros, pins, grid and placement results.
 - `doc/integration.rst`: hand-off views and how to place the block.
 - `doc/flat_timing.rst`: flat timing across both levels.
-- `doc/release.rst`: release notes for version 1.0 (draft).
+- `doc/release.rst`: release notes for version 1.0.
 - `doc/measures.rst`: utilisation, clocks, SLVT share, cells and IR drop.
 - `doc/design_review.rst`: review findings with their tests.
 - `plan/bus_plan.tsv`: the bus plan that the floorplan reads and the bus-plan check holds the layout to.
