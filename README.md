@@ -60,7 +60,7 @@ signoff: every level and every own check passed
 - The release bars compared both levels' figures with the committed record in `runs/signoff.csv`, written by the closure run of commit `958f219` (`runs/make_signoff_958f219.rst`), whose layouts the flow rebuilt unchanged at `6701e6d`.
 - Nothing is open in `signoff/pending`, and there is no `tb/pending`.
 - Release notes, targets against results and the hand-off file list: `doc/release.rst`.
-- Later commits change only documents and run records.
+- Later commits change only documents, run records, and the generator of the floorplan chapter's stage table (`scripts/stage_table_doc.py`, `make doc-stage-table`), which no build or check reads.
 
 ## Status
 
@@ -69,7 +69,7 @@ Closed:
 - Both levels give SIGNOFF PASS under the release bars, from one `make signoff` in a clean clone (above).
 - Own checks in that run: `check-flow`, `check-routed` (bus plan, outline, bump points and bus routes), `check-scan` (all ten chains), `check-reset`, `equiv-final`, `flat-timing` (func and shift at SS and FF, port budgets held), and every measure (`make measure`).
 - The flow's final timing equals sign-off's to 0.1 ps at both levels, in both modes and at SS, TT and FF: it runs in openroad on openroad's extraction of the final DEF, with the clock gates' arcs read as sign-off reads them (`runs/flow_signoff_agreement.rst`).
-- CI (`.ci/run`, which runs `make test`) @@CI@@.
+- CI (`.ci/run`, which runs `make test`) passed in a clean clone of commit `b5e80f8` in 13.7 minutes, alone on the machine.
 
 Open, and known weaknesses:
 
