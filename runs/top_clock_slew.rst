@@ -44,6 +44,20 @@ Scratch build of ``958f219`` with the stages up to placement kept, ``make flow-p
 * Trial A, membership only: every clock buffer whose loads all lie in one region joins it (259 buffers). ``clkbuf_leaf_0__05711_`` then stands at x = 94.3 um, inside the region but still at its east edge, and the ``u_ahb.leaf`` pins read 57.0 ps. Clock pins over 45 ps: 74 (was 70), among them the inputs of the memory copies on ``clknet_14_28__f_clk`` at 75.6 ps (was 72.2 ps). Routed: SS setup 43.1 ps, FF hold 8.0 ps in the flow; hold buffers 1,565 (was 1,533), slew buffers 1,183 (was 1,391), 23,946 cells (was 23,812). Not kept: the aim is still missed.
 * Trial B, membership and a move: besides trial A, each leaf driver more than 5 um outside its loads' bounding box moves to the loads' centre before legalisation (123 leaves). After the tree stage's repair SS setup read -826.8 ps (958f219: -171.7 ps), on the update bus from ``u_update`` to ``u_update_station2``, whose long wires repair left as chains of ``BUFx2`` and ``BUFx3`` with up to 1,400 ps of slew; repair at global route left -456.4 ps, and the flow stopped before detailed routing. Not kept.
 
+Trial C, after the release run
+------------------------------
+
+Scratch build of the release commit ``6701e6d`` (stages up to placement kept), ``make flow-top`` at 8 threads, then ``make flat-timing``; not a sign-off run.
+
+* Change at the tree stage, before repair: only the leaf drivers behind a clock gate whose registers all lie in one region (130 leaves, all of them in the south-west region) move to the centre of their registers and join that region. The station leaves and the ungated tree stay as the tree builder left them.
+* The tree builder itself had put these leaves at the region's edges (for example ``clkbuf_leaf_1__05721_`` at x = 96.0 um, its registers' centre at 76.7 um).
+* Tree stage after repair: SS setup -178.1 ps (release -171.7 ps), FF hold 8.2 ps; the long buses' repair was not disturbed.
+* Routed, slews from one SS session on the final database: no register clock pin over 45 ps (release: 32, up to 60.9 ps). 34 tree buffer inputs stay over 45 ps, the memory copies' inputs on ``clknet_14_28__f_clk`` at up to 75.0 ps (release 72.2 ps).
+* Final timing (``flow/timing.tcl``): func SS setup +16.8 ps (release +38.8 ps), on the update hop from ``u_update_station2`` into ``u_pipe3/up_data[223]``; FF hold +4.7 ps (release +4.0 ps).
+* Cells: 23,807 (release 23,812); hold buffers 1,529 (1,533), slew buffers 1,401 (1,391).
+* Flat timing passed in all four sessions; worst setup +14.7 ps (``into``, the same update hop), worst hold +4.7 ps. Port groups at SS nearer their budgets: ``update`` 649.6 of 660 ps, ``scan_in`` 614.6 of 620 ps, ``flags`` 688.0 of 700 ps.
+* Not adopted: the release had been signed off on the earlier layout, and a new sign-off run did not fit the session. It is the candidate for the next layout, with the update and scan-in budgets watched.
+
 Open
 ----
 
