@@ -28,3 +28,6 @@ pipe_signoff_958f219,lpm_pipe,6_final,12.6,0.0,7.0,0,0,3620.4,make_signoff_958f2
 top_signoff_958f219,lpm_top,6_final,34.9,0.0,7.1,0,0,3507.7,make_signoff_958f219.rst
 pipe_release_6701e6d,lpm_pipe,6_final,12.6,0.0,5.6,0,0,3620.4,make_signoff_6701e6d.rst
 top_release_6701e6d,lpm_top,6_final,38.8,0.0,4.0,0,0,3507.7,make_signoff_6701e6d.rst
+top_slew_trial_a,lpm_top,6_final,43.1,0.0,8.0,0,0,3544.2,top_clock_slew.rst
+top_slew_trial_b,lpm_top,5_1_groute,-456.4,-3863.0,9.3,0,not run,3514.2,top_clock_slew.rst
+top_slew_trial_c,lpm_top,6_final,16.8,0.0,4.7,0,0,3507.1,top_clock_slew.rst

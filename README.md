@@ -73,7 +73,7 @@ Closed:
 
 Open, and known weaknesses:
 
-- The flow's own clock slew aim, 45 ps at SS, is missed on 32 register clock pins of `u_ahb.leaf` at up to 60.9 ps: the tree builder's leaf buffer stands at the edge of the south-west placement region, since new clock buffers join no region. Two trials in the tree moved the repair of the update bus and were not kept (`runs/top_clock_slew.rst`). Sign-off reads 54.8 ps at TT against its 60 ps limit.
+- The flow's own clock slew aim, 45 ps at SS, is missed on 32 register clock pins of `u_ahb.leaf` at up to 60.9 ps: the tree builder's leaf buffer stands at the edge of the south-west placement region, since new clock buffers join no region. A third trial after the release, which moves only the gated leaves to their registers' centre inside their region, met the aim at every register pin on a scratch build, with the update hop to `u_pipe3` at +16.8 ps; it is not in the release (`runs/top_clock_slew.rst`). Sign-off reads 54.8 ps at TT against its 60 ps limit.
 - The top's port registers lie within 39.2 ps of the mean arrival at sign-off, against the 44.4 ps bar.
 - The top's flow times the partition ports against the partition's timing view, not against the port budgets; flat timing holds the top to the budgets and fails beyond them (`constraints/lpm_pipe.sdc`, port budgets).
 - The stages before the final timing repair on the router's timer and extraction, which read the top's FF hold 3.7 ps above sign-off's; the worst hold margins are thin: +4.0 ps at the top and +5.6 ps in the partition at sign-off, +4.2 ps flat.
