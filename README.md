@@ -58,7 +58,8 @@ signoff: every level and every own check passed
 ```
 
 - The release bars compared both levels' figures with the committed record in `runs/signoff.csv`, written by the closure run of commit `958f219` (`runs/make_signoff_958f219.rst`), whose layouts the flow rebuilt unchanged at `6701e6d`.
-- Nothing is open in `signoff/pending`, and there is no `tb/pending`.
+- Nothing was open at `6701e6d` (its list `signoff/pending` was empty).
+- Since then the benches `tb/lpm_pipe_tb.sv`, `tb/lpm_top_tb.sv` and `tb/lpm_tb_ecc.svh` are locked with the specification's limits, and the one list of open items is `tb/pending` (empty); `signoff/pending` is gone.
 - Release notes, targets against results and the hand-off file list: `doc/release.rst`.
 - Later commits change only documents, run records, and the generator of the floorplan chapter's stage table (`scripts/stage_table_doc.py`, `make doc-stage-table`), which no build or check reads.
 
