@@ -10,12 +10,24 @@ if {$mode ni {func shift}} {
     error "LPM_MODE is '$mode': use func or shift"
 }
 
+# pick the speed grade
+# LPM_GRADE selects the grade: unset or empty for the base grade (clk 888.8 ps), 1250 for the 1,250 MHz grade
+# (clk 800 ps); the grade's sign-off configuration and build set it. Nothing else in the file depends on it
+# unless stated.
+set grade base
+if {[info exists ::env(LPM_GRADE)] && $::env(LPM_GRADE) ne ""} {
+    set grade $::env(LPM_GRADE)
+}
+if {$grade ni {base 1250}} {
+    error "LPM_GRADE is '$grade': leave it unset or use 1250"
+}
+
 # load the mean-arrival helper
 source /opt/signoff/sdc.tcl
 
 # clk
 if {$mode eq "func"} {
-    set clk_period 888.8
+    set clk_period [dict get {base 888.8 1250 800.0} $grade]
 } else {
     set clk_period 10000.0
 }
@@ -69,7 +81,7 @@ set_timing_derate -late 1.10 -cell_delay $sram_cells
 # hold: the partition holds them 10 ps after the mean arrival, which its output flops' clock-to-output covers.
 # Scan chain 6 runs from scan_out[0] of u_pipe3 straight back into its scan_in[1], a bare wire at the top: the
 # scan inputs keep 0 ps, and the scan outputs, which leave a flop, are held 20 ps by the partition.
-set port_budgets {
+set port_budgets_base {
     lookup   {540.0 540.0 0.0}
     update   {660.0 660.0 0.0}
     reset    {540.0 540.0 0.0}
@@ -79,6 +91,22 @@ set port_budgets {
     flags    {700.0 700.0 -10.0}
     scan_out {600.0 4982.5 -20.0}
 }
+# The 1,250 MHz grade (clk 800 ps): first split, from the same measurements. The partition keeps its inside delay
+# at SS plus the 35 ps of setup uncertainty and at least 20 ps (lookup 152, reset 222, scan_in 179, scan_out 158,
+# flags 103 ps); the rest goes to the top. The update figure counts on the update stations at seams 1 and 3, which
+# shorten the top's side to the hop from the nearest station. flags is at most 650 ps, as the speed-grade plan says.
+# Shift and hold figures are the base grade's.
+set port_budgets_1250 {
+    lookup   {540.0 540.0 0.0}
+    update   {540.0 540.0 0.0}
+    reset    {520.0 520.0 0.0}
+    scan_en  {382.5 382.5 0.0}
+    scan_in  {580.0 4982.5 0.0}
+    index    {382.5 382.5 -10.0}
+    flags    {650.0 650.0 -10.0}
+    scan_out {590.0 4982.5 -20.0}
+}
+set port_budgets [set port_budgets_$grade]
 set port_groups {
     lookup   in  {lk_valid lk_upd lk_key*}
     update   in  {up_*}

@@ -10,12 +10,24 @@ if {$mode ni {func shift}} {
     error "LPM_MODE is '$mode': use func or shift"
 }
 
+# pick the speed grade
+# LPM_GRADE selects the grade: unset or empty for the base grade (clk 888.8 ps), 1250 for the 1,250 MHz grade
+# (clk 800 ps); the grade's sign-off configuration and build set it. Nothing else in the file depends on it
+# unless stated.
+set grade base
+if {[info exists ::env(LPM_GRADE)] && $::env(LPM_GRADE) ne ""} {
+    set grade $::env(LPM_GRADE)
+}
+if {$grade ni {base 1250}} {
+    error "LPM_GRADE is '$grade': leave it unset or use 1250"
+}
+
 # load the mean-arrival helper
 source /opt/signoff/sdc.tcl
 
 # clk, the core
 if {$mode eq "func"} {
-    set clk_period 888.8
+    set clk_period [dict get {base 888.8 1250 800.0} $grade]
 } else {
     set clk_period 10000.0
 }

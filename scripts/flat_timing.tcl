@@ -613,6 +613,72 @@ if {$flat_top} {
   close $channel
 }
 
+# plan classes
+# Finer classes from a table (FLAT_PLAN_CLASSES, tab-separated: name, from,
+# to, description), one row for each item of the speed-grade plan. From and
+# to are lists of glob patterns on the full names of registers, clock gates
+# and memories, or port:PATTERN for top ports; * alone is any of them. Each
+# class gets its worst setup and hold path. They are reported, not judged:
+# the classes above judge every path. A pattern that matches nothing fails
+# the run, since the row would then time nothing.
+set plan_lines {}
+if {[info exists ::env(FLAT_PLAN_CLASSES)] && $::env(FLAT_PLAN_CLASSES) ne ""} {
+  if {![file readable $::env(FLAT_PLAN_CLASSES)]} {
+    flat_fail "FLAT_PLAN_CLASSES names $::env(FLAT_PLAN_CLASSES), which can't be read"
+  }
+  set endpoint_cells [concat $top_registers $pipe_registers $top_memories $pipe_memories]
+  set endpoint_names {}
+  foreach cell $endpoint_cells {
+    lappend endpoint_names [get_full_name $cell]
+  }
+  set plan_file [open $out_dir/plan_paths_$run.txt w]
+  puts $plan_file "Worst paths of the plan classes, $run"
+  set channel [open $::env(FLAT_PLAN_CLASSES)]
+  while {[gets $channel line] >= 0} {
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    lassign [split $line "\t"] name from_text to_text description
+    set filter {}
+    foreach {side text} [list from $from_text to $to_text] {
+      if {$text eq "*"} {
+        continue
+      }
+      set objects {}
+      foreach pattern [split $text " "] {
+        if {$pattern eq ""} {
+          continue
+        }
+        if {[string match port:* $pattern]} {
+          set found_objects [get_ports -quiet [string range $pattern 5 end]]
+        } else {
+          set found_objects {}
+          foreach index [lsearch -all -glob $endpoint_names $pattern] {
+            lappend found_objects [lindex $endpoint_cells $index]
+          }
+        }
+        if {[llength $found_objects] == 0} {
+          lappend failures "plan class $name: $side pattern $pattern matches nothing"
+        }
+        lappend objects {*}$found_objects
+      }
+      lappend filter -$side $objects
+    }
+    set row [list $name]
+    foreach side {max min} {
+      set text [report_text [list report_checks -path_delay $side {*}$filter -group_path_count 1 -format full_clock_expanded -digits 1]]
+      lassign [worst_path $text] slack start end
+      puts $plan_file "\n==== $name ($description), [dict get {max setup min hold} $side]\n$text"
+      lappend row $slack $start $end
+    }
+    lassign $row name setup setup_start setup_end hold hold_start hold_end
+    lappend plan_lines [format "%-6s %-3s %-18s %9s %9s %s -> %s" $mode $corner $name $setup $hold $setup_start $setup_end]
+    puts [format "flat: plan %-18s setup %9s ps, hold %9s ps (%s)" $name $setup $hold $description]
+  }
+  close $channel
+  close $plan_file
+}
+
 # every path in one of the classes
 # The worst path of the whole design must be no worse than the worst class,
 # or a path escaped the classes.
@@ -717,8 +783,14 @@ if {$flat_top} {
     set channel [open $::env(FLAT_PIPE_SDC)]
     set sdc_text [read $channel]
     close $channel
-    if {![regexp {\nset port_budgets \{([^\}]*(?:\{[^\}]*\}[^\}]*)*)\n\}} $sdc_text -> budget_text]} {
-      lappend failures "$::env(FLAT_PIPE_SDC) holds no port_budgets table"
+    # the grade's table: port_budgets_base, or port_budgets_1250 with LPM_GRADE=1250, as the SDC picks it
+    set grade base
+    if {[info exists ::env(LPM_GRADE)] && $::env(LPM_GRADE) ne ""} {
+      set grade $::env(LPM_GRADE)
+    }
+    set pattern [string map [list @GRADE@ $grade] {\nset port_budgets_@GRADE@ \{([^\}]*(?:\{[^\}]*\}[^\}]*)*)\n\}}]
+    if {![regexp $pattern $sdc_text -> budget_text]} {
+      lappend failures "$::env(FLAT_PIPE_SDC) holds no port_budgets_$grade table"
     } else {
       set budgets $budget_text
     }
@@ -876,6 +948,9 @@ close $summary_file
 set annotation_file [open $out_dir/annotation_$run.txt w]
 puts $annotation_file [join $annotation_lines "\n"]
 close $annotation_file
+set plan_out [open $out_dir/plan_$run.txt w]
+puts $plan_out [join $plan_lines "\n"]
+close $plan_out
 set worst_file [open $out_dir/worst_$run.txt w]
 puts $worst_file [join $worst_lines "\n"]
 close $worst_file

@@ -1,0 +1,48 @@
+# lpm_pipe_1250 sign-off configuration: the search partition of the 1,250 MHz speed grade (clk 800 ps),
+# hardened once and placed four times; same RTL, ports, pins and outline as lpm_pipe.
+include = "signoff/lpm_pipe_1250.limits.toml"
+design = "designs/lpm_pipe_1250.json"
+
+
+# Layout files from the flow. CI checks the placed DEF (build/flow_1250/lpm_pipe/3_place.def) with --early.
+[files]
+synth = "build/syn_1250/lpm_pipe/synth.v"
+def = "build/flow_1250/lpm_pipe/6_final.def"
+gds = "build/flow_1250/lpm_pipe/6_final.gds"
+
+# Modes: one constraints file, with the mode chosen by LPM_MODE and the 1,250 MHz grade by LPM_GRADE.
+[[mode]]
+name = "func"
+sdc = ["constraints/lpm_pipe.sdc"]
+vars = { LPM_MODE = "func", LPM_GRADE = "1250" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lpm_pipe.sdc"]
+vars = { LPM_MODE = "shift", LPM_GRADE = "1250" }
+
+# SRAMs: the kit's views with the project's own behavioural models.
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/macros/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/macros/fakeram_256x128.v"]
+
+# Scan: the RTL declares the ports and ties scan_out low; the flow swaps the flops and stitches two chains.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout flow swaps flops for scan flops and stitches the two chains after the floorplan"
+
+# Port budget, one set for all four placements: every port is registered on both sides, so each side gets half
+# the clk period less half the setup uncertainty, 400.0 - 17.5 = 382.5 ps, from the mean clock arrival.
+# The top drives the pins through BUFx4 cells and each output sees about 30 um of wire and two pins.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.3825]
+output_ns = [0.0, 0.3825]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 6
