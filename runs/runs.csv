@@ -31,3 +31,4 @@ top_release_6701e6d,lpm_top,6_final,38.8,0.0,4.0,0,0,3507.7,make_signoff_6701e6d
 top_slew_trial_a,lpm_top,6_final,43.1,0.0,8.0,0,0,3544.2,top_clock_slew.rst
 top_slew_trial_b,lpm_top,5_1_groute,-456.4,-3863.0,9.3,0,not run,3514.2,top_clock_slew.rst
 top_slew_trial_c,lpm_top,6_final,16.8,0.0,4.7,0,0,3507.1,top_clock_slew.rst
+grade_1250_baseline,both,flat at 800 ps,-70.1,,4.2,,not run,,grade_1250_baseline.rst
