@@ -213,6 +213,95 @@ if {$design eq "lpm_top"} {
   }
 }
 
+# Gated leaves beside their registers
+# The tree builder leaves the leaf drivers behind a clock gate at the edge of
+# the placement region that holds the gate's registers, and legalisation then
+# pushes a driver that is no member of the region to the nearest place
+# outside it: in release 1.0 the u_ahb leaves stood up to 25 um outside
+# their registers' box, at 60.9 ps of slew at SS against the 45 ps aim. Each
+# leaf driver behind a clock gate whose registers all lie in one region moves
+# to the centre of the registers it drives and joins that region. Leaves of
+# ungated branches and of the stations stay where the tree builder put them:
+# moving those as well disturbed the repair of the long buses.
+set gated_leaves_moved 0
+if {[info exists gated_leaves_in_region] && $gated_leaves_in_region} {
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+      continue
+    }
+    set gclk [$gate findITerm GCLK]
+    if {$gclk eq "NULL" || [$gclk getNet] eq "NULL"} {
+      continue
+    }
+    # walk the gate's subtree: buffers and inverters pass the clock on,
+    # every other load is a register (or a memory) of the gate
+    set nets [list [$gclk getNet]]
+    set registers {}
+    set leaf_loads [dict create]
+    while {[llength $nets] > 0} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set load [$iterm getInst]
+        if {[regexp {^(CK)?(BUF|INV)} [[$load getMaster] getName]]} {
+          foreach output [$load getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend nets [$output getNet]
+            }
+          }
+        } else {
+          lappend registers $load
+          if {$driver ne "" && $driver ne $gate} {
+            dict lappend leaf_loads [$driver getName] $iterm
+          }
+        }
+      }
+    }
+    if {[llength $registers] == 0 || [dict size $leaf_loads] == 0} {
+      continue
+    }
+    set groups {}
+    foreach register $registers {
+      set group [$register getGroup]
+      lappend groups [expr {$group eq "NULL" ? "" : [$group getName]}]
+    }
+    set groups [lsort -unique $groups]
+    if {[llength $groups] != 1 || [lindex $groups 0] eq ""} {
+      continue
+    }
+    set group [$block findGroup [lindex $groups 0]]
+    dict for {leaf_name loads} $leaf_loads {
+      set leaf [$block findInst $leaf_name]
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach iterm $loads {
+        lassign [$iterm getAvgXY] found x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      set master [$leaf getMaster]
+      set x [expr {round($sum_x / [llength $loads] - [$master getWidth] / 2.0)}]
+      set y [expr {round($sum_y / [llength $loads] - [$master getHeight] / 2.0)}]
+      $leaf setLocation $x $y
+      $leaf setPlacementStatus PLACED
+      if {[$leaf getGroup] eq "NULL"} {
+        $group addInst $leaf
+      }
+      incr gated_leaves_moved
+    }
+  }
+  puts "cts: $gated_leaves_moved gated leaf drivers moved to their registers' centre, in their registers' region"
+}
+
 # Port budgets now count from the mean clock arrival, so the constraints
 # are read again with the tree in place.
 set clock_tree_built 1

@@ -87,6 +87,10 @@ proc partition_chain_length {} {
 set clock_rc_layer M5
 set cts_max_slew 45
 set cts_max_skew 30
+# Leaf drivers behind a clock gate whose registers share one placement region
+# move to their registers' centre, inside that region (flow/4_cts.tcl): the
+# u_ahb leaves otherwise stood at the region's edge at up to 60.9 ps at SS.
+set gated_leaves_in_region 1
 
 # buffer for input ports that meet logic
 set port_buffer_cell BUFx2_ASAP7_75t_R
