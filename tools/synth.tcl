@@ -1,13 +1,25 @@
 # Synthesis script
 
 # read the arguments
-# gatesyn tools/synth.tcl LEVEL OUT_DIR INCLUDE_DIR SOURCES..
+# gatesyn tools/synth.tcl LEVEL OUT_DIR INCLUDE_DIR [-define NAME].. SOURCES..
+# The defines come from the design file; the base grade's files have none.
 set level [lindex $argv 0]
 set out_dir [lindex $argv 1]
 set include_dir [lindex $argv 2]
 set sources [lrange $argv 3 end]
+set define_options {}
+while {[lindex $sources 0] eq "-define"} {
+    lappend define_options -define [lindex $sources 1]
+    set sources [lrange $sources 2 end]
+}
 file mkdir $out_dir
 puts "synth: $level, [llength $sources] sources, into $out_dir"
+if {[llength $define_options] > 0} {
+    puts "synth: defines [join [lmap {flag name} $define_options {set name}] {, }]"
+}
+if {[info exists ::env(LPM_GRADE)] && $::env(LPM_GRADE) ne ""} {
+    puts "synth: grade $::env(LPM_GRADE) for the constraints"
+}
 
 # use four threads
 set_thread_count 4
@@ -38,9 +50,9 @@ set_dont_use {*/DFFHQx4_ASAP7_75t_* */SDF* */*x1p*_ASAP7_75t_* */*xp*_ASAP7_75t_
 # read the RTL
 # The partition is hardened apart, so the top keeps it as a black box.
 if {$level eq "lpm_top"} {
-    read_rtl -top lpm_top -include $include_dir -blackbox lpm_pipe -language 1364-2005 $sources
+    read_rtl -top lpm_top -include $include_dir {*}$define_options -blackbox lpm_pipe -language 1364-2005 $sources
 } else {
-    read_rtl -top $level -include $include_dir -language 1364-2005 $sources
+    read_rtl -top $level -include $include_dir {*}$define_options -language 1364-2005 $sources
 }
 
 # name the resets

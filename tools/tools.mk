@@ -10,19 +10,24 @@ SIM ?= poppy
 VERILATOR ?= verilator
 YOSYS ?= yosys
 PYTHON ?= python3
-SYN_DIR := build/syn
+# The including Makefile gives GRADE, GRADE_SUFFIX (_1250 or empty) and
+# GRADE_ENV (LPM_GRADE=1250 or empty) for the speed grade.
+SYN_DIR := build/syn$(GRADE_SUFFIX)
 KIT_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 # read a design description
-# $(call design_list,LEVEL,KEY) is one list of designs/LEVEL.json, such as its files.
-design_list = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))[sys.argv[2]] or []))' designs/$(1).json $(2))
+# $(call design_list,LEVEL,KEY) is one list of the grade's design file of LEVEL, such as its files:
+# designs/LEVEL.json, or designs/LEVEL_1250.json with GRADE=1250. A key that the file lacks, such as defines, is empty.
+design_file = designs/$(1)$(GRADE_SUFFIX).json
+design_list = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get(sys.argv[2]) or []))' $(call design_file,$(1)) $(2))
 
 # stamp a stage's inputs
 # The stamp holds the tool version and the SHA-256 of each input, and is rewritten only when that text changes.
-# make then redoes a stage when the content of an input changes, never for a new date alone.
+# make then redoes a stage when the content of an input changes, never for a new date alone. An optional third
+# argument is a line of settings that the stamp holds too.
 define stamp_inputs
 	@mkdir -p $(@D)
-	@{ $(1) --version; sha256sum $(2); } > $@.new
+	@{ $(1) --version; sha256sum $(2); $(if $(3),echo "$(3)";) } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
 endef
 
@@ -34,15 +39,17 @@ synth-pipe: $(SYN_DIR)/lpm_pipe/synth.v
 synth-top: $(SYN_DIR)/lpm_top/synth.v
 
 # synthesis inputs
+# The grade's stamp also holds the grade and the design file's defines.
 $(SYN_DIR)/%/synth.sha256: FORCE
-	$(call stamp_inputs,$(GATESYN),designs/$*.json $(call design_list,$*,files) $(wildcard rtl/*.vh) constraints/$*.sdc tools/synth.tcl /opt/signoff/sdc.tcl)
+	$(call stamp_inputs,$(GATESYN),$(call design_file,$*) $(call design_list,$*,files) $(wildcard rtl/*.vh) constraints/$*.sdc tools/synth.tcl /opt/signoff/sdc.tcl,$(if $(GRADE),grade $(GRADE); defines: $(or $(call design_list,$*,defines),none)))
 
 # synthesise one level
-# The log is kept beside the netlist; its last lines are shown.
+# The log is kept beside the netlist; its last lines are shown. Each define of the design file is passed as
+# -define NAME ahead of the sources.
 $(SYN_DIR)/%/synth.v: $(SYN_DIR)/%/synth.sha256
-	@echo "synth: $* from $(words $(call design_list,$*,files)) files"
+	@echo "synth: $* from $(words $(call design_list,$*,files)) files$(if $(GRADE), of $(call design_file,$*))"
 	@rm -rf $(SYN_DIR)/$*/stages
-	@$(GATESYN) tools/synth.tcl $* $(SYN_DIR)/$* $(firstword $(call design_list,$*,inc)) $(call design_list,$*,files) > $(SYN_DIR)/$*/synth.log 2>&1 || { tail -40 $(SYN_DIR)/$*/synth.log; exit 1; }
+	@$(GRADE_ENV) $(GATESYN) tools/synth.tcl $* $(SYN_DIR)/$* $(firstword $(call design_list,$*,inc)) $(addprefix -define ,$(call design_list,$*,defines)) $(call design_list,$*,files) > $(SYN_DIR)/$*/synth.log 2>&1 || { tail -40 $(SYN_DIR)/$*/synth.log; exit 1; }
 	@grep -E 'FLOW-040|worst slack|synth:' $(SYN_DIR)/$*/synth.log
 	@cat $(SYN_DIR)/$*/counts.txt
 
@@ -66,7 +73,7 @@ define eq_job
 	@test -s $(3) || { echo "eqcheck: no netlist $(3)"; exit 1; }
 	@rm -rf $(2) && mkdir -p $(2)/in
 	@$(GATESYN) ref --top $(1) $(addprefix --lib ,$(EQ_LIBERTY)) $(if $(filter lpm_top,$(1)),--blackbox lpm_pipe) \
-		--remove-port scan_out --threads 4 -I $(firstword $(call design_list,$(1),inc)) \
+		--remove-port scan_out --threads 4 -I $(firstword $(call design_list,$(1),inc)) $(addprefix -D ,$(call design_list,$(1),defines)) \
 		--findings $(2)/in/findings.txt -o $(2)/in/ref.v $(call design_list,$(1),files) \
 		> $(2)/ref.log 2>&1 || { tail -20 $(2)/ref.log; exit 1; }
 	@perl -0pe 's/\bscan_out\s*,\s*(?=[^;]*\);)|,\s*scan_out\b(?=\s*\);)//; s/\boutput\s+(\[\d+:0\]\s+)?scan_out;/wire $$1scan_out;/' \
@@ -87,7 +94,7 @@ $(SYN_DIR)/eq_%/report.json: $(SYN_DIR)/%/synth.v tools/eqcheck_%.yaml
 # same RTL and job as the synthesised one. The layout stage writes the netlist with its database.
 # Filler and tap cells stay in the copy: they have no pins, and eqcheck drops them and counts them in its verdict.
 EQ_FINAL_DIR := $(SYN_DIR)/equiv_final
-EQ_LAYOUT_DIR := build/flow
+EQ_LAYOUT_DIR := build/flow$(GRADE_SUFFIX)
 $(EQ_FINAL_DIR)/%/report.json: $(EQ_LAYOUT_DIR)/%/6_final.odb $(SYN_DIR)/%/synth.v tools/eqcheck_%.yaml
 	@echo "eqcheck: $* final netlist against its RTL"
 	$(call eq_job,$*,$(EQ_FINAL_DIR)/$*,$(EQ_LAYOUT_DIR)/$*/6_final.v)
