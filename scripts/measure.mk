@@ -3,9 +3,11 @@
 # Each measure reads a level's final layout as the flow left it, prints its
 # figures and PASS or FAIL, and exits 1 on a failure or a missing input. The
 # measures never start the flow. The open timer and layout reader run them,
-# pinned to MEASURE_THREADS threads.
-MEASURE_BUILD := build/measure
-MEASURE_FLOW ?= build/flow
+# pinned to MEASURE_THREADS threads. With GRADE=1250 they read the grade's
+# layouts and sign-off reports, with the grade's constraints (GRADE_ENV) and
+# bars.
+MEASURE_BUILD := build/measure$(GRADE_SUFFIX)
+MEASURE_FLOW ?= build/flow$(GRADE_SUFFIX)
 MEASURE_THREADS ?= 2
 MEASURE_RUN ?= openroad -no_splash -exit -threads $(MEASURE_THREADS)
 PYTHON ?= python3
@@ -30,8 +32,8 @@ MEASURE_START_lpm_top := CHECK_MAX=70
 
 # Sign-off reports of the routed levels, read for the static IR drop: by
 # default those that make signoff writes. A report of an older layout fails.
-MEASURE_SIGNOFF_lpm_pipe ?= build/signoff/lpm_pipe/report.json
-MEASURE_SIGNOFF_lpm_top ?= build/signoff/lpm_top/report.json
+MEASURE_SIGNOFF_lpm_pipe ?= build/signoff/lpm_pipe$(GRADE_SUFFIX)/report.json
+MEASURE_SIGNOFF_lpm_top ?= build/signoff/lpm_top$(GRADE_SUFFIX)/report.json
 
 .PHONY: measure measure-pipe measure-top measure-demos
 
@@ -42,8 +44,9 @@ measure-top: measure-utilisation-lpm_top measure-clock-lpm_top measure-vt-lpm_to
 
 # run a measure and keep its log
 # $(call measure_run,LEVEL,NAME,ENVIRONMENT,COMMAND) shows the measure's own lines and exits with its status.
+# The grade's sessions get LPM_GRADE (GRADE_ENV).
 measure_run = @mkdir -p $(MEASURE_BUILD)/$(1); echo "measure: $(1) $(2)"; \
-	$(3) $(4) > $(MEASURE_BUILD)/$(1)/$(2).log 2>&1; status=$$?; \
+	$(GRADE_ENV) $(3) $(4) > $(MEASURE_BUILD)/$(1)/$(2).log 2>&1; status=$$?; \
 	grep -E '^[a-z_]+: ' $(MEASURE_BUILD)/$(1)/$(2).log; \
 	if [ $$status -ne 0 ] && ! grep -q ': FAIL' $(MEASURE_BUILD)/$(1)/$(2).log; then tail -5 $(MEASURE_BUILD)/$(1)/$(2).log; fi; exit $$status
 
@@ -76,8 +79,12 @@ measure-cells-lpm_top: measure-cells-lpm_pipe
 		MEASURE_OUT=$(MEASURE_BUILD)/lpm_top/cells.tsv MEASURE_PARTITION_CELLS=$(MEASURE_BUILD)/lpm_pipe/cells.tsv,$(MEASURE_RUN) scripts/measure_cells.tcl)
 
 # Static IR drop from the sign-off reports: the partition against its share,
-# and at the top both levels added.
-MEASURE_IR_lpm_pipe := MEASURE_PARTITION_REPORT=$(MEASURE_SIGNOFF_lpm_pipe) MEASURE_PARTITION_DEF=$(MEASURE_FLOW)/lpm_pipe/6_final.def
+# and at the top both levels added. The base grade's shares are the script's
+# own, 1.0 and 2.0 % of its 3 %, as its limits files give them. The grade's
+# shares are ir_drop_pct of its limits files (0.7 and 2.3 % at 1,250 MHz).
+limits_ir_pct = $(shell $(PYTHON) -c 'import sys, tomllib; print(tomllib.load(open(sys.argv[1], "rb"))["limits"]["ir_drop_pct"])' signoff/$(1)$(GRADE_SUFFIX).limits.toml)
+MEASURE_IR_SHARES = $(if $(GRADE),MEASURE_PARTITION_SHARE=$(or $(call limits_ir_pct,lpm_pipe),unknown) MEASURE_TOP_SHARE=$(or $(call limits_ir_pct,lpm_top),unknown))
+MEASURE_IR_lpm_pipe = $(MEASURE_IR_SHARES) MEASURE_PARTITION_REPORT=$(MEASURE_SIGNOFF_lpm_pipe) MEASURE_PARTITION_DEF=$(MEASURE_FLOW)/lpm_pipe/6_final.def
 measure-ir-lpm_pipe:
 	$(call measure_run,lpm_pipe,ir,$(MEASURE_IR_lpm_pipe),$(PYTHON) scripts/measure_ir.py)
 measure-ir-lpm_top:

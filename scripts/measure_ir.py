@@ -99,9 +99,18 @@ def pin_drops(folder, rail, supply_volts, pattern):
     return worst
 
 
-partition_share = float(setting("MEASURE_PARTITION_SHARE", "1.0"))
-top_share = float(setting("MEASURE_TOP_SHARE", "2.0"))
-limit = float(setting("MEASURE_IR_LIMIT", "3.0"))
+# bars in percent of the supply
+def percent_setting(name, default):
+    text = setting(name, default)
+    try:
+        return float(text)
+    except ValueError:
+        fail(f"{name} is '{text}', not a percentage")
+
+
+partition_share = percent_setting("MEASURE_PARTITION_SHARE", "1.0")
+top_share = percent_setting("MEASURE_TOP_SHARE", "2.0")
+limit = percent_setting("MEASURE_IR_LIMIT", "3.0")
 failures = 0
 
 # partition: its own drop from its M6 pins
