@@ -3,7 +3,12 @@
 # The including Makefile names the router's command in PNR (tools/tools.mk),
 # the command that runs a Tcl script and exits, and the open layout viewer
 # in VIEWER. Every stage is pinned to FLOW_THREADS threads.
-FLOW_BUILD := build/flow
+# The Makefile also gives the speed grade (GRADE, GRADE_SUFFIX, GRADE_ENV).
+# The own checks run this file alone in a second make, which gets GRADE only,
+# so the other two are made from it here when they are missing.
+GRADE_SUFFIX ?= $(if $(GRADE),_$(GRADE))
+GRADE_ENV ?= $(if $(GRADE),LPM_GRADE=$(GRADE))
+FLOW_BUILD := build/flow$(GRADE_SUFFIX)
 FLOW_THREADS ?= 8
 VIEWER ?= openroad -no_splash -exit
 # The final timing runs in openroad, whose OpenSTA has the inner commands
@@ -12,6 +17,12 @@ TIMER ?= openroad -no_init -no_splash -exit
 KIT_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
 FLOW_COMMON := flow/setup.tcl flow/pins.tcl flow/grid.tcl plan/bus_plan.tsv plan/outline.tsv $(PNR_SETTINGS)
 PIPE_VIEWS := $(addprefix $(FLOW_BUILD)/lpm_pipe/views/,lpm_pipe.lef lpm_pipe_ss.lib lpm_pipe_tt.lib lpm_pipe_ff.lib)
+# Level settings: the grade's file sources the base file and then sets what
+# the grade changes; flow/setup.tcl picks it by LPM_GRADE.
+FLOW_CFG_lpm_pipe := $(strip flow/lpm_pipe.cfg.tcl $(if $(GRADE),flow/lpm_pipe_$(GRADE).cfg.tcl))
+FLOW_CFG_lpm_top := $(strip flow/lpm_top.cfg.tcl $(if $(GRADE),flow/lpm_top_$(GRADE).cfg.tcl))
+# layout pictures of the grade: doc/img/LEVEL_STAGE.png or doc/img/LEVEL_1250_STAGE.png
+PICTURE_NAME = doc/img/$(1)$(GRADE_SUFFIX)_$(2).png
 
 .PHONY: floorplan-pipe scan-pipe place-pipe abstract-pipe picture-pipe
 .PHONY: cts-pipe route-pipe final-pipe gds-pipe views-pipe picture-route-pipe flow-pipe
@@ -29,25 +40,25 @@ floorplan-pipe: $(FLOW_BUILD)/lpm_pipe/1_floorplan.odb
 scan-pipe: $(FLOW_BUILD)/lpm_pipe/2_scan.odb
 place-pipe: $(FLOW_BUILD)/lpm_pipe/3_place.odb
 abstract-pipe: $(FLOW_BUILD)/lpm_pipe/lpm_pipe.lef
-picture-pipe: doc/img/lpm_pipe_place.png
+picture-pipe: $(call PICTURE_NAME,lpm_pipe,place)
 floorplan-top: $(FLOW_BUILD)/lpm_top/1_floorplan.odb
 scan-top: $(FLOW_BUILD)/lpm_top/2_scan.odb
 place-top: $(FLOW_BUILD)/lpm_top/3_place.odb
-picture-top: doc/img/lpm_top_place.png
+picture-top: $(call PICTURE_NAME,lpm_top,place)
 flow-place: place-pipe place-top picture-pipe picture-top
 cts-pipe: $(FLOW_BUILD)/lpm_pipe/4_cts.odb
 route-pipe: $(FLOW_BUILD)/lpm_pipe/5_route.odb
 final-pipe: $(FLOW_BUILD)/lpm_pipe/6_final.odb
 gds-pipe: $(FLOW_BUILD)/lpm_pipe/6_final.gds
 views-pipe: $(PIPE_VIEWS)
-picture-route-pipe: doc/img/lpm_pipe_route.png
+picture-route-pipe: $(call PICTURE_NAME,lpm_pipe,route)
 timing-pipe: $(FLOW_BUILD)/lpm_pipe/reports/timing.tsv
 flow-pipe: gds-pipe views-pipe picture-route-pipe timing-pipe
 cts-top: $(FLOW_BUILD)/lpm_top/4_cts.odb
 route-top: $(FLOW_BUILD)/lpm_top/5_route.odb
 final-top: $(FLOW_BUILD)/lpm_top/6_final.odb
 gds-top: $(FLOW_BUILD)/lpm_top/6_final.gds
-picture-route-top: doc/img/lpm_top_route.png
+picture-route-top: $(call PICTURE_NAME,lpm_top,route)
 timing-top: $(FLOW_BUILD)/lpm_top/reports/timing.tsv
 flow-top: gds-top picture-route-top timing-top
 
@@ -68,14 +79,14 @@ define flow_run
 	@$(if $(PNR),,echo "flow: PNR, the router's command, is not set"; exit 1)
 	@mkdir -p $(FLOW_BUILD)/$(1)
 	@echo "flow: $(1) $(or $(4),$(2))"
-	@cd $(FLOW_BUILD)/$(1) && FLOW_LEVEL=$(1) FLOW_REPO=$(CURDIR) FLOW_BUILD=$(abspath $(FLOW_BUILD)) FLOW_THREADS=$(FLOW_THREADS) FLOW_ROUTER_SETTINGS=$(abspath $(PNR_SETTINGS)) $(3) \
+	@cd $(FLOW_BUILD)/$(1) && $(GRADE_ENV) FLOW_LEVEL=$(1) FLOW_REPO=$(CURDIR) FLOW_BUILD=$(abspath $(FLOW_BUILD)) FLOW_THREADS=$(FLOW_THREADS) FLOW_ROUTER_SETTINGS=$(abspath $(PNR_SETTINGS)) $(3) \
 		$(PNR) $(CURDIR)/flow/$(2).tcl > $(or $(4),$(2)).log 2>&1 || { tail -30 $(or $(4),$(2)).log; exit 1; }
 	@grep -E '^[a-z0-9_]+: ' $(FLOW_BUILD)/$(1)/$(or $(4),$(2)).log | grep -v -E '^(read|wrote) ' || true
 endef
 
 # partition stages
-$(FLOW_BUILD)/lpm_pipe/1_floorplan.sha: build/syn/lpm_pipe/synth.v FORCE
-	$(call flow_stamp,flow/1_floorplan.tcl flow/lpm_pipe.cfg.tcl $(FLOW_COMMON) build/syn/lpm_pipe/synth.v constraints/lpm_pipe.sdc)
+$(FLOW_BUILD)/lpm_pipe/1_floorplan.sha: $(SYN_DIR)/lpm_pipe/synth.v FORCE
+	$(call flow_stamp,flow/1_floorplan.tcl $(FLOW_CFG_lpm_pipe) $(FLOW_COMMON) $(SYN_DIR)/lpm_pipe/synth.v constraints/lpm_pipe.sdc)
 $(FLOW_BUILD)/lpm_pipe/2_scan.sha: $(FLOW_BUILD)/lpm_pipe/1_floorplan.odb FORCE
 	$(call flow_stamp,flow/2_scan.tcl $(FLOW_BUILD)/lpm_pipe/1_floorplan.sha)
 $(FLOW_BUILD)/lpm_pipe/3_place.sha: $(FLOW_BUILD)/lpm_pipe/2_scan.odb FORCE
@@ -96,8 +107,8 @@ $(FLOW_BUILD)/lpm_pipe/views.sha: $(FLOW_BUILD)/lpm_pipe/6_final.odb FORCE
 # top stages
 # The top reads the routed partition's abstract and timing views, and its
 # chain lengths.
-$(FLOW_BUILD)/lpm_top/1_floorplan.sha: build/syn/lpm_top/synth.v $(PIPE_VIEWS) FORCE
-	$(call flow_stamp,flow/1_floorplan.tcl flow/lpm_top.cfg.tcl $(FLOW_COMMON) build/syn/lpm_top/synth.v constraints/lpm_top.sdc $(PIPE_VIEWS))
+$(FLOW_BUILD)/lpm_top/1_floorplan.sha: $(SYN_DIR)/lpm_top/synth.v $(PIPE_VIEWS) FORCE
+	$(call flow_stamp,flow/1_floorplan.tcl $(FLOW_CFG_lpm_top) $(FLOW_COMMON) $(SYN_DIR)/lpm_top/synth.v constraints/lpm_top.sdc $(PIPE_VIEWS))
 $(FLOW_BUILD)/lpm_top/2_scan.sha: $(FLOW_BUILD)/lpm_top/1_floorplan.odb FORCE
 	$(call flow_stamp,flow/2_scan.tcl $(FLOW_BUILD)/lpm_top/1_floorplan.sha)
 $(FLOW_BUILD)/lpm_top/3_place.sha: $(FLOW_BUILD)/lpm_top/2_scan.odb FORCE
@@ -134,7 +145,7 @@ $(FLOW_BUILD)/%/extract.sha: $(FLOW_BUILD)/%/6_final.odb FORCE
 	$(call flow_stamp,flow/extract.tcl $(FLOW_BUILD)/$*/6_final.sha)
 $(FLOW_BUILD)/%/6_final.spef: $(FLOW_BUILD)/%/extract.sha $(FLOW_BUILD)/%/6_final.def
 	@echo "flow: $* extract"
-	@cd $(FLOW_BUILD)/$* && FLOW_LEVEL=$* FLOW_REPO=$(CURDIR) FLOW_BUILD=$(abspath $(FLOW_BUILD)) FLOW_THREADS=$(FLOW_THREADS) \
+	@cd $(FLOW_BUILD)/$* && $(GRADE_ENV) FLOW_LEVEL=$* FLOW_REPO=$(CURDIR) FLOW_BUILD=$(abspath $(FLOW_BUILD)) FLOW_THREADS=$(FLOW_THREADS) \
 	  $(TIMER) $(CURDIR)/flow/extract.tcl > extract.log 2>&1 || { tail -30 extract.log; exit 1; }
 	@grep -E '^extract: ' $(FLOW_BUILD)/$*/extract.log
 $(FLOW_BUILD)/lpm_pipe/lpm_pipe.lef: $(FLOW_BUILD)/lpm_pipe/abstract.sha
@@ -176,7 +187,7 @@ $(FLOW_BUILD)/%/timing.sha: $(FLOW_BUILD)/%/6_final.odb $(FLOW_SEQ_DIR)/libs.sha
 $(FLOW_BUILD)/%/reports/timing.tsv: $(FLOW_BUILD)/%/timing.sha $(FLOW_SEQ_DIR)/libs.done $(FLOW_BUILD)/%/6_final.def $(FLOW_BUILD)/%/6_final.spef
 	@echo "flow: $* timing"
 	@cd $(FLOW_BUILD)/$* && for run in $(FLOW_TIMING_RUNS); do \
-	  FLOW_MODE=$${run%_*} FLOW_CORNER=$${run#*_} FLOW_LEVEL=$* FLOW_REPO=$(CURDIR) FLOW_BUILD=$(abspath $(FLOW_BUILD)) FLOW_THREADS=$(FLOW_THREADS) \
+	  $(GRADE_ENV) FLOW_MODE=$${run%_*} FLOW_CORNER=$${run#*_} FLOW_LEVEL=$* FLOW_REPO=$(CURDIR) FLOW_BUILD=$(abspath $(FLOW_BUILD)) FLOW_THREADS=$(FLOW_THREADS) \
 	    FLOW_SEQ_DIR=$(abspath $(FLOW_SEQ_DIR)) $(TIMER) $(CURDIR)/flow/timing.tcl > timing_$$run.log 2>&1 \
 	    || { tail -30 timing_$$run.log; exit 1; }; \
 	  grep -E '^timing: ' timing_$$run.log; \
@@ -194,13 +205,13 @@ $(FLOW_BUILD)/lpm_pipe/views/lpm_pipe_%.lib: $(FLOW_BUILD)/lpm_pipe/views.sha
 # The viewer reads the DEF with the kit's views and the level's macros.
 PICTURE_LEFS_lpm_pipe := $(KIT_LEF_DIR)/fakeram7_64x256.lef $(KIT_LEF_DIR)/fakeram_256x128.lef
 PICTURE_LEFS_lpm_top := $(KIT_LEF_DIR)/fakeram7_2048x39.lef $(abspath $(FLOW_BUILD))/lpm_pipe/views/lpm_pipe.lef
-doc/img/%_place.png: $(FLOW_BUILD)/%/3_place.odb
+doc/img/%$(GRADE_SUFFIX)_place.png: $(FLOW_BUILD)/%/3_place.odb
 	@mkdir -p doc/img
 	@QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_LEFS_$*)" PICTURE_DEF=$(FLOW_BUILD)/$*/3_place.def \
 		PICTURE_FILE=$(CURDIR)/$@ PICTURE_WIDTH=2400 $(VIEWER) flow/picture.tcl > $(FLOW_BUILD)/$*/picture.log 2>&1 \
 		|| { tail -20 $(FLOW_BUILD)/$*/picture.log; exit 1; }
 	@echo "flow: wrote $@"
-doc/img/%_route.png: $(FLOW_BUILD)/%/6_final.odb
+doc/img/%$(GRADE_SUFFIX)_route.png: $(FLOW_BUILD)/%/6_final.odb
 	@mkdir -p doc/img
 	@QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_LEFS_$*)" PICTURE_DEF=$(FLOW_BUILD)/$*/6_final.def \
 		PICTURE_FILE=$(CURDIR)/$@ PICTURE_WIDTH=2400 $(VIEWER) flow/picture.tcl > $(FLOW_BUILD)/$*/picture_route.log 2>&1 \
@@ -218,6 +229,8 @@ CHECK_TOP_LAYER_lpm_pipe := M6
 CHECK_TOP_LAYER_lpm_top := M7
 CHECK_UTILISATION_lpm_pipe := CHECK_DEF=$(FLOW_BUILD)/lpm_pipe/2_scan.def CHECK_TARGET=56 CHECK_TOLERANCE=0.5
 CHECK_UTILISATION_lpm_top := CHECK_DEF=$(FLOW_BUILD)/lpm_top/3_place.def CHECK_MAX=70
+# the level's settings files, quoted when the grade adds its own
+check_config = $(if $(word 2,$(FLOW_CFG_$(1))),"$(FLOW_CFG_$(1))",$(FLOW_CFG_$(1)))
 .PHONY: check-flow check-flow-pipe check-flow-top check-flow-demos check-routed check-bumps
 
 check-flow: check-flow-pipe check-flow-top
@@ -252,13 +265,13 @@ check-bus-routes:
 # The tables come from the bus route check in BUS_CHECK_DIR and the hop
 # reports of flat timing in BUS_TIMING_DIR. BUS_LAYOUT_COMMIT names the commit
 # whose layouts both were run on, and has no default.
-BUS_TIMING_DIR ?= build/flat
+BUS_TIMING_DIR ?= build/flat$(GRADE_SUFFIX)
 # The floorplan chapter's table of layout results per stage, from the stage
 # summaries in build/flow; STAGE_LAYOUT_COMMIT names the commit that built them.
 .PHONY: doc-stage-table
 doc-stage-table:
 	@test -n "$(STAGE_LAYOUT_COMMIT)" || { echo "stage_table: FAIL set STAGE_LAYOUT_COMMIT to the commit of the layouts"; exit 1; }
-	@python3 scripts/stage_table_doc.py $(FLOW_BUILD) $(STAGE_LAYOUT_COMMIT) doc/stage_table.rst
+	@python3 scripts/stage_table_doc.py $(FLOW_BUILD) $(STAGE_LAYOUT_COMMIT) doc/stage_table$(GRADE_SUFFIX).rst
 
 .PHONY: doc-bus-plan
 doc-bus-plan:
@@ -266,7 +279,7 @@ doc-bus-plan:
 	@python3 scripts/bus_plan_doc.py --routes $(BUS_CHECK_DIR)/bus_routes_lpm_top.tsv \
 	  --partition $(BUS_CHECK_DIR)/bus_routes_lpm_pipe.tsv --log $(BUS_CHECK_DIR)/bus_routes_lpm_top.log \
 	  --plan $(BUS_ROUTES) --timing $(BUS_TIMING_DIR) \
-	  --commit $(BUS_LAYOUT_COMMIT) --out doc/bus_plan_tables.rst
+	  --commit $(BUS_LAYOUT_COMMIT) --out doc/bus_plan_tables$(GRADE_SUFFIX).rst
 
 # The bus route check on a plan that holds the requests to M5 and M6 and
 # puts station 1 in the region of station 2: the target passes only when the
@@ -282,7 +295,7 @@ check-routed-demos:
 
 # The top's sign-off reads its bumps' supply points from a file made from
 # the routed DEF; the committed file must equal a fresh one.
-BUMPS_FILE ?= signoff/lpm_top.bumps.toml
+BUMPS_FILE ?= signoff/lpm_top$(GRADE_SUFFIX).bumps.toml
 check-bumps:
 	@mkdir -p $(FLOW_BUILD)/checks
 	@python3 scripts/bump_points.py $(FLOW_BUILD)/lpm_top/6_final.def $(FLOW_BUILD)/checks/lpm_top.bumps.toml
@@ -291,7 +304,7 @@ check-bumps:
 	@echo "bumps: PASS $(BUMPS_FILE) matches the routed top"
 check-routed-%:
 	$(call check_run,CHECK_DEF=$(FLOW_BUILD)/$*/6_final.def CHECK_LEFS="$(CHECK_LEFS_$*)" CHECK_PLAN=plan/bus_plan.tsv CHECK_LEVEL=$*,check_bus_plan)
-	$(call check_run,CHECK_DEF=$(FLOW_BUILD)/$*/6_final.def CHECK_LEFS="$(CHECK_LEFS_$*)" CHECK_TOP_LAYER=$(CHECK_TOP_LAYER_$*) CHECK_HALO=2.0 CHECK_CONFIG=flow/$*.cfg.tcl CHECK_OUTLINE=plan/outline.tsv CHECK_LEVEL=$*,check_floorplan)
+	$(call check_run,CHECK_DEF=$(FLOW_BUILD)/$*/6_final.def CHECK_LEFS="$(CHECK_LEFS_$*)" CHECK_TOP_LAYER=$(CHECK_TOP_LAYER_$*) CHECK_HALO=2.0 CHECK_CONFIG=$(call check_config,$*) CHECK_OUTLINE=plan/outline.tsv CHECK_LEVEL=$*,check_floorplan)
 
 # run a check and keep its status
 # $(call check_run,ENVIRONMENT,SCRIPT) shows the check's own lines and exits with its status;
@@ -307,7 +320,7 @@ check-level-%:
 	$(call check_run,$(CHECK_UTILISATION_$*) CHECK_LEFS="$(CHECK_LEFS_$*)",check_utilisation)
 	$(call check_run,CHECK_DEF=$(FLOW_BUILD)/$*/3_place.def CHECK_LEFS="$(CHECK_LEFS_$*)",check_vt)
 	$(call check_run,CHECK_DEF=$(FLOW_BUILD)/$*/3_place.def CHECK_LEFS="$(CHECK_LEFS_$*)" CHECK_PLAN=plan/bus_plan.tsv CHECK_LEVEL=$*,check_bus_plan)
-	$(call check_run,CHECK_DEF=$(FLOW_BUILD)/$*/3_place.def CHECK_LEFS="$(CHECK_LEFS_$*)" CHECK_TOP_LAYER=$(CHECK_TOP_LAYER_$*) CHECK_HALO=2.0 CHECK_CONFIG=flow/$*.cfg.tcl CHECK_OUTLINE=plan/outline.tsv CHECK_LEVEL=$*,check_floorplan)
+	$(call check_run,CHECK_DEF=$(FLOW_BUILD)/$*/3_place.def CHECK_LEFS="$(CHECK_LEFS_$*)" CHECK_TOP_LAYER=$(CHECK_TOP_LAYER_$*) CHECK_HALO=2.0 CHECK_CONFIG=$(call check_config,$*) CHECK_OUTLINE=plan/outline.tsv CHECK_LEVEL=$*,check_floorplan)
 
 # Each check once on a bad input from tests/cases: the target passes only
 # when every one of them fails. The bus plan case needs the placed top.

@@ -5,8 +5,8 @@
 ifndef FLAT_BUILD
 $(error flow/handoff.mk: include it after flow/flow.mk and scripts/flat.mk)
 endif
-HANDOFF_BUILD := build/handoff
-HANDOFF_WORK := build/handoff_work
+HANDOFF_BUILD := build/handoff$(GRADE_SUFFIX)
+HANDOFF_WORK := build/handoff_work$(GRADE_SUFFIX)
 HANDOFF_LEVELS := lpm_pipe lpm_top
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift
@@ -146,7 +146,7 @@ define handoff_check
 	    'read_verilog $(1)/$(2).v' 'link_design $(2)' \
 	    'if {[catch {read_sdc $(1)/$(2)_'$$mode'.sdc} message]} { puts "sdc: error $$message"; exit 1 }' \
 	    'puts "sdc: [llength [all_clocks]] clocks"' \
-	    | $(STA) /dev/stdin > $(3)/sdc_$$mode.log 2>&1 \
+	    | $(GRADE_ENV) $(STA) /dev/stdin > $(3)/sdc_$$mode.log 2>&1 \
 	    || { echo "handoff: FAIL the timer did not read $(2)_$$mode.sdc"; grep -m 3 'sdc: error' $(3)/sdc_$$mode.log; exit 1; }; \
 	  grep -q '^sdc: [1-9][0-9]* clocks$$' $(3)/sdc_$$mode.log \
 	    || { echo "handoff: FAIL $(2)_$$mode.sdc defines no clock"; exit 1; }; \

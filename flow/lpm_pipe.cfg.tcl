@@ -2,7 +2,7 @@
 
 # design inputs
 set design lpm_pipe
-set netlist [expr {[info exists ::env(FLOW_NETLIST)] ? $::env(FLOW_NETLIST) : "$build_root/../syn/lpm_pipe/synth.v"}]
+set netlist [expr {[info exists ::env(FLOW_NETLIST)] ? $::env(FLOW_NETLIST) : "$build_root/../syn$grade_suffix/lpm_pipe/synth.v"}]
 set sdc_file [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "$repo_dir/constraints/lpm_pipe.sdc"}]
 set macro_lefs [list $platform_dir/lef/fakeram7_64x256.lef $platform_dir/lef/fakeram_256x128.lef]
 set macro_libs [list $platform_dir/lib/NLDM/fakeram7_64x256.lib $platform_dir/lib/NLDM/fakeram_256x128.lib]

@@ -2,7 +2,7 @@
 
 # design inputs
 set design lpm_top
-set netlist [expr {[info exists ::env(FLOW_NETLIST)] ? $::env(FLOW_NETLIST) : "$build_root/../syn/lpm_top/synth.v"}]
+set netlist [expr {[info exists ::env(FLOW_NETLIST)] ? $::env(FLOW_NETLIST) : "$build_root/../syn$grade_suffix/lpm_top/synth.v"}]
 set sdc_file [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "$repo_dir/constraints/lpm_top.sdc"}]
 set partition_dir $build_root/lpm_pipe
 

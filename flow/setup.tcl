@@ -37,8 +37,18 @@ set tap_distance 25
 # bus plan
 set bus_plan $repo_dir/plan/bus_plan.tsv
 
+# Speed grade: LPM_GRADE unset or empty for the base grade, 1250 for the
+# 1,250 MHz grade. The constraints read the same variable, and set their own
+# grade, so the flow's name differs.
+set speed_grade [expr {[info exists ::env(LPM_GRADE)] ? $::env(LPM_GRADE) : ""}]
+set grade_suffix [expr {$speed_grade eq "" ? "" : "_$speed_grade"}]
+
 # level settings
-source $repo_dir/flow/$level.cfg.tcl
+# The grade's file, flow/LEVEL_1250.cfg.tcl, sources the base file first.
+source $repo_dir/flow/$level$grade_suffix.cfg.tcl
+if {$speed_grade ne ""} {
+  puts "flow: $level, grade $speed_grade"
+}
 
 # read libraries
 proc read_slow_libs {} {

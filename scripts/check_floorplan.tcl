@@ -140,10 +140,18 @@ foreach bterm [$block getBTerms] {
 }
 
 # settings: the flow's signal layers end at the same top layer
-set channel [open $::env(CHECK_CONFIG) r]
-set config [read $channel]
-close $channel
-if {![regexp {set signal_layers M\d+-(M\d+)} $config -> configured] || $configured ne $::env(CHECK_TOP_LAYER)} {
+# CHECK_CONFIG lists the settings files in the order the flow sources them
+# (a grade's file after the base file), so the last setting found holds.
+set config ""
+foreach config_file $::env(CHECK_CONFIG) {
+  set channel [open $config_file r]
+  append config [read $channel] "\n"
+  close $channel
+}
+foreach {match layer} [regexp -all -inline {set signal_layers M\d+-(M\d+)} $config] {
+  set configured $layer
+}
+if {![info exists configured] || $configured ne $::env(CHECK_TOP_LAYER)} {
   failure "flow settings route signals up to [expr {[info exists configured] ? $configured : {an unknown layer}}], want $::env(CHECK_TOP_LAYER)"
 }
 

@@ -1,13 +1,18 @@
 # Testbench targets
 
-# tools: VERILATOR and the four-state simulator's call fourstate_run come from the tools include
+# tools: VERILATOR, the four-state simulator's call fourstate_run and design_list come from the tools include
+# The 1,250 MHz grade (GRADE=1250) runs the benches at its own clock, in a folder of its own, with the
+# defines of its design files.
 BENCH_JOBS ?= 3
-BENCH_PERIOD_NS ?= 0.8888
+BENCH_PERIOD_NS ?= $(if $(GRADE),0.8,0.8888)
 BENCH_SEED ?= 1
 
-BENCH_BUILD := build/tb
+BENCH_BUILD := build/tb$(GRADE_SUFFIX)
 BENCH_SOURCES := $(wildcard rtl/*.v rtl/*.vh sim/macros/*.v sim/cells/*.v) tb/lpm_tb_ecc.svh
 BENCH_SEARCH := -Irtl -Itb -y rtl -y sim/macros -y sim/cells +libext+.v
+# $(call bench_defines,LEVEL) is a space and +define+NAME for each define of the grade's design file of LEVEL,
+# and empty where there is none.
+bench_defines = $(foreach name,$(call design_list,$(1),defines), +define+$(name))
 
 # runs of each bench
 PIPE_RUNS := workload basic errors ordering reset beats
@@ -17,11 +22,11 @@ TOP_RUNS := workload vectors_basic vectors_errors vectors_update tags update err
 .PHONY: bench-pipe bench-top bench-fourstate
 
 # build one bench; warnings do not stop the build, as in sign-off
-$(BENCH_BUILD)/%/bench: tb/%_tb.sv $(BENCH_SOURCES)
+$(BENCH_BUILD)/%/bench: tb/%_tb.sv $(BENCH_SOURCES) $(if $(GRADE),designs/%_$(GRADE).json)
 	@echo "bench: building $*"
 	@mkdir -p $(BENCH_BUILD)/$*
 	$(VERILATOR) --binary --timing -j $(BENCH_JOBS) -Wno-fatal -Wno-lint -Wno-style \
-	  $(BENCH_SEARCH) --top-module $*_tb --Mdir $(BENCH_BUILD)/$*/obj -o ../bench \
+	  $(BENCH_SEARCH)$(call bench_defines,$*) --top-module $*_tb --Mdir $(BENCH_BUILD)/$*/obj -o ../bench \
 	  tb/$*_tb.sv > $(BENCH_BUILD)/$*/build.log 2>&1 || (tail -30 $(BENCH_BUILD)/$*/build.log; exit 1)
 
 # the two builds never overlap, so make -j stays within the thread budget
@@ -61,7 +66,7 @@ bench-top: $(foreach run,$(TOP_RUNS),$(BENCH_BUILD)/lpm_top/$(run).log)
 
 $(BENCH_BUILD)/fourstate/%.f: FORCE
 	@mkdir -p $(BENCH_BUILD)/fourstate
-	@printf '%s\n' -Irtl -Itb -y rtl -y sim/macros -y sim/cells +libext+.v tb/$*_tb.sv > $@
+	@printf '%s\n' -Irtl -Itb$(call bench_defines,$*) -y rtl -y sim/macros -y sim/cells +libext+.v tb/$*_tb.sv > $@
 
 $(BENCH_BUILD)/fourstate/lpm_pipe.%.log: $(BENCH_BUILD)/fourstate/lpm_pipe.f
 	@$(call fourstate_run,$<,lpm_pipe_tb,$(BENCH_SEED)) \

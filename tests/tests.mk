@@ -1,9 +1,9 @@
 # Scan shift and reset checks
 
-# The including Makefile gives VERILATOR, YOSYS, PYTHON, KIT_LIB_DIR, SYN_DIR
-# and the four-state simulator's call fourstate_run (tools/tools.mk), and
-# FLOW_BUILD (flow/flow.mk).
-TESTS_BUILD := build/tests
+# The including Makefile gives VERILATOR, YOSYS, PYTHON, KIT_LIB_DIR, SYN_DIR,
+# the four-state simulator's call fourstate_run and design_list
+# (tools/tools.mk), FLOW_BUILD (flow/flow.mk) and the grade's GRADE_SUFFIX.
+TESTS_BUILD := build/tests$(GRADE_SUFFIX)
 TESTS_JOBS ?= 3
 TESTS_SEED ?= 1
 
@@ -56,12 +56,12 @@ define scan_check
 endef
 
 check-scan-pipe: $(TESTS_BUILD)/cells/asap7_cells.v
-	@$(call scan_check,lpm_pipe,lpm_pipe,$(FLOW_BUILD)/lpm_pipe/6_final.v,$(FLOW_BUILD)/lpm_pipe/scan_chains.tsv,designs/lpm_pipe.json,)
+	@$(call scan_check,lpm_pipe,lpm_pipe,$(FLOW_BUILD)/lpm_pipe/6_final.v,$(FLOW_BUILD)/lpm_pipe/scan_chains.tsv,$(call design_file,lpm_pipe),)
 
 # The partitions run as their own netlist, so each top chain passes through
 # the partition's routed chain.
 check-scan-top: $(TESTS_BUILD)/cells/asap7_cells.v
-	@$(call scan_check,lpm_top,lpm_top,$(FLOW_BUILD)/lpm_top/6_final.v,$(FLOW_BUILD)/lpm_top/scan_chains.tsv,designs/lpm_top.json,lpm_pipe:$(FLOW_BUILD)/lpm_pipe/6_final.v)
+	@$(call scan_check,lpm_top,lpm_top,$(FLOW_BUILD)/lpm_top/6_final.v,$(FLOW_BUILD)/lpm_top/scan_chains.tsv,$(call design_file,lpm_top),lpm_pipe:$(FLOW_BUILD)/lpm_pipe/6_final.v)
 
 # A netlist with one scan enable tied low: the target passes only when the
 # shift bench runs and finds that chain broken.
@@ -75,9 +75,9 @@ check-scan-demo: $(TESTS_BUILD)/cells/asap7_cells.v
 	else echo "demo: FAIL the scan check did not find the open scan enable"; exit 1; fi
 
 # four-state reset check on one design
-# $(call reset_check,NAME,BENCH,FILES,SEARCH) runs the bench from an unknown
-# start, with FILES ahead of the folders in SEARCH. The simulator's cache
-# goes under build/tests.
+# $(call reset_check,NAME,BENCH,FILES,SEARCH,DEFINES) runs the bench from an
+# unknown start, with FILES ahead of the folders in SEARCH and each of
+# DEFINES set. The simulator's cache goes under build/tests.
 define reset_check
 	start=$$(date +%s); \
 	folder=$(TESTS_BUILD)/fourstate; \
@@ -85,7 +85,7 @@ define reset_check
 	for file in $(3); do \
 	  test -f $$file || { echo "reset: FAIL cannot run, $$file is missing"; echo "RESET FAIL: $(1)"; exit 1; }; \
 	done; \
-	printf '%s\n' -Irtl $(addprefix -y ,$(4)) +libext+.v $(3) tests/fourstate/$(2).sv > $$folder/$(1).f; \
+	printf '%s\n' -Irtl $(addprefix +define+,$(5)) $(addprefix -y ,$(4)) +libext+.v $(3) tests/fourstate/$(2).sv > $$folder/$(1).f; \
 	echo "reset: $(1) in the four-state simulator"; \
 	$(call fourstate_run,$$folder/$(1).f,$(2),$(TESTS_SEED)) > $$folder/$(1).log 2>&1; status=$$?; \
 	grep -E '^(reset|RESET)' $$folder/$(1).log; \
@@ -95,11 +95,12 @@ endef
 
 check-reset-pipe check-reset-top check-reset-synth-pipe check-reset-synth-top check-reset-demo: BENCH_BUILD = $(TESTS_BUILD)
 
+# The RTL runs with the defines of the grade's design file.
 check-reset-pipe:
-	@$(call reset_check,lpm_pipe,reset_pipe_bench,,rtl sim/macros sim/cells)
+	@$(call reset_check,lpm_pipe,reset_pipe_bench,,rtl sim/macros sim/cells,$(call design_list,lpm_pipe,defines))
 
 check-reset-top:
-	@$(call reset_check,lpm_top,reset_top_bench,,rtl sim/macros sim/cells)
+	@$(call reset_check,lpm_top,reset_top_bench,,rtl sim/macros sim/cells,$(call design_list,lpm_top,defines))
 
 # The synthesised netlists, with the same cell models as the scan check.
 # Synthesis is not rerun here: a missing netlist fails the check.
