@@ -124,6 +124,9 @@ You need these installed tools: `signoff` (the sign-off command), the synthesis,
 | `make signoff` | Both levels rebuilt to GDS, sign-off of the partition, then the top, each with `--record`, the own checks beside the top, then the measures |
 | `make signoff SIGNOFF_RUN_FLAGS=--release` | The same with the release bars, against the committed record in `runs/signoff.csv` |
 
+`GRADE=1250` on any of these commands builds the 1,250 MHz grade (clk 800 ps) from the same tree, from `designs/LEVEL_1250.json`, `flow/LEVEL_1250.cfg.tcl` and `signoff/LEVEL_1250.toml`, into `build/syn_1250`, `build/flow_1250`, `build/flat_1250` and the like; without it the base grade builds as released.
+`make signoff-ci-1250` runs sign-off's source checks, benches, coverage and mutants of the grade's two levels, which CI leaves out.
+
 Make `build/` a link to a folder outside the checkout before you start, for example `ln -s /var/cache/panpipe/build build`.
 A stage is redone only when the content of one of its inputs changes.
 
