@@ -30,24 +30,28 @@ HANDOFF_FLOW := flow-pipe flow-top
 endif
 
 # views of the top and the SDC of each mode
-# flow/views.tcl makes them from each level's routed layout, one corner or
-# mode a session, as it makes the partition's views for the top.
+# flow/views_lef.tcl and flow/views.tcl make them from each level's routed
+# layout, one corner or mode a session, as they make the partition's views
+# for the top. The top's sessions read the partition's views.
 PIPE_SDCS := $(foreach mode,$(HANDOFF_MODES),$(FLOW_BUILD)/lpm_pipe/views/lpm_pipe_$(mode).sdc)
 TOP_VIEWS := $(FLOW_BUILD)/lpm_top/views/lpm_top.lef \
 	$(foreach corner,$(HANDOFF_CORNERS),$(FLOW_BUILD)/lpm_top/views/lpm_top_$(corner).lib) \
 	$(foreach mode,$(HANDOFF_MODES),$(FLOW_BUILD)/lpm_top/views/lpm_top_$(mode).sdc)
 views-top: $(TOP_VIEWS)
 
-$(FLOW_BUILD)/lpm_top/views.sha: $(FLOW_BUILD)/lpm_top/6_final.odb FORCE
-	$(call flow_stamp,flow/views.tcl $(FLOW_BUILD)/lpm_top/6_final.sha)
-$(FLOW_BUILD)/lpm_top/views/lpm_top.lef: $(FLOW_BUILD)/lpm_top/views/lpm_top_ss.lib
-	@test -f $@
-$(FLOW_BUILD)/lpm_top/views/lpm_top_%.lib: $(FLOW_BUILD)/lpm_top/views.sha
-	$(call flow_run,lpm_top,views,FLOW_CORNER=$*,views_$*)
-$(FLOW_BUILD)/lpm_top/views/lpm_top_%.sdc: $(FLOW_BUILD)/lpm_top/views.sha
-	$(call flow_run,lpm_top,views,FLOW_MODE=$*,views_$*)
-$(FLOW_BUILD)/lpm_pipe/views/lpm_pipe_%.sdc: $(FLOW_BUILD)/lpm_pipe/views.sha
-	$(call flow_run,lpm_pipe,views,FLOW_MODE=$*,views_$*)
+VIEWS_INPUTS_lpm_top := $(FLOW_BUILD)/lpm_top/views.sha $(FLOW_SEQ_DIR)/libs.done $(FLOW_BUILD)/lpm_top/6_final.def $(FLOW_BUILD)/lpm_top/6_final.spef
+$(FLOW_BUILD)/lpm_top/views_lef.sha: $(FLOW_BUILD)/lpm_top/6_final.odb FORCE
+	$(call flow_stamp,flow/views_lef.tcl $(FLOW_BUILD)/lpm_top/6_final.sha)
+$(FLOW_BUILD)/lpm_top/views/lpm_top.lef: $(FLOW_BUILD)/lpm_top/views_lef.sha
+	$(call flow_run,lpm_top,views_lef)
+$(FLOW_BUILD)/lpm_top/views.sha: $(FLOW_BUILD)/lpm_top/6_final.odb $(FLOW_SEQ_DIR)/libs.sha $(PIPE_VIEWS) FORCE
+	$(call flow_stamp,flow/views.tcl flow/corners.tcl constraints/lpm_top.sdc $(FLOW_SEQ_DIR)/libs.sha $(FLOW_BUILD)/lpm_top/6_final.sha $(PIPE_VIEWS))
+$(FLOW_BUILD)/lpm_top/views/lpm_top_%.lib: $(VIEWS_INPUTS_lpm_top)
+	$(call views_run,lpm_top,FLOW_CORNER=$*,views_$*)
+$(FLOW_BUILD)/lpm_top/views/lpm_top_%.sdc: $(VIEWS_INPUTS_lpm_top)
+	$(call views_run,lpm_top,FLOW_MODE=$*,views_$*)
+$(FLOW_BUILD)/lpm_pipe/views/lpm_pipe_%.sdc: $(VIEWS_INPUTS_lpm_pipe)
+	$(call views_run,lpm_pipe,FLOW_MODE=$*,views_$*)
 
 # flat timing summary
 # flat-timing fails when a figure misses, and still writes its summary; the

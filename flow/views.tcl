@@ -1,27 +1,63 @@
-# Abstract and timing views
+# Timing views and hand-off constraints
 
+# Every timing view and hand-off SDC is written in openroad (TIMER in the
+# make file) from the inputs of the final timing (flow/timing.tcl): the
+# final DEF with the kit's and the level's LEFs, the run-time copies of the
+# sequential libraries (flow/icg_libs.py) and the parasitics of
+# flow/extract.tcl, which equal sign-off's extraction. The router's
+# sessions wrote them from its own extraction (about 5 % more net
+# capacitance), and its reduced mean-arrival helper picked other port
+# budget reference registers than sign-off.
 source $::env(FLOW_REPO)/flow/setup.tcl
 source $repo_dir/flow/corners.tcl
 set views_dir $build_dir/views
 file mkdir $views_dir
+set ::clock_tree_built 1
+
+# Take the sequential libraries from the run-time copies, as the final
+# timing does: the kit's clock gates condition CLK to GCLK on ENA or SE,
+# and case analysis on scan_en would leave the gated registers unclocked.
+rename corner_libs kit_corner_libs
+proc corner_libs {corner} {
+  lmap lib [kit_corner_libs $corner] {
+    if {[string match *_SEQ_* [file tail $lib]]} {
+      set lib $::env(FLOW_SEQ_DIR)/[file tail $lib]
+      if {![file exists $lib]} {
+        error "views: $lib is missing: make writes it with flow/icg_libs.py"
+      }
+    }
+    set lib
+  }
+}
+
+# read the final layout at one corner
+# The parasitics come before the constraints, since the constraints pick
+# the reference register from the clock arrivals as they are read.
+proc read_final_layout {corner} {
+  read_corner_libs [list $corner]
+  read_lef $::tech_lef
+  foreach lef [concat $::cell_lefs $::macro_lefs] {
+    read_lef $lef
+  }
+  read_def $::build_dir/6_final.def
+  read_spef $::build_dir/6_final.spef
+}
 
 # Constraints of one mode, for hand-off: with FLOW_MODE set, the session
-# writes the SDC as the timer reads it on the extracted layout at SS, with
-# its driving cells. Each port delay then names the register nearest the
-# mean clock arrival as its reference pin, so the written file needs no
-# helper script.
+# writes the SDC as the timer reads it at SS, with its driving cells and
+# the mode's case analysis. Each port delay then names the register
+# nearest the mean clock arrival as its reference pin, as sign-off picks
+# it at SS, so the written file needs no helper script.
 if {[info exists ::env(FLOW_MODE)]} {
   set mode $::env(FLOW_MODE)
   set ::env(LPM_MODE) $mode
   unset -nocomplain ::env(LPM_VIEWS)
-  set ::clock_tree_built 1
-  read_corner_libs ss
-  read_db $build_dir/6_final.odb
-  router_settings
-  source $platform_dir/setRC.tcl
-  set_wire_rc -clock -layer $clock_rc_layer
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+  read_final_layout ss
   read_sdc $sdc_file
+  set_propagated_clock [all_clocks]
+  foreach name [lsort [array names ::clock_arrival::chosen]] {
+    puts "views: $mode ss port budget reference [lindex [split $name ,] 1]"
+  }
   write_sdc -no_timestamp $views_dir/${design}_$mode.sdc
   puts [format "views: %s worst setup %.1f ps, worst hold %.1f ps at ss" $mode [worst_slack -max] [worst_slack -min]]
   puts "views: wrote $views_dir/${design}_$mode.sdc"
@@ -29,19 +65,67 @@ if {[info exists ::env(FLOW_MODE)]} {
 }
 
 # One corner a session: with several loaded, every view would take the slow
-# corner's clock-to-output. The constraints are read with LPM_VIEWS set, so
-# that no driving cell adds its delay to the arcs.
+# corner's clock-to-output. The constraints are read in the functional mode
+# with LPM_VIEWS set, so that no driving cell adds its delay to the arcs,
+# and with scan_en free (read_constraints), so that the arcs cover the
+# shift paths too.
 set corner $::env(FLOW_CORNER)
+set ::env(LPM_MODE) func
 set ::env(LPM_VIEWS) 1
-read_stage 6_final [list $corner]
+read_final_layout $corner
+read_constraints
+set setup [worst_slack -max]
+set hold [worst_slack -min]
+puts [format "views: %s worst setup %.1f ps, worst hold %.1f ps" $corner $setup $hold]
 
-# extract
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
-reread_constraints
-puts [format "views: %s worst setup %.1f ps, worst hold %.1f ps" $corner [worst_slack -max] [worst_slack -min]]
+# Take the loads off the outputs: the timer counts a port's load into its
+# clock-to-output arcs as well as the table's load (42 ps at SS on the
+# partition's 6 fF). A load set after the parasitics is timed wrongly
+# until they are read again.
+set_load 0 [all_outputs]
+read_spef $build_dir/6_final.spef
 
-# timing view
+# Write the timing view. The timer writes every arc without the SDC's
+# derates (a 0.80 and 1.20 derate left the view unchanged), so its setup
+# and hold arcs leave out the partition's own 5 % OCV, which the level
+# above does not add to a check arc.
 write_timing_model -library_name ${design}_$corner $views_dir/${design}_$corner.lib
+
+# Write the supply ports as supply pins. The timer writes the partition's
+# VDD and VSS, which its grid makes as ports, as signal inputs of 0 fF,
+# which the netlist and the top don't connect. They become pg_pin groups
+# at the corner's voltage; a group of any other form fails the session.
+set supplies {}
+foreach port [get_ports *] {
+  set direction [get_property $port direction]
+  if {$direction in {power ground}} {
+    dict set supplies [get_full_name $port] $direction
+  }
+}
+if {[dict size $supplies] > 0} {
+  set path $views_dir/${design}_$corner.lib
+  set channel [open $path r]
+  set text [read $channel]
+  close $channel
+  if {![regexp {\n  nom_voltage\s*:\s*([0-9.]+);\n} $text -> voltage]} {
+    error "views: $path has no nom_voltage"
+  }
+  set voltage_maps ""
+  dict for {name direction} $supplies {
+    set type [expr {$direction eq "power" ? "primary_power" : "primary_ground"}]
+    append voltage_maps "  voltage_map(\"$name\", [expr {$direction eq "power" ? $voltage : 0.0}]);\n"
+    set group "    pg_pin(\"$name\") {\n      pg_type : $type;\n      voltage_name : \"$name\";\n    }\n"
+    if {[regsub "\n    pin\\(\"$name\"\\) \\{\n      direction : input;\n      capacitance : 0\\.0+;\n    \\}\n" $text "\n$group" text] != 1} {
+      error "views: $path has no plain pin group for the supply port $name"
+    }
+  }
+  regsub {\n(  nom_voltage\s*:[^\n]*\n)} $text "\n\\1$voltage_maps" text
+  set channel [open $path.new w]
+  puts -nonewline $channel $text
+  close $channel
+  file rename -force $path.new $path
+  puts "views: $corner supply pins [dict keys $supplies] at $voltage V"
+}
 puts "views: wrote $views_dir/${design}_$corner.lib"
 
 # Clock-pin slew at this corner, at every input of the tree: buffers,
@@ -102,35 +186,5 @@ if {![info exists partition_master]} {
 # summary
 set channel [open $report_dir/views_$corner.tsv w]
 puts $channel "corner\twns_ps\thold_ps\tclock_pin_slew_ps\tmean_clock_arrival_ps\tport_register_offset_ps"
-puts $channel [format "%s\t%.1f\t%.1f\t%.1f\t%s\t%s" $corner [worst_slack -max] [worst_slack -min] $worst_slew $mean $worst_offset]
+puts $channel [format "%s\t%.1f\t%.1f\t%.1f\t%s\t%s" $corner $setup $hold $worst_slew $mean $worst_offset]
 close $channel
-
-# LEF abstract, once
-# Every layer in use is closed over the die but the pins, so that the level
-# above routes over the block only on free layers (the top over a partition
-# on M7 alone). The top's grid makes no supply pins, and the abstract would
-# then carry every supply shape as a pin (26 MB): its M9 straps, which
-# carry power only, become the supply pins in this session alone, after
-# the timing view, which must not see them as ports.
-if {$corner eq "ss"} {
-  if {![info exists supply_pin_layer]} {
-    set block [ord::get_db_block]
-    foreach name {VDD VSS} {
-      set net [$block findNet $name]
-      set bterm [odb::dbBTerm_create $net $name]
-      $bterm setSigType [$net getSigType]
-      $bterm setIoType INOUT
-      set bpin [odb::dbBPin_create $bterm]
-      foreach swire [$net getSWires] {
-        foreach box [$swire getWires] {
-          if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
-            odb::dbBox_create $bpin [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-          }
-        }
-      }
-      $bpin setPlacementStatus FIRM
-    }
-  }
-  write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
-  puts "views: wrote $views_dir/$design.lef"
-}
