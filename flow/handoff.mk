@@ -53,6 +53,45 @@ $(FLOW_BUILD)/lpm_top/views/lpm_top_%.sdc: $(VIEWS_INPUTS_lpm_top)
 $(FLOW_BUILD)/lpm_pipe/views/lpm_pipe_%.sdc: $(VIEWS_INPUTS_lpm_pipe)
 	$(call views_run,lpm_pipe,FLOW_MODE=$*,views_$*)
 
+# reference registers of the hand-off SDC against sign-off's
+# Sign-off writes the constraints as it read them into its timing folder
+# (MODE/SS/effective.sdc). Each port delay of a written SDC must name the
+# same reference pin as sign-off's at SS, and both files must hold the same
+# port delays (flow/views_reference.tcl). Every level and mode is compared
+# even when one fails, and a missing file fails.
+VIEWS_REFERENCE_lpm_pipe ?= build/signoff/lpm_pipe/timing
+VIEWS_REFERENCE_lpm_top ?= build/signoff/lpm_top/timing
+TCLSH ?= tclsh
+.PHONY: check-views-reference check-views-reference-demo
+check-views-reference:
+	@status=0; \
+	for level in $(HANDOFF_LEVELS); do \
+	  reference=$$([ $$level = lpm_pipe ] && echo $(VIEWS_REFERENCE_lpm_pipe) || echo $(VIEWS_REFERENCE_lpm_top)); \
+	  for mode in $(HANDOFF_MODES); do \
+	    $(TCLSH) flow/views_reference.tcl "$$level $$mode" $(FLOW_BUILD)/$$level/views/$${level}_$$mode.sdc $$reference/$$mode/SS/effective.sdc || status=1; \
+	  done; \
+	done; exit $$status
+
+# The check on bad inputs: the partition's functional port delays with the
+# router's pick of the reference register, against sign-off's SDC and
+# against a sign-off folder that does not exist. The target
+# passes only when the check fails on both for that reason.
+check-views-reference-demo:
+	@mkdir -p $(HANDOFF_WORK) && rm -rf $(HANDOFF_WORK)/no_signoff
+	@if $(TCLSH) flow/views_reference.tcl "demo router pick" tests/cases/views_reference_router_pick.sdc \
+	  $(VIEWS_REFERENCE_lpm_pipe)/func/SS/effective.sdc > $(HANDOFF_WORK)/views_reference_demo.log 2>&1; then \
+	  echo "demo: FAIL the reference check passed tests/cases/views_reference_router_pick.sdc"; exit 1; fi; \
+	grep -E '^views_reference: FAIL .* port delays ' $(HANDOFF_WORK)/views_reference_demo.log; \
+	grep -q -F 'names u_root.correct_side[39]$$_DFF_P_/CLK, sign-off ' $(HANDOFF_WORK)/views_reference_demo.log \
+	  || { echo "demo: FAIL the reference check did not report the other reference pin"; exit 1; }
+	@if $(TCLSH) flow/views_reference.tcl "demo missing" tests/cases/views_reference_router_pick.sdc \
+	  $(HANDOFF_WORK)/no_signoff/func/SS/effective.sdc > $(HANDOFF_WORK)/views_reference_missing.log 2>&1; then \
+	  echo "demo: FAIL the reference check passed a missing sign-off file"; exit 1; fi; \
+	cat $(HANDOFF_WORK)/views_reference_missing.log; \
+	grep -q 'effective.sdc is missing' $(HANDOFF_WORK)/views_reference_missing.log \
+	  || { echo "demo: FAIL the reference check did not report the missing file"; exit 1; }
+	@echo "demo: PASS the reference check failed on both bad inputs"
+
 # flat timing summary
 # flat-timing fails when a figure misses, and still writes its summary; the
 # hand-off carries the summary either way, so a miss is shown and the copy
