@@ -194,12 +194,14 @@ $(FLOW_BUILD)/%/reports/timing.tsv: $(FLOW_BUILD)/%/timing.sha $(FLOW_SEQ_DIR)/l
 
 # Partition views for the top: LEF abstract, and Liberty at SS, TT and FF.
 # The router writes the abstract from its final database
-# (flow/views_lef.tcl). The timer writes each timing view in a session of
-# its own corner, on the final timing's inputs (flow/views.tcl).
+# (flow/views_lef.tcl), and each timing view in a session of its own corner
+# on the final parasitics (flow/views_lib.tcl), since openroad's writer
+# leaves the derates out of the arcs. The timer writes the hand-off SDC of
+# each mode on the final timing's inputs (flow/views.tcl).
 # $(call views_run,LEVEL,ENVIRONMENT,LOG) runs flow/views.tcl for LEVEL in the timer.
 define views_run
 	@echo "flow: $(1) $(3)"
-	@cd $(FLOW_BUILD)/$(1) && $(2) FLOW_LEVEL=$(1) FLOW_REPO=$(CURDIR) FLOW_BUILD=$(abspath $(FLOW_BUILD)) FLOW_THREADS=$(FLOW_THREADS) \
+	@cd $(FLOW_BUILD)/$(1) && $(GRADE_ENV) $(2) FLOW_LEVEL=$(1) FLOW_REPO=$(CURDIR) FLOW_BUILD=$(abspath $(FLOW_BUILD)) FLOW_THREADS=$(FLOW_THREADS) \
 	  FLOW_SEQ_DIR=$(abspath $(FLOW_SEQ_DIR)) $(TIMER) $(CURDIR)/flow/views.tcl > $(3).log 2>&1 || { tail -30 $(3).log; exit 1; }
 	@grep -E '^views: ' $(FLOW_BUILD)/$(1)/$(3).log
 endef
@@ -209,9 +211,9 @@ $(FLOW_BUILD)/lpm_pipe/views_lef.sha: $(FLOW_BUILD)/lpm_pipe/6_final.odb FORCE
 $(FLOW_BUILD)/lpm_pipe/views/lpm_pipe.lef: $(FLOW_BUILD)/lpm_pipe/views_lef.sha
 	$(call flow_run,lpm_pipe,views_lef)
 $(FLOW_BUILD)/lpm_pipe/views.sha: $(FLOW_BUILD)/lpm_pipe/6_final.odb $(FLOW_SEQ_DIR)/libs.sha FORCE
-	$(call flow_stamp,flow/views.tcl flow/corners.tcl constraints/lpm_pipe.sdc $(FLOW_SEQ_DIR)/libs.sha $(FLOW_BUILD)/lpm_pipe/6_final.sha)
+	$(call flow_stamp,flow/views.tcl flow/views_lib.tcl flow/corners.tcl constraints/lpm_pipe.sdc $(FLOW_SEQ_DIR)/libs.sha $(FLOW_BUILD)/lpm_pipe/6_final.sha)
 $(FLOW_BUILD)/lpm_pipe/views/lpm_pipe_%.lib: $(VIEWS_INPUTS_lpm_pipe)
-	$(call views_run,lpm_pipe,FLOW_CORNER=$*,views_$*)
+	$(call flow_run,lpm_pipe,views_lib,FLOW_CORNER=$*,views_$*)
 
 # layout pictures
 # The viewer reads the DEF with the kit's views and the level's macros.

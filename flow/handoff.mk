@@ -30,8 +30,8 @@ HANDOFF_FLOW := flow-pipe flow-top
 endif
 
 # views of the top and the SDC of each mode
-# flow/views_lef.tcl and flow/views.tcl make them from each level's routed
-# layout, one corner or mode a session, as they make the partition's views
+# flow/views_lef.tcl, flow/views_lib.tcl and flow/views.tcl make them from
+# each level's routed layout, one corner or mode a session, as they make the partition's views
 # for the top. The top's sessions read the partition's views.
 PIPE_SDCS := $(foreach mode,$(HANDOFF_MODES),$(FLOW_BUILD)/lpm_pipe/views/lpm_pipe_$(mode).sdc)
 TOP_VIEWS := $(FLOW_BUILD)/lpm_top/views/lpm_top.lef \
@@ -45,9 +45,9 @@ $(FLOW_BUILD)/lpm_top/views_lef.sha: $(FLOW_BUILD)/lpm_top/6_final.odb FORCE
 $(FLOW_BUILD)/lpm_top/views/lpm_top.lef: $(FLOW_BUILD)/lpm_top/views_lef.sha
 	$(call flow_run,lpm_top,views_lef)
 $(FLOW_BUILD)/lpm_top/views.sha: $(FLOW_BUILD)/lpm_top/6_final.odb $(FLOW_SEQ_DIR)/libs.sha $(PIPE_VIEWS) FORCE
-	$(call flow_stamp,flow/views.tcl flow/corners.tcl constraints/lpm_top.sdc $(FLOW_SEQ_DIR)/libs.sha $(FLOW_BUILD)/lpm_top/6_final.sha $(PIPE_VIEWS))
+	$(call flow_stamp,flow/views.tcl flow/views_lib.tcl flow/corners.tcl constraints/lpm_top.sdc $(FLOW_SEQ_DIR)/libs.sha $(FLOW_BUILD)/lpm_top/6_final.sha $(PIPE_VIEWS))
 $(FLOW_BUILD)/lpm_top/views/lpm_top_%.lib: $(VIEWS_INPUTS_lpm_top)
-	$(call views_run,lpm_top,FLOW_CORNER=$*,views_$*)
+	$(call flow_run,lpm_top,views_lib,FLOW_CORNER=$*,views_$*)
 $(FLOW_BUILD)/lpm_top/views/lpm_top_%.sdc: $(VIEWS_INPUTS_lpm_top)
 	$(call views_run,lpm_top,FLOW_MODE=$*,views_$*)
 $(FLOW_BUILD)/lpm_pipe/views/lpm_pipe_%.sdc: $(VIEWS_INPUTS_lpm_pipe)
