@@ -15,7 +15,7 @@ VIEWER ?= openroad -no_splash -exit
 # that the constraints' mean-arrival helper uses (flow/timing.tcl).
 TIMER ?= openroad -no_init -no_splash -exit
 KIT_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
-FLOW_COMMON := flow/setup.tcl flow/pins.tcl flow/grid.tcl plan/bus_plan.tsv plan/outline.tsv $(PNR_SETTINGS)
+FLOW_COMMON := flow/setup.tcl flow/pins.tcl flow/grid.tcl plan/bus_plan$(GRADE_SUFFIX).tsv plan/outline.tsv $(PNR_SETTINGS)
 PIPE_VIEWS := $(addprefix $(FLOW_BUILD)/lpm_pipe/views/,lpm_pipe.lef lpm_pipe_ss.lib lpm_pipe_tt.lib lpm_pipe_ff.lib)
 # Level settings: the grade's file sources the base file and then sets what
 # the grade changes; flow/setup.tcl picks it by LPM_GRADE.
@@ -261,7 +261,7 @@ check-routed: $(FLOW_BUILD)/lpm_pipe/6_final.odb $(FLOW_BUILD)/lpm_top/6_final.o
 # The check writes one table for each level into BUS_CHECK_DIR, and the top's
 # table of every driver-to-load connection beside it. Both levels run even
 # when the first fails.
-BUS_ROUTES ?= plan/bus_routes.tsv
+BUS_ROUTES ?= plan/bus_routes$(GRADE_SUFFIX).tsv
 BUS_CHECK_DIR ?= $(FLOW_BUILD)/checks
 .PHONY: check-bus-routes check-routed-demos
 bus_routes_run = CHECK_DEF=$(FLOW_BUILD)/$(1)/6_final.def CHECK_LEFS="$(CHECK_LEFS_$(1))" CHECK_ROUTES=$(2) CHECK_LEVEL=$(1) \
@@ -317,7 +317,7 @@ check-bumps:
 		{ echo "bumps: FAIL $(BUMPS_FILE) differs from the routed top; run scripts/bump_points.py"; exit 1; }
 	@echo "bumps: PASS $(BUMPS_FILE) matches the routed top"
 check-routed-%:
-	$(call check_run,CHECK_DEF=$(FLOW_BUILD)/$*/6_final.def CHECK_LEFS="$(CHECK_LEFS_$*)" CHECK_PLAN=plan/bus_plan.tsv CHECK_LEVEL=$*,check_bus_plan)
+	$(call check_run,CHECK_DEF=$(FLOW_BUILD)/$*/6_final.def CHECK_LEFS="$(CHECK_LEFS_$*)" CHECK_PLAN=plan/bus_plan$(GRADE_SUFFIX).tsv CHECK_LEVEL=$*,check_bus_plan)
 	$(call check_run,CHECK_DEF=$(FLOW_BUILD)/$*/6_final.def CHECK_LEFS="$(CHECK_LEFS_$*)" CHECK_TOP_LAYER=$(CHECK_TOP_LAYER_$*) CHECK_HALO=2.0 CHECK_CONFIG=$(call check_config,$*) CHECK_OUTLINE=plan/outline.tsv CHECK_LEVEL=$*,check_floorplan)
 
 # run a check and keep its status
@@ -333,7 +333,7 @@ check_demo = @mkdir -p $(FLOW_BUILD)/checks; $(1) $(CHECK_RUN) scripts/$(2).tcl 
 check-level-%:
 	$(call check_run,$(CHECK_UTILISATION_$*) CHECK_LEFS="$(CHECK_LEFS_$*)",check_utilisation)
 	$(call check_run,CHECK_DEF=$(FLOW_BUILD)/$*/3_place.def CHECK_LEFS="$(CHECK_LEFS_$*)",check_vt)
-	$(call check_run,CHECK_DEF=$(FLOW_BUILD)/$*/3_place.def CHECK_LEFS="$(CHECK_LEFS_$*)" CHECK_PLAN=plan/bus_plan.tsv CHECK_LEVEL=$*,check_bus_plan)
+	$(call check_run,CHECK_DEF=$(FLOW_BUILD)/$*/3_place.def CHECK_LEFS="$(CHECK_LEFS_$*)" CHECK_PLAN=plan/bus_plan$(GRADE_SUFFIX).tsv CHECK_LEVEL=$*,check_bus_plan)
 	$(call check_run,CHECK_DEF=$(FLOW_BUILD)/$*/3_place.def CHECK_LEFS="$(CHECK_LEFS_$*)" CHECK_TOP_LAYER=$(CHECK_TOP_LAYER_$*) CHECK_HALO=2.0 CHECK_CONFIG=$(call check_config,$*) CHECK_OUTLINE=plan/outline.tsv CHECK_LEVEL=$*,check_floorplan)
 
 # Each check once on a bad input from tests/cases: the target passes only

@@ -121,7 +121,7 @@ handoff_files = $(FLOW_BUILD)/$(1)/6_final.gds:$(1).gds \
 	$(FLOW_BUILD)/$(1)/6_final.v:$(1).v \
 	$(foreach corner,$(HANDOFF_CORNERS),$(FLOW_BUILD)/$(1)/6_final.spef:$(1)_$(corner).spef) \
 	$(foreach mode,$(HANDOFF_MODES),$(FLOW_BUILD)/$(1)/views/$(1)_$(mode).sdc:$(1)_$(mode).sdc) \
-	plan/bus_plan.tsv:bus_plan.tsv \
+	plan/bus_plan$(GRADE_SUFFIX).tsv:bus_plan.tsv \
 	$(HANDOFF_FLAT):flat_timing_summary.txt \
 	$(if $(filter lpm_top,$(1)),$(HANDOFF_FLAT_REPORTS))
 

@@ -34,14 +34,14 @@ foreach vt {RVT LVT SLVT} {
 # Taps: the kit's well rule allows 30 um from a tap along each row.
 set tap_distance 25
 
-# bus plan
-set bus_plan $repo_dir/plan/bus_plan.tsv
-
 # Speed grade: LPM_GRADE unset or empty for the base grade, 1250 for the
 # 1,250 MHz grade. The constraints read the same variable, and set their own
 # grade, so the flow's name differs.
 set speed_grade [expr {[info exists ::env(LPM_GRADE)] ? $::env(LPM_GRADE) : ""}]
 set grade_suffix [expr {$speed_grade eq "" ? "" : "_$speed_grade"}]
+
+# bus plan: the grade's own, since its update bus has more stations
+set bus_plan $repo_dir/plan/bus_plan$grade_suffix.tsv
 
 # level settings
 # The grade's file, flow/LEVEL_1250.cfg.tcl, sources the base file first.

@@ -12,7 +12,7 @@ FLAT_BUILD := build/flat$(GRADE_SUFFIX)
 FLAT_LAYOUT := build/flow$(GRADE_SUFFIX)
 FLAT_INSTANCES := u_pipe0 u_pipe1 u_pipe2 u_pipe3
 FLAT_MODES := func shift
-FLAT_BUS_ROUTES ?= plan/bus_routes.tsv
+FLAT_BUS_ROUTES ?= plan/bus_routes$(GRADE_SUFFIX).tsv
 FLAT_PIPE_SDC ?= constraints/lpm_pipe.sdc
 FLAT_CORNERS := ss ff
 
