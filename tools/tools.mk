@@ -47,8 +47,9 @@ $(SYN_DIR)/%/synth.v: $(SYN_DIR)/%/synth.sha256
 	@cat $(SYN_DIR)/$*/counts.txt
 
 # libraries for equivalence
-# The same slow-corner RVT and LVT views and SRAM views that synthesis reads.
-EQ_LIBERTY := $(foreach vt,RVT LVT,$(addprefix $(KIT_LIB_DIR)/asap7sc7p5t_,SEQ_$(vt)_SS_nldm_220123.lib INVBUF_$(vt)_SS_nldm_220122.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz AO_$(vt)_SS_nldm_211120.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz)) \
+# The slow-corner RVT and LVT views and SRAM views that synthesis reads, and the SLVT views that the 1,250 MHz grade's
+# layout swaps cells to.
+EQ_LIBERTY := $(foreach vt,RVT LVT SLVT,$(addprefix $(KIT_LIB_DIR)/asap7sc7p5t_,SEQ_$(vt)_SS_nldm_220123.lib INVBUF_$(vt)_SS_nldm_220122.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz AO_$(vt)_SS_nldm_211120.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz)) \
 	$(addprefix $(KIT_LIB_DIR)/,fakeram7_64x256.lib fakeram_256x128.lib fakeram7_2048x39.lib)
 eq_comma := ,
 EQ_LIBERTY_LIST := $(subst ' ','$(eq_comma) ',$(patsubst %,'%',$(EQ_LIBERTY)))
