@@ -75,7 +75,7 @@ endef
 
 # partition stages
 $(FLOW_BUILD)/lpm_pipe/1_floorplan.sha: build/syn/lpm_pipe/synth.v FORCE
-	$(call flow_stamp,flow/1_floorplan.tcl flow/lpm_pipe.cfg.tcl $(FLOW_COMMON) build/syn/lpm_pipe/synth.v constraints/lpm_pipe.sdc)
+	$(call flow_stamp,flow/1_floorplan.tcl flow/lpm_pipe.cfg.tcl flow/lpm_pipe_1250.cfg.tcl $(FLOW_COMMON) build/syn/lpm_pipe/synth.v constraints/lpm_pipe.sdc)
 $(FLOW_BUILD)/lpm_pipe/2_scan.sha: $(FLOW_BUILD)/lpm_pipe/1_floorplan.odb FORCE
 	$(call flow_stamp,flow/2_scan.tcl $(FLOW_BUILD)/lpm_pipe/1_floorplan.sha)
 $(FLOW_BUILD)/lpm_pipe/3_place.sha: $(FLOW_BUILD)/lpm_pipe/2_scan.odb FORCE

@@ -38,7 +38,11 @@ set tap_distance 25
 set bus_plan $repo_dir/plan/bus_plan.tsv
 
 # level settings
+# The 1,250 MHz grade's file (LPM_GRADE=1250) goes on top of the base one.
 source $repo_dir/flow/$level.cfg.tcl
+if {[info exists ::env(LPM_GRADE)] && $::env(LPM_GRADE) eq "1250" && [file exists $repo_dir/flow/${level}_1250.cfg.tcl]} {
+  source $repo_dir/flow/${level}_1250.cfg.tcl
+}
 
 # read libraries
 proc read_slow_libs {} {
