@@ -224,7 +224,18 @@ puts [format "cts: before repair, SS setup %.1f ps, FF hold %.1f ps" [worst_slac
 # repair limits, setup, then hold at both corners
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+
+# SLVT by endpoint, where the grade's settings ask for it
+# The swap follows the first setup repair, which leaves the cones it can't
+# close with RVT and LVT sized; a second repair takes up what the swap moved.
+if {[info exists vt_swap_classes]} {
+  source $repo_dir/flow/vt_swap.tcl
+  repair_timing -setup -setup_margin $setup_margin
+}
 repair_hold -hold_margin $hold_margin
+if {[info exists vt_swap_classes]} {
+  vt_guard 4_cts
+}
 puts "cts: repair done"
 
 # legalise
@@ -244,3 +255,6 @@ foreach corner $corners {
 report_clock_skew -digits 1 >> $report_dir/4_cts_skew.rpt
 report_check_types -max_slew -max_capacitance -violators > $report_dir/4_cts_electrical.rpt
 write_summary 4_cts $corners {}
+if {[info exists vt_swap_classes]} {
+  vt_class_report 4_cts
+}

@@ -42,6 +42,10 @@ foreach corner $corners {
   report_checks -corner $corner -path_delay min -group_path_count 10 -digits 1 > $report_dir/5_1_groute_hold_$corner.rpt
 }
 write_summary 5_1_groute $corners [list overflow $overflow]
+if {[info exists vt_swap_classes]} {
+  source $repo_dir/flow/vt_classes.tcl
+  vt_class_report 5_1_groute
+}
 
 # Detailed routing starts only from a global route without overflow and
 # with setup nearly met; otherwise the run stops here.
@@ -69,6 +73,13 @@ if {[worst_slack -max -corner ss] < 0 || [worst_slack -min] < $hold_margin} {
   repair_routed_timing -setup_margin 0 -hold_margin $hold_margin \
     -hold_args [list -hold_missed_only] -route_args [list -output_drc $report_dir/5_route_drc.rpt]
 }
+# The guard reads hold on extracted wires: the routed repair leaves its
+# own working parasitics in the session.
+if {[info exists vt_swap_classes]} {
+  extract_parasitics -for_timing
+  reread_constraints
+  vt_guard 5_route
+}
 
 # checks
 detailed_route -check_only -output_drc $report_dir/5_route_drc_check.rpt
@@ -87,3 +98,6 @@ foreach corner $corners {
   report_checks -corner $corner -path_delay min -group_path_count 10 -digits 1 > $report_dir/5_route_hold_$corner.rpt
 }
 write_summary 5_route $corners [list overflow $overflow drc $violations antennas $antennas]
+if {[info exists vt_swap_classes]} {
+  vt_class_report 5_route
+}

@@ -46,3 +46,7 @@ report_clock_skew -digits 1 > $report_dir/6_final_skew.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/6_final_electrical.rpt
 
 write_summary 6_final $corners [list drc $violations antennas $antennas]
+if {[info exists vt_swap_classes]} {
+  source $repo_dir/flow/vt_classes.tcl
+  vt_class_report 6_final
+}

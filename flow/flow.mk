@@ -83,7 +83,7 @@ $(FLOW_BUILD)/lpm_pipe/3_place.sha: $(FLOW_BUILD)/lpm_pipe/2_scan.odb FORCE
 $(FLOW_BUILD)/lpm_pipe/abstract.sha: $(FLOW_BUILD)/lpm_pipe/3_place.odb FORCE
 	$(call flow_stamp,flow/abstract.tcl $(FLOW_BUILD)/lpm_pipe/3_place.sha)
 $(FLOW_BUILD)/lpm_pipe/4_cts.sha: $(FLOW_BUILD)/lpm_pipe/3_place.odb FORCE
-	$(call flow_stamp,flow/4_cts.tcl flow/corners.tcl $(FLOW_BUILD)/lpm_pipe/3_place.sha)
+	$(call flow_stamp,flow/4_cts.tcl flow/corners.tcl flow/vt_swap.tcl flow/vt_classes.tcl $(FLOW_BUILD)/lpm_pipe/3_place.sha)
 $(FLOW_BUILD)/lpm_pipe/5_route.sha: $(FLOW_BUILD)/lpm_pipe/4_cts.odb FORCE
 	$(call flow_stamp,flow/5_route.tcl $(FLOW_BUILD)/lpm_pipe/4_cts.sha)
 $(FLOW_BUILD)/lpm_pipe/6_final.sha: $(FLOW_BUILD)/lpm_pipe/5_route.odb FORCE
