@@ -91,20 +91,27 @@ set port_budgets_base {
     flags    {700.0 700.0 -10.0}
     scan_out {600.0 4982.5 -20.0}
 }
-# The 1,250 MHz grade (clk 800 ps): first split, from the same measurements. The partition keeps its inside delay
-# at SS plus the 35 ps of setup uncertainty and at least 20 ps (lookup 152, reset 222, scan_in 179, scan_out 158,
-# flags 103 ps); the rest goes to the top. The update figure counts on the update stations at seams 1 and 3, which
-# shorten the top's side to the hop from the nearest station. flags is at most 650 ps, as the speed-grade plan says.
-# Shift and hold figures are the base grade's.
+# The 1,250 MHz grade (clk 800 ps), one split of the 765 ps that the setup uncertainty leaves. The inside delay at SS
+# comes from the grade's own final partition layout (run A3 of the partition's 1,250 MHz run record, section Port
+# budgets): the period less the uncertainty, the budget and the group's worst slack, in a session of one corner as
+# sign-off reads it. The top's side comes from flat timing of the release layouts at 800 ps. Where both fit, the spare
+# time is shared evenly; inside and top's side in ps: lookup 204 and 430, reset 245 and 404, scan_in 180 and 549,
+# scan_out 159 and 409. Where they don't, the partition keeps its inside delay and 20 ps and the top's side must come
+# down: update (inside 204, top 610 without the update stations of the speed-grade plan) and flags (inside 111, top 679;
+# the plan allows at most 650 ps). flags takes 10 ps less than that rule gives: in the router's sessions the
+# mean-arrival helper takes its reduced form, picks another reference register and reads these outputs up to 30 ps
+# later, and the flow's repair worked on them at every stage. index (inside 149, top 165) and scan_en, which case
+# analysis holds in both sign-off modes, keep half the period less half the uncertainty. Shift and hold figures are the
+# base grade's.
 set port_budgets_1250 {
-    lookup   {540.0 540.0 0.0}
+    lookup   {495.0 495.0 0.0}
     update   {540.0 540.0 0.0}
-    reset    {520.0 520.0 0.0}
+    reset    {460.0 460.0 0.0}
     scan_en  {382.5 382.5 0.0}
-    scan_in  {580.0 4982.5 0.0}
+    scan_in  {565.0 4982.5 0.0}
     index    {382.5 382.5 -10.0}
-    flags    {650.0 650.0 -10.0}
-    scan_out {590.0 4982.5 -20.0}
+    flags    {620.0 620.0 -10.0}
+    scan_out {505.0 4982.5 -20.0}
 }
 set port_budgets [set port_budgets_$grade]
 set port_groups {
