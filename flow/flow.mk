@@ -94,11 +94,11 @@ $(FLOW_BUILD)/lpm_pipe/3_place.sha: $(FLOW_BUILD)/lpm_pipe/2_scan.odb FORCE
 $(FLOW_BUILD)/lpm_pipe/abstract.sha: $(FLOW_BUILD)/lpm_pipe/3_place.odb FORCE
 	$(call flow_stamp,flow/abstract.tcl $(FLOW_BUILD)/lpm_pipe/3_place.sha)
 $(FLOW_BUILD)/lpm_pipe/4_cts.sha: $(FLOW_BUILD)/lpm_pipe/3_place.odb FORCE
-	$(call flow_stamp,flow/4_cts.tcl flow/corners.tcl $(FLOW_BUILD)/lpm_pipe/3_place.sha)
+	$(call flow_stamp,flow/4_cts.tcl flow/corners.tcl flow/vt_swap.tcl flow/vt_classes.tcl $(FLOW_BUILD)/lpm_pipe/3_place.sha)
 $(FLOW_BUILD)/lpm_pipe/5_route.sha: $(FLOW_BUILD)/lpm_pipe/4_cts.odb FORCE
-	$(call flow_stamp,flow/5_route.tcl $(FLOW_BUILD)/lpm_pipe/4_cts.sha)
+	$(call flow_stamp,flow/5_route.tcl flow/vt_classes.tcl $(FLOW_BUILD)/lpm_pipe/4_cts.sha)
 $(FLOW_BUILD)/lpm_pipe/6_final.sha: $(FLOW_BUILD)/lpm_pipe/5_route.odb FORCE
-	$(call flow_stamp,flow/6_final.tcl $(FLOW_BUILD)/lpm_pipe/5_route.sha)
+	$(call flow_stamp,flow/6_final.tcl flow/vt_classes.tcl $(FLOW_BUILD)/lpm_pipe/5_route.sha)
 $(FLOW_BUILD)/lpm_pipe/6_final_gds.sha: $(FLOW_BUILD)/lpm_pipe/6_final.odb FORCE
 	$(call flow_stamp,flow/stream.py $(FLOW_BUILD)/lpm_pipe/6_final.sha)
 
@@ -112,11 +112,11 @@ $(FLOW_BUILD)/lpm_top/2_scan.sha: $(FLOW_BUILD)/lpm_top/1_floorplan.odb FORCE
 $(FLOW_BUILD)/lpm_top/3_place.sha: $(FLOW_BUILD)/lpm_top/2_scan.odb FORCE
 	$(call flow_stamp,flow/3_place.tcl $(FLOW_BUILD)/lpm_top/2_scan.sha $(FLOW_BUILD)/lpm_pipe/scan_chains.tsv)
 $(FLOW_BUILD)/lpm_top/4_cts.sha: $(FLOW_BUILD)/lpm_top/3_place.odb FORCE
-	$(call flow_stamp,flow/4_cts.tcl flow/corners.tcl $(FLOW_BUILD)/lpm_top/3_place.sha)
+	$(call flow_stamp,flow/4_cts.tcl flow/corners.tcl flow/vt_swap.tcl flow/vt_classes.tcl $(FLOW_BUILD)/lpm_top/3_place.sha)
 $(FLOW_BUILD)/lpm_top/5_route.sha: $(FLOW_BUILD)/lpm_top/4_cts.odb FORCE
-	$(call flow_stamp,flow/5_route.tcl $(FLOW_BUILD)/lpm_top/4_cts.sha)
+	$(call flow_stamp,flow/5_route.tcl flow/vt_classes.tcl $(FLOW_BUILD)/lpm_top/4_cts.sha)
 $(FLOW_BUILD)/lpm_top/6_final.sha: $(FLOW_BUILD)/lpm_top/5_route.odb FORCE
-	$(call flow_stamp,flow/6_final.tcl $(FLOW_BUILD)/lpm_top/5_route.sha)
+	$(call flow_stamp,flow/6_final.tcl flow/vt_classes.tcl $(FLOW_BUILD)/lpm_top/5_route.sha)
 # The top's GDS takes in the partition's final layout.
 $(FLOW_BUILD)/lpm_top/6_final_gds.sha: $(FLOW_BUILD)/lpm_top/6_final.odb $(FLOW_BUILD)/lpm_pipe/6_final.gds FORCE
 	$(call flow_stamp,flow/stream.py $(FLOW_BUILD)/lpm_top/6_final.sha $(FLOW_BUILD)/lpm_pipe/6_final.gds)
