@@ -105,8 +105,12 @@ module lpm_top (
     wire [1:0] west_beat;
     wire [8:0] west_address;
     wire [255:0] west_beat_data;
+    wire [1:0] update1_control;
+    wire [268:0] update1_data;
     wire [1:0] east_update_control;
     wire [268:0] east_update_data;
+    wire [1:0] update3_control;
+    wire [268:0] update3_data;
 
     wire [3:0] index_valid;
     wire [47:0] index_value;
@@ -267,19 +271,55 @@ module lpm_top (
         .beat_data(west_beat_data)
     );
 
-    // pass the update bus to pipes 2 and 3
-    // Beats need no alignment with lookups because the token commits them, so one station at seam 2 serves.
+    // pass the update bus east
+    // Beats need no alignment with lookups because the token commits them, so one station at seam 2 serves
+    // the base grade. The 1,250 MHz grade adds stations at seams 1 and 3 and chains all three, so pipe p and
+    // its result table get the beats through p stations, as they get the token.
+`ifdef LPM_UPDATE_SEAM_STATIONS
+    lpm_top_stage #(
+        .CONTROL_WIDTH(2),
+        .DATA_WIDTH(269)
+    ) u_update_station1 (
+        .clk(clk),
+        .reset_n(station1_reset_n),
+        .control_in({west_leaf_valid, west_node_valid}),
+        .data_in({west_level, west_beat, west_address, west_beat_data}),
+        .control_out(update1_control),
+        .data_out(update1_data)
+    );
+`else
+    assign update1_control = {west_leaf_valid, west_node_valid};
+    assign update1_data = {west_level, west_beat, west_address, west_beat_data};
+`endif
+
     lpm_top_stage #(
         .CONTROL_WIDTH(2),
         .DATA_WIDTH(269)
     ) u_update_station2 (
         .clk(clk),
         .reset_n(station2_reset_n),
-        .control_in({west_leaf_valid, west_node_valid}),
-        .data_in({west_level, west_beat, west_address, west_beat_data}),
+        .control_in(update1_control),
+        .data_in(update1_data),
         .control_out(east_update_control),
         .data_out(east_update_data)
     );
+
+`ifdef LPM_UPDATE_SEAM_STATIONS
+    lpm_top_stage #(
+        .CONTROL_WIDTH(2),
+        .DATA_WIDTH(269)
+    ) u_update_station3 (
+        .clk(clk),
+        .reset_n(station3_reset_n),
+        .control_in(east_update_control),
+        .data_in(east_update_data),
+        .control_out(update3_control),
+        .data_out(update3_data)
+    );
+`else
+    assign update3_control = east_update_control;
+    assign update3_data = east_update_data;
+`endif
 
     // search partitions
     lpm_pipe u_pipe0 (
@@ -308,11 +348,11 @@ module lpm_top (
         .lk_valid(lane_valid[1]),
         .lk_key(lane_key[127:64]),
         .lk_upd(lane_token[1]),
-        .up_valid(west_node_valid),
-        .up_level(west_level),
-        .up_beat(west_beat),
-        .up_addr(west_address),
-        .up_data(west_beat_data),
+        .up_valid(update1_control[0]),
+        .up_level(update1_data[268:267]),
+        .up_beat(update1_data[266:265]),
+        .up_addr(update1_data[264:256]),
+        .up_data(update1_data[255:0]),
         .ix_valid(index_valid[1]),
         .ix_index(index_value[23:12]),
         .ix_err(index_err[7:4]),
@@ -349,11 +389,11 @@ module lpm_top (
         .lk_valid(lane_valid[3]),
         .lk_key(lane_key[255:192]),
         .lk_upd(lane_token[3]),
-        .up_valid(east_update_control[0]),
-        .up_level(east_update_data[268:267]),
-        .up_beat(east_update_data[266:265]),
-        .up_addr(east_update_data[264:256]),
-        .up_data(east_update_data[255:0]),
+        .up_valid(update3_control[0]),
+        .up_level(update3_data[268:267]),
+        .up_beat(update3_data[266:265]),
+        .up_addr(update3_data[264:256]),
+        .up_data(update3_data[255:0]),
         .ix_valid(index_valid[3]),
         .ix_index(index_value[47:36]),
         .ix_err(index_err[15:12]),
@@ -419,7 +459,7 @@ module lpm_top (
     );
 
     // read the result tables
-    // Pipes 0 and 1 take the leaf branch from the engine, pipes 2 and 3 from the station at seam 2.
+    // Each table takes the leaf branch where its pipe takes the update bus.
     lpm_rt u_rt0 (
         .clk(clk),
         .reset_n(core_reset_n),
@@ -446,9 +486,9 @@ module lpm_top (
         .ix_index(index_value[23:12]),
         .ix_err(index_err[7:4]),
         .token(token_at_index[1]),
-        .leaf_valid(west_leaf_valid),
-        .leaf_index(west_beat_data[50:39]),
-        .leaf_word(west_beat_data[38:0]),
+        .leaf_valid(update1_control[1]),
+        .leaf_index(update1_data[50:39]),
+        .leaf_word(update1_data[38:0]),
         .result_ptr(result_ptr[63:32]),
         .result_hit(result_hit[1]),
         .result_err(result_err[1]),
@@ -482,9 +522,9 @@ module lpm_top (
         .ix_index(index_value[47:36]),
         .ix_err(index_err[15:12]),
         .token(token_at_index[3]),
-        .leaf_valid(east_update_control[1]),
-        .leaf_index(east_update_data[50:39]),
-        .leaf_word(east_update_data[38:0]),
+        .leaf_valid(update3_control[1]),
+        .leaf_index(update3_data[50:39]),
+        .leaf_word(update3_data[38:0]),
         .result_ptr(result_ptr[127:96]),
         .result_hit(result_hit[3]),
         .result_err(result_err[3]),
