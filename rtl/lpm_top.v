@@ -1,4 +1,8 @@
 // Panpipe-LPM top level
+
+// read this file with the SystemVerilog keywords
+// Synthesis reads the RTL as Verilog-2005; the update order assertions below need the keywords of SystemVerilog.
+`begin_keywords "1800-2017"
 `include "lpm_params.vh"
 
 module lpm_top (
@@ -603,6 +607,44 @@ module lpm_top (
     assign rsp3_valid = east_control[3];
     assign {rsp3_ptr, rsp3_tag, rsp3_hit, rsp3_err} = east_data[199:150];
 
+    // check the update order
+    // A partition or result table writes what its buffer holds when the token comes, so the token must
+    // trail the last beat of its commit there. Every beat seen in the token's cycle or in the
+    // LAT_PIPE + LAT_RT cycles after it belongs to the token's own commit: the next commit's first beat
+    // leaves the engine 33 cycles after the token entered the west register at the earliest, and a core
+    // reset in between lasts 16 cycles or more.
+    localparam ORDER_WINDOW = `LPM_LAT_PIPE + `LPM_LAT_RT;
+
+    wire [3:0] beat_at_pipe;
+    wire [3:0] leaf_at_table;
+
+    assign beat_at_pipe = {update3_control[0], east_update_control[0], update1_control[0], west_node_valid};
+    assign leaf_at_table = {update3_control[1], east_update_control[1], update1_control[1], west_leaf_valid};
+
+    genvar order_lane;
+    genvar order_delay;
+    generate
+        for (order_lane = 0; order_lane < 4; order_lane = order_lane + 1) begin : update_order
+            assert property (@(posedge clk) disable iff (!rst_n || !core_reset_n)
+                beat_at_pipe[order_lane] |-> !lane_token[order_lane])
+                else $error("update order: pipe %0d gets a beat with its token", order_lane);
+
+            assert property (@(posedge clk) disable iff (!rst_n || !core_reset_n)
+                leaf_at_table[order_lane] |-> !token_at_index[order_lane])
+                else $error("update order: result table %0d gets a leaf with its token", order_lane);
+
+            for (order_delay = 1; order_delay <= ORDER_WINDOW; order_delay = order_delay + 1) begin : window
+                assert property (@(posedge clk) disable iff (!rst_n || !core_reset_n)
+                    beat_at_pipe[order_lane] |-> !$past(lane_token[order_lane], order_delay))
+                    else $error("update order: pipe %0d gets a beat %0d cycles after its token", order_lane, order_delay);
+
+                assert property (@(posedge clk) disable iff (!rst_n || !core_reset_n)
+                    leaf_at_table[order_lane] |-> !$past(token_at_index[order_lane], order_delay))
+                    else $error("update order: result table %0d gets a leaf %0d cycles after its token", order_lane, order_delay);
+            end
+        end
+    endgenerate
+
     // error counters
     lpm_top_counters u_counters (
         .clk(clk),
@@ -618,3 +660,4 @@ module lpm_top (
     );
 
 endmodule
+`end_keywords
