@@ -23,7 +23,7 @@
     "rtl/lpm_top.v"
   ],
   "inc": ["rtl"],
-  "defines": ["LPM_UPDATE_SEAM_STATIONS"],
+  "defines": ["LPM_UPDATE_SEAM_STATIONS", "LPM_UPDATE_ENCODER_SPLIT"],
   "clocks": [
     {"port": "clk", "period_ns": 0.8, "target_ns": 0.8},
     {"port": "hclk", "period_ns": 2.5, "target_ns": 2.5}

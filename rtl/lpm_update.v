@@ -48,7 +48,12 @@ module lpm_update (
     // step counts
     // The first token slot comes 4 edges after the last beat leaves, when that beat sits in every node buffer.
     // Pipe 3 writes its result table at edge 3 + LAT_PIPE + LAT_RT - 1 after the token enters, and ack rises one edge later.
+`ifdef LPM_UPDATE_ENCODER_SPLIT
+    // The encoder takes its boundary from a register, so the last check bits arrive one step later.
+    localparam [4:0] ENCODE_LAST = NB;
+`else
     localparam [4:0] ENCODE_LAST = NB - 1;
+`endif
     localparam [4:0] SETTLE_STEPS = 5'd2;
     localparam [4:0] DRAIN_STEPS = 3 + `LPM_LAT_PIPE + `LPM_LAT_RT - 1;
 
@@ -197,10 +202,43 @@ module lpm_update (
 
     // encode one boundary per cycle
     // The image is padded to eight boundaries and indexed by step[2:0], so no index runs past its end;
-    // step stays below NB while encoding.
+    // step stays at or below NB while encoding.
     assign image_window = {{(512 - DATA_BITS){1'b0}}, image_data};
     assign encoder_input = image_window[64 * step[2:0] +: 64];
 
+`ifdef LPM_UPDATE_ENCODER_SPLIT
+    // register the selected boundary
+    // The boundary select and the check-bit tree do not fit one 800 ps cycle together, so the boundary
+    // is registered at step s and its check bits are shifted in at step s + 1.
+    wire boundary_clock;
+    wire check_enable;
+    reg [63:0] boundary_word;
+
+    lpm_icg u_boundary_gate (
+        .clk(clk),
+        .enable(encoding),
+        .scan_en(scan_en),
+        .gated_clk(boundary_clock)
+    );
+
+    always @(posedge boundary_clock) begin
+        boundary_word <= encoder_input;
+    end
+
+    lpm_secded72_enc u_boundary_encoder (
+        .data(boundary_word),
+        .check(boundary_check)
+    );
+
+    assign check_enable = encoding & (step != 5'd0);
+
+    lpm_icg u_check_gate (
+        .clk(clk),
+        .enable(check_enable),
+        .scan_en(scan_en),
+        .gated_clk(check_clock)
+    );
+`else
     lpm_secded72_enc u_boundary_encoder (
         .data(encoder_input),
         .check(boundary_check)
@@ -212,6 +250,7 @@ module lpm_update (
         .scan_en(scan_en),
         .gated_clk(check_clock)
     );
+`endif
 
     always @(posedge check_clock) begin
         check_bits <= {boundary_check, check_bits[CHECK_BITS-1:8]};
