@@ -119,3 +119,8 @@ reason = "staging writes are refused while busy; the core's copy register is gat
 scheme = "qualified"
 from = ["u_counters.snapshot_values*"]
 reason = "COUNT reads are refused while snap_busy; the snapshot holds still from the acknowledge until the next SNAPSHOT write"
+
+# Faults: the update order assertions of the top must fail the bench when the token overtakes the last beat.
+[[fault]]
+patch = "tests/faults/update_slot_before_settle.patch"
+fails = "bench"
