@@ -370,6 +370,42 @@ Busy rules
 - Reads are accepted while busy. Staging registers read the values being committed.
 - With no idle slot the commit waits and busy stays 1. No AHB transfer waits for it.
 
+Beat and token order
+~~~~~~~~~~~~~~~~~~~~
+
+A partition or result table writes what its buffer holds when the token comes, so the token must reach it at least one cycle after the last beat of its commit.
+The node buffer loads a beat one edge after the partition's input register, and the leaf buffer one edge after the beat reaches the table.
+The token enters the west request register 4 or more cycles after the last beat leaves the engine's register, and it reaches pipe ``p`` after ``p`` request stations and result table ``p`` after a further 13 cycles of the tag line.
+The spare cycles below are those beyond the one cycle that is needed, with an idle slot free at once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - update stations
+     - stations of the beats to pipe and table 0, 1, 2, 3
+     - spare cycles at pipe 0, 1, 2, 3
+     - spare cycles at result table 0, 1, 2, 3
+   * - 1,125 MHz
+     - ``S2``, fed by the engine
+     - 0, 0, 1, 1
+     - 3, 4, 4, 5
+     - 16, 17, 17, 18
+   * - 1,250 MHz
+     - ``S1``, ``S2`` and ``S3`` in a chain
+     - 0, 1, 2, 3
+     - 3, 3, 3, 3
+     - 16, 16, 16, 16
+
+- The 1,250 MHz grade is built with the defines ``LPM_UPDATE_SEAM_STATIONS`` and ``LPM_UPDATE_ENCODER_SPLIT``, which only its design file sets. The 1,125 MHz grade is built without them.
+- ``LPM_UPDATE_SEAM_STATIONS`` adds ``u_update_station1`` at seam 1 and ``u_update_station3`` at seam 3. Station 1 takes the engine's bus and feeds pipe 1, result table 1 and station 2. Station 3 takes station 2's output and feeds pipe 3 and result table 3.
+- Each update station holds the 2 valids and the 269 other bits of the bus (271 flops) and takes the core reset of the request station at its seam.
+- In the 1,250 MHz grade the beats pass as many stations as the token on the way to every partition and table, so the order is kept by construction and the spare cycles are those of pipe 0 everywhere.
+- ``LPM_UPDATE_ENCODER_SPLIT`` registers the selected boundary ahead of the check-bit tree, so encoding takes ``NB`` + 1 cycles instead of ``NB``. Beats, token and table contents are unchanged.
+- The token path, ``SETTLE_STEPS``, ``DRAIN_STEPS`` and the lookup latency are the same in both grades.
+- When an idle slot is free at once, ``ack`` rises 31 + ``b`` ``clk`` cycles after the cycle in which the engine sees the synchronised request, for ``b`` beats: 1 to start, ``NB`` = 7 to encode, ``b`` to send, 3 to settle, 2 for the slot and 18 to drain. The split adds an encode cycle, so the 1,250 MHz grade takes 32 + ``b``. For a leaf (1 beat) to an L3 node (4 beats) that is 28.4 to 31.1 ns at 888.8 ps and 26.4 to 28.8 ns at 800 ps.
+- Assertions in ``lpm_top`` check the order in simulation in both grades. They fail when a beat reaches a partition, or a leaf beat a result table, in the token's cycle there or in the 16 cycles after it. The next commit's first beat leaves the engine 33 cycles after the token entered the west request register at the earliest, so a beat in that window is always of the token's own commit. Synthesis passes over the assertions.
+
 Error reporting and counters
 ----------------------------
 
