@@ -14,13 +14,16 @@ proc vt_twin {master_name} {
   return [expr {$twin eq "NULL" ? "" : $twin}]
 }
 
-# Data pins of the classes under the target at SS, with their class. Paths
-# from ports are left to the port budgets.
+# Data pins of the classes under the target at SS, with their class. In a
+# partition, paths from ports are left to the port budgets; the top sets
+# vt_swap_from_ports, since its input delays are the specification's I/O
+# budgets and its request ports meet logic.
 proc vt_failing_ends {} {
   set ends {}
+  set from_ports [expr {[info exists ::vt_swap_from_ports] && $::vt_swap_from_ports}]
   foreach path [find_timing_paths -path_delay max -corner ss -group_path_count 100000 -endpoint_path_count 1 -slack_max $::vt_swap_setup_target] {
     set name [get_full_name [get_property $path endpoint]]
-    if {![string match */D $name] || [string first / [get_full_name [get_property $path startpoint]]] < 0} {
+    if {![string match */D $name] || (!$from_ports && [string first / [get_full_name [get_property $path startpoint]]] < 0)} {
       continue
     }
     set class [vt_class $name]
