@@ -29,8 +29,8 @@ set vt_swap_rounds 40
 # Flat FF hold reads 4 to 6 ps worse than the partition alone, so the 20 ps
 # floor of flat timing stands at 26 ps here: the guard after hold repair
 # and after routing puts a cell back to LVT below it. The swap reads hold
-# before hold repair and the routed tree, which took up to 9 ps from a shift
-# input that a swapped inverter reached, so the swap keeps 4 ps in hand.
+# before the second setup repair, hold repair and the routed tree, which
+# took ends that swapped cells reach to 24.9 ps, so it keeps 4 ps in hand.
 set vt_swap_hold_guard 26
 set vt_swap_hold_floor 30
 # the specification's 35 % of the released partition's 22,725 cells
