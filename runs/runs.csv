@@ -31,3 +31,12 @@ top_release_6701e6d,lpm_top,6_final,38.8,0.0,4.0,0,0,3507.7,make_signoff_6701e6d
 top_slew_trial_a,lpm_top,6_final,43.1,0.0,8.0,0,0,3544.2,top_clock_slew.rst
 top_slew_trial_b,lpm_top,5_1_groute,-456.4,-3863.0,9.3,0,not run,3514.2,top_clock_slew.rst
 top_slew_trial_c,lpm_top,6_final,16.8,0.0,4.7,0,0,3507.1,top_clock_slew.rst
+pipe_1250_a0_tree,lpm_pipe_1250,4_cts,-63.7,-511.6,3.1,,not run,3650.9,pipe_1250.rst
+pipe_1250_a0_groute,lpm_pipe_1250,5_1_groute,-51.2,-311.0,7.0,0,not run,3655.1,pipe_1250.rst
+pipe_1250_a1_tree,lpm_pipe_1250,4_cts,-17.1,-54.4,5.9,,not run,3649.7,pipe_1250.rst
+pipe_1250_a2_tree,lpm_pipe_1250,4_cts,0.3,0.0,8.4,,not run,3680.1,pipe_1250.rst
+pipe_1250_a3,lpm_pipe_1250,6_final,12.1,0.0,4.6,0,0,3691.1,pipe_1250.rst
+pipe_1250_a4,lpm_pipe_1250,6_final,16.3,0.0,6.4,0,0,3659.2,pipe_1250.rst
+pipe_1250_a5,lpm_pipe_1250,6_final,15.0,0.0,6.5,0,0,3659.2,pipe_1250.rst
+pipe_1250_a6,lpm_pipe_1250,6_final,16.4,0.0,6.4,0,0,3677.9,pipe_1250.rst
+pipe_1250_a7,lpm_pipe_1250,6_final,16.4,0.0,6.4,0,0,3677.9,pipe_1250.rst
