@@ -95,11 +95,11 @@ set port_budgets_base {
 # comes from the grade's own final partition layout (run A3 of the partition's 1,250 MHz run record, section Port
 # budgets): the period less the uncertainty, the budget and the group's worst slack, in a session of one corner as
 # sign-off reads it. The top's side comes from flat timing of the release layouts at 800 ps. Where both fit, the spare
-# time is shared evenly; inside and top's side in ps: lookup 204 and 430, reset 245 and 404, scan_in 180 and 549,
+# time is split evenly; inside and top's side in ps: lookup 204 and 430, reset 245 and 404, scan_in 180 and 549,
 # scan_out 159 and 409. Where they don't, the partition keeps its inside delay and 20 ps and the top's side must come
 # down: update (inside 204, top 610 without the update stations of the speed-grade plan) and flags (inside 111, top 679;
 # the plan allows at most 650 ps). flags takes 10 ps less than that rule gives: in the router's sessions the
-# mean-arrival helper takes its reduced form, picks another reference register and reads these outputs up to 30 ps
+# mean-arrival procedure takes its reduced form, picks another reference register and reads these outputs up to 30 ps
 # later, and the flow's repair worked on them at every stage. index (inside 149, top 165) and scan_en, which case
 # analysis holds in both sign-off modes, keep half the period less half the uncertainty. Shift and hold figures are the
 # base grade's.
