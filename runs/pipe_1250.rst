@@ -4,7 +4,7 @@ Partition at 1,250 MHz, SLVT by endpoint
 The partition ``lpm_pipe`` was taken to clk 800 ps (SS, 0.63 V, 100 C) with ``LPM_GRADE=1250``, which gives the constraints the grade's clock and port budget table.
 Every run was ``LPM_GRADE=1250 make synth-pipe route-pipe final-pipe timing-pipe FLOW_THREADS=4`` (A1 and A2: ``make synth-pipe cts-pipe``), which starts at the first stage whose inputs changed; the final run started from an empty build folder.
 A full run to final timing took 4 to 5 minutes.
-The final run, at commit ``dd483d0``, ended in the flow's GDS and views as well (``make gds-pipe views-pipe``).
+The final run, at commit ``9aaf117``, ended in the flow's GDS and views as well (``make gds-pipe views-pipe``).
 
 The flow's stage figures come from sessions that time SS and FF together, in the router.
 Final timing (``make timing-pipe``) reads the final DEF and its openroad extraction one corner and one mode a session, as sign-off does; those figures are marked one-corner.
@@ -93,7 +93,7 @@ A6   16.4 ps      6.4 ps     L2 read                                 1 SLVT inve
 A7   16.4 ps      6.4 ps     L2 read                                 final
 ==== ============ ========== ======================================= ====================================
 
-* A1 to A6 ran on working trees between ``246f7a3`` and the commits of this record, differing in the settings named in the table; A7 is commit ``dd483d0``, and was run again from an empty build folder with the same figures.
+* A1 to A6 ran on working trees between ``246f7a3`` and the commits of this record, differing in the settings named in the table; A7 is commit ``9aaf117``, and was run again from an empty build folder with the same figures.
 * A1 used the first split of budgets, with which the tree stage read -17.1 ps outside the classes; its classes match those of a tree-stage trial with repair margin 10 ps (within 0.3 ps), which decided that margin.
 * The classes met at A1, the first run with the swap. A2 to A7 changed port budgets, the hold margin and the hold rule, not the swap's reach.
 
@@ -125,7 +125,7 @@ Port budgets
 
 Each group's inside delay at SS is the period less the setup uncertainty, the budget and the group's worst slack, in the one-corner sessions of final timing.
 The top's side is the outside delay that flat timing measured on the release layouts at 800 ps.
-Where both fit in 765 ps the spare time is shared evenly; where not, the partition keeps its inside delay and 20 ps.
+Where both fit in 765 ps the spare time is split evenly; where not, the partition keeps its inside delay and 20 ps.
 
 ========== ============ ============ ========== ======== =========== ============ ===========
 Group      First split  Inside (A3)  Top side   Budget   Inside (A7) Slack (A7)   FF hold (A7)
@@ -142,10 +142,10 @@ scan_out   590          158.9        409.2      505      187.7       72.3       
 
 * Figures in ps, func mode. Shift and hold figures are the base grade's.
 * ``update`` and ``flags`` cannot meet both sides: the top's side must come down to 540 and 620 ps, with the update stations at seams 1 and 3 and the flag station or SLVT repeaters of the speed-grade plan. ``flags`` stays under the plan's 650 ps.
-* ``flags`` takes 10 ps less than the rule gives (630 ps). In the router's sessions the constraints' mean-arrival helper takes its reduced form and picks another reference register: the flow read these outputs at -0.7 ps in A4 and at 9.3 ps in A7, where one-corner timing reads 29.5 and 33.3 ps.
+* ``flags`` takes 10 ps less than the rule gives (630 ps). In the router's sessions the constraints' mean-arrival procedure takes its reduced form and picks another reference register: the flow read these outputs at -0.7 ps in A4 and at 9.3 ps in A7, where one-corner timing reads 29.5 and 33.3 ps.
 * ``scan_en`` is held by case analysis in both sign-off modes and has no timed path there.
 
-Final partition (A7, commit ``dd483d0``)
+Final partition (A7, commit ``9aaf117``)
 ----------------------------------------
 
 ==================================== =============================================
