@@ -117,3 +117,10 @@ reason = "staging writes are refused while busy; the core's copy register is gat
 scheme = "qualified"
 from = ["u_counters.snapshot_values*"]
 reason = "COUNT reads are refused while snap_busy; the snapshot holds still from the acknowledge until the next SNAPSHOT write"
+
+# Token slot bench: the first idle slot that the token can take moves with the number of beats of the
+# commit (1 for a leaf, 4 for L3), which the locked bench does not time; it counts for coverage and mutants.
+[[extra_bench]]
+top = "lpm_top_slot_tb"
+files = ["tests/lpm_top_slot_tb.sv"]
+plusargs = ["+test=slot"]
