@@ -41,3 +41,5 @@ pipe_1250_a4,lpm_pipe_1250,6_final,16.3,0.0,6.4,0,0,3659.2,pipe_1250.rst
 pipe_1250_a5,lpm_pipe_1250,6_final,15.0,0.0,6.5,0,0,3659.2,pipe_1250.rst
 pipe_1250_a6,lpm_pipe_1250,6_final,16.4,0.0,6.4,0,0,3677.9,pipe_1250.rst
 pipe_1250_a7,lpm_pipe_1250,6_final,16.4,0.0,6.4,0,0,3677.9,pipe_1250.rst
+pipe_release_932baef,lpm_pipe,6_final,12.6,0.0,5.6,0,0,3620.4,make_signoff_932baef.rst
+top_release_932baef,lpm_top,6_final,38.8,0.0,4.0,0,0,3507.7,make_signoff_932baef.rst
