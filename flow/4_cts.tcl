@@ -302,63 +302,6 @@ if {[info exists gated_leaves_in_region] && $gated_leaves_in_region} {
   puts "cts: $gated_leaves_moved gated leaf drivers moved to their registers' centre, in their registers' region"
 }
 
-# Port registers one tree level earlier
-# Where the settings name early_leaf_registers (glob patterns on register
-# names), each leaf driver of those registers takes its input from one level
-# higher in the tree: the net that drives its parent buffer. At the request
-# ports of the 1,250 MHz top the setup and hold window is too narrow for
-# hold cells alone: the input delays count from the mean arrival, the port
-# paths get no reconvergence credit, and the 5 % derates on about 580 ps of
-# latency at SS and 320 ps at FF take the rest. An earlier clock at the west
-# register costs about 1.5 ps of SS setup for each ps of FF hold it gives,
-# a hold cell about 2.5 ps.
-set early_leaves 0
-if {[info exists early_leaf_registers]} {
-  set leaves {}
-  foreach inst [$block getInsts] {
-    set matched 0
-    foreach pattern $early_leaf_registers {
-      if {[string match $pattern [$inst getName]]} {
-        set matched 1
-      }
-    }
-    if {!$matched} {
-      continue
-    }
-    set clock_net [[$inst findITerm CLK] getNet]
-    if {$clock_net eq "NULL"} {
-      continue
-    }
-    foreach iterm [$clock_net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-        if {[regexp {^(CK)?BUF} [[$driver getMaster] getName]]} {
-          dict set leaves [$driver getName] $driver
-        }
-      }
-    }
-  }
-  dict for {name leaf} $leaves {
-    set input [lindex [lmap iterm [$leaf getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
-    set parent_net [$input getNet]
-    set parent ""
-    foreach iterm [$parent_net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set parent [$iterm getInst]
-      }
-    }
-    if {$parent eq "" || ![regexp {^(CK)?BUF} [[$parent getMaster] getName]]} {
-      puts "cts: FAIL the leaf $name has no buffer above it to skip"
-      exit 1
-    }
-    set parent_input [lindex [lmap iterm [$parent getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
-    $input disconnect
-    $input connect [$parent_input getNet]
-    incr early_leaves
-  }
-  puts "cts: $early_leaves leaf drivers of $early_leaf_registers one tree level earlier"
-}
-
 # Port budgets now count from the mean clock arrival, so the constraints
 # are read again with the tree in place.
 set clock_tree_built 1

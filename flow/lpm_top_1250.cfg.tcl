@@ -30,10 +30,3 @@ set vt_swap_hold_guard 20
 set vt_swap_hold_floor 24
 # the specification's 35 % of the released top's 23,812 cells
 set vt_swap_cap 8334
-
-# The west register's clock one tree level earlier (flow/4_cts.tcl): at
-# 800 ps its hold cells left the request ports at -0.5 ps of SS setup and
-# -32.6 ps of FF hold after routing, with delay cells, and -10.3 and -34.0
-# ps in flat timing with buffers in their place. Within the 40 ps port
-# register bar, which the west register met at 15.0 ps (FF) in release 1.0.
-set early_leaf_registers {u_req_west.*}
