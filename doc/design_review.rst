@@ -222,3 +222,63 @@ A reading of the plan as changed by the two rounds above, by a reviewer who had 
      - None. Shift time rises by that factor, and the port count stays as planned.
      - Chain lengths from the scan stitch
      - accepted
+
+Speed grade 1,250 MHz
+---------------------
+
+One review by reading of the speed grade plan (Panpipe-LPM architecture, section Speed grade 1,250 MHz) against the budgets, with the release 1.0 figures.
+The state column gives what has been run on the grade's layouts of this tree (run records ``runs/grade_1250_baseline.rst``, ``runs/pipe_1250.rst``, ``runs/top_1250.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 18 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - State
+   * - DR-11
+     - Four flat classes fail at 800 ps and the first plan named none of them: root decode, flags into ``u_counters``,
+       update encoder, ``req0_valid`` into the idle-slot logic.
+     - high
+     - Each class or hop under 88.8 ps of slack at 888.8 ps is an item with its own lever. The plan classes of flat
+       timing (``plan/path_classes.tsv``) time each of them at every attempt.
+     - Flat timing of the release layouts at 800 ps (``runs/grade_1250_baseline.rst``), then of each grade layout
+     - done: ten items listed, among them L1 and L2 reads (-56.6, -58.3 ps) and result-table reads (-50.0 ps), which
+       the plan's table lacked
+   * - DR-12
+     - M7 cannot carry an east-west bus or the clock spine; the update hops miss by 30.3, 4.7 and 1.8 ps.
+     - high
+     - Update stations at seams 1 and 3 behind ``LPM_UPDATE_SEAM_STATIONS``, chained from seam 1 to seam 3; long
+       buses stay on M2 to M6, with M7 for vertical drops only. Assertions in ``lpm_top`` that no beat reaches a
+       partition or result table in its token's cycle or the 16 after.
+     - Both locked benches with the assertions; the fault ``tests/faults/update_slot_before_settle.patch`` fails
+       the bench; bus route check on the grade's routed top
+     - assertions pass in both grades and fail on the fault (0 of 12 runs); update hops +90.5 ps or more in flat
+       timing of the grade; bus route check not yet run on the grade
+   * - DR-13
+     - The macro clock lever is mostly derate: at most about 15 ps comes back on the L3 read.
+     - medium
+     - SLVT by endpoint on the decode and compare cones of L1, L2, L3 and the root, kept off cells that reach an
+       endpoint under 26 ps of FF hold in the partition (20 ps flat).
+     - Partition flow of the grade, SLVT cells and FF hold per class (``runs/pipe_1250.rst``)
+     - met: memory clock pins already at their registers' arrival (3 ps to gain); SLVT 4,491 cells (19.3 %), L3
+       +23.3 ps flat, root +38.3 ps flat
+   * - DR-14
+     - The port-skew figure 39.2 ps is ``hclk``'s, compared with ``clk``'s 44.4 ps bar; an early clock on the east
+       response register would take FF hold from ``rsp*`` and the scan links.
+     - medium
+     - Bars per clock: ``clk`` 40 ps, ``hclk`` 125 ps at the grade; no early clock on the east register.
+     - Sign-off's ``clocks`` item and the clock measure, per clock, on the grade's layouts
+     - open: grade top not yet signed off
+   * - DR-15
+     - The grade's RTL and bench moves could break the base grade.
+     - high
+     - RTL differences only behind defines that the grade's design files set; bench locked with the pending row
+       ``*``; open items in ``tb/pending``.
+     - Base synthesis byte-identical to release 1.0's; equivalence of the release's final netlists with the new RTL;
+       the base grade's ``make signoff`` under the release bars
+     - passes: synthesis identical, both final netlists EQUIVALENT, release run of ``932baef`` SIGNOFF PASS at both
+       levels; a later change to files both grades use needs the run again

@@ -1,0 +1,87 @@
+Speed grade 1,250 MHz
+=====================
+
+A faster bin of the released block: ``clk`` at 800 ps (1.25 GHz), 5.0 G lookups/s, with the function, ports, pins, outline and latency of release 1.0 (Panpipe-LPM architecture, section Speed grade 1,250 MHz).
+Both grades build from one tree; ``GRADE=1250`` on make's command line selects this one.
+
+Levels and files
+----------------
+
+============================= ============================================ ============================================
+Item                          Base grade (release 1.0)                     1,250 MHz grade
+============================= ============================================ ============================================
+Sign-off configurations       ``signoff/lpm_pipe.toml``, ``lpm_top.toml``  ``signoff/lpm_pipe_1250.toml``, ``lpm_top_1250.toml``
+Design files                  ``designs/LEVEL.json``, clk 0.8888 ns        ``designs/LEVEL_1250.json``, clk 0.8 ns, defines
+Constraints                   ``constraints/LEVEL.sdc``                    the same files with ``LPM_GRADE=1250``
+Partition port budgets        ``port_budgets_base``                        ``port_budgets_1250``
+Flow settings                 ``flow/LEVEL.cfg.tcl``                       ``flow/LEVEL_1250.cfg.tcl`` on top of the base
+Bus plan and routes           ``plan/bus_plan.tsv``, ``bus_routes.tsv``    ``plan/bus_plan_1250.tsv``, ``bus_routes_1250.tsv``
+Build folders                 ``build/syn``, ``build/flow``, ``build/flat`` ``build/syn_1250``, ``build/flow_1250``, ``build/flat_1250``
+============================= ============================================ ============================================
+
+What changes from release 1.0, and why
+--------------------------------------
+
+* RTL, behind defines that only ``designs/lpm_top_1250.json`` sets:
+
+  * ``LPM_UPDATE_SEAM_STATIONS``: update stations at seams 1 and 3, chained S1 to S2 to S3, so that pipe p and result table p get the beats through p stations, as they get the token. Reason: update hops ``S2-pipe3`` (560 um) -30.3 ps, ``engine-pipe1`` (490 um) -4.7 ps, ``engine-S2`` (650 um) -1.8 ps at 800 ps on the release layouts. 542 flops.
+  * ``LPM_UPDATE_ENCODER_SPLIT``: a register (``boundary_word``) between the boundary select and the check-bit tree of the update engine. Reason: ``u_update.step`` into ``u_update.check_bits`` -21.2 ps, eleven cells of logic (select fan-out 183 ps, 8-way select 122 ps, parity tree 331 ps). Commit to acknowledge takes one more cycle (32 + beats).
+  * The base grade's synthesised netlists are byte-identical to release 1.0's, and its release netlists are proved equal to the new RTL.
+
+* Assertions in ``lpm_top`` (both grades): no update beat reaches a partition or a result table in its token's cycle or the 16 cycles after. The fault ``tests/faults/update_slot_before_settle.patch`` makes every bench run fail on them.
+* Partition: SLVT by endpoint at the clock-tree stage on the decode and compare cones of L1, L2, L3 and the root (``flow/vt_swap.tcl``), never on a cell that reaches an endpoint under 26 ps of FF hold in the partition (20 ps flat); repair margins 10 ps setup, 9 ps hold (``runs/pipe_1250.rst``).
+* Top: SLVT by endpoint on the flags, counters, result-table, engine, request and station classes, FF hold guard 20 ps (``runs/top_1250.rst``).
+* Constraints: ``clk`` 800 ps; partition port budgets re-derived from the grade's partition layout and the release layouts' flat timing at 800 ps; ``flags`` 620 ps (the plan's ceiling is 650 ps).
+* Both grades: leaf drivers behind a clock gate move to their registers' centre inside their region (the 45 ps clock slew aim at ``u_ahb.leaf``); timing views in the router on the final extraction, hand-off SDC in openroad with sign-off's reference registers.
+
+Worst paths per class, before and after
+---------------------------------------
+
+Flat timing, func, worst setup at SS; before: the release layouts at 800 ps (``runs/grade_1250_baseline.rst``); after: the grade's layouts of attempt 2 of the top (``runs/top_1250.rst``), which differ from the grade's kept layout only at the west register's hold cells.
+
+================================ ============ ============ ===================================================
+Class                            Before (ps)  After (ps)   Lever
+================================ ============ ============ ===================================================
+L1 read                          -56.6        +27.2        SLVT, 1,132 cells
+L2 read                          -58.3        +16.4        SLVT, 1,235 cells
+L3 read                          -70.1        +23.3        SLVT, 1,758 cells
+Root decode                      -56.8        +38.3        SLVT, 366 cells
+Result-table reads               -50.0        +12.1        SLVT, 297 cells
+Update hops (worst)              -30.3        +90.5        stations at seams 1 and 3
+Flags into the counters          -23.3        +55.7        SLVT repeaters, 53 cells
+Update engine                    -21.2        +100.2       encoder split
+Request ports                    -12.0        -10.3        open (hold -34.0 ps at SS, -33.8 ps at FF)
+Responses to the ports           +18.8        +95.3        none
+================================ ============ ============ ===================================================
+
+Request ports
+-------------
+
+* At 800 ps the west register's inputs have no window for hold padding: the input delays count from the mean clock arrival, a port path gets no reconvergence credit, and the 5 % derates act on about 580 ps of latency at SS and 320 ps at FF. A hold cell costs about 2.5 ps at SS for each ps of FF hold it gives.
+* Three attempts (SLVT on the class, buffers in place of delay cells, the west register's clock one tree level earlier) left it open; best figure: routed top of attempt 1, SS setup -0.5 ps, FF hold -32.6 ps. It stands in ``tb/pending``.
+
+SLVT and hold cells
+-------------------
+
+============ ======= ============= ============= ===========================================
+Level        Cells   SLVT          Hold buffers  Run
+============ ======= ============= ============= ===========================================
+lpm_pipe     23,239  4,491 (19.3 %) 1,177        ``runs/pipe_1250.rst``, A7
+lpm_top      24,448  358 (1.5 %)   1,455         ``runs/top_1250.rst``, attempt 1, routed
+============ ======= ============= ============= ===========================================
+
+* No hold buffer of either level stands on an endpoint that an SLVT cell reaches.
+* Base grade for comparison: 22,725 and 23,812 cells, no SLVT, 1,533 hold buffers at the top.
+
+Sign-off, IR and power
+----------------------
+
+* ``lpm_pipe_1250``: a whole sign-off run on the grade's partition (not a closure run) passed every check but ``record`` (no record yet): setup +16.4 ps SS, hold +6.4 ps FF, 64.4 mW (base 59.8 mW).
+* ``lpm_top_1250``: not yet signed off; IR at both levels, power by class and the port-register skew per clock come from its sign-off run.
+
+Open
+----
+
+* Request ports at 800 ps (above).
+* Closure run (``make signoff GRADE=1250 SIGNOFF_RUN_FLAGS=--record``) and release run of the grade; the base grade's release run again on the same commit.
+* The grade's update hops in ``plan/bus_routes_1250.tsv`` are first figures from the base geometry, not yet set from the grade's routed top.
