@@ -37,7 +37,7 @@ What changes from release 1.0, and why
 Worst paths per class, before and after
 ---------------------------------------
 
-Flat timing, func, worst setup at SS; before: the release layouts at 800 ps (``runs/grade_1250_baseline.rst``); after: the grade's layouts of attempt 2 of the top (``runs/top_1250.rst``), which differ from the grade's kept layout only at the west register's hold cells.
+Flat timing, func, worst setup at SS; before: the release layouts at 800 ps (``runs/grade_1250_baseline.rst``); after: the grade's kept layouts, built at commit ``37d3bf6`` (``runs/top_1250.rst``, section Kept layout).
 
 ================================ ============ ============ ===================================================
 Class                            Before (ps)  After (ps)   Lever
@@ -46,12 +46,12 @@ L1 read                          -56.6        +27.2        SLVT, 1,132 cells
 L2 read                          -58.3        +16.4        SLVT, 1,235 cells
 L3 read                          -70.1        +23.3        SLVT, 1,758 cells
 Root decode                      -56.8        +38.3        SLVT, 366 cells
-Result-table reads               -50.0        +12.1        SLVT, 297 cells
-Update hops (worst)              -30.3        +90.5        stations at seams 1 and 3
-Flags into the counters          -23.3        +55.7        SLVT repeaters, 53 cells
-Update engine                    -21.2        +100.2       encoder split
-Request ports                    -12.0        -10.3        open (hold -34.0 ps at SS, -33.8 ps at FF)
-Responses to the ports           +18.8        +95.3        none
+Result-table reads               -50.0        +21.3        SLVT, 297 cells
+Update hops (worst)              -30.3        +102.6       stations at seams 1 and 3
+Flags into the counters          -23.3        +61.5        SLVT repeaters, 53 cells
+Update engine                    -21.2        +100.4       encoder split
+Request ports                    -12.0        -2.9         open (hold -14.3 ps at SS, -29.1 ps at FF)
+Responses to the ports           +18.8        +96.3        none
 ================================ ============ ============ ===================================================
 
 Request ports
@@ -71,6 +71,8 @@ lpm_top      24,448  358 (1.5 %)   1,455         ``runs/top_1250.rst``, attempt 
 ============ ======= ============= ============= ===========================================
 
 * No hold buffer of either level stands on an endpoint that an SLVT cell reaches.
+* FF hold, flat, of the kept layouts: top registers +4.6 ps, inside the partitions +7.2 ps, result-table memories +3.7 ps (estimate), request ports -29.1 ps.
+* Port budgets held in flat timing at SS and FF in both modes; nearest: ``reset`` 436.0 of 460 ps, ``flags`` 583.3 of 620 ps, ``scan_in`` 514.5 of 565 ps.
 * Base grade for comparison: 22,725 and 23,812 cells, no SLVT, 1,533 hold buffers at the top.
 
 Sign-off, IR and power

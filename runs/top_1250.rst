@@ -78,6 +78,24 @@ Both levels' final layouts of attempt 2 (scratch sessions, grade constraints, ``
    func FF               hold: top +3.2, inside the partitions +7.2, request ports -33.8 ps
    shift SS and FF       hold: request ports -34.0 and -33.8 ps; all else met
 
+Kept layout: flat timing
+------------------------
+
+The layout of attempt 1's settings, rebuilt at commit ``37d3bf6`` (the same stage figures as attempt 1: routed SS setup -0.5 ps, FF hold -32.6 ps). Both levels' final layouts, scratch sessions with the grade's constraints.
+
+.. code-block:: text
+
+   func SS classes       top +45.7, into +85.5, out_of +61.5, inside +38.3, mem_pipe +16.4 (estimate), mem_top +21.3 (estimate),
+                         ports -2.9 ps setup, -14.3 ps hold
+   func SS plan classes  L1 +27.2, L2 +16.4, L3 +23.3, root +38.3, update engine +100.4, flags +61.5, counters +74.9,
+                         result-table reads +21.3, responses to ports +96.3, request ports -2.9 ps
+   func SS update hops   worst S3-pipe3 +102.6 ps; engine-S1 +171.8, S1-S2 +106.9, S2-S3 +134.6 ps
+   func SS port groups   lookup 436.8 of 495, update 476.2 of 540, reset 436.0 of 460, scan_in 514.5 of 565,
+                         flags 583.3 of 620, scan_out 442.3 of 505 ps (all held; FF held too)
+   func FF hold          top +4.6, inside +7.2, mem_top +3.7 (estimate), counters +7.8, update engine +9.1,
+                         request ports -29.1 ps
+   shift SS and FF       only the request ports fail: hold -14.3 and -29.1 ps
+
 Open
 ----
 
