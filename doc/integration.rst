@@ -73,7 +73,8 @@ The SDC files hold one mode each: ``func`` (``clk`` 888.8 ps, ``hclk`` 2.5 ns) a
 Timing models
 ~~~~~~~~~~~~~
 
-Each timing model is written in a session that loads only its own corner, on the router's extraction of the final layout.
+Each timing model is written in a router session that loads only its own corner, on the final extraction (``6_final.spef``, the one the hand-off carries and sign-off reads); release 1.0's models used the router's own extraction, about 5 % more net capacitance.
+The router writes the arcs with the constraints' 5 % derates; openroad's writer leaves them out (its setup and hold arcs came out 12 to 21 ps optimistic at SS on the release partition), so the models stay in the router.
 With several corners loaded, the FF model would take the SS clock-to-output times and hide hold misses at the level above.
 The models are written from the constraints without their driving cells, because a driving cell on the clock port adds its delay to every arc.
 They use the functional clock periods (888.8 ps for ``clk`` and 2.5 ns for ``hclk``) with ``scan_en`` left free, so their arcs cover the shift paths as well.
@@ -94,9 +95,9 @@ Constraints
 ~~~~~~~~~~~
 
 The SDC files come from the level's file in ``constraints/`` with ``LPM_MODE`` set to the mode.
-The timer reads that file on the layout extracted at SS and writes it out again with the driving cells, loads, port delays and exceptions in place.
-The reference pin of each port delay is the register clock pin nearest the mean clock arrival at SS.
-That pick is made in the router's session, where the mean-arrival helper takes its reduced form, so the named register can differ from the one that sign-off's timer picks; both lie at the mean arrival.
+openroad reads that file on the final DEF and ``6_final.spef`` at SS and writes it out again with the driving cells, loads, port delays and exceptions in place.
+The reference pin of each port delay is the register clock pin nearest the mean clock arrival at SS, picked by the full mean-arrival helper as sign-off picks it; ``make check-views-reference`` compares every port delay's reference pin with sign-off's effective SDC and fails on a difference.
+In release 1.0 the pick was made in the router's session, where the helper takes a reduced form, and named other registers at the mean arrival.
 Those names come from the final netlist, so read each SDC with the ``LEVEL.v`` in the same folder.
 
 The input and output delays of ``lpm_pipe_func.sdc`` are the port budgets of the partition, one set for all four placements.
@@ -107,7 +108,7 @@ Parasitics
 The kit has one set of extraction rules, for typical wires.
 Each level is therefore extracted once, and the SPEF of every corner is a copy of that extraction under the corner's name.
 The extraction is openroad's, from the final DEF (``flow/extract.tcl``): on the layouts of commit ``958f219`` it equalled sign-off's own extraction on every net, in capacitance and resistance.
-The router's extractor, which the layout stages and the timing models use, gave the same partition about 5 % more net capacitance (62.6 against 59.3 pF).
+The router's extractor, which the layout stages use, gave the same partition about 5 % more net capacitance (62.6 against 59.3 pF).
 The three files of a level are byte-identical, as their SHA-256 in ``manifest.tsv`` shows.
 No corner scales wire resistance or capacitance, so the SS and FF figures differ from typical only in the cells.
 
