@@ -63,10 +63,32 @@ signoff: every level and every own check passed
 - Release notes, targets against results and the hand-off file list: `doc/release.rst`.
 - Later commits change only documents, run records, and the generator of the floorplan chapter's stage table (`scripts/stage_table_doc.py`, `make doc-stage-table`), which no build or check reads.
 
+## Speed grade 1,250 MHz (in progress)
+
+A faster bin of the same hard macro: `clk` at 800 ps, 5.0 G lookups/s, with release 1.0's function, ports, pins, outline and latency (`doc/speed_grade.rst`).
+`GRADE=1250` builds it from this tree; the levels are `lpm_pipe_1250` and `lpm_top_1250`.
+Figures from the grade's layouts built at commit `37d3bf6` (`runs/pipe_1250.rst`, `runs/top_1250.rst`); no closure or release run of the grade yet.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Sign-off, `lpm_pipe_1250` | SIGNOFF PASS | every check passed but `record` (no record yet): setup +16.4 ps (SS), hold +6.4 ps (FF), 64.4 mW | `signoff run signoff/lpm_pipe_1250.toml` on the layout of `37d3bf6`, not a closure run |
+| Sign-off, `lpm_top_1250` | SIGNOFF PASS | open: request ports (below); a trial run's findings are in `tb/pending` | `signoff run signoff/lpm_top_1250.toml`, trial |
+| Every path, flat, SS and FF, `func` and `shift` | met | all met but the request ports: setup -2.9 ps (SS), hold -14.3 ps (SS) and -29.1 ps (FF); next worst setup +16.4 ps (L2 read, estimate), hold +3.7 ps (FF) | flat timing, scratch sessions on the layouts of `37d3bf6` |
+| Partition port budgets, flat | held | held in every group at SS and FF; closest `reset` 436.0 of 460 ps, `flags` 583.3 of 620 ps | same |
+| SLVT share | at most 35 % | partition 19.3 % (4,491 cells), top 1.5 % (358 cells) | the flow's stage summaries |
+| Update hops | met | worst +102.6 ps (`S3-pipe3`) with stations at seams 1, 2 and 3 (release at 800 ps: -30.3 ps) | flat timing |
+| Bus routes of the grade | matched | `make check-bus-routes GRADE=1250` passes | same layouts |
+| Clock-slew aim, 45 ps at SS, at register and memory clock pins | met | no register or memory clock pin over 45 ps at either level | one SS session on each final layout (scratch script) |
+| Base grade netlists | unchanged | synthesis byte-identical to release 1.0; release netlists EQUIVALENT to the current RTL | `make synth-pipe synth-top`, `make equiv-final` |
+
+- Open: the request ports at the west edge. At 800 ps their setup and hold window is too narrow for hold padding: input delays count from the mean clock arrival, a port path gets no reconvergence credit, and the 5 % derates act on about 580 ps (SS) and 320 ps (FF) of clock latency. Three attempts left it open (`runs/top_1250.rst`).
+- Not yet run: the grade's closure and release runs, IR at both levels, power by class, port-register skew per clock, hand-off.
+
 ## Status
 
-Closed:
+Closed (base grade, release 1.0):
 
+- The release run again at commit `932baef`, after the benches joined the lock: both levels SIGNOFF PASS under the release bars, every own check and measure passed (`runs/make_signoff_932baef.rst`). Later commits change files that both grades use (the gated clock leaves, the timing views, the constraints' grade switch, the RTL's assertions), so the base grade needs a new closure run and release run; its layouts rebuilt from the tree pass the flow's final timing and flat timing (`runs/base_rebuild_6bd268d.rst`).
 - Both levels give SIGNOFF PASS under the release bars, from one `make signoff` in a clean clone (above).
 - Own checks in that run: `check-flow`, `check-routed` (bus plan, outline, bump points and bus routes), `check-scan` (all ten chains), `check-reset`, `equiv-final`, `flat-timing` (func and shift at SS and FF, port budgets held), and every measure (`make measure`).
 - The flow's final timing equals sign-off's to 0.1 ps at both levels, in both modes and at SS, TT and FF: it runs in openroad on openroad's extraction of the final DEF, with the clock gates' arcs read as sign-off reads them (`runs/flow_signoff_agreement.rst`).
@@ -74,11 +96,11 @@ Closed:
 
 Open, and known weaknesses:
 
-- The flow's own clock slew aim, 45 ps at SS, is missed on 32 register clock pins of `u_ahb.leaf` at up to 60.9 ps: the tree builder's leaf buffer stands at the edge of the south-west placement region, since new clock buffers join no region. A third trial after the release, which moves only the gated leaves to their registers' centre inside their region, met the aim at every register pin on a scratch build, with the update hop to `u_pipe3` at +16.8 ps; it is not in the release (`runs/top_clock_slew.rst`). Sign-off reads 54.8 ps at TT against its 60 ps limit.
-- The top's port registers lie within 39.2 ps of the mean arrival at sign-off, against the 44.4 ps bar.
+- Release 1.0 misses the flow's own clock slew aim, 45 ps at SS, on 32 register clock pins of `u_ahb.leaf` at up to 60.9 ps (the tree builder's leaf buffer at the edge of the south-west placement region). The tree now moves the gated leaves to their registers' centre inside their region (trial C of `runs/top_clock_slew.rst`); both grades' layouts of this tree have no register clock pin over 45 ps, but neither is signed off yet. Sign-off read 54.8 ps at TT on release 1.0 against its 60 ps limit.
+- Sign-off's port-skew figure of release 1.0, 39.2 ps, is `hclk`'s (bar 125 ps at the grade); `clk`'s port registers lie within 15.0 ps (FF) of their mean arrival, against 44.4 ps.
 - The top's flow times the partition ports against the partition's timing view, not against the port budgets; flat timing holds the top to the budgets and fails beyond them (`constraints/lpm_pipe.sdc`, port budgets).
 - The stages before the final timing repair on the router's timer and extraction, which read the top's FF hold 3.7 ps above sign-off's; the worst hold margins are thin: +4.0 ps at the top and +5.6 ps in the partition at sign-off, +4.2 ps flat.
-- The timing models and the hand-off SDC are written on the router's extraction, and the SDC's reference registers are picked by the mean-arrival helper's reduced form in the router's session.
+- Release 1.0's timing models and hand-off SDC were written on the router's extraction, with the SDC's reference registers picked by the mean-arrival helper's reduced form. The tree now writes the models in the router on the final extraction and the SDC in openroad with sign-off's reference registers (`make check-views-reference`); no signed-off layout has them yet.
 - The bus route figures (`plan/bus_routes.tsv`) are measured layouts with margins, not derived from the floorplan; they catch growth and misplacement only.
 - The DRC deck judges a draw of windows: 78 of the partition's 390 and 708 of the top's 3,536.
 - The kit ships no memory layout. The memories in the GDS are drawn from their abstracts (outline and pins); the memories' insides are neither drawn nor checked.
@@ -88,8 +110,9 @@ Open, and known weaknesses:
 
 ## RTL freeze and outline
 
-The RTL is frozen at commit `3660728`, the last commit that changed `rtl/`.
+The RTL was frozen at commit `3660728` for release 1.0.
 After the freeze an RTL change needs a reason from a report, a review or a failing test, named in its commit.
+Since then `rtl/` gained the 1,250 MHz grade's update stations and encoder split, behind defines that only that grade's design file sets (flat timing of the release layouts at 800 ps, `runs/grade_1250_baseline.rst`), and the update order assertions of `lpm_top` (review finding DR-12); the base grade's synthesised netlists are unchanged.
 The outline below is frozen with it; `plan/outline.tsv` lists it, and `make check-flow check-routed` fail on a layout that differs.
 
 | Item | Value |
