@@ -161,6 +161,7 @@ A stage is redone only when the content of one of its inputs changes.
 - `doc/integration.rst`: hand-off views and how to place the block.
 - `doc/flat_timing.rst`: flat timing across both levels.
 - `doc/release.rst`: release notes for version 1.0.
+- `doc/speed_grade.rst`: the 1,250 MHz speed grade: what changed and why, paths per class, SLVT, open items.
 - `doc/measures.rst`: utilisation, clocks, SLVT share, cells and IR drop.
 - `doc/design_review.rst`: review findings with their tests.
 - `plan/bus_plan.tsv`: the bus plan that the floorplan reads and the bus-plan check holds the layout to.
