@@ -17,7 +17,8 @@ Script                        Figure                                            
                               swap (start)
 ``measure_utilisation.tcl``   the same on the final layout, fill and decap left out between 0 and 100 % (sanity only)
 ``measure_clock.tcl``         latency and spread at register and macro clock pins,  port registers within 5 % of the period
-                              at SS and FF in ``func``, from the final DEF and SPEF  (44.4 ps on ``clk``) of the mean arrival
+                              at SS and FF in ``func``, from the final DEF and SPEF  (44.4 ps on ``clk``) of the mean arrival;
+                              slew at register, gate and memory clock pins at SS     slew at most 45 ps at SS (the flow's aim)
 ``check_vt.tcl``              SLVT share of the final cells                         at most 35 %
 ``measure_cells.tcl``         cells by class, and 4 x partition plus top            none (about 118,000 planned)
 ``measure_ir.py``             static IR drop per rail from the sign-off reports     partition 1.0 %, top 2.0 %, sum 3 %
@@ -110,6 +111,7 @@ Measure                Bad input                                        Finding
 ====================== ================================================ =====================================================
 Utilisation, final     ``tests/cases/measure_utilisation_overfull.def`` 525 %, outside 0 to 100 %
 Clock                  ``tests/cases/measure_clock_late_branch.sdc``    a port register 101.8 ps from the mean, over 44.4 ps
+Clock slew             ``tests/cases/measure_clock_heavy_leaf.sdc``     15 clock pins over 45 ps at SS, worst 198.8 ps
 SLVT share             ``tests/cases/flow_vt_slvt.def``                 75 % SLVT, over 35 %
 Cells                  ``tests/cases/measure_cells_no_partitions.def``  a top with no partition
 IR drop                ``tests/cases/measure_ir_over_share.json``       partition VDD 1.4 %, over its 1.0 % share
@@ -119,3 +121,4 @@ Agreement              ``tests/cases/agreement``                        a judged
 The findings are those of ``make measure-demos`` on the layouts of the ``make signoff`` run of commit ``6701e6d``.
 
 The late clock branch is the partition's final layout with 80 fF added to the clock leaf net of the register behind ``lk_valid``.
+The heavy clock leaf is the same layout with 60 fF on that net; its finding is that of ``make measure-demos`` on the base grade's layouts rebuilt at commit ``6bd268d`` (``runs/base_rebuild_6bd268d.rst``), where the slew measure itself read at most 43.5 ps (top) and 39.3 ps (partition).

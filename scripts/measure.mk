@@ -60,7 +60,9 @@ measure-utilisation-%:
 measure_clock = $(call measure_run,$(1),clock_$(2),MEASURE_LEVEL=$(1) MEASURE_CORNER=$(2) MEASURE_MODE=func \
 	MEASURE_DEF=$(MEASURE_FLOW)/$(1)/6_final.def MEASURE_SPEF=$(MEASURE_FLOW)/$(1)/6_final.spef MEASURE_SDC=constraints/$(1).sdc \
 	MEASURE_LEFS="$(MEASURE_LEFS_$(1))" MEASURE_LIBS="$(call MEASURE_LIBS_$(1),$(2))" MEASURE_FREE_PORTS="$(MEASURE_FREE_PORTS_$(1))" \
-	MEASURE_THREADS=$(MEASURE_THREADS) MEASURE_OUT=$(MEASURE_BUILD)/$(1)/clock_$(2).tsv,$(MEASURE_RUN) scripts/measure_clock.tcl)
+	MEASURE_THREADS=$(MEASURE_THREADS) MEASURE_SLEW_AIM=$(MEASURE_SLEW_AIM) MEASURE_OUT=$(MEASURE_BUILD)/$(1)/clock_$(2).tsv,$(MEASURE_RUN) scripts/measure_clock.tcl)
+# the flow's clock slew aim at SS, cts_max_slew in both levels' settings
+MEASURE_SLEW_AIM := 45
 
 measure-clock-%:
 	$(call measure_clock,$*,ss)
@@ -105,6 +107,10 @@ measure-demos:
 		MEASURE_SDC="constraints/lpm_pipe.sdc tests/cases/measure_clock_late_branch.sdc" MEASURE_LEFS="$(MEASURE_LEFS_lpm_pipe)" \
 		MEASURE_LIBS="$(call MEASURE_LIBS_lpm_pipe,ss)" MEASURE_FREE_PORTS="$(MEASURE_FREE_PORTS_lpm_pipe)" MEASURE_THREADS=$(MEASURE_THREADS) \
 		MEASURE_OUT=$(MEASURE_BUILD)/demos/clock.tsv,$(MEASURE_RUN) scripts/measure_clock.tcl,clock: FAIL clk port register .* more than 44.4 ps)
+	$(call measure_demo,clock_slew,MEASURE_LEVEL=lpm_pipe MEASURE_CORNER=ss MEASURE_DEF=$(MEASURE_FLOW)/lpm_pipe/6_final.def MEASURE_SPEF=$(MEASURE_FLOW)/lpm_pipe/6_final.spef \
+		MEASURE_SDC="constraints/lpm_pipe.sdc tests/cases/measure_clock_heavy_leaf.sdc" MEASURE_LEFS="$(MEASURE_LEFS_lpm_pipe)" \
+		MEASURE_LIBS="$(call MEASURE_LIBS_lpm_pipe,ss)" MEASURE_FREE_PORTS="$(MEASURE_FREE_PORTS_lpm_pipe)" MEASURE_THREADS=$(MEASURE_THREADS) \
+		MEASURE_SLEW_AIM=$(MEASURE_SLEW_AIM) MEASURE_OUT=$(MEASURE_BUILD)/demos/clock_slew.tsv,$(MEASURE_RUN) scripts/measure_clock.tcl,clock: FAIL .* clock pins over the 45.0 ps slew aim)
 	$(call measure_demo,vt,CHECK_DEF=tests/cases/flow_vt_slvt.def CHECK_LEFS="",$(MEASURE_RUN) scripts/check_vt.tcl,vt: FAIL SLVT is)
 	$(call measure_demo,cells,CHECK_DEF=tests/cases/measure_cells_no_partitions.def CHECK_LEFS="" MEASURE_LEVEL=lpm_top \
 		MEASURE_OUT=$(MEASURE_BUILD)/demos/cells.tsv MEASURE_PARTITION_CELLS=$(MEASURE_BUILD)/lpm_pipe/cells.tsv,$(MEASURE_RUN) scripts/measure_cells.tcl,cells: FAIL lpm_top holds no partition)

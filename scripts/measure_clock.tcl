@@ -223,6 +223,42 @@ foreach clock [all_clocks] {
 }
 close $table
 
+# the flow's clock slew aim at SS
+# The tree is built for at most MEASURE_SLEW_AIM ps of slew at SS (the
+# settings' cts_max_slew), below the specification's 60 ps at TT. Every
+# register, clock gate and memory clock pin is held to it; the tree's own
+# buffer inputs are reported by sign-off's clock check at TT.
+if {$corner eq "ss" && [info exists ::env(MEASURE_SLEW_AIM)]} {
+  set aim $::env(MEASURE_SLEW_AIM)
+  set worst_slew 0.0
+  set worst_pin ""
+  set over 0
+  set pins 0
+  foreach clock [all_clocks] {
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      set slew [get_property $pin slew_max]
+      if {![string is double -strict $slew]} {
+        puts "clock: FAIL no slew at [get_full_name $pin]"
+        incr failures
+        continue
+      }
+      incr pins
+      if {$slew > $worst_slew} {
+        set worst_slew $slew
+        set worst_pin [get_full_name $pin]
+      }
+      if {$slew > $aim} {
+        incr over
+      }
+    }
+  }
+  puts [format "clock: %d register, gate and memory clock pins, slew at most %.1f ps at SS (%s), aim %.1f ps" $pins $worst_slew $worst_pin $aim]
+  if {$over > 0} {
+    puts [format "clock: FAIL %d clock pins over the %.1f ps slew aim at SS, worst %.1f ps at %s" $over $aim $worst_slew $worst_pin]
+    incr failures
+  }
+}
+
 if {$failures > 0} {
   puts "clock: FAIL $failures findings at $corner"
   exit 1
