@@ -79,7 +79,8 @@ Sign-off, IR and power
 ----------------------
 
 * ``lpm_pipe_1250``: a whole sign-off run on the grade's partition (not a closure run) passed every check but ``record`` (no record yet): setup +16.4 ps SS, hold +6.4 ps FF, 64.4 mW (base 59.8 mW).
-* ``lpm_top_1250``: not yet signed off; IR at both levels, power by class and the port-register skew per clock come from its sign-off run.
+* ``lpm_top_1250``: not yet signed off; IR at both levels and power by class come from its sign-off run.
+* Clocks of the grade's layouts (``make measure-clock-lpm_pipe measure-clock-lpm_top GRADE=1250`` at commit ``d466ebf`` on the layouts of ``37d3bf6``): ``clk`` port registers within 6.1 ps (partition) and 12.8 ps (top, FF) of their mean arrival against 40 ps; ``hclk`` port registers within 42.8 ps (top, SS) against 125 ps; slew at register, gate and memory clock pins at most 39.9 ps (partition) and 41.1 ps (top) at SS against the 45 ps aim. No early clock on the east response register.
 
 Open
 ----

@@ -78,11 +78,12 @@ Figures from the grade's layouts built at commit `37d3bf6` (`runs/pipe_1250.rst`
 | SLVT share | at most 35 % | partition 19.3 % (4,491 cells), top 1.5 % (358 cells) | the flow's stage summaries |
 | Update hops | met | worst +102.6 ps (`S3-pipe3`) with stations at seams 1, 2 and 3 (release at 800 ps: -30.3 ps) | flat timing |
 | Bus routes of the grade | matched | `make check-bus-routes GRADE=1250` passes | same layouts |
-| Clock-slew aim, 45 ps at SS, at register and memory clock pins | met | no register or memory clock pin over 45 ps at either level | one SS session on each final layout (scratch script) |
+| Clock-slew aim, 45 ps at SS, at register, gate and memory clock pins | met | at most 39.9 ps (partition), 41.1 ps (top) | `make measure-clock-lpm_pipe measure-clock-lpm_top GRADE=1250` |
+| Port registers from the mean clock arrival, per clock | `clk` 40 ps, `hclk` 125 ps | `clk`: partition 6.1 ps, top 12.8 ps (FF); `hclk`: top 42.8 ps (SS) | same |
 | Base grade netlists | unchanged | synthesis byte-identical to release 1.0; release netlists EQUIVALENT to the current RTL | `make synth-pipe synth-top`, `make equiv-final` |
 
 - Open: the request ports at the west edge. At 800 ps their setup and hold window is too narrow for hold padding: input delays count from the mean clock arrival, a port path gets no reconvergence credit, and the 5 % derates act on about 580 ps (SS) and 320 ps (FF) of clock latency. Three attempts left it open (`runs/top_1250.rst`).
-- Not yet run: the grade's closure and release runs, IR at both levels, power by class, port-register skew per clock, hand-off.
+- Not yet run: the grade's closure and release runs, IR at both levels, power by class, hand-off.
 
 ## Status
 
