@@ -272,7 +272,9 @@ The state column gives what has been run on the grade's layouts of this tree (ru
      - medium
      - Bars per clock: ``clk`` 40 ps, ``hclk`` 125 ps at the grade; no early clock on the east register.
      - Sign-off's ``clocks`` item and the clock measure, per clock, on the grade's layouts
-     - open: grade top not yet signed off
+     - clock measure on the grade's layouts: ``clk`` port registers within 12.8 ps (top, FF) and 6.1 ps (partition),
+       ``hclk`` within 42.8 ps (top, SS); no early clock on the east register; sign-off's ``clocks`` item not yet run
+       on the grade's top
    * - DR-15
      - The grade's RTL and bench moves could break the base grade.
      - high
