@@ -79,7 +79,21 @@ Sign-off, IR and power
 ----------------------
 
 * ``lpm_pipe_1250``: a whole sign-off run on the grade's partition (not a closure run) passed every check but ``record`` (no record yet): setup +16.4 ps SS, hold +6.4 ps FF, 64.4 mW (base 59.8 mW).
-* ``lpm_top_1250``: not yet signed off; IR at both levels and power by class come from its sign-off run.
+* ``lpm_top_1250``: not yet signed off; its IR and power by class come from its sign-off run.
+* Power by class of one partition, sign-off's figures at TT (base: release run of ``932baef``; grade: the sign-off run above):
+
+  ============== ========= ============
+  Class (mW)     Base      1,250 MHz
+  ============== ========= ============
+  Clock          1.061     1.173
+  Sequential     1.483     1.646
+  Combinational  1.110     1.359
+  Macro          56.145    60.181
+  Leakage        1.564     1.636
+  Total          59.798    64.359
+  ============== ========= ============
+
+* Static IR drop of the partition: 0.264 % at the grade (share 0.7 %), 0.351 % at the base grade (share 1.0 %), sign-off's ``ir`` figure.
 * Clocks of the grade's layouts (``make measure-clock-lpm_pipe measure-clock-lpm_top GRADE=1250`` at commit ``d466ebf`` on the layouts of ``37d3bf6``): ``clk`` port registers within 6.1 ps (partition) and 12.8 ps (top, FF) of their mean arrival against 40 ps; ``hclk`` port registers within 42.8 ps (top, SS) against 125 ps; slew at register, gate and memory clock pins at most 39.9 ps (partition) and 41.1 ps (top) at SS against the 45 ps aim. No early clock on the east response register.
 
 Open
