@@ -93,6 +93,7 @@ Sign-off, IR and power
   Total          59.798    64.359
   ============== ========= ============
 
+* The total is sign-off's ``power_mw``; the class figures are its ``*_power_mw`` figures as reported, which do not add up to the total.
 * Static IR drop of the partition: 0.264 % at the grade (share 0.7 %), 0.351 % at the base grade (share 1.0 %), sign-off's ``ir`` figure.
 * Clocks of the grade's layouts (``make measure-clock-lpm_pipe measure-clock-lpm_top GRADE=1250`` at commit ``d466ebf`` on the layouts of ``37d3bf6``): ``clk`` port registers within 6.1 ps (partition) and 12.8 ps (top, FF) of their mean arrival against 40 ps; ``hclk`` port registers within 42.8 ps (top, SS) against 125 ps; slew at register, gate and memory clock pins at most 39.9 ps (partition) and 41.1 ps (top) at SS against the 45 ps aim. No early clock on the east response register.
 
