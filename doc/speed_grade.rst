@@ -97,6 +97,12 @@ Sign-off, IR and power
 * Static IR drop of the partition: 0.264 % at the grade (share 0.7 %), 0.351 % at the base grade (share 1.0 %), sign-off's ``ir`` figure.
 * Clocks of the grade's layouts (``make measure-clock-lpm_pipe measure-clock-lpm_top GRADE=1250`` at commit ``d466ebf`` on the layouts of ``37d3bf6``): ``clk`` port registers within 6.1 ps (partition) and 12.8 ps (top, FF) of their mean arrival against 40 ps; ``hclk`` port registers within 42.8 ps (top, SS) against 125 ps; slew at register, gate and memory clock pins at most 39.9 ps (partition) and 41.1 ps (top) at SS against the 45 ps aim. No early clock on the east response register.
 
+Hand-off
+--------
+
+* ``make handoff GRADE=1250 HANDOFF_REBUILD=0`` on the layouts of ``37d3bf6`` (at commit ``63528bb``): PASS, 13 files (225 MB) for ``lpm_pipe`` and 21 files (1,043 MB) for ``lpm_top`` in ``build/handoff_1250``. Its flat timing summary carries the request ports' misses.
+* The timing views are written in the router on the final extraction, one corner a session; the SDC files in openroad, whose port delays name sign-off's reference registers.
+
 Open
 ----
 

@@ -83,7 +83,8 @@ Figures from the grade's layouts built at commit `37d3bf6` (`runs/pipe_1250.rst`
 | Base grade netlists | unchanged | synthesis byte-identical to release 1.0; release netlists EQUIVALENT to the current RTL | `make synth-pipe synth-top`, `make equiv-final` |
 
 - Open: the request ports at the west edge. At 800 ps their setup and hold window is too narrow for hold padding: input delays count from the mean clock arrival, a port path gets no reconvergence credit, and the 5 % derates act on about 580 ps (SS) and 320 ps (FF) of clock latency. Three attempts left it open (`runs/top_1250.rst`).
-- Not yet run: the grade's closure and release runs, IR at both levels, power by class, hand-off.
+- Hand-off of the grade: `make handoff GRADE=1250 HANDOFF_REBUILD=0` passes on the layouts of `37d3bf6`.
+- Not yet run: the grade's closure and release runs; the top's IR and power come from its sign-off run.
 
 ## Status
 
