@@ -75,7 +75,9 @@ check-views-reference:
 # The check on bad inputs: the partition's functional port delays with the
 # router's pick of the reference register, against sign-off's SDC and
 # against a sign-off folder that does not exist. The target
-# passes only when the check fails on both for that reason.
+# passes only when the check fails on both for that reason. The first case
+# needs a sign-off run's timing folder (VIEWS_REFERENCE_lpm_pipe); without one
+# it fails on the missing file, and so does the target.
 check-views-reference-demo:
 	@mkdir -p $(HANDOFF_WORK) && rm -rf $(HANDOFF_WORK)/no_signoff
 	@if $(TCLSH) flow/views_reference.tcl "demo router pick" tests/cases/views_reference_router_pick.sdc \
