@@ -97,6 +97,19 @@ Sign-off, IR and power
 * Static IR drop of the partition: 0.264 % at the grade (share 0.7 %), 0.351 % at the base grade (share 1.0 %), sign-off's ``ir`` figure.
 * Clocks of the grade's layouts (``make measure-clock-lpm_pipe measure-clock-lpm_top GRADE=1250`` at commit ``d466ebf`` on the layouts of ``37d3bf6``): ``clk`` port registers within 6.1 ps (partition) and 12.8 ps (top, FF) of their mean arrival against 40 ps; ``hclk`` port registers within 42.8 ps (top, SS) against 125 ps; slew at register, gate and memory clock pins at most 39.9 ps (partition) and 41.1 ps (top) at SS against the 45 ps aim. No early clock on the east response register.
 
+Own checks on the grade's layouts
+---------------------------------
+
+On the layouts of ``37d3bf6``, at commit ``a058fdd`` or later, each with ``GRADE=1250``:
+
+* ``check-routed`` parts (``make -f flow/flow.mk check-routed-lpm_pipe check-routed-lpm_top check-bumps``): bus plan, floorplan and outline, bump points PASS at both levels.
+* ``make check-bus-routes``: PASS (layers, repeaters, lengths and stations of every hop, with ``plan/bus_routes_1250.tsv``).
+* ``make check-scan``: every scan flop on its chain, all ten chains (2 in the partition, 8 at the top) shift, PASS.
+* ``make check-reset``: control outputs known after reset at both levels, RTL and synthesised netlists, PASS.
+* ``make check-flow-pipe``: utilisation 56.50 % at the start (56 +- 0.5 %, 0.004 points inside), SLVT, bus plan, floorplan PASS.
+* ``make check-views-reference``, partition, against the partition's sign-off run: every port delay names sign-off's reference register, PASS.
+* Not run on the grade: ``equiv-final`` (sign-off's own equivalence of the partition passed), ``make measure`` in full (it needs the top's sign-off report).
+
 Hand-off
 --------
 
