@@ -43,3 +43,7 @@ pipe_1250_a6,lpm_pipe_1250,6_final,16.4,0.0,6.4,0,0,3677.9,pipe_1250.rst
 pipe_1250_a7,lpm_pipe_1250,6_final,16.4,0.0,6.4,0,0,3677.9,pipe_1250.rst
 pipe_release_932baef,lpm_pipe,6_final,12.6,0.0,5.6,0,0,3620.4,make_signoff_932baef.rst
 top_release_932baef,lpm_top,6_final,38.8,0.0,4.0,0,0,3507.7,make_signoff_932baef.rst
+top_1250_a1,lpm_top_1250,6_final,-0.5,-1.1,-32.6,0,0,3791.7,top_1250.rst
+top_1250_a2,lpm_top_1250,6_final,-1.6,-3.8,-39.2,0,0,3886.2,top_1250.rst
+top_1250_a3,lpm_top_1250,5_1_groute,-28.3,,-15.5,0,not run,,top_1250.rst
+base_rebuild_6bd268d,lpm_top,6_final,35.8,0.0,5.4,0,0,3489.6,base_rebuild_6bd268d.rst
