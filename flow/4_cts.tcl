@@ -8,8 +8,11 @@ set block [ord::get_db_block]
 set_flow_dont_use
 
 # Each input that meets logic gets a buffer of its own, since sign-off
-# wants every switching input to enter through a buffer or a register.
-# Repair must not take these buffers out again.
+# wants every switching input to enter through a buffer. A scan flop counts
+# as a register; a plain flop does not: sign-off's electrical check failed
+# rst_n straight into the core reset synchroniser's first stage (DFFHQNx1)
+# on the 1,250 MHz top, which no repair had buffered. Repair must not take
+# these buffers out again.
 set port_buffers 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -18,7 +21,7 @@ foreach bterm [$block getBTerms] {
   }
   set meets_logic 0
   foreach iterm [$net getITerms] {
-    if {![regexp {^(BUF|SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+    if {![regexp {^(BUF|SDF)} [[[$iterm getInst] getMaster] getName]]} {
       set meets_logic 1
     }
   }
