@@ -78,7 +78,7 @@ lpm_top      24,448  358 (1.5 %)   1,455         ``runs/top_1250.rst``, attempt 
 Sign-off, IR and power
 ----------------------
 
-* ``lpm_pipe_1250``: a whole sign-off run on the grade's partition (not a closure run) passed every check but ``record`` (no record yet): setup +16.4 ps SS, hold +6.4 ps FF, 64.4 mW (base 59.8 mW).
+* ``lpm_pipe_1250``: a whole sign-off run on the grade's partition of ``37d3bf6`` (``signoff run signoff/lpm_pipe_1250.toml --out build/signoff/trial_pipe_1250``, not a closure run) passed every check but ``record`` (no record yet): setup +16.4 ps SS, hold +6.4 ps FF, port skew 6.5 ps (``clk``, bar 40 ps), clock slew 30.8 ps TT, IR VDD 0.259 % and VSS 0.264 % (share 0.7 %), 64.4 mW (base 59.8 mW).
 * ``lpm_top_1250``: not yet signed off; its IR and power by class come from its sign-off run.
 * Power by class of one partition, sign-off's figures at TT (base: release run of ``932baef``; grade: the sign-off run above):
 
