@@ -47,3 +47,6 @@ top_1250_a1,lpm_top_1250,6_final,-0.5,-1.1,-32.6,0,0,3791.7,top_1250.rst
 top_1250_a2,lpm_top_1250,6_final,-1.6,-3.8,-39.2,0,0,3886.2,top_1250.rst
 top_1250_a3,lpm_top_1250,5_1_groute,-28.3,,-15.5,0,not run,,top_1250.rst
 base_rebuild_6bd268d,lpm_top,6_final,35.8,0.0,5.4,0,0,3489.6,base_rebuild_6bd268d.rst
+signoff_trial_pipe_1250,lpm_pipe_1250,sign-off,16.4,,6.4,0,0,3677.9,signoff_trial_1250.rst
+signoff_trial_top_1250,lpm_top_1250,sign-off,-2.3,,-29.1,0,0,3791.7,signoff_trial_1250.rst
+top_1250_cae25c9,lpm_top_1250,5_1_groute,-61.5,,0.8,0,not run,,signoff_trial_1250.rst
