@@ -256,8 +256,8 @@ The state column gives what has been run on the grade's layouts of this tree (ru
        partition or result table in its token's cycle or the 16 after.
      - Both locked benches with the assertions; the fault ``tests/faults/update_slot_before_settle.patch`` fails
        the bench; bus route check on the grade's routed top
-     - assertions pass in both grades and fail on the fault (0 of 12 runs); update hops +90.5 ps or more in flat
-       timing of the grade; bus route check not yet run on the grade
+     - assertions pass in both grades and fail on the fault (0 of 12 runs; sign-off's ``faults`` check passed on the
+       grade's top); update hops +102.6 ps or more in flat timing of the grade; bus route check of the grade passes
    * - DR-13
      - The macro clock lever is mostly derate: at most about 15 ps comes back on the L3 read.
      - medium

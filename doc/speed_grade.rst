@@ -79,7 +79,7 @@ Sign-off, IR and power
 ----------------------
 
 * ``lpm_pipe_1250``: a whole sign-off run on the grade's partition of ``37d3bf6`` (``signoff run signoff/lpm_pipe_1250.toml --out build/signoff/trial_pipe_1250``, not a closure run) passed every check but ``record`` (no record yet): setup +16.4 ps SS, hold +6.4 ps FF, port skew 6.5 ps (``clk``, bar 40 ps), clock slew 30.8 ps TT, IR VDD 0.259 % and VSS 0.264 % (share 0.7 %), 64.4 mW (base 59.8 mW).
-* ``lpm_top_1250``: not yet signed off; its IR and power by class come from its sign-off run.
+* ``lpm_top_1250``: a whole sign-off trial on the layout of ``37d3bf6`` failed on slack (the request ports, in ``tb/pending``) and electrical (``rst_n`` straight into a plain flop; the flow adds a port buffer there since ``e1db43c``); power, IR, levels and record need the partition's report in its own folder and a closure run; 25 checks passed (``runs/signoff_trial_1250.rst``). The top's IR and power by class are therefore not yet measured.
 * Power by class of one partition, sign-off's figures at TT (base: release run of ``932baef``; grade: the sign-off run above):
 
   ============== ========= ============

@@ -72,7 +72,7 @@ Figures from the grade's layouts built at commit `37d3bf6` (`runs/pipe_1250.rst`
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Sign-off, `lpm_pipe_1250` | SIGNOFF PASS | every check passed but `record` (no record yet): setup +16.4 ps (SS), hold +6.4 ps (FF), 64.4 mW | `signoff run signoff/lpm_pipe_1250.toml` on the layout of `37d3bf6`, not a closure run |
-| Sign-off, `lpm_top_1250` | SIGNOFF PASS | open: request ports (below); a trial run's findings are in `tb/pending` | `signoff run signoff/lpm_top_1250.toml`, trial |
+| Sign-off, `lpm_top_1250` | SIGNOFF PASS | FAIL in a trial run: slack (request ports: setup -2.3 ps SS, hold -29.1 ps FF; in `tb/pending`), electrical (`rst_n` unbuffered; the flow adds its buffer since `e1db43c`); power, IR, levels and record wait for the partition's report and a closure run; the other 25 checks passed (`runs/signoff_trial_1250.rst`) | `signoff run signoff/lpm_top_1250.toml` on the layout of `37d3bf6`, trial |
 | Every path, flat, SS and FF, `func` and `shift` | met | all met but the request ports: setup -2.9 ps (SS), hold -14.3 ps (SS) and -29.1 ps (FF); next worst setup +16.4 ps (L2 read, estimate), hold +3.7 ps (FF) | flat timing, scratch sessions on the layouts of `37d3bf6` |
 | Partition port budgets, flat | held | held in every group at SS and FF; closest `reset` 436.0 of 460 ps, `flags` 583.3 of 620 ps | same |
 | SLVT share | at most 35 % | partition 19.3 % (4,491 cells), top 1.5 % (358 cells) | the flow's stage summaries |
@@ -84,7 +84,7 @@ Figures from the grade's layouts built at commit `37d3bf6` (`runs/pipe_1250.rst`
 
 - Open: the request ports at the west edge. At 800 ps their setup and hold window is too narrow for hold padding: input delays count from the mean clock arrival, a port path gets no reconvergence credit, and the 5 % derates act on about 580 ps (SS) and 320 ps (FF) of clock latency. Three attempts left it open (`runs/top_1250.rst`).
 - Hand-off of the grade: `make handoff GRADE=1250 HANDOFF_REBUILD=0` passes on the layouts of `37d3bf6`.
-- Not yet run: the grade's closure and release runs; the top's IR and power come from its sign-off run.
+- Not yet run: the grade's closure and release runs; the top's IR and power come from a sign-off run that finds the partition's report in its own folder.
 
 ## Status
 
