@@ -61,7 +61,7 @@ signoff: every level and every own check passed
 - Nothing was open at `6701e6d` (its list `signoff/pending` was empty).
 - Since then the benches `tb/lpm_pipe_tb.sv`, `tb/lpm_top_tb.sv` and `tb/lpm_tb_ecc.svh` are locked with the specification's limits, and the one list of open items is `tb/pending` (empty); `signoff/pending` is gone.
 - Release notes, targets against results and the hand-off file list: `doc/release.rst`.
-- Later commits change only documents, run records, and the generator of the floorplan chapter's stage table (`scripts/stage_table_doc.py`, `make doc-stage-table`), which no build or check reads.
+- Later commits add the 1,250 MHz grade and change files that both grades use (section Status), so this tree no longer rebuilds release 1.0's layouts; check out `6701e6d` for them.
 
 ## Speed grade 1,250 MHz (in progress)
 
@@ -80,7 +80,7 @@ Figures from the grade's layouts built at commit `37d3bf6` (`runs/pipe_1250.rst`
 | Bus routes of the grade | matched | `make check-bus-routes GRADE=1250` passes | same layouts |
 | Clock-slew aim, 45 ps at SS, at register, gate and memory clock pins | met | at most 39.9 ps (partition), 41.1 ps (top) | `make measure-clock-lpm_pipe measure-clock-lpm_top GRADE=1250` |
 | Port registers from the mean clock arrival, per clock | `clk` 40 ps, `hclk` 125 ps | `clk`: partition 6.1 ps, top 12.8 ps (FF); `hclk`: top 42.8 ps (SS) | same |
-| Base grade netlists | unchanged | synthesis byte-identical to release 1.0; release netlists EQUIVALENT to the current RTL | `make synth-pipe synth-top`, `make equiv-final` |
+| Base grade netlists | unchanged | synthesis byte-identical to release 1.0; release 1.0's final netlists EQUIVALENT to the current RTL | `make synth-pipe synth-top`; `make equiv-final EQ_LAYOUT_DIR=` the release run's layout folder |
 
 - Open: the request ports at the west edge. At 800 ps their setup and hold window is too narrow for hold padding: input delays count from the mean clock arrival, a port path gets no reconvergence credit, and the 5 % derates act on about 580 ps (SS) and 320 ps (FF) of clock latency. Three attempts left it open (`runs/top_1250.rst`).
 - Hand-off of the grade: `make handoff GRADE=1250 HANDOFF_REBUILD=0` passes on the layouts of `37d3bf6`.
