@@ -94,7 +94,7 @@ Closed (base grade, release 1.0):
 - Both levels give SIGNOFF PASS under the release bars, from one `make signoff` in a clean clone (above).
 - Own checks in that run: `check-flow`, `check-routed` (bus plan, outline, bump points and bus routes), `check-scan` (all ten chains), `check-reset`, `equiv-final`, `flat-timing` (func and shift at SS and FF, port budgets held), and every measure (`make measure`).
 - The flow's final timing equals sign-off's to 0.1 ps at both levels, in both modes and at SS, TT and FF: it runs in openroad on openroad's extraction of the final DEF, with the clock gates' arcs read as sign-off reads them (`runs/flow_signoff_agreement.rst`).
-- CI (`.ci/run`, which runs `make test`) passed in a clean clone of commit `7982557` in 14.4 minutes, beside other runs (at `b5e80f8`: 13.7 minutes alone on the machine).
+- CI (`.ci/run`, which runs `make test`) passed in a clean clone of commit `2f989fa` in 16.8 minutes, with `tb/pending` holding the grade's rows (at `b5e80f8`: 13.7 minutes alone on the machine).
 
 Open, and known weaknesses:
 
