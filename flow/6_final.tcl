@@ -3,7 +3,9 @@
 source $::env(FLOW_REPO)/flow/setup.tcl
 source $repo_dir/flow/corners.tcl
 set corners {ss tt ff}
-read_stage 5_route $corners
+# The make file names the database to start from: the routed one, or that
+# of the ECO stage (flow/eco.tcl) at the grade's top.
+read_stage $::env(FLOW_FINAL_FROM) $corners
 set block [ord::get_db_block]
 
 # fill every row gap

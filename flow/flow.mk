@@ -21,13 +21,17 @@ PIPE_VIEWS := $(addprefix $(FLOW_BUILD)/lpm_pipe/views/,lpm_pipe.lef lpm_pipe_ss
 # the grade changes; flow/setup.tcl picks it by LPM_GRADE.
 FLOW_CFG_lpm_pipe := $(strip flow/lpm_pipe.cfg.tcl $(if $(GRADE),flow/lpm_pipe_$(GRADE).cfg.tcl))
 FLOW_CFG_lpm_top := $(strip flow/lpm_top.cfg.tcl $(if $(GRADE),flow/lpm_top_$(GRADE).cfg.tcl))
+# Database that the final stage reads: the routed one, or at the grade's
+# top that of the ECO stage.
+FINAL_FROM_lpm_pipe := 5_route
+FINAL_FROM_lpm_top := $(if $(GRADE),5_eco,5_route)
 # layout pictures of the grade: doc/img/LEVEL_STAGE.png or doc/img/LEVEL_1250_STAGE.png
 PICTURE_NAME = doc/img/$(1)$(GRADE_SUFFIX)_$(2).png
 
 .PHONY: floorplan-pipe scan-pipe place-pipe abstract-pipe picture-pipe
 .PHONY: cts-pipe route-pipe final-pipe gds-pipe views-pipe picture-route-pipe flow-pipe
 .PHONY: floorplan-top scan-top place-top picture-top flow-place FORCE
-.PHONY: cts-top route-top final-top gds-top picture-route-top flow-top timing-pipe timing-top
+.PHONY: cts-top route-top eco-top final-top gds-top picture-route-top flow-top timing-pipe timing-top
 .PRECIOUS: $(FLOW_BUILD)/%.sha $(foreach level,lpm_pipe lpm_top,$(FLOW_BUILD)/$(level)/timing.sha $(FLOW_BUILD)/$(level)/extract.sha) $(FLOW_BUILD)/libs/libs.sha
 .DELETE_ON_ERROR:
 # The final netlist, DEF and parasitics come with the final database and are
@@ -56,6 +60,7 @@ timing-pipe: $(FLOW_BUILD)/lpm_pipe/reports/timing.tsv
 flow-pipe: gds-pipe views-pipe picture-route-pipe timing-pipe
 cts-top: $(FLOW_BUILD)/lpm_top/4_cts.odb
 route-top: $(FLOW_BUILD)/lpm_top/5_route.odb
+eco-top: $(FLOW_BUILD)/lpm_top/5_eco.odb
 final-top: $(FLOW_BUILD)/lpm_top/6_final.odb
 gds-top: $(FLOW_BUILD)/lpm_top/6_final.gds
 picture-route-top: $(call PICTURE_NAME,lpm_top,route)
@@ -115,8 +120,12 @@ $(FLOW_BUILD)/lpm_top/4_cts.sha: $(FLOW_BUILD)/lpm_top/3_place.odb FORCE
 	$(call flow_stamp,flow/4_cts.tcl flow/corners.tcl flow/vt_swap.tcl flow/vt_classes.tcl $(FLOW_BUILD)/lpm_top/3_place.sha)
 $(FLOW_BUILD)/lpm_top/5_route.sha: $(FLOW_BUILD)/lpm_top/4_cts.odb FORCE
 	$(call flow_stamp,flow/5_route.tcl flow/vt_classes.tcl $(FLOW_BUILD)/lpm_top/4_cts.sha)
-$(FLOW_BUILD)/lpm_top/6_final.sha: $(FLOW_BUILD)/lpm_top/5_route.odb FORCE
-	$(call flow_stamp,flow/6_final.tcl flow/vt_classes.tcl $(FLOW_BUILD)/lpm_top/5_route.sha)
+# The grade's top has an ECO stage on its routed database (flow/eco.tcl),
+# which the final stage reads in place of the routed one.
+$(FLOW_BUILD)/lpm_top/5_eco.sha: $(FLOW_BUILD)/lpm_top/5_route.odb FORCE
+	$(call flow_stamp,flow/eco.tcl flow/vt_classes.tcl $(FLOW_BUILD)/lpm_top/5_route.sha)
+$(FLOW_BUILD)/lpm_top/6_final.sha: $(FLOW_BUILD)/lpm_top/$(FINAL_FROM_lpm_top).odb FORCE
+	$(call flow_stamp,flow/6_final.tcl flow/vt_classes.tcl $(FLOW_BUILD)/lpm_top/$(FINAL_FROM_lpm_top).sha)
 # The top's GDS takes in the partition's final layout.
 $(FLOW_BUILD)/lpm_top/6_final_gds.sha: $(FLOW_BUILD)/lpm_top/6_final.odb $(FLOW_BUILD)/lpm_pipe/6_final.gds FORCE
 	$(call flow_stamp,flow/stream.py $(FLOW_BUILD)/lpm_top/6_final.sha $(FLOW_BUILD)/lpm_pipe/6_final.gds)
@@ -132,8 +141,10 @@ $(FLOW_BUILD)/%/4_cts.odb: $(FLOW_BUILD)/%/4_cts.sha
 	$(call flow_run,$*,4_cts)
 $(FLOW_BUILD)/%/5_route.odb: $(FLOW_BUILD)/%/5_route.sha
 	$(call flow_run,$*,5_route)
+$(FLOW_BUILD)/%/5_eco.odb: $(FLOW_BUILD)/%/5_eco.sha
+	$(call flow_run,$*,eco)
 $(FLOW_BUILD)/%/6_final.odb: $(FLOW_BUILD)/%/6_final.sha
-	$(call flow_run,$*,6_final)
+	$(call flow_run,$*,6_final,FLOW_FINAL_FROM=$(FINAL_FROM_$*))
 # The final stage writes the netlist and DEF with its database.
 $(FLOW_BUILD)/%/6_final.v $(FLOW_BUILD)/%/6_final.def: $(FLOW_BUILD)/%/6_final.odb
 	@test -f $@ || { echo "flow: $@ was not written"; exit 1; }

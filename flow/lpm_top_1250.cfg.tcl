@@ -30,3 +30,31 @@ set vt_swap_hold_guard 20
 set vt_swap_hold_floor 24
 # the specification's 35 % of the released top's 23,812 cells
 set vt_swap_cap 8334
+
+# Detailed routing starts from global routes down to -80 ps of SS setup.
+# Only the request ports miss there (-61.5 ps at commit c9ef6e2, every
+# other class met): the tree stage's hold repair pads them with RVT delay
+# cells past their setup, and the ECO stage takes those cells out and
+# lays hold padding again on the routed database (flow/eco.tcl).
+set route_min_setup -80
+
+# ECO on the routed top (flow/eco.tcl): the request register's inputs
+# lose their delay cells, the paths into it are sized with 60 ps more
+# setup uncertainty on its clock pins (35 ps in the constraints), hold at
+# SS and FF is padded again with the smallest LVT buffer, one a pass,
+# while 2 ps of SS setup stays in hand, and the padding is trimmed on
+# extracted wires, aiming at 5 ps of hold.
+set eco_endpoints u_req_west.*/D
+set eco_setup_uncertainty 35
+set eco_setup_extra 60
+set eco_pad_cell BUFx2_ASAP7_75t_L
+set eco_pad_first_cost 30
+set eco_pad_passes 16
+set eco_hold_margin 5
+set eco_setup_margin 2
+set eco_pad_hold_step 16
+# pad cells, fastest first, and their SS delays at 1 fF in ps (FF: 13,
+# 15, 16, 18 and 23 ps)
+set eco_pad_ladder {BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_L BUFx2_ASAP7_75t_R HB2xp67_ASAP7_75t_L}
+set eco_pad_ladder_ss {22.3 24.5 27.6 31.4 40.4}
+set eco_trim_rounds 4
