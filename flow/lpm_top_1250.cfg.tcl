@@ -42,16 +42,20 @@ set route_min_setup -80
 # lose their delay cells, the paths into it are sized with 60 ps more
 # setup uncertainty on its clock pins (35 ps in the constraints), hold at
 # SS and FF is padded again with the smallest LVT buffer, one a pass,
-# while 2 ps of SS setup stays in hand, and the padding is trimmed on
-# extracted wires, aiming at 5 ps of hold.
+# while 6 ps of SS setup stays in hand, and the padding is trimmed on
+# extracted wires, aiming at 3 ps of hold. The router's session times SS
+# and FF together, with one port-budget reference register for both;
+# the final timing, one corner a session as sign-off, read these
+# endpoints about 3.6 ps worse in SS setup and 2.3 ps better in hold at
+# SS and FF on the first layout of this stage.
 set eco_endpoints u_req_west.*/D
 set eco_setup_uncertainty 35
 set eco_setup_extra 60
 set eco_pad_cell BUFx2_ASAP7_75t_L
 set eco_pad_first_cost 30
 set eco_pad_passes 16
-set eco_hold_margin 5
-set eco_setup_margin 2
+set eco_hold_margin 3
+set eco_setup_margin 6
 set eco_pad_hold_step 16
 # pad cells, fastest first, and their SS delays at 1 fF in ps (FF: 13,
 # 15, 16, 18 and 23 ps)
