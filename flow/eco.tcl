@@ -267,9 +267,26 @@ foreach {aim rounds} [list 1 $eco_trim_rounds 0 $eco_trim_rounds] {
     set misses $now
   }
 }
+# pad the endpoints that the settings list
+# These miss hold in the final timing, on openroad's extraction, by a few
+# ps that the router's extraction does not show; each gets one pad.
+if {[info exists eco_extra_hold_endpoints] && [llength $eco_extra_hold_endpoints] > 0} {
+  foreach name $eco_extra_hold_endpoints {
+    set pin [get_pins $name]
+    puts [format "eco: %s before its pad: SS setup %.1f ps, FF hold %.1f ps" $name [vt_worst_slack $pin max ss] [vt_worst_slack $pin min ff]]
+    insert_buffer -buffer_cell $eco_pad_cell -load_pins [list $pin] -buffer_name eco_hold -net_name eco_hold
+  }
+  follow_edits -detailed -extract_args {-exact} -route_args [list -output_drc $report_dir/eco_drc.rpt]
+}
 extract_parasitics -for_timing
 reread_constraints
 eco_endpoint_report eco_trimmed $endpoints
+if {[info exists eco_extra_hold_endpoints]} {
+  foreach name $eco_extra_hold_endpoints {
+    set pin [get_pins $name]
+    puts [format "eco: %s with its pad: SS setup %.1f ps, FF hold %.1f ps" $name [vt_worst_slack $pin max ss] [vt_worst_slack $pin min ff]]
+  }
+}
 puts [format "eco: extracted, SS setup %.1f ps, FF hold %.1f ps" [worst_slack -max -corner ss] [worst_slack -min -corner ff]]
 
 # checks

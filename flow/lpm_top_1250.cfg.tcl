@@ -62,3 +62,8 @@ set eco_pad_hold_step 16
 set eco_pad_ladder {BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_L BUFx2_ASAP7_75t_R HB2xp67_ASAP7_75t_L}
 set eco_pad_ladder_ss {22.3 24.5 27.6 31.4 40.4}
 set eco_trim_rounds 4
+# Endpoints outside the request ports that get one pad: the scan input of
+# u_tag_line3.tag_line[154] read -0.6 ps of FF hold in the final timing of
+# the layout of 8ed7100 and +12.4 ps in the router's session; its capture
+# clock's net clkbuf_10_3__f_clk is 7 ps slower on openroad's extraction.
+set eco_extra_hold_endpoints {{u_tag_line3.tag_line[154]$_DFF_P_/SI}}
