@@ -31,13 +31,15 @@ What changes from release 1.0, and why
 * Assertions in ``lpm_top`` (both grades): no update beat reaches a partition or a result table in its token's cycle or the 16 cycles after. The fault ``tests/faults/update_slot_before_settle.patch`` makes every bench run fail on them.
 * Partition: SLVT by endpoint at the clock-tree stage on the decode and compare cones of L1, L2, L3 and the root (``flow/vt_swap.tcl``), never on a cell that reaches an endpoint under 26 ps of FF hold in the partition (20 ps flat); repair margins 10 ps setup, 9 ps hold (``runs/pipe_1250.rst``).
 * Top: SLVT by endpoint on the flags, counters, result-table, engine, request and station classes, FF hold guard 20 ps (``runs/top_1250.rst``).
+* Top: an ECO stage on the routed database (``flow/eco.tcl``) lays the request ports' hold padding again with LVT buffers, and the final stage reads its database; detailed routing starts from global routes down to -80 ps of SS setup, where only the request ports miss (``runs/top_1250_eco.rst``).
 * Constraints: ``clk`` 800 ps; partition port budgets re-derived from the grade's partition layout and the release layouts' flat timing at 800 ps; ``flags`` 620 ps (the plan's ceiling is 650 ps).
 * Both grades: leaf drivers behind a clock gate move to their registers' centre inside their region (the 45 ps clock slew aim at ``u_ahb.leaf``); timing views in the router on the final extraction, hand-off SDC in openroad with sign-off's reference registers.
 
 Worst paths per class, before and after
 ---------------------------------------
 
-Flat timing, func, worst setup at SS; before: the release layouts at 800 ps (``runs/grade_1250_baseline.rst``); after: the grade's kept layouts, built at commit ``37d3bf6`` (``runs/top_1250.rst``, section Kept layout).
+Flat timing, func, worst setup at SS; before: the release layouts at 800 ps (``runs/grade_1250_baseline.rst``); after: the grade's layouts built at commit ``223b9bd``, with the top's ECO stage (``make flat-timing GRADE=1250``; ``runs/top_1250_eco.rst``).
+The partition's layout and its classes are those of ``37d3bf6``; the top's classes moved by at most a few ps with the rebuild.
 
 ================================ ============ ============ ===================================================
 Class                            Before (ps)  After (ps)   Lever
@@ -46,40 +48,44 @@ L1 read                          -56.6        +27.2        SLVT, 1,132 cells
 L2 read                          -58.3        +16.4        SLVT, 1,235 cells
 L3 read                          -70.1        +23.3        SLVT, 1,758 cells
 Root decode                      -56.8        +38.3        SLVT, 366 cells
-Result-table reads               -50.0        +21.3        SLVT, 297 cells
-Update hops (worst)              -30.3        +102.6       stations at seams 1 and 3
-Flags into the counters          -23.3        +61.5        SLVT repeaters, 53 cells
-Update engine                    -21.2        +100.4       encoder split
-Request ports                    -12.0        -2.9         open (hold -14.3 ps at SS, -29.1 ps at FF)
-Responses to the ports           +18.8        +96.3        none
+Result-table reads               -50.0        +33.4        SLVT, 297 cells
+Update hops (worst)              -30.3        +110.0       stations at seams 1 and 3
+Flags into the counters          -23.3        +68.2        SLVT repeaters, 53 cells
+Update engine                    -21.2        +96.9        encoder split
+Request ports                    -12.0        +1.8         ECO stage; open: token bit hold -17.8 ps at FF
+Responses to the ports           +18.8        +100.6       none
 ================================ ============ ============ ===================================================
 
 Request ports
 -------------
 
-* At 800 ps the west register's inputs have no window for hold padding: the input delays count from the mean clock arrival, a port path gets no reconvergence credit, and the 5 % derates act on about 580 ps of latency at SS and 320 ps at FF. A hold cell costs about 2.5 ps at SS for each ps of FF hold it gives.
-* Three attempts (SLVT on the class, buffers in place of delay cells, the west register's clock one tree level earlier) left it open; best figure: routed top of attempt 1, SS setup -0.5 ps, FF hold -32.6 ps. It stands in ``tb/pending``.
+* At 800 ps the west register's inputs have a narrow window: the input delays count from the mean clock arrival, a port path gets no reconvergence credit, and the 5 % derates act on about 580 ps of latency at SS and 320 ps at FF. Without delay cells the data bits read about +190 ps of SS setup, -120 ps of SS hold and -83 ps of FF hold, so a pad must give a ps of FF hold for at most about 2.1 ps of SS setup.
+* Three attempts in the flow (SLVT on the class, buffers in place of delay cells, the west register's clock one tree level earlier) left the class open; the tree stage's RVT delay cells cost about 2.5 ps of SS setup for a ps of FF hold in these paths.
+* The ECO stage on the routed top takes the 2,217 delay cells out and pads again with LVT buffers (about 1.8 ps for a ps), then trims the padding on extracted wires. In the final timing, one corner a session, every request endpoint meets but the token bit: SS setup +2.3 ps, data bits' FF hold +1.7 ps and up. The stage also pads one scan input that the router's extraction read 13 ps better than the final extraction.
+* The token bit ``u_req_west.control_out[4]`` stays open: FF hold -17.6 ps, TT -8.1 ps (SS +4.2 ps). Its setup path is a valid bit's fall through ``OR5x1`` (about 67 ps at SS), its hold path another valid bit's rise (14 ps at FF), and the window would need a pad of SS to FF ratio under 1.3. The plan's other lever for the idle-slot logic, a split behind the grade's define, is beyond the class's three attempts. It stands in ``tb/pending``.
 
 SLVT and hold cells
 -------------------
 
-============ ======= ============= ============= ===========================================
-Level        Cells   SLVT          Hold buffers  Run
-============ ======= ============= ============= ===========================================
-lpm_pipe     23,239  4,491 (19.3 %) 1,177        ``runs/pipe_1250.rst``, A7
-lpm_top      24,448  358 (1.5 %)   1,455         ``runs/top_1250.rst``, attempt 1, routed
-============ ======= ============= ============= ===========================================
+============ ======= =============== =================== ===========================================
+Level        Cells   SLVT            Hold cells          Run
+============ ======= =============== =================== ===========================================
+lpm_pipe     23,239  4,491 (19.3 %)  1,177               ``runs/pipe_1250.rst``, A7
+lpm_top      26,243  359 (1.4 %)     769 and 2,515 pads  ``runs/top_1250_eco.rst``, layout of ``223b9bd``
+============ ======= =============== =================== ===========================================
 
-* No hold buffer of either level stands on an endpoint that an SLVT cell reaches.
-* FF hold, flat, of the kept layouts: top registers +4.6 ps, inside the partitions +7.2 ps, result-table memories +3.7 ps (estimate), request ports -29.1 ps.
-* Port budgets held in flat timing at SS and FF in both modes; nearest: ``reset`` 436.0 of 460 ps, ``flags`` 583.3 of 620 ps, ``scan_in`` 514.5 of 565 ps.
+* The top's pads are the ECO stage's LVT buffers on the request inputs (1,983 ``BUFx2``, 430 ``HB1xp67``, 101 ``BUFx3`` on the layout of ``8ed7100``) and one on a scan input; the tree and route stages' hold cells number 769. Before the ECO stage the routed top of this tree carried 2,985 hold cells, 2,217 of them on the request inputs.
+* No hold cell of either level stands on an endpoint that an SLVT cell reaches; the lowest FF hold of such an endpoint at the top is 23.7 ps (flow figure).
+* FF hold, flat, of the layouts of ``223b9bd``: top registers +6.5 ps, inside the partitions +7.2 ps, result-table memories +17.1 ps (estimate), request ports -17.8 ps (token bit).
+* Port budgets held in flat timing at SS and FF in both modes; nearest: ``scan_in`` 529.6 of 565 ps, ``flags`` 569.8 of 620 ps, ``lookup`` 429.0 of 495 ps.
 * Base grade for comparison: 22,725 and 23,812 cells, no SLVT, 1,533 hold buffers at the top.
 
 Sign-off, IR and power
 ----------------------
 
 * ``lpm_pipe_1250``: a whole sign-off run on the grade's partition of ``37d3bf6`` (``signoff run signoff/lpm_pipe_1250.toml --out build/signoff/trial_pipe_1250``, not a closure run) passed every check but ``record`` (no record yet): setup +16.4 ps SS, hold +6.4 ps FF, port skew 6.5 ps (``clk``, bar 40 ps), clock slew 30.8 ps TT, IR VDD 0.259 % and VSS 0.264 % (share 0.7 %), 64.4 mW (base 59.8 mW).
-* ``lpm_top_1250``: a whole sign-off trial on the layout of ``37d3bf6`` failed on slack (the request ports, in ``tb/pending``) and electrical (``rst_n`` straight into a plain flop; the flow adds a port buffer there since ``e1db43c``); power, IR, levels and record need the partition's report in its own folder and a closure run; 25 checks passed (``runs/signoff_trial_1250.rst``). The top's IR and power by class are therefore not yet measured.
+* ``lpm_top_1250``: a whole sign-off trial on the layout of ``37d3bf6`` failed on slack (the request ports, in ``tb/pending``) and electrical (``rst_n`` straight into a plain flop; the flow adds a port buffer there since ``e1db43c``); power, IR, levels and record need the partition's report in its own folder and a closure run; 25 checks passed (``runs/signoff_trial_1250.rst``). Sign-off has not read the ECO layouts' slack: a run of six checks on the layout of ``8ed7100`` passed ``power`` and was stopped to give the base grade's closure run the machine's memory (``runs/top_1250_eco.rst``). The top's IR and power by class are therefore not yet measured.
+* The grade's partition report for the top's checks: ``signoff run signoff/lpm_pipe_1250.toml --only power,ir --out build/signoff/lpm_pipe_1250`` on the partition's layout of this tree (the same as ``37d3bf6``'s) passed both, 64.359 mW.
 * Power by class of one partition, sign-off's figures at TT (base: release run of ``932baef``; grade: the sign-off run above):
 
   ============== ========= ============
@@ -119,6 +125,7 @@ Hand-off
 Open
 ----
 
-* Request ports at 800 ps (above).
-* Closure run (``make signoff GRADE=1250 SIGNOFF_RUN_FLAGS=--record``) and release run of the grade; the base grade's release run again on the same commit.
+* The request ports' token bit at 800 ps (above), in ``tb/pending``.
+* Sign-off of the ECO layouts, then the closure run (``make signoff GRADE=1250 SIGNOFF_RUN_FLAGS=--record``) and release run of the grade; the base grade's release run again on the same commit. The release run fails while the token bit is open, so release 1.1 would go out as not signed off.
 * The grade's update hops in ``plan/bus_routes_1250.tsv`` are first figures from the base geometry, not yet set from the grade's routed top.
+* The own checks and the hand-off above ran on the layouts of ``37d3bf6``; on the ECO layouts only the flow's final timing and flat timing have run.

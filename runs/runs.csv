@@ -50,3 +50,7 @@ base_rebuild_6bd268d,lpm_top,6_final,35.8,0.0,5.4,0,0,3489.6,base_rebuild_6bd268
 signoff_trial_pipe_1250,lpm_pipe_1250,sign-off,16.4,,6.4,0,0,3677.9,signoff_trial_1250.rst
 signoff_trial_top_1250,lpm_top_1250,sign-off,-2.3,,-29.1,0,0,3791.7,signoff_trial_1250.rst
 top_1250_cae25c9,lpm_top_1250,5_1_groute,-61.5,,0.8,0,not run,,signoff_trial_1250.rst
+top_1250_route_c9ef6e2,lpm_top_1250,5_route,-31.5,-2555.9,0.8,0,0,3895.8,top_1250_eco.rst
+top_1250_eco_ca9357f,lpm_top_1250,5_eco,1.2,0.0,-20.3,0,0,3903.3,top_1250_eco.rst
+top_1250_eco_8ed7100,lpm_top_1250,6_final,2.3,0.0,-17.6,0,0,3901.5,top_1250_eco.rst
+top_1250_eco_223b9bd,lpm_top_1250,6_final,2.3,0.0,-17.6,0,0,3901.5,top_1250_eco.rst

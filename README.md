@@ -67,24 +67,27 @@ signoff: every level and every own check passed
 
 A faster bin of the same hard macro: `clk` at 800 ps, 5.0 G lookups/s, with release 1.0's function, ports, pins, outline and latency (`doc/speed_grade.rst`).
 `GRADE=1250` builds it from this tree; the levels are `lpm_pipe_1250` and `lpm_top_1250`.
-Figures from the grade's layouts built at commit `37d3bf6` (`runs/pipe_1250.rst`, `runs/top_1250.rst`); no closure or release run of the grade yet.
+The grade is not signed off: no closure or release run of the grade yet, and the request ports' token bit misses hold.
+Figures come from the grade's layouts built at commit `223b9bd` (the partition's layout is the same as at `37d3bf6`; `runs/pipe_1250.rst`, `runs/top_1250.rst`, `runs/top_1250_eco.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off, `lpm_pipe_1250` | SIGNOFF PASS | every check passed but `record` (no record yet): setup +16.4 ps (SS), hold +6.4 ps (FF), 64.4 mW | `signoff run signoff/lpm_pipe_1250.toml` on the layout of `37d3bf6`, not a closure run |
-| Sign-off, `lpm_top_1250` | SIGNOFF PASS | FAIL in a trial run: slack (request ports: setup -2.3 ps SS, hold -29.1 ps FF; in `tb/pending`), electrical (`rst_n` unbuffered; the flow adds its buffer since `e1db43c`); power, IR, levels and record wait for the partition's report and a closure run; the other 25 checks passed (`runs/signoff_trial_1250.rst`) | `signoff run signoff/lpm_top_1250.toml` on the layout of `37d3bf6`, trial |
-| Every path, flat, SS and FF, `func` and `shift` | met | all met but the request ports: setup -2.9 ps (SS), hold -14.3 ps (SS) and -29.1 ps (FF); next worst setup +16.4 ps (L2 read, estimate), hold +3.7 ps (FF) | flat timing, scratch sessions on the layouts of `37d3bf6` |
-| Partition port budgets, flat | held | held in every group at SS and FF; closest `reset` 436.0 of 460 ps, `flags` 583.3 of 620 ps | same |
-| SLVT share | at most 35 % | partition 19.3 % (4,491 cells), top 1.5 % (358 cells) | the flow's stage summaries |
-| Update hops | met | worst +102.6 ps (`S3-pipe3`) with stations at seams 1, 2 and 3 (release at 800 ps: -30.3 ps) | flat timing |
-| Bus routes of the grade | matched | `make check-bus-routes GRADE=1250` passes | same layouts |
-| Clock-slew aim, 45 ps at SS, at register, gate and memory clock pins | met | at most 39.9 ps (partition), 41.1 ps (top) | `make measure-clock-lpm_pipe measure-clock-lpm_top GRADE=1250` |
+| Sign-off, `lpm_pipe_1250` | SIGNOFF PASS | every check passed but `record` (no record yet): setup +16.4 ps (SS), hold +6.4 ps (FF), IR 0.264 %, 64.4 mW | `signoff run signoff/lpm_pipe_1250.toml` on the layout of `37d3bf6`, not a closure run |
+| Sign-off, `lpm_top_1250` | SIGNOFF PASS | not run on the ECO layouts; a trial on the layout of `37d3bf6` failed on slack (request ports, in `tb/pending`) and electrical (`rst_n` unbuffered, mended since `e1db43c`); 25 checks passed (`runs/signoff_trial_1250.rst`) | `signoff run signoff/lpm_top_1250.toml`, trial |
+| Top, final timing, one corner a session, `func` and `shift` | met | all met but the token bit `u_req_west.control_out[4]`: hold -17.6 ps (FF), -8.1 ps (TT); SS setup +2.3 ps, SS hold +4.2 ps | `make flow-top GRADE=1250` (`flow/timing.tcl`) |
+| Every path, flat, SS and FF, `func` and `shift` | met | all met but the token bit: hold -17.8 ps (FF); request ports setup +1.8 ps (SS); next worst setup +16.4 ps (L2 read, estimate), hold +6.5 ps (top, FF) | `make flat-timing GRADE=1250` |
+| Partition port budgets, flat | held | held in every group at SS and FF; closest `scan_in` 529.6 of 565 ps, `flags` 569.8 of 620 ps | same |
+| SLVT share | at most 35 % | partition 19.3 % (4,491 cells), top 1.4 % (359 cells) | the flow's stage summaries |
+| Cells, top | at most 28,000 | 26,243, of them 769 hold cells and 2,515 pads of the ECO stage | same |
+| Update hops | met | worst +110.0 ps with stations at seams 1, 2 and 3 (release at 800 ps: -30.3 ps) | flat timing |
+| Bus routes of the grade | matched | `make check-bus-routes GRADE=1250` passes | layouts of `37d3bf6` |
+| Clock-slew aim, 45 ps at SS, at register, gate and memory clock pins | met | at most 39.9 ps (partition), 41.1 ps (top) | `make measure-clock-lpm_pipe measure-clock-lpm_top GRADE=1250`, layouts of `37d3bf6` |
 | Port registers from the mean clock arrival, per clock | `clk` 40 ps, `hclk` 125 ps | `clk`: partition 6.1 ps, top 12.8 ps (FF); `hclk`: top 42.8 ps (SS) | same |
 | Base grade netlists | unchanged | synthesis byte-identical to release 1.0; release 1.0's final netlists EQUIVALENT to the current RTL | `make synth-pipe synth-top`; `make equiv-final EQ_LAYOUT_DIR=` the release run's layout folder |
 
-- Open: the request ports at the west edge. At 800 ps their setup and hold window is too narrow for hold padding: input delays count from the mean clock arrival, a port path gets no reconvergence credit, and the 5 % derates act on about 580 ps (SS) and 320 ps (FF) of clock latency. Three attempts left it open (`runs/top_1250.rst`).
-- Hand-off of the grade: `make handoff GRADE=1250 HANDOFF_REBUILD=0` passes on the layouts of `37d3bf6`.
-- Not yet run: the grade's closure and release runs; the top's IR and power come from a sign-off run that finds the partition's report in its own folder.
+- Open: the token bit of the request register, the idle-slot decision. Its setup path is a valid bit's fall through a five-input OR, its hold path another valid bit's rise; at 800 ps its window would need a delay cell that gives a ps of FF hold for under 1.3 ps of SS setup, and no cell of the kit does. Three attempts in the flow, then the ECO stage on the routed top (`flow/eco.tcl`), which closed the other 324 request endpoints (`runs/top_1250.rst`, `runs/top_1250_eco.rst`).
+- Hand-off of the grade: `make handoff GRADE=1250 HANDOFF_REBUILD=0` passed on the layouts of `37d3bf6`; not yet on the ECO layouts.
+- Not yet run: sign-off of the ECO layouts, the grade's closure and release runs, the top's IR and power.
 
 ## Status
 
