@@ -105,6 +105,8 @@ puts [format "eco: after sizing, SS setup %.1f ps, FF hold %.1f ps" \
   [vt_worst_slack $endpoints max ss] [vt_worst_slack $endpoints min ff]]
 
 # pad the short paths with LVT buffers
+# The pads' names begin with hold, as those of hold repair, so that the
+# stage reports and the bus route check count them as hold cells.
 # In these paths a kit delay cell gives a ps of FF hold for about 2.1 ps
 # of SS setup in LVT and 2.5 in RVT, since its slow output slows the next
 # stage at SS; the smallest LVT buffer costs about 1.8. Each pass puts one
@@ -126,7 +128,7 @@ for {set pass 1} {$pass <= $eco_pad_passes} {incr pass} {
     if {$setup - $cost < $eco_setup_margin} {
       continue
     }
-    insert_buffer -buffer_cell $eco_pad_cell -load_pins [list $pin] -buffer_name eco_hold -net_name eco_hold
+    insert_buffer -buffer_cell $eco_pad_cell -load_pins [list $pin] -buffer_name hold_eco -net_name hold_eco
     dict set pad_cost $name [list $setup $cost]
     incr added
   }
@@ -174,7 +176,7 @@ proc eco_pads {pin} {
       break
     }
     set cell [get_cells -of_objects $driver]
-    if {![string match eco_hold* [get_full_name $cell]]} {
+    if {![string match hold_eco* [get_full_name $cell]]} {
       break
     }
     lappend pads $cell
@@ -228,7 +230,7 @@ proc eco_trim_round {endpoints aim} {
       }
     } elseif {$hold < $hold_aim && $setup >= $setup_aim} {
       if {$setup - $::eco_pad_first_cost >= $::eco_setup_margin} {
-        insert_buffer -buffer_cell $::eco_pad_cell -load_pins [list $pin] -buffer_name eco_hold -net_name eco_hold
+        insert_buffer -buffer_cell $::eco_pad_cell -load_pins [list $pin] -buffer_name hold_eco -net_name hold_eco
         dict incr edits added
       } elseif {[eco_step $pads 1 [expr {$setup - $setup_aim}]]} {
         dict incr edits slower
@@ -274,7 +276,7 @@ if {[info exists eco_extra_hold_endpoints] && [llength $eco_extra_hold_endpoints
   foreach name $eco_extra_hold_endpoints {
     set pin [get_pins $name]
     puts [format "eco: %s before its pad: SS setup %.1f ps, FF hold %.1f ps" $name [vt_worst_slack $pin max ss] [vt_worst_slack $pin min ff]]
-    insert_buffer -buffer_cell $eco_pad_cell -load_pins [list $pin] -buffer_name eco_hold -net_name eco_hold
+    insert_buffer -buffer_cell $eco_pad_cell -load_pins [list $pin] -buffer_name hold_eco -net_name hold_eco
   }
   follow_edits -detailed -extract_args {-exact} -route_args [list -output_drc $report_dir/eco_drc.rpt]
 }
