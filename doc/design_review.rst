@@ -247,7 +247,7 @@ The state column gives what has been run on the grade's layouts of this tree (ru
        timing (``plan/path_classes.tsv``) time each of them at every attempt.
      - Flat timing of the release layouts at 800 ps (``runs/grade_1250_baseline.rst``), then of each grade layout
      - done: ten items listed, among them L1 and L2 reads (-56.6, -58.3 ps) and result-table reads (-50.0 ps), which
-       the plan's table lacked; all met in flat timing of the layouts of ``223b9bd`` but the request ports' token bit
+       the plan's table lacked; all met in flat timing of the layouts of ``834f5b5`` but the request ports' token bit
        (hold -17.8 ps at FF; ``runs/top_1250_eco.rst``)
    * - DR-12
      - M7 cannot carry an east-west bus or the clock spine; the update hops miss by 30.3, 4.7 and 1.8 ps.

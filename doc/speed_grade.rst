@@ -38,7 +38,7 @@ What changes from release 1.0, and why
 Worst paths per class, before and after
 ---------------------------------------
 
-Flat timing, func, worst setup at SS; before: the release layouts at 800 ps (``runs/grade_1250_baseline.rst``); after: the grade's layouts built at commit ``223b9bd``, with the top's ECO stage (``make flat-timing GRADE=1250``; ``runs/top_1250_eco.rst``).
+Flat timing, func, worst setup at SS; before: the release layouts at 800 ps (``runs/grade_1250_baseline.rst``); after: the grade's layouts built at commit ``834f5b5``, with the top's ECO stage (``make flat-timing GRADE=1250``; ``runs/top_1250_eco.rst``).
 The partition's layout and its classes are those of ``37d3bf6``; the top's classes moved by at most a few ps with the rebuild.
 
 ================================ ============ ============ ===================================================
@@ -71,12 +71,12 @@ SLVT and hold cells
 Level        Cells   SLVT            Hold cells          Run
 ============ ======= =============== =================== ===========================================
 lpm_pipe     23,239  4,491 (19.3 %)  1,177               ``runs/pipe_1250.rst``, A7
-lpm_top      26,243  359 (1.4 %)     769 and 2,515 pads  ``runs/top_1250_eco.rst``, layout of ``223b9bd``
+lpm_top      26,243  359 (1.4 %)     769 and 2,515 pads  ``runs/top_1250_eco.rst``, layout of ``834f5b5``
 ============ ======= =============== =================== ===========================================
 
 * The top's pads are the ECO stage's LVT buffers on the request inputs (1,983 ``BUFx2``, 430 ``HB1xp67``, 101 ``BUFx3`` on the layout of ``8ed7100``) and one on a scan input; the tree and route stages' hold cells number 769. Before the ECO stage the routed top of this tree carried 2,985 hold cells, 2,217 of them on the request inputs.
 * No hold cell of either level stands on an endpoint that an SLVT cell reaches; the lowest FF hold of such an endpoint at the top is 23.7 ps (flow figure).
-* FF hold, flat, of the layouts of ``223b9bd``: top registers +6.5 ps, inside the partitions +7.2 ps, result-table memories +17.1 ps (estimate), request ports -17.8 ps (token bit).
+* FF hold, flat, of the layouts of ``834f5b5``: top registers +6.5 ps, inside the partitions +7.2 ps, result-table memories +17.1 ps (estimate), request ports -17.8 ps (token bit).
 * Port budgets held in flat timing at SS and FF in both modes; nearest: ``scan_in`` 529.6 of 565 ps, ``flags`` 569.8 of 620 ps, ``lookup`` 429.0 of 495 ps.
 * Base grade for comparison: 22,725 and 23,812 cells, no SLVT, 1,533 hold buffers at the top.
 
@@ -105,6 +105,8 @@ Sign-off, IR and power
 
 Own checks on the grade's layouts
 ---------------------------------
+
+On the layouts of ``834f5b5``: ``make check-routed GRADE=1250`` PASS (bus plan, floorplan and outline, bump points, bus routes), ``make flat-timing GRADE=1250`` as above.
 
 On the layouts of ``37d3bf6``, at commit ``a058fdd`` or later, each with ``GRADE=1250``:
 

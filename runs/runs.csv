@@ -54,3 +54,4 @@ top_1250_route_c9ef6e2,lpm_top_1250,5_route,-31.5,-2555.9,0.8,0,0,3895.8,top_125
 top_1250_eco_ca9357f,lpm_top_1250,5_eco,1.2,0.0,-20.3,0,0,3903.3,top_1250_eco.rst
 top_1250_eco_8ed7100,lpm_top_1250,6_final,2.3,0.0,-17.6,0,0,3901.5,top_1250_eco.rst
 top_1250_eco_223b9bd,lpm_top_1250,6_final,2.3,0.0,-17.6,0,0,3901.5,top_1250_eco.rst
+top_1250_eco_834f5b5,lpm_top_1250,6_final,2.3,0.0,-17.6,0,0,3901.5,top_1250_eco.rst

@@ -68,7 +68,7 @@ signoff: every level and every own check passed
 A faster bin of the same hard macro: `clk` at 800 ps, 5.0 G lookups/s, with release 1.0's function, ports, pins, outline and latency (`doc/speed_grade.rst`).
 `GRADE=1250` builds it from this tree; the levels are `lpm_pipe_1250` and `lpm_top_1250`.
 The grade is not signed off: no closure or release run of the grade yet, and the request ports' token bit misses hold.
-Figures come from the grade's layouts built at commit `223b9bd` (the partition's layout is the same as at `37d3bf6`; `runs/pipe_1250.rst`, `runs/top_1250.rst`, `runs/top_1250_eco.rst`).
+Figures come from the grade's layouts built at commit `834f5b5`, with `FLOW_THREADS=4` in a scratch clone (the partition's layout is the same as at `37d3bf6`; `runs/pipe_1250.rst`, `runs/top_1250.rst`, `runs/top_1250_eco.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -80,7 +80,7 @@ Figures come from the grade's layouts built at commit `223b9bd` (the partition's
 | SLVT share | at most 35 % | partition 19.3 % (4,491 cells), top 1.4 % (359 cells) | the flow's stage summaries |
 | Cells, top | at most 28,000 | 26,243, of them 769 hold cells and 2,515 pads of the ECO stage | same |
 | Update hops | met | worst +110.0 ps with stations at seams 1, 2 and 3 (release at 800 ps: -30.3 ps) | flat timing |
-| Bus routes of the grade | matched | `make check-bus-routes GRADE=1250` passes | layouts of `37d3bf6` |
+| Bus plan and bus routes of the grade | matched | `make check-routed GRADE=1250` passes (bus plan, outline, bump points, bus routes) | layouts of `834f5b5` |
 | Clock-slew aim, 45 ps at SS, at register, gate and memory clock pins | met | at most 39.9 ps (partition), 41.1 ps (top) | `make measure-clock-lpm_pipe measure-clock-lpm_top GRADE=1250`, layouts of `37d3bf6` |
 | Port registers from the mean clock arrival, per clock | `clk` 40 ps, `hclk` 125 ps | `clk`: partition 6.1 ps, top 12.8 ps (FF); `hclk`: top 42.8 ps (SS) | same |
 | Base grade netlists | unchanged | synthesis byte-identical to release 1.0; release 1.0's final netlists EQUIVALENT to the current RTL | `make synth-pipe synth-top`; `make equiv-final EQ_LAYOUT_DIR=` the release run's layout folder |
