@@ -101,6 +101,7 @@ Sign-off, IR and power
 
 * The total is sign-off's ``power_mw``; the class figures are its ``*_power_mw`` figures as reported, which do not add up to the total.
 * Static IR drop of the partition: 0.264 % at the grade (share 0.7 %), 0.351 % at the base grade (share 1.0 %), sign-off's ``ir`` figure.
+* Clocks of the grade's top of ``834f5b5`` (``make measure-clock-lpm_top GRADE=1250``): ``clk`` port registers within 4.6 ps (SS) and 11.7 ps (FF) of their mean arrival, ``hclk`` within 41.8 ps (SS); slew at most 44.5 ps at SS against the 45 ps aim (``u_tag_line1.tag_line[168]``).
 * Clocks of the grade's layouts (``make measure-clock-lpm_pipe measure-clock-lpm_top GRADE=1250`` at commit ``d466ebf`` on the layouts of ``37d3bf6``): ``clk`` port registers within 6.1 ps (partition) and 12.8 ps (top, FF) of their mean arrival against 40 ps; ``hclk`` port registers within 42.8 ps (top, SS) against 125 ps; slew at register, gate and memory clock pins at most 39.9 ps (partition) and 41.1 ps (top) at SS against the 45 ps aim. No early clock on the east response register.
 
 Own checks on the grade's layouts

@@ -81,8 +81,8 @@ Figures come from the grade's layouts built at commit `834f5b5`, with `FLOW_THRE
 | Cells, top | at most 28,000 | 26,243, of them 769 hold cells and 2,515 pads of the ECO stage | same |
 | Update hops | met | worst +110.0 ps with stations at seams 1, 2 and 3 (release at 800 ps: -30.3 ps) | flat timing |
 | Bus plan and bus routes of the grade | matched | `make check-routed GRADE=1250` passes (bus plan, outline, bump points, bus routes) | layouts of `834f5b5` |
-| Clock-slew aim, 45 ps at SS, at register, gate and memory clock pins | met | at most 39.9 ps (partition), 41.1 ps (top) | `make measure-clock-lpm_pipe measure-clock-lpm_top GRADE=1250`, layouts of `37d3bf6` |
-| Port registers from the mean clock arrival, per clock | `clk` 40 ps, `hclk` 125 ps | `clk`: partition 6.1 ps, top 12.8 ps (FF); `hclk`: top 42.8 ps (SS) | same |
+| Clock-slew aim, 45 ps at SS, at register, gate and memory clock pins | met | at most 39.9 ps (partition, layout of `37d3bf6`), 44.5 ps (top, layout of `834f5b5`) | `make measure-clock-lpm_pipe measure-clock-lpm_top GRADE=1250` |
+| Port registers from the mean clock arrival, per clock | `clk` 40 ps, `hclk` 125 ps | `clk`: partition 6.1 ps, top 11.7 ps (FF); `hclk`: top 41.8 ps (SS) | same |
 | Base grade netlists | unchanged | synthesis byte-identical to release 1.0; release 1.0's final netlists EQUIVALENT to the current RTL | `make synth-pipe synth-top`; `make equiv-final EQ_LAYOUT_DIR=` the release run's layout folder |
 
 - Open: the token bit of the request register, the idle-slot decision. Its setup path is a valid bit's fall through a five-input OR, its hold path another valid bit's rise; at 800 ps its window would need a delay cell that gives a ps of FF hold for under 1.3 ps of SS setup, and no cell of the kit does. Three attempts in the flow, then the ECO stage on the routed top (`flow/eco.tcl`), which closed the other 324 request endpoints (`runs/top_1250.rst`, `runs/top_1250_eco.rst`).
