@@ -17,17 +17,17 @@ lpm_pipe,wire_length_um,363880
 lpm_top,bench_latency_cycles,20
 lpm_top,bench_latency_spread_cycles,0
 lpm_top,bench_lookups_per_cycle,4
-lpm_top,cell_area_um2,3507.69
+lpm_top,cell_area_um2,3489.61
 lpm_top,core_area_um2,187508
 lpm_top,die_area_um2,351399
 lpm_top,excepted_endpoints,2220
 lpm_top,exceptions,9
-lpm_top,hold_slack_ns,0.004031
+lpm_top,hold_slack_ns,0.005444
 lpm_top,lookups_g_per_s,4.50045
 lpm_top,max_delays_ns,13.3888
 lpm_top,period_ns,0.8888
-lpm_top,power_mw,293.896
-lpm_top,setup_slack_ns,0.038766
+lpm_top,power_mw,293.785
+lpm_top,setup_slack_ns,0.035764
 lpm_top,synth_cells,14281
 lpm_top,timed_endpoints,25266
-lpm_top,wire_length_um,835562
+lpm_top,wire_length_um,831567

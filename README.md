@@ -7,6 +7,8 @@ The four partitions stand in one row along the north edge of the die, and the to
 
 ![Routed top level](doc/img/lpm_top_route.png)
 
+The picture is the base grade's routed top of this tree, from the closure run of commit `c9ef6e2`.
+
 ## Targets and results
 
 Every figure comes from the release run: `make signoff SIGNOFF_RUN_FLAGS=--release` in a fresh clone of commit `6701e6d` with an empty build folder (`runs/make_signoff_6701e6d.rst`).
@@ -93,15 +95,17 @@ Figures come from the grade's layouts built at commit `834f5b5`, with `FLOW_THRE
 
 Closed (base grade, release 1.0):
 
-- The release run again at commit `932baef`, after the benches joined the lock: both levels SIGNOFF PASS under the release bars, every own check and measure passed (`runs/make_signoff_932baef.rst`). Later commits change files that both grades use (the gated clock leaves, the timing views, the constraints' grade switch, the RTL's assertions), so the base grade needs a new closure run and release run; its layouts rebuilt from the tree pass the flow's final timing and flat timing (`runs/base_rebuild_6bd268d.rst`).
+- The release run again at commit `932baef`, after the benches joined the lock: both levels SIGNOFF PASS under the release bars, every own check and measure passed (`runs/make_signoff_932baef.rst`).
+- Later commits change files that both grades use (the gated clock leaves, the timing views, the constraints' grade switch, the RTL's assertions, a port buffer on inputs into plain flops), and the base grade's top moved with them. The closure run of commit `c9ef6e2` (`make signoff SIGNOFF_RUN_FLAGS=--record` from a fresh clone into an empty build folder) gave SIGNOFF PASS at both levels with every own check and measure passed, and renewed the record in `runs/signoff.csv`: top setup +35.8 ps (SS), hold +5.4 ps (FF), 293.8 mW, IR at the partitions' pins VDD 1.639 % and VSS 1.916 % (`runs/make_signoff_c9ef6e2.rst`). The partition is as released.
+- Not yet run: the base grade's release run on that record. Commits after `c9ef6e2` change `flow/flow.mk` and `flow/6_final.tcl` for the grade's ECO stage; the base grade's final stages read the same routed databases and run again on their new stamps.
 - Both levels give SIGNOFF PASS under the release bars, from one `make signoff` in a clean clone (above).
 - Own checks in that run: `check-flow`, `check-routed` (bus plan, outline, bump points and bus routes), `check-scan` (all ten chains), `check-reset`, `equiv-final`, `flat-timing` (func and shift at SS and FF, port budgets held), and every measure (`make measure`).
 - The flow's final timing equals sign-off's to 0.1 ps at both levels, in both modes and at SS, TT and FF: it runs in openroad on openroad's extraction of the final DEF, with the clock gates' arcs read as sign-off reads them (`runs/flow_signoff_agreement.rst`).
-- CI (`.ci/run`, which runs `make test`) passed in a clean clone of commit `2f989fa` in 16.8 minutes, with `tb/pending` holding the grade's rows (at `b5e80f8`: 13.7 minutes alone on the machine).
+- CI (`.ci/run`, which runs `make test`) passed in a clean clone of commit `8ed7100` in 28.7 minutes beside a sign-off run (at `2f989fa`: 16.8 minutes; at `b5e80f8`: 13.7 minutes alone on the machine).
 
 Open, and known weaknesses:
 
-- Release 1.0 misses the flow's own clock slew aim, 45 ps at SS, on 32 register clock pins of `u_ahb.leaf` at up to 60.9 ps (the tree builder's leaf buffer at the edge of the south-west placement region). The tree now moves the gated leaves to their registers' centre inside their region (trial C of `runs/top_clock_slew.rst`); both grades' layouts of this tree have no register clock pin over 45 ps, but neither is signed off yet. Sign-off read 54.8 ps at TT on release 1.0 against its 60 ps limit.
+- Release 1.0 misses the flow's own clock slew aim, 45 ps at SS, on 32 register clock pins of `u_ahb.leaf` at up to 60.9 ps (the tree builder's leaf buffer at the edge of the south-west placement region). The tree now moves the gated leaves to their registers' centre inside their region (trial C of `runs/top_clock_slew.rst`); the base grade's closure run of `c9ef6e2` measured at most 43.5 ps at SS at every register, gate and memory clock pin, and the grade's top of `834f5b5` 44.5 ps. Sign-off read 54.8 ps at TT on release 1.0 against its 60 ps limit.
 - Sign-off's port-skew figure of release 1.0, 39.2 ps, is `hclk`'s (bar 125 ps at the grade); `clk`'s port registers lie within 15.0 ps (FF) of their mean arrival, against 44.4 ps.
 - The top's flow times the partition ports against the partition's timing view, not against the port budgets; flat timing holds the top to the budgets and fails beyond them (`constraints/lpm_pipe.sdc`, port budgets).
 - The stages before the final timing repair on the router's timer and extraction, which read the top's FF hold 3.7 ps above sign-off's; the worst hold margins are thin: +4.0 ps at the top and +5.6 ps in the partition at sign-off, +4.2 ps flat.
