@@ -100,6 +100,7 @@ Sign-off, IR and power
   ============== ========= ============
 
 * The total is sign-off's ``power_mw``; the class figures are its ``*_power_mw`` figures as reported, which do not add up to the total.
+* Top of the base grade, closure run of ``c9ef6e2`` (``runs/make_signoff_c9ef6e2.rst``): clock 3.338, sequential 4.542, combinational 1.431, macro 284.475, leakage 1.042, total 293.785 mW; IR at the partitions' pins VDD 1.639 %, VSS 1.916 %, summed with the partition VDD 1.990 %, VSS 2.259 %. The grade's top: not yet measured.
 * Static IR drop of the partition: 0.264 % at the grade (share 0.7 %), 0.351 % at the base grade (share 1.0 %), sign-off's ``ir`` figure.
 * Clocks of the grade's top of ``834f5b5`` (``make measure-clock-lpm_top GRADE=1250``): ``clk`` port registers within 4.6 ps (SS) and 11.7 ps (FF) of their mean arrival, ``hclk`` within 41.8 ps (SS); slew at most 44.5 ps at SS against the 45 ps aim (``u_tag_line1.tag_line[168]``).
 * Clocks of the grade's layouts (``make measure-clock-lpm_pipe measure-clock-lpm_top GRADE=1250`` at commit ``d466ebf`` on the layouts of ``37d3bf6``): ``clk`` port registers within 6.1 ps (partition) and 12.8 ps (top, FF) of their mean arrival against 40 ps; ``hclk`` port registers within 42.8 ps (top, SS) against 125 ps; slew at register, gate and memory clock pins at most 39.9 ps (partition) and 41.1 ps (top) at SS against the 45 ps aim. No early clock on the east response register.
