@@ -84,7 +84,7 @@ Sign-off, IR and power
 ----------------------
 
 * ``lpm_pipe_1250``: a whole sign-off run on the grade's partition of ``37d3bf6`` (``signoff run signoff/lpm_pipe_1250.toml --out build/signoff/trial_pipe_1250``, not a closure run) passed every check but ``record`` (no record yet): setup +16.4 ps SS, hold +6.4 ps FF, port skew 6.5 ps (``clk``, bar 40 ps), clock slew 30.8 ps TT, IR VDD 0.259 % and VSS 0.264 % (share 0.7 %), 64.4 mW (base 59.8 mW).
-* ``lpm_top_1250``: a whole sign-off trial on the layout of ``37d3bf6`` failed on slack (the request ports, in ``tb/pending``) and electrical (``rst_n`` straight into a plain flop; the flow adds a port buffer there since ``e1db43c``); power, IR, levels and record need the partition's report in its own folder and a closure run; 25 checks passed (``runs/signoff_trial_1250.rst``). Sign-off has not read the ECO layouts' slack: a run of six checks on the layout of ``8ed7100`` passed ``power`` and was stopped to give the base grade's closure run the machine's memory (``runs/top_1250_eco.rst``). The top's IR and power by class are therefore not yet measured.
+* ``lpm_top_1250``: a whole sign-off trial on the layout of ``37d3bf6`` failed on slack (the request ports, in ``tb/pending``) and electrical (``rst_n`` straight into a plain flop; the flow adds a port buffer there since ``e1db43c``); power, IR, levels and record need the partition's report in its own folder and a closure run; 25 checks passed (``runs/signoff_trial_1250.rst``). Sign-off has not read the ECO layouts' slack: a run of six checks on the layout of ``8ed7100`` passed ``power`` and was stopped to give the base grade's closure run the machine's memory, and a second one on the layout of ``834f5b5`` passed ``power``, ``electrical`` and ``clocks`` and was stopped at the end of the session (``runs/top_1250_eco.rst``). The top's IR and power by class are therefore not yet measured.
 * The grade's partition report for the top's checks: ``signoff run signoff/lpm_pipe_1250.toml --only power,ir --out build/signoff/lpm_pipe_1250`` on the partition's layout of this tree (the same as ``37d3bf6``'s) passed both, 64.359 mW.
 * Power by class of one partition, sign-off's figures at TT (base: release run of ``932baef``; grade: the sign-off run above):
 

@@ -66,7 +66,8 @@ Final timing and flat timing of the layouts of ``223b9bd`` and ``834f5b5`` (the 
 Own checks on the layout of ``834f5b5``: ``make check-routed GRADE=1250`` PASS (bus plan, floorplan and outline, bump points, bus routes). At ``223b9bd`` the bus route check had failed on ``requests ports-W``: it counted the pads, then named ``eco_hold``, as repeaters (9 on one path against 4); named as hold cells they hold 9 hold cells and 3 repeaters on one path, within the plan's 9 and 4.
 
 A sign-off run of the checks ``slack``, ``electrical``, ``clocks``, ``power``, ``ir`` and ``levels`` on the layout of ``8ed7100`` (``--out build/signoff/eco_top_1250``, beside the base grade's closure run) passed ``power`` and was then stopped: the closure run's top had been killed by the kernel for lack of memory, and it was started again alone.
-Sign-off has not read the ECO layouts' slack.
+A second run of the same six checks on the layout of ``834f5b5``, alone on the machine after the base closure run (``signoff run signoff/lpm_top_1250.toml -j 12 --only slack,electrical,clocks,power,ir,levels --out build/signoff/eco_top_1250``, with the partition's report from ``--only power,ir``), passed ``power`` (1,557 s), ``electrical`` (2,020 s; the port buffer on ``rst_n`` is in place) and ``clocks`` (2,811 s; 16 of 16 items) and was stopped at the end of the session before ``slack``, ``ir`` and ``levels`` had ended.
+Sign-off has not read the ECO layouts' slack, and the top's power by class and IR, which its report would carry, are not recorded.
 
 What is left
 ------------

@@ -75,7 +75,7 @@ Figures come from the grade's layouts built at commit `834f5b5`, with `FLOW_THRE
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Sign-off, `lpm_pipe_1250` | SIGNOFF PASS | every check passed but `record` (no record yet): setup +16.4 ps (SS), hold +6.4 ps (FF), IR 0.264 %, 64.4 mW | `signoff run signoff/lpm_pipe_1250.toml` on the layout of `37d3bf6`, not a closure run |
-| Sign-off, `lpm_top_1250` | SIGNOFF PASS | not run on the ECO layouts; a trial on the layout of `37d3bf6` failed on slack (request ports, in `tb/pending`) and electrical (`rst_n` unbuffered, mended since `e1db43c`); 25 checks passed (`runs/signoff_trial_1250.rst`) | `signoff run signoff/lpm_top_1250.toml`, trial |
+| Sign-off, `lpm_top_1250` | SIGNOFF PASS | on the ECO layout of `834f5b5`, `power`, `electrical` and `clocks` passed and the run was stopped before `slack` ended; a trial on the layout of `37d3bf6` failed on slack (request ports, in `tb/pending`) and electrical (`rst_n` unbuffered, mended since `e1db43c`); 25 checks passed (`runs/signoff_trial_1250.rst`) | `signoff run signoff/lpm_top_1250.toml`, trial |
 | Top, final timing, one corner a session, `func` and `shift` | met | all met but the token bit `u_req_west.control_out[4]`: hold -17.6 ps (FF), -8.1 ps (TT); SS setup +2.3 ps, SS hold +4.2 ps | `make flow-top GRADE=1250` (`flow/timing.tcl`) |
 | Every path, flat, SS and FF, `func` and `shift` | met | all met but the token bit: hold -17.8 ps (FF); request ports setup +1.8 ps (SS); next worst setup +16.4 ps (L2 read, estimate), hold +6.5 ps (top, FF) | `make flat-timing GRADE=1250` |
 | Partition port budgets, flat | held | held in every group at SS and FF; closest `scan_in` 529.6 of 565 ps, `flags` 569.8 of 620 ps | same |
@@ -101,7 +101,7 @@ Closed (base grade, release 1.0):
 - Both levels give SIGNOFF PASS under the release bars, from one `make signoff` in a clean clone (above).
 - Own checks in that run: `check-flow`, `check-routed` (bus plan, outline, bump points and bus routes), `check-scan` (all ten chains), `check-reset`, `equiv-final`, `flat-timing` (func and shift at SS and FF, port budgets held), and every measure (`make measure`).
 - The flow's final timing equals sign-off's to 0.1 ps at both levels, in both modes and at SS, TT and FF: it runs in openroad on openroad's extraction of the final DEF, with the clock gates' arcs read as sign-off reads them (`runs/flow_signoff_agreement.rst`).
-- CI (`.ci/run`, which runs `make test`) passed in a clean clone of commit `8ed7100` in 28.7 minutes beside a sign-off run (at `2f989fa`: 16.8 minutes; at `b5e80f8`: 13.7 minutes alone on the machine).
+- CI (`.ci/run`, which runs `make test`) passed in a clean clone of commit `a4b379d` in 14.2 minutes beside a sign-off run (at `8ed7100`: 28.7 minutes; at `2f989fa`: 16.8 minutes; at `b5e80f8`: 13.7 minutes alone on the machine).
 
 Open, and known weaknesses:
 
