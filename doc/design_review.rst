@@ -283,5 +283,6 @@ The state column gives what has been run on the grade's layouts of this tree (ru
        ``*``; open items in ``tb/pending``.
      - Base synthesis byte-identical to release 1.0's; equivalence of the release's final netlists with the new RTL;
        the base grade's ``make signoff`` under the release bars
-     - passes: synthesis identical, both final netlists EQUIVALENT, release run of ``932baef`` SIGNOFF PASS at both
-       levels; a later change to files both grades use needs the run again
+     - passes: synthesis identical, both final netlists EQUIVALENT; closure run of ``c9ef6e2`` and release run of
+       ``6e09330`` SIGNOFF PASS at both levels (``runs/make_signoff_6e09330.rst``); a later change to files both
+       grades use needs the run again

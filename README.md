@@ -97,7 +97,7 @@ Closed (base grade, release 1.0):
 
 - The release run again at commit `932baef`, after the benches joined the lock: both levels SIGNOFF PASS under the release bars, every own check and measure passed (`runs/make_signoff_932baef.rst`).
 - Later commits change files that both grades use (the gated clock leaves, the timing views, the constraints' grade switch, the RTL's assertions, a port buffer on inputs into plain flops), and the base grade's top moved with them. The closure run of commit `c9ef6e2` (`make signoff SIGNOFF_RUN_FLAGS=--record` from a fresh clone into an empty build folder) gave SIGNOFF PASS at both levels with every own check and measure passed, and renewed the record in `runs/signoff.csv`: top setup +35.8 ps (SS), hold +5.4 ps (FF), 293.8 mW, IR at the partitions' pins VDD 1.639 % and VSS 1.916 % (`runs/make_signoff_c9ef6e2.rst`). The partition is as released.
-- Not yet run: the base grade's release run on that record. Commits after `c9ef6e2` change `flow/flow.mk` and `flow/6_final.tcl` for the grade's ECO stage; the base grade's final stages read the same routed databases and run again on their new stamps.
+- The release run on that record at commit `6e09330` (`make signoff SIGNOFF_RUN_FLAGS=--release`, after the grade's ECO stage changed `flow/flow.mk` and `flow/6_final.tcl`): both levels SIGNOFF PASS under the release bars, `record` passed at both (the figures equal the closure run's), every own check and measure passed, 6,917 s (`runs/make_signoff_6e09330.rst`).
 - Both levels give SIGNOFF PASS under the release bars, from one `make signoff` in a clean clone (above).
 - Own checks in that run: `check-flow`, `check-routed` (bus plan, outline, bump points and bus routes), `check-scan` (all ten chains), `check-reset`, `equiv-final`, `flat-timing` (func and shift at SS and FF, port budgets held), and every measure (`make measure`).
 - The flow's final timing equals sign-off's to 0.1 ps at both levels, in both modes and at SS, TT and FF: it runs in openroad on openroad's extraction of the final DEF, with the clock gates' arcs read as sign-off reads them (`runs/flow_signoff_agreement.rst`).
