@@ -227,7 +227,7 @@ Speed grade 1,250 MHz
 ---------------------
 
 One review by reading of the speed grade plan (Panpipe-LPM architecture, section Speed grade 1,250 MHz) against the budgets, with the release 1.0 figures.
-The state column gives what has been run on the grade's layouts of this tree (run records ``runs/grade_1250_baseline.rst``, ``runs/pipe_1250.rst``, ``runs/top_1250.rst``, ``runs/top_1250_eco.rst``).
+The state column gives what has been run on the grade's layouts of this tree (run records ``runs/grade_1250_baseline.rst``, ``runs/pipe_1250.rst``, ``runs/top_1250.rst``, ``runs/top_1250_eco.rst``, ``runs/make_signoff_1250_6e09330.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -247,8 +247,8 @@ The state column gives what has been run on the grade's layouts of this tree (ru
        timing (``plan/path_classes.tsv``) time each of them at every attempt.
      - Flat timing of the release layouts at 800 ps (``runs/grade_1250_baseline.rst``), then of each grade layout
      - done: ten items listed, among them L1 and L2 reads (-56.6, -58.3 ps) and result-table reads (-50.0 ps), which
-       the plan's table lacked; all met in flat timing of the layouts of ``834f5b5`` but the request ports' token bit
-       (hold -17.8 ps at FF; ``runs/top_1250_eco.rst``)
+       the plan's table lacked; all met in flat timing of the grade's closure run of ``6e09330`` but the request
+       ports' token bit (hold -17.8 ps at FF; ``runs/make_signoff_1250_6e09330.rst``), which stands in ``tb/pending``
    * - DR-12
      - M7 cannot carry an east-west bus or the clock spine; the update hops miss by 30.3, 4.7 and 1.8 ps.
      - high
@@ -273,9 +273,9 @@ The state column gives what has been run on the grade's layouts of this tree (ru
      - medium
      - Bars per clock: ``clk`` 40 ps, ``hclk`` 125 ps at the grade; no early clock on the east register.
      - Sign-off's ``clocks`` item and the clock measure, per clock, on the grade's layouts
-     - clock measure on the grade's layouts: ``clk`` port registers within 12.8 ps (top, FF) and 6.1 ps (partition),
-       ``hclk`` within 42.8 ps (top, SS); no early clock on the east register; sign-off's ``clocks`` item not yet run
-       on the grade's top
+     - passed in the grade's closure run of ``6e09330``: ``clk`` port registers within 11.7 ps (top, FF) and 6.1 ps
+       (partition), ``hclk`` within 41.8 ps (top, SS); sign-off's ``clocks`` passed at both levels; no early clock on
+       the east register (``runs/make_signoff_1250_6e09330.rst``)
    * - DR-15
      - The grade's RTL and bench moves could break the base grade.
      - high

@@ -99,6 +99,7 @@ openroad reads that file on the final DEF and ``6_final.spef`` at SS and writes 
 The reference pin of each port delay is the register clock pin nearest the mean clock arrival at SS, picked by the full mean-arrival helper as sign-off picks it; ``make check-views-reference`` compares every port delay's reference pin with sign-off's effective SDC and fails on a difference.
 In release 1.0 the pick was made in the router's session, where the helper takes a reduced form, and named other registers at the mean arrival.
 ``make check-views-reference-demo`` shows the check failing on bad inputs: the partition's port delays with the router's pick, against the effective SDC of the base grade's closure run (4 of 4 port delays name another register), and a sign-off folder that does not exist.
+``make check-views-reference`` passed at both levels in both modes on the base grade's layouts of the release run of ``6e09330`` and on the 1,250 MHz grade's of its closure run of ``6e09330``; with ``GRADE=1250``, name the grade's sign-off folders (``VIEWS_REFERENCE_lpm_pipe``, ``VIEWS_REFERENCE_lpm_top``), since the defaults are the base grade's.
 Those names come from the final netlist, so read each SDC with the ``LEVEL.v`` in the same folder.
 
 The input and output delays of ``lpm_pipe_func.sdc`` are the port budgets of the partition, one set for all four placements.

@@ -7,17 +7,17 @@ Both grades build from one tree; ``GRADE=1250`` on make's command line selects t
 Levels and files
 ----------------
 
-============================= ============================================ ============================================
-Item                          Base grade (release 1.0)                     1,250 MHz grade
-============================= ============================================ ============================================
-Sign-off configurations       ``signoff/lpm_pipe.toml``, ``lpm_top.toml``  ``signoff/lpm_pipe_1250.toml``, ``lpm_top_1250.toml``
-Design files                  ``designs/LEVEL.json``, clk 0.8888 ns        ``designs/LEVEL_1250.json``, clk 0.8 ns, defines
-Constraints                   ``constraints/LEVEL.sdc``                    the same files with ``LPM_GRADE=1250``
-Partition port budgets        ``port_budgets_base``                        ``port_budgets_1250``
-Flow settings                 ``flow/LEVEL.cfg.tcl``                       ``flow/LEVEL_1250.cfg.tcl`` on top of the base
-Bus plan and routes           ``plan/bus_plan.tsv``, ``bus_routes.tsv``    ``plan/bus_plan_1250.tsv``, ``bus_routes_1250.tsv``
+============================= ============================================= ============================================================
+Item                          Base grade (release 1.0)                      1,250 MHz grade
+============================= ============================================= ============================================================
+Sign-off configurations       ``signoff/lpm_pipe.toml``, ``lpm_top.toml``   ``signoff/lpm_pipe_1250.toml``, ``lpm_top_1250.toml``
+Design files                  ``designs/LEVEL.json``, clk 0.8888 ns         ``designs/LEVEL_1250.json``, clk 0.8 ns, defines
+Constraints                   ``constraints/LEVEL.sdc``                     the same files with ``LPM_GRADE=1250``
+Partition port budgets        ``port_budgets_base``                         ``port_budgets_1250``
+Flow settings                 ``flow/LEVEL.cfg.tcl``                        ``flow/LEVEL_1250.cfg.tcl`` on top of the base
+Bus plan and routes           ``plan/bus_plan.tsv``, ``bus_routes.tsv``     ``plan/bus_plan_1250.tsv``, ``bus_routes_1250.tsv``
 Build folders                 ``build/syn``, ``build/flow``, ``build/flat`` ``build/syn_1250``, ``build/flow_1250``, ``build/flat_1250``
-============================= ============================================ ============================================
+============================= ============================================= ============================================================
 
 What changes from release 1.0, and why
 --------------------------------------
@@ -38,7 +38,7 @@ What changes from release 1.0, and why
 Worst paths per class, before and after
 ---------------------------------------
 
-Flat timing, func, worst setup at SS; before: the release layouts at 800 ps (``runs/grade_1250_baseline.rst``); after: the grade's layouts built at commit ``834f5b5``, with the top's ECO stage (``make flat-timing GRADE=1250``; ``runs/top_1250_eco.rst``).
+Flat timing, func, worst setup at SS; before: the release layouts at 800 ps (``runs/grade_1250_baseline.rst``); after: the grade's layouts of its closure run of ``6e09330``, the same as those built at ``834f5b5``, with the top's ECO stage (``make flat-timing GRADE=1250``; ``runs/top_1250_eco.rst``, ``runs/make_signoff_1250_6e09330.rst``).
 The partition's layout and its classes are those of ``37d3bf6``; the top's classes moved by at most a few ps with the rebuild.
 
 ================================ ============ ============ ===================================================
@@ -83,53 +83,50 @@ lpm_top      26,243  359 (1.4 %)     769 and 2,515 pads  ``runs/top_1250_eco.rst
 Sign-off, IR and power
 ----------------------
 
-* ``lpm_pipe_1250``: a whole sign-off run on the grade's partition of ``37d3bf6`` (``signoff run signoff/lpm_pipe_1250.toml --out build/signoff/trial_pipe_1250``, not a closure run) passed every check but ``record`` (no record yet): setup +16.4 ps SS, hold +6.4 ps FF, port skew 6.5 ps (``clk``, bar 40 ps), clock slew 30.8 ps TT, IR VDD 0.259 % and VSS 0.264 % (share 0.7 %), 64.4 mW (base 59.8 mW).
-* ``lpm_top_1250``: a whole sign-off trial on the layout of ``37d3bf6`` failed on slack (the request ports, in ``tb/pending``) and electrical (``rst_n`` straight into a plain flop; the flow adds a port buffer there since ``e1db43c``); power, IR, levels and record need the partition's report in its own folder and a closure run; 25 checks passed (``runs/signoff_trial_1250.rst``). Sign-off has not read the ECO layouts' slack: a run of six checks on the layout of ``8ed7100`` passed ``power`` and was stopped to give the base grade's closure run the machine's memory, and a second one on the layout of ``834f5b5`` passed ``power``, ``electrical`` and ``clocks`` and was stopped at the end of the session (``runs/top_1250_eco.rst``). The top's IR and power by class are therefore not yet measured.
-* The grade's partition report for the top's checks: ``signoff run signoff/lpm_pipe_1250.toml --only power,ir --out build/signoff/lpm_pipe_1250`` on the partition's layout of this tree (the same as ``37d3bf6``'s) passed both, 64.359 mW.
-* Power by class of one partition, sign-off's figures at TT (base: release run of ``932baef``; grade: the sign-off run above):
+Closure run of commit ``6e09330``: ``make signoff GRADE=1250 SIGNOFF_RUN_FLAGS=--record FLOW_THREADS=4 SIGNOFF_CORES=12`` in a fresh clone with an empty build folder (``runs/make_signoff_1250_6e09330.rst``). Its layouts equal those of ``834f5b5``.
 
-  ============== ========= ============
-  Class (mW)     Base      1,250 MHz
-  ============== ========= ============
-  Clock          1.061     1.173
-  Sequential     1.483     1.646
-  Combinational  1.110     1.359
-  Macro          56.145    60.181
-  Leakage        1.564     1.636
-  Total          59.798    64.359
-  ============== ========= ============
+* ``lpm_pipe_1250``: SIGNOFF PASS, 28 checks passed: setup +16.4 ps SS, hold +6.4 ps FF, clock slew 30.8 ps TT, IR VDD 0.259 % and VSS 0.264 % (share 0.7 %), 64.36 mW.
+* ``lpm_top_1250``: SIGNOFF OPEN, not signed off: 29 checks passed, ``slack`` open on the token bit alone (hold -17.6 ps FF, -8.1 ps TT, 1 of 13,077 endpoints; the row of ``tb/pending``); setup +2.3 ps SS; ``levels``, ``ir``, ``power``, ``clocks``, ``electrical`` and ``faults`` passed; 316.95 mW; 5.0 G lookups/s.
+* ``record`` wrote the grade's first record in ``runs/signoff.csv`` (15 figures of the partition, 17 of the top). No release run of the grade: the release bars fail on the open item.
+* Static IR drop (``make measure``): top at the partitions' pins VDD 1.764 %, VSS 2.062 % (share 2.3 %); both levels VDD 2.023 %, VSS 2.326 % (at most 3 %). Base grade: top 1.639 % and 1.916 %, both levels 1.990 % and 2.259 %.
+* Power by class, sign-off's figures at TT (base: release run of ``6e09330``; grade: the closure run above). The top counts each partition with the power of its own run. The class figures are sign-off's ``*_power_mw`` as reported, which do not add up to the total.
 
-* The total is sign-off's ``power_mw``; the class figures are its ``*_power_mw`` figures as reported, which do not add up to the total.
-* Top of the base grade, closure run of ``c9ef6e2`` (``runs/make_signoff_c9ef6e2.rst``): clock 3.338, sequential 4.542, combinational 1.431, macro 284.475, leakage 1.042, total 293.785 mW; IR at the partitions' pins VDD 1.639 %, VSS 1.916 %, summed with the partition VDD 1.990 %, VSS 2.259 %. The grade's top: not yet measured.
-* Static IR drop of the partition: 0.264 % at the grade (share 0.7 %), 0.351 % at the base grade (share 1.0 %), sign-off's ``ir`` figure.
-* Clocks of the grade's top of ``834f5b5`` (``make measure-clock-lpm_top GRADE=1250``): ``clk`` port registers within 4.6 ps (SS) and 11.7 ps (FF) of their mean arrival, ``hclk`` within 41.8 ps (SS); slew at most 44.5 ps at SS against the 45 ps aim (``u_tag_line1.tag_line[168]``).
-* Clocks of the grade's layouts (``make measure-clock-lpm_pipe measure-clock-lpm_top GRADE=1250`` at commit ``d466ebf`` on the layouts of ``37d3bf6``): ``clk`` port registers within 6.1 ps (partition) and 12.8 ps (top, FF) of their mean arrival against 40 ps; ``hclk`` port registers within 42.8 ps (top, SS) against 125 ps; slew at register, gate and memory clock pins at most 39.9 ps (partition) and 41.1 ps (top) at SS against the 45 ps aim. No early clock on the east response register.
+  ============== ============ ============ ============ ============
+  Class (mW)     ``lpm_pipe`` ``lpm_pipe`` ``lpm_top``  ``lpm_top``
+                 base         1,250 MHz    base         1,250 MHz
+  ============== ============ ============ ============ ============
+  Clock          1.061        1.173        3.338        3.970
+  Sequential     1.483        1.646        4.542        5.876
+  Combinational  1.110        1.359        1.431        1.720
+  Macro          56.145       60.181       284.475      305.385
+  Leakage        1.564        1.636        1.042        1.048
+  Total          59.798       64.359       293.785      316.951
+  ============== ============ ============ ============ ============
+
+* The memories' power is their Liberty view's and the configuration's estimate per macro, so the macro class and the totals are estimates; the macro class grows with the clock (60.2 against 56.1 mW a partition).
+* Clocks (``make measure``): ``clk`` port registers within 6.1 ps (partition) and 11.7 ps (top, FF) of their mean arrival against 40 ps; ``hclk`` within 41.8 ps (top, SS) against 125 ps; slew at register, gate and memory clock pins at most 39.9 ps (partition) and 44.5 ps (top, ``u_tag_line1.tag_line[168]``) at SS against the flow's 45 ps aim. Sign-off's ``clocks``: slew 34.4 ps at TT, port skew 41.8 ps (``hclk``). No early clock on the east response register.
+* The flow's final slacks equal sign-off's at both levels (0.0 ps), the token bit's included.
 
 Own checks on the grade's layouts
 ---------------------------------
 
-On the layouts of ``834f5b5``: ``make check-routed GRADE=1250`` PASS (bus plan, floorplan and outline, bump points, bus routes), ``make flat-timing GRADE=1250`` as above.
+In the closure run of ``6e09330``, beside the top's sign-off: ``check-flow``, ``check-routed`` (bus plan, floorplan and outline, bump points, bus routes with ``plan/bus_routes_1250.tsv``), ``check-scan`` (all ten chains shift), ``check-reset``, ``equiv-final`` (both final netlists against the RTL with the grade's defines) and every measure (utilisation, clocks, SLVT share, cells, IR of both levels and summed, agreement) passed.
+``flat-timing`` failed on the token bit alone: FF hold -17.8 ps in func and shift; func and shift at SS passed, and the port budgets held at SS and FF.
 
-On the layouts of ``37d3bf6``, at commit ``a058fdd`` or later, each with ``GRADE=1250``:
-
-* ``check-routed`` parts (``make -f flow/flow.mk check-routed-lpm_pipe check-routed-lpm_top check-bumps``): bus plan, floorplan and outline, bump points PASS at both levels.
-* ``make check-bus-routes``: PASS (layers, repeaters, lengths and stations of every hop, with ``plan/bus_routes_1250.tsv``).
-* ``make check-scan``: every scan flop on its chain, all ten chains (2 in the partition, 8 at the top) shift, PASS.
-* ``make check-reset``: control outputs known after reset at both levels, RTL and synthesised netlists, PASS.
-* ``make check-flow-pipe``: utilisation 56.50 % at the start (56 +- 0.5 %, 0.004 points inside), SLVT, bus plan, floorplan PASS.
-* ``make check-views-reference``, partition, against the partition's sign-off run: every port delay names sign-off's reference register, PASS.
-* Not run on the grade: ``equiv-final`` (sign-off's own equivalence of the partition passed), ``make measure`` in full (it needs the top's sign-off report).
+* Utilisation: partition 56.50 % at the start (56 +- 0.5 %), 57.63 % final; top 16.36 % at the start.
+* Cells as placed: 119,199 (26,243 + 4 x 23,239), 1.0 % over the plan's 118,000; 56 memories.
 
 Hand-off
 --------
 
-* ``make handoff GRADE=1250 HANDOFF_REBUILD=0`` on the layouts of ``37d3bf6`` (at commit ``63528bb``): PASS, 13 files (225 MB) for ``lpm_pipe`` and 21 files (1,043 MB) for ``lpm_top`` in ``build/handoff_1250``. Its flat timing summary carries the request ports' misses.
-* The timing views are written in the router on the final extraction, one corner a session; the SDC files in openroad, whose port delays name sign-off's reference registers.
+* ``make handoff GRADE=1250 HANDOFF_REBUILD=0`` on the layouts of the closure run of ``6e09330``: PASS, 13 files (225 MB) for ``lpm_pipe`` and 21 files (1,053 MB) for ``lpm_top`` in ``build/handoff_1250``. Its flat timing summary carries the token bit's miss.
+* ``make check-views-reference GRADE=1250 VIEWS_REFERENCE_lpm_pipe=build/signoff/lpm_pipe_1250/timing VIEWS_REFERENCE_lpm_top=build/signoff/lpm_top_1250/timing``: PASS at both levels in both modes. The target's default folders are the base grade's, so the grade's must be named.
+* The timing views are written in the router on the final extraction, one corner a session, with no driving cell on the inputs; the SDC files in openroad, whose port delays name sign-off's reference registers.
 
 Open
 ----
 
-* The request ports' token bit at 800 ps (above), in ``tb/pending``.
-* Sign-off of the ECO layouts, then the closure run (``make signoff GRADE=1250 SIGNOFF_RUN_FLAGS=--record``) and release run of the grade; the base grade's release run again on the same commit. The release run fails while the token bit is open, so release 1.1 would go out as not signed off.
+* The request ports' token bit at 800 ps (above), in ``tb/pending``; the grade's top is not signed off.
+* The grade's release run (``make signoff GRADE=1250 SIGNOFF_RUN_FLAGS=--release``): not run; it fails while the token bit is open.
 * The grade's update hops in ``plan/bus_routes_1250.tsv`` are first figures from the base geometry, not yet set from the grade's routed top.
-* The own checks and the hand-off above ran on the layouts of ``37d3bf6``; on the ECO layouts only the flow's final timing and flat timing have run.
+* The router's extraction and the final extraction differ by up to 13 ps on some clock paths; the ECO stage pads one scan input of ``u_tag_line3`` for it.

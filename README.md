@@ -7,115 +7,136 @@ The four partitions stand in one row along the north edge of the die, and the to
 
 ![Routed top level](doc/img/lpm_top_route.png)
 
-The picture is the base grade's routed top of this tree, from the closure run of commit `c9ef6e2`.
+The picture is the base grade's routed top of this tree, from the closure run of commit `c9ef6e2`, which the release run of `6e09330` rebuilt unchanged; `doc/img/lpm_top_1250_route.png` is the 1,250 MHz grade's, from its closure run of `6e09330`.
 
 ## Targets and results
 
-Every figure comes from the release run: `make signoff SIGNOFF_RUN_FLAGS=--release` in a fresh clone of commit `6701e6d` with an empty build folder (`runs/make_signoff_6701e6d.rst`).
+### Base grade, 1.125 GHz
+
+Every figure comes from the release run of the base grade at commit `6e09330`: `make signoff SIGNOFF_RUN_FLAGS=--release FLOW_THREADS=8 SIGNOFF_CORES=10`, on the record of the closure run of `c9ef6e2` (`runs/make_signoff_6e09330.rst`, `runs/make_signoff_c9ef6e2.rst`), unless the row names another run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Sign-off, `lpm_pipe` | SIGNOFF PASS | SIGNOFF PASS under the release bars: setup +12.6 ps (SS), hold +5.6 ps (FF) | `signoff run signoff/lpm_pipe.toml --release` |
-| Sign-off, `lpm_top` | SIGNOFF PASS | SIGNOFF PASS under the release bars: setup +38.8 ps (SS), hold +4.0 ps (FF) | `signoff run signoff/lpm_top.toml --release` |
+| Sign-off, `lpm_top` | SIGNOFF PASS | SIGNOFF PASS under the release bars: setup +35.8 ps (SS), hold +5.4 ps (FF) | `signoff run signoff/lpm_top.toml --release` |
 | Lookups per cycle | 4 | 4.000 | `lpm_top_tb` run `workload` |
-| Throughput at 888.8 ps | 4.5 G lookups/s | 4.50 G lookups/s | from the line above |
+| Throughput at 888.8 ps | 4.5 G lookups/s | 4.50 G lookups/s | sign-off `goals` |
 | Latency, west request register to east response register | at most 25 cycles | 20 cycles | every `lpm_top_tb` run |
 | Latency spread over the four pipes | 0 | 0 cycles | every `lpm_top_tb` run |
-| Top register-to-register paths, flat, SS and FF | met | met: setup +67.6 ps (SS), hold +4.8 ps (FF) | `make flat-timing` |
-| Every path, flat, SS and FF, `func` and `shift` | met | met: worst setup +18.7 ps (func SS, a memory read, estimate; +32.0 ps extracted), worst hold +4.2 ps (FF, a request input) | `make flat-timing` |
-| Partition port budgets, flat | held | held in every group; closest `flags`, 678.6 ps of 700 ps (`doc/integration.rst`) | `make flat-timing` |
+| Top register-to-register paths, flat, SS and FF | met | met: setup +47.4 ps (SS), hold +5.4 ps (FF) | `make flat-timing` |
+| Every path, flat, SS and FF, `func` and `shift` | met | met: worst setup +18.7 ps (a memory read, estimate; +32.0 ps extracted), worst hold +5.4 ps (FF, top registers) | `make flat-timing` |
+| Partition port budgets, flat | held | held in every group; closest `flags`, 651.8 ps of 700 ps (`doc/integration.rst`) | `make flat-timing` |
 | Bus plan matched by the routed layout | matched | route, layers, stations, repeaters and pins held on both levels | `make check-routed` |
 | Feedthroughs identical in all four partitions | identical | none: every bus runs in the strip; one partition layout placed four times | `make check-routed` |
-| Port registers from the mean clock arrival | at most 44.4 ps (5 %) | partition 7.6 ps, top 39.2 ps | sign-off `clocks` |
-| Clock-pin slew at TT | at most 60 ps | partition 30.6 ps, top 54.8 ps | sign-off `clocks` |
-| Static IR drop per rail | partition 1.0 %, top 2.0 %, both added 3 % | partition VDD 0.351 %, VSS 0.343 %; top at the partitions' pins VDD 1.639 %, VSS 1.917 %; sum VDD 1.990 %, VSS 2.259 % | `make measure` on sign-off `ir` of both levels |
+| Port registers from the mean clock arrival | at most 44.4 ps (5 %) | `clk`: partition 7.6 ps, top 11.6 ps (FF); `hclk`: top 31.0 ps (SS), bar 125 ps | sign-off `clocks` |
+| Clock-pin slew at TT | at most 60 ps | partition 30.6 ps, top 32.8 ps | sign-off `clocks` |
+| Clock slew at SS, the flow's aim | 45 ps | partition 39.3 ps, top 43.5 ps | `make measure` |
+| Static IR drop per rail | partition 1.0 %, top 2.0 %, both added 3 % | partition VDD 0.351 %, VSS 0.343 %; top at the partitions' pins VDD 1.639 %, VSS 1.916 %; sum VDD 1.990 %, VSS 2.259 % | `make measure` on sign-off `ir` of both levels |
 | Die area | at most 37,782 um2 (partition), 351,400 um2 (top) | 37,782 um2, 351,399 um2 | sign-off `goals` |
 | Die aspect, channels between partitions | about 3:1, at most 8 um | 1,038.69 x 338.31 um (3.07:1), 4.0 um | `plan/outline.tsv`, `make check-routed` |
 | Partition utilisation at start | 56 % | 56.38 % | `make measure` |
 | SLVT share | at most 35 % | 0 % both levels | `make measure` |
-| Cells as placed, all levels | about 118,000 | 114,712 (4 x 22,725 + 23,812), -2.8 % | `make measure` |
+| Cells as placed, all levels | about 118,000 | 114,309 (4 x 22,725 + 23,409), -3.1 % | `make measure` |
 | SRAMs | 56 | 56 | `make measure` |
 | Flow's final slack against sign-off, SS and FF | within 5 ps | 0.0 ps at both levels | `make measure` |
 | Equivalence, final netlists against RTL | proved | both levels | `make equiv-final` |
 | Scan shift, four-state reset | pass | all ten chains shift; no control output unknown after reset | `make check-scan check-reset` |
 | Mutants caught (release bars) | 85 % and 70 % | `lpm_pipe` 30 of 30 and 19 of 20; `lpm_top` 29 of 30 and 17 of 20 | sign-off `mutants` |
 | Line and branch coverage | 90 % | `lpm_pipe` 100 % and 100 %; `lpm_top` 99.3 % and 98.4 % | sign-off `coverage` |
+| Hand-off views | written and checked | PASS; port delays name sign-off's reference registers at both levels | `make handoff HANDOFF_REBUILD=0`, `make check-views-reference` on the layouts of this run |
 
 `NB`, the boundaries per node, is 7: the largest value accepted (5 to 7), and the one whose partition comes nearest 26,000 cells.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the design at commit `6701e6d`, signed off.
-One `make signoff SIGNOFF_RUN_FLAGS=--release FLOW_THREADS=8 SIGNOFF_CORES=8` from a fresh clone of that commit into an empty build folder rebuilt both levels to GDS and ran sign-off under the release bars, then every own check and measure, in 2 h 13 min, and exited 0.
+Release 1.1 is the tree at commit `6e09330`: the base grade, signed off again, and the 1,250 MHz grade, not signed off.
+
+| Grade | Level | Run at `6e09330` | Verdict |
+|---|---|---|---|
+| Base, 1.125 GHz | `lpm_pipe` | release run (`--release`) | SIGNOFF PASS |
+| Base, 1.125 GHz | `lpm_top` | release run (`--release`) | SIGNOFF PASS |
+| 1,250 MHz | `lpm_pipe_1250` | closure run (`--record`) | SIGNOFF PASS |
+| 1,250 MHz | `lpm_top_1250` | closure run (`--record`) | SIGNOFF OPEN, not signed off: the token bit's hold (`tb/pending`) |
 
 ```text
 SIGNOFF PASS lpm_pipe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-  figures: setup_slack_ns=0.012627 hold_slack_ns=0.005579 port_skew_ns=0.0076 clock_slew_ps=30.583 ir_drop_pct=0.351 power_mw=59.80
-  drc: the deck ran on 78 of the die's 390 windows
 SIGNOFF PASS lpm_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
-  figures: setup_slack_ns=0.038766 hold_slack_ns=0.004031 port_skew_ns=0.0392 clock_slew_ps=54.817 ir_drop_pct=1.917 power_mw=293.9
-  figures: bench_lookups_per_cycle=4 bench_latency_cycles=20 bench_latency_spread_cycles=0 lookups_g_per_s=4.5005
-  drc: the deck ran on 708 of the die's 3536 windows
 signoff: every level and every own check passed
 ```
 
-- The release bars compared both levels' figures with the committed record in `runs/signoff.csv`, written by the closure run of commit `958f219` (`runs/make_signoff_958f219.rst`), whose layouts the flow rebuilt unchanged at `6701e6d`.
-- Nothing was open at `6701e6d` (its list `signoff/pending` was empty).
-- Since then the benches `tb/lpm_pipe_tb.sv`, `tb/lpm_top_tb.sv` and `tb/lpm_tb_ecc.svh` are locked with the specification's limits, and the one list of open items is `tb/pending` (empty); `signoff/pending` is gone.
-- Release notes, targets against results and the hand-off file list: `doc/release.rst`.
-- Later commits add the 1,250 MHz grade and change files that both grades use (section Status), so this tree no longer rebuilds release 1.0's layouts; check out `6701e6d` for them.
+```text
+SIGNOFF PASS lpm_pipe_1250: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+SIGNOFF OPEN lpm_top_1250 (not signed off): 29 passed; open: slack; not applicable: frozen, antenna, rebuilt, record
+  fail hold/func/FF: -0.017601 ns (at least 0), req1_valid to u_req_west.control_out[4]$_SDFF_PP0_/D; 1 of 13077 endpoints miss
+signoff: flat-timing FAILED (func_ff and shift_ff, the same endpoint, -17.8 ps)
+measure: PASS every measure of both levels
+```
 
-## Speed grade 1,250 MHz (in progress)
+- Base grade: `make signoff SIGNOFF_RUN_FLAGS=--release` on the record of the closure run of `c9ef6e2`; `record` passed at both levels, and every own check and measure passed (`runs/make_signoff_6e09330.rst`).
+- 1,250 MHz grade: `make signoff GRADE=1250 SIGNOFF_RUN_FLAGS=--record` from a fresh clone into an empty build folder at `FLOW_THREADS=4`; it wrote the grade's record in `runs/signoff.csv` (`runs/make_signoff_1250_6e09330.rst`). No release run of the grade: the release bars fail on the open item.
+- Release notes with both grades' targets against results, power by class side by side and the hand-off files: `doc/release.rst`.
+
+## Release 1.0
+
+Release 1.0 is the base grade at commit `6701e6d`, signed off by `make signoff SIGNOFF_RUN_FLAGS=--release FLOW_THREADS=8 SIGNOFF_CORES=8` from a fresh clone into an empty build folder (`runs/make_signoff_6701e6d.rst`): both levels SIGNOFF PASS, every own check and measure passed, 2 h 13 min.
+Later commits add the 1,250 MHz grade and change files that both grades use (section Status), so this tree no longer rebuilds release 1.0's layouts; check out `6701e6d` for them.
+
+## Speed grade 1,250 MHz
 
 A faster bin of the same hard macro: `clk` at 800 ps, 5.0 G lookups/s, with release 1.0's function, ports, pins, outline and latency (`doc/speed_grade.rst`).
 `GRADE=1250` builds it from this tree; the levels are `lpm_pipe_1250` and `lpm_top_1250`.
-The grade is not signed off: no closure or release run of the grade yet, and the request ports' token bit misses hold.
-Figures come from the grade's layouts built at commit `834f5b5`, with `FLOW_THREADS=4` in a scratch clone (the partition's layout is the same as at `37d3bf6`; `runs/pipe_1250.rst`, `runs/top_1250.rst`, `runs/top_1250_eco.rst`).
+The grade is not signed off: the request ports' token bit misses hold at the top.
+Every figure comes from the grade's closure run at commit `6e09330`: `make signoff GRADE=1250 SIGNOFF_RUN_FLAGS=--record FLOW_THREADS=4 SIGNOFF_CORES=12` in a fresh clone with an empty build folder (`runs/make_signoff_1250_6e09330.rst`), unless the row names another run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off, `lpm_pipe_1250` | SIGNOFF PASS | every check passed but `record` (no record yet): setup +16.4 ps (SS), hold +6.4 ps (FF), IR 0.264 %, 64.4 mW | `signoff run signoff/lpm_pipe_1250.toml` on the layout of `37d3bf6`, not a closure run |
-| Sign-off, `lpm_top_1250` | SIGNOFF PASS | on the ECO layout of `834f5b5`, `power`, `electrical` and `clocks` passed and the run was stopped before `slack` ended; a trial on the layout of `37d3bf6` failed on slack (request ports, in `tb/pending`) and electrical (`rst_n` unbuffered, mended since `e1db43c`); 25 checks passed (`runs/signoff_trial_1250.rst`) | `signoff run signoff/lpm_top_1250.toml`, trial |
-| Top, final timing, one corner a session, `func` and `shift` | met | all met but the token bit `u_req_west.control_out[4]`: hold -17.6 ps (FF), -8.1 ps (TT); SS setup +2.3 ps, SS hold +4.2 ps | `make flow-top GRADE=1250` (`flow/timing.tcl`) |
+| Sign-off, `lpm_pipe_1250` | SIGNOFF PASS | SIGNOFF PASS: setup +16.4 ps (SS), hold +6.4 ps (FF) | `signoff run signoff/lpm_pipe_1250.toml --record` |
+| Sign-off, `lpm_top_1250` | SIGNOFF PASS | SIGNOFF OPEN, not signed off: 29 checks passed; `slack` open on the token bit `u_req_west.control_out[4]`, hold -17.6 ps (FF), -8.1 ps (TT); setup +2.3 ps (SS) | `signoff run signoff/lpm_top_1250.toml --record` |
+| Throughput at 800 ps | 5.0 G lookups/s | 5.0 G lookups/s (4 lookups per cycle) | sign-off `goals` |
+| Latency; spread over the four pipes | at most 25 cycles; 0 | 20 cycles; 0 | every `lpm_top_tb` run |
 | Every path, flat, SS and FF, `func` and `shift` | met | all met but the token bit: hold -17.8 ps (FF); request ports setup +1.8 ps (SS); next worst setup +16.4 ps (L2 read, estimate), hold +6.5 ps (top, FF) | `make flat-timing GRADE=1250` |
 | Partition port budgets, flat | held | held in every group at SS and FF; closest `scan_in` 529.6 of 565 ps, `flags` 569.8 of 620 ps | same |
-| SLVT share | at most 35 % | partition 19.3 % (4,491 cells), top 1.4 % (359 cells) | the flow's stage summaries |
-| Cells, top | at most 28,000 | 26,243, of them 769 hold cells and 2,515 pads of the ECO stage | same |
-| Update hops | met | worst +110.0 ps with stations at seams 1, 2 and 3 (release at 800 ps: -30.3 ps) | flat timing |
-| Bus plan and bus routes of the grade | matched | `make check-routed GRADE=1250` passes (bus plan, outline, bump points, bus routes) | layouts of `834f5b5` |
-| Clock-slew aim, 45 ps at SS, at register, gate and memory clock pins | met | at most 39.9 ps (partition, layout of `37d3bf6`), 44.5 ps (top, layout of `834f5b5`) | `make measure-clock-lpm_pipe measure-clock-lpm_top GRADE=1250` |
-| Port registers from the mean clock arrival, per clock | `clk` 40 ps, `hclk` 125 ps | `clk`: partition 6.1 ps, top 11.7 ps (FF); `hclk`: top 41.8 ps (SS) | same |
+| Update hops | met | worst +110.0 ps with stations at seams 1, 2 and 3 (release at 800 ps: -30.3 ps) | same |
+| Static IR drop per rail | partition 0.7 %, top 2.3 %, both added 3 % | partition VDD 0.259 %, VSS 0.264 %; top at the partitions' pins VDD 1.764 %, VSS 2.062 %; sum VDD 2.023 %, VSS 2.326 % | `make measure` on sign-off `ir` of both levels |
+| Power at TT | reported | partition 64.36 mW, top 316.95 mW (base 59.80 and 293.78 mW); by class in `doc/release.rst` | sign-off `power` |
+| SLVT share | at most 35 % | partition 19.3 % (4,491 of 23,239 cells), top 1.4 % (359 of 26,243) | `make measure` |
+| Cells as placed | top at most 28,000; about 118,000 in all | top 26,243 (769 hold cells, 2,515 pads of the ECO stage); 119,199 in all (+1.0 %) | `make measure` |
+| Port registers from the mean clock arrival, per clock | `clk` 40 ps, `hclk` 125 ps | `clk`: partition 6.1 ps, top 11.7 ps (FF); `hclk`: top 41.8 ps (SS) | `make measure`; sign-off `clocks` |
+| Clock slew at SS, the flow's aim; at TT | 45 ps; 60 ps | SS: partition 39.9 ps, top 44.5 ps; TT: top 34.4 ps | `make measure`; sign-off `clocks` |
+| Bus plan and bus routes of the grade | matched | PASS (bus plan, outline, bump points, bus routes) | `make check-routed GRADE=1250` |
+| Equivalence, scan shift through all ten chains, four-state reset | pass | pass | `make equiv-final check-scan check-reset GRADE=1250` |
+| Flow's final slack against sign-off | within 5 ps | 0.0 ps at both levels | `make measure` |
+| Hand-off views | written and checked | PASS; port delays name sign-off's reference registers | `make handoff GRADE=1250 HANDOFF_REBUILD=0`; `make check-views-reference GRADE=1250` with the grade's sign-off folders named |
 | Base grade netlists | unchanged | synthesis byte-identical to release 1.0; release 1.0's final netlists EQUIVALENT to the current RTL | `make synth-pipe synth-top`; `make equiv-final EQ_LAYOUT_DIR=` the release run's layout folder |
 
 - Open: the token bit of the request register, the idle-slot decision. Its setup path is a valid bit's fall through a five-input OR, its hold path another valid bit's rise; at 800 ps its window would need a delay cell that gives a ps of FF hold for under 1.3 ps of SS setup, and no cell of the kit does. Three attempts in the flow, then the ECO stage on the routed top (`flow/eco.tcl`), which closed the other 324 request endpoints (`runs/top_1250.rst`, `runs/top_1250_eco.rst`).
-- Hand-off of the grade: `make handoff GRADE=1250 HANDOFF_REBUILD=0` passed on the layouts of `37d3bf6`; not yet on the ECO layouts.
-- Not yet run: sign-off of the ECO layouts, the grade's closure and release runs, the top's IR and power.
+- Not run: the grade's release run, which fails while the token bit is open.
 
 ## Status
 
-Closed (base grade, release 1.0):
+Closed:
 
-- The release run again at commit `932baef`, after the benches joined the lock: both levels SIGNOFF PASS under the release bars, every own check and measure passed (`runs/make_signoff_932baef.rst`).
-- Later commits change files that both grades use (the gated clock leaves, the timing views, the constraints' grade switch, the RTL's assertions, a port buffer on inputs into plain flops), and the base grade's top moved with them. The closure run of commit `c9ef6e2` (`make signoff SIGNOFF_RUN_FLAGS=--record` from a fresh clone into an empty build folder) gave SIGNOFF PASS at both levels with every own check and measure passed, and renewed the record in `runs/signoff.csv`: top setup +35.8 ps (SS), hold +5.4 ps (FF), 293.8 mW, IR at the partitions' pins VDD 1.639 % and VSS 1.916 % (`runs/make_signoff_c9ef6e2.rst`). The partition is as released.
-- The release run on that record at commit `6e09330` (`make signoff SIGNOFF_RUN_FLAGS=--release`, after the grade's ECO stage changed `flow/flow.mk` and `flow/6_final.tcl`): both levels SIGNOFF PASS under the release bars, `record` passed at both (the figures equal the closure run's), every own check and measure passed, 6,917 s (`runs/make_signoff_6e09330.rst`).
-- Both levels give SIGNOFF PASS under the release bars, from one `make signoff` in a clean clone (above).
-- Own checks in that run: `check-flow`, `check-routed` (bus plan, outline, bump points and bus routes), `check-scan` (all ten chains), `check-reset`, `equiv-final`, `flat-timing` (func and shift at SS and FF, port budgets held), and every measure (`make measure`).
-- The flow's final timing equals sign-off's to 0.1 ps at both levels, in both modes and at SS, TT and FF: it runs in openroad on openroad's extraction of the final DEF, with the clock gates' arcs read as sign-off reads them (`runs/flow_signoff_agreement.rst`).
+- Base grade: the closure run of commit `c9ef6e2` renewed the record in `runs/signoff.csv` after changes to files that both grades use (the gated clock leaves, the timing views, the constraints' grade switch, the RTL's assertions, a port buffer on inputs into plain flops) moved the top (`runs/make_signoff_c9ef6e2.rst`); the release run of `6e09330` passed on it at both levels, with every own check and measure (`runs/make_signoff_6e09330.rst`). The partition is as released.
+- Own checks in each grade's run: `check-flow`, `check-routed` (bus plan, outline, bump points and bus routes), `check-scan` (all ten chains), `check-reset`, `equiv-final`, `flat-timing` (func and shift at SS and FF, port budgets held), and every measure (`make measure`).
+- The flow's final timing equals sign-off's to 0.0 ps at both levels of both grades, in both modes and at SS, TT and FF: it runs in openroad on openroad's extraction of the final DEF, with the clock gates' arcs read as sign-off reads them (`runs/flow_signoff_agreement.rst`).
+- Timing views and hand-off SDC: each timing model is written in a session of its own corner on the final extraction, without a driving cell on the inputs; each SDC's port delays name sign-off's reference registers. `make handoff HANDOFF_REBUILD=0` and `make check-views-reference` passed on the base layouts of the release run of `6e09330` and, with `GRADE=1250`, on the grade's layouts of its closure run.
+- The flow's own clock slew aim, 45 ps at SS at every register, gate and memory clock pin: base 39.3 ps (partition) and 43.5 ps (top), grade 39.9 ps and 44.5 ps (release 1.0's top missed it at `u_ahb.leaf`, 60.9 ps; `runs/top_clock_slew.rst`).
 - CI (`.ci/run`, which runs `make test`) passed in a clean clone of commit `a4b379d` in 14.2 minutes beside a sign-off run (at `8ed7100`: 28.7 minutes; at `2f989fa`: 16.8 minutes; at `b5e80f8`: 13.7 minutes alone on the machine).
 
 Open, and known weaknesses:
 
-- Release 1.0 misses the flow's own clock slew aim, 45 ps at SS, on 32 register clock pins of `u_ahb.leaf` at up to 60.9 ps (the tree builder's leaf buffer at the edge of the south-west placement region). The tree now moves the gated leaves to their registers' centre inside their region (trial C of `runs/top_clock_slew.rst`); the base grade's closure run of `c9ef6e2` measured at most 43.5 ps at SS at every register, gate and memory clock pin, and the grade's top of `834f5b5` 44.5 ps. Sign-off read 54.8 ps at TT on release 1.0 against its 60 ps limit.
-- Sign-off's port-skew figure of release 1.0, 39.2 ps, is `hclk`'s (bar 125 ps at the grade); `clk`'s port registers lie within 15.0 ps (FF) of their mean arrival, against 44.4 ps.
-- The top's flow times the partition ports against the partition's timing view, not against the port budgets; flat timing holds the top to the budgets and fails beyond them (`constraints/lpm_pipe.sdc`, port budgets).
-- The stages before the final timing repair on the router's timer and extraction, which read the top's FF hold 3.7 ps above sign-off's; the worst hold margins are thin: +4.0 ps at the top and +5.6 ps in the partition at sign-off, +4.2 ps flat.
-- Release 1.0's timing models and hand-off SDC were written on the router's extraction, with the SDC's reference registers picked by the mean-arrival helper's reduced form. The tree now writes the models in the router on the final extraction and the SDC in openroad with sign-off's reference registers (`make check-views-reference`); no signed-off layout has them yet.
+- The 1,250 MHz grade is not signed off: the token bit `u_req_west.control_out[4]` misses hold by 17.6 ps at FF and 8.1 ps at TT (`tb/pending`), and the grade has no release run.
+- The 1,250 MHz grade's request inputs carry 2,515 LVT pads of the ECO stage, with +1.8 ps of flat SS setup left; the grade's update hops in `plan/bus_routes_1250.tsv` are first figures from the base geometry, not set from the grade's routed top.
+- `make check-views-reference` reads the base grade's sign-off folders unless the grade's are named (`VIEWS_REFERENCE_lpm_pipe`, `VIEWS_REFERENCE_lpm_top`).
+- Sign-off's port-skew figure is `hclk`'s at both grades' tops (31.0 ps base, 41.8 ps grade; bar 125 ps in sign-off's `clocks`); `clk`'s port registers lie within 11.7 ps of their mean arrival at both.
+- The tops' flow times the partition ports against the partition's timing view, not against the port budgets; flat timing holds the tops to the budgets and fails beyond them (`constraints/lpm_pipe.sdc`, port budgets).
+- The stages before the final timing repair on the router's timer and extraction; the worst hold margins are thin: base top +5.4 ps and partition +5.6 ps at sign-off (FF), grade partition +6.4 ps.
 - The bus route figures (`plan/bus_routes.tsv`) are measured layouts with margins, not derived from the floorplan; they catch growth and misplacement only.
 - The DRC deck judges a draw of windows: 78 of the partition's 390 and 708 of the top's 3,536.
 - The kit ships no memory layout. The memories in the GDS are drawn from their abstracts (outline and pins); the memories' insides are neither drawn nor checked.
 - Every path through a memory is timed on a typical-only view with a 10 % derate, so those slacks are estimates.
 - Mutant survivors that show at no port within the specification: `lpm_pipe` 94 (the node buffer stays armed after a root or L1 write until the next beat); `lpm_top` 0 (a two-beat node sends four beats, which only delays the token), 99 and 100 (a valid held one cycle inside a core reset that lasts at least 16 cycles) and 101 (counter saturation, about 2^32 events).
-- The request inputs carry 681 hold cells on 320 bits: the 5 % derate on about 300 ps of top clock latency at FF, with no reconvergence credit on a port path (`runs/top_hold_buffers.rst`).
+- Release 1.0's request inputs carried 681 hold cells on 320 bits: the 5 % derate on about 300 ps of top clock latency at FF, with no reconvergence credit on a port path (`runs/top_hold_buffers.rst`).
 
 ## RTL freeze and outline
 
@@ -169,7 +190,7 @@ A stage is redone only when the content of one of its inputs changes.
 - `doc/floorplan.rst`: outline, macros, pins, grid and placement results.
 - `doc/integration.rst`: hand-off views and how to place the block.
 - `doc/flat_timing.rst`: flat timing across both levels.
-- `doc/release.rst`: release notes for version 1.0.
+- `doc/release.rst`: release notes for versions 1.1 and 1.0.
 - `doc/speed_grade.rst`: the 1,250 MHz speed grade: what changed and why, paths per class, SLVT, open items.
 - `doc/measures.rst`: utilisation, clocks, SLVT share, cells and IR drop.
 - `doc/design_review.rst`: review findings with their tests.
