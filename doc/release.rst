@@ -201,7 +201,7 @@ Known limitations of release 1.1
 * 1,250 MHz grade: not signed off. The token bit ``u_req_west.control_out[4]`` of the request register misses FF hold by 17.6 ps (TT 8.1 ps) in final timing and by 17.8 ps flat; it stands in ``tb/pending``. Its setup path is a valid bit's fall through a five-input OR and its hold path another valid bit's rise; the window needs a delay cell that gives a ps of FF hold for under 1.3 ps of SS setup.
 * 1,250 MHz grade: no release run. The release bars fail on the open item above.
 * The request inputs of the 1,250 MHz top carry 2,515 LVT pads of the ECO stage, and their SS setup margin is +1.8 ps flat.
-* The 1,250 MHz grade's update hops in ``plan/bus_routes_1250.tsv`` are first figures from the base geometry, not set from the grade's routed top.
+* 1,250 MHz grade: the update rows and the ``pipe1-RT1`` indices of ``plan/bus_routes_1250.tsv`` are set from one routed top of the grade (``37d3bf6``), where the base grade's rule took three layouts; its other rows are the base grade's.
 * Every path through a memory is timed on a typical-only view with a 10 % derate; those slacks are estimates, among them the grade's L2 read (+16.4 ps flat).
 * The DRC deck judges a draw of windows: 78 of the partition's 390 and 708 of the top's 3,536.
 * The kit ships no memory layout; the memories in the GDS are drawn from their abstracts, and their insides are neither drawn nor checked.

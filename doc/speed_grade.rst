@@ -128,5 +128,5 @@ Open
 
 * The request ports' token bit at 800 ps (above), in ``tb/pending``; the grade's top is not signed off.
 * The grade's release run (``make signoff GRADE=1250 SIGNOFF_RUN_FLAGS=--release``): not run; it fails while the token bit is open.
-* The grade's update hops in ``plan/bus_routes_1250.tsv`` are first figures from the base geometry, not yet set from the grade's routed top.
+* Bus routes: the update rows and the ``pipe1-RT1`` indices of ``plan/bus_routes_1250.tsv`` are set from one routed top of the grade (``37d3bf6``), where the base grade's rule took three layouts; its other rows are the base grade's.
 * The router's extraction and the final extraction differ by up to 13 ps on some clock paths; the ECO stage pads one scan input of ``u_tag_line3`` for it.

@@ -126,7 +126,7 @@ Closed:
 Open, and known weaknesses:
 
 - The 1,250 MHz grade is not signed off: the token bit `u_req_west.control_out[4]` misses hold by 17.6 ps at FF and 8.1 ps at TT (`tb/pending`), and the grade has no release run.
-- The 1,250 MHz grade's request inputs carry 2,515 LVT pads of the ECO stage, with +1.8 ps of flat SS setup left; the grade's update hops in `plan/bus_routes_1250.tsv` are first figures from the base geometry, not set from the grade's routed top.
+- The 1,250 MHz grade's request inputs carry 2,515 LVT pads of the ECO stage, with +1.8 ps of flat SS setup left; the update rows and the `pipe1-RT1` indices of `plan/bus_routes_1250.tsv` are set from one routed top of the grade (`37d3bf6`), where the base grade's rule took three layouts; its other rows are the base grade's.
 - `make check-views-reference` reads the base grade's sign-off folders unless the grade's are named (`VIEWS_REFERENCE_lpm_pipe`, `VIEWS_REFERENCE_lpm_top`).
 - Sign-off's port-skew figure is `hclk`'s at both grades' tops (31.0 ps base, 41.8 ps grade; bar 125 ps in sign-off's `clocks`); `clk`'s port registers lie within 11.7 ps of their mean arrival at both.
 - The tops' flow times the partition ports against the partition's timing view, not against the port budgets; flat timing holds the tops to the budgets and fails beyond them (`constraints/lpm_pipe.sdc`, port budgets).
