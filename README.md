@@ -121,12 +121,13 @@ Closed:
 - The flow's final timing equals sign-off's to 0.0 ps at both levels of both grades, in both modes and at SS, TT and FF: it runs in openroad on openroad's extraction of the final DEF, with the clock gates' arcs read as sign-off reads them (`runs/flow_signoff_agreement.rst`).
 - Timing views and hand-off SDC: each timing model is written in a session of its own corner on the final extraction, without a driving cell on the inputs; each SDC's port delays name sign-off's reference registers. `make handoff HANDOFF_REBUILD=0` and `make check-views-reference` passed on the base layouts of the release run of `6e09330` and, with `GRADE=1250`, on the grade's layouts of its closure run.
 - The flow's own clock slew aim, 45 ps at SS at every register, gate and memory clock pin: base 39.3 ps (partition) and 43.5 ps (top), grade 39.9 ps and 44.5 ps (release 1.0's top missed it at `u_ahb.leaf`, 60.9 ps; `runs/top_clock_slew.rst`).
-- CI (`.ci/run`, which runs `make test`) passed in a clean clone of commit `a4b379d` in 14.2 minutes beside a sign-off run (at `8ed7100`: 28.7 minutes; at `2f989fa`: 16.8 minutes; at `b5e80f8`: 13.7 minutes alone on the machine).
+- CI (`.ci/run`, which runs `make test`) passed in a clean clone of commit `367fcca` in 13.3 minutes, the machine otherwise quiet (at `a4b379d`: 14.2 minutes beside a sign-off run ; at `8ed7100`: 28.7 minutes; at `2f989fa`: 16.8 minutes; at `b5e80f8`: 13.7 minutes alone on the machine).
 
 Open, and known weaknesses:
 
 - The 1,250 MHz grade is not signed off: the token bit `u_req_west.control_out[4]` misses hold by 17.6 ps at FF and 8.1 ps at TT (`tb/pending`), and the grade has no release run.
 - The 1,250 MHz grade's request inputs carry 2,515 LVT pads of the ECO stage, with +1.8 ps of flat SS setup left; the update rows and the `pipe1-RT1` indices of `plan/bus_routes_1250.tsv` are set from one routed top of the grade (`37d3bf6`), where the base grade's rule took three layouts; its other rows are the base grade's.
+- `make tools-check` does not test that `FLOW_HOME` is set; `.ci/run` under `env -i` at `9ff3e71` stopped in synthesis for want of it (section Build and test).
 - `make check-views-reference` reads the base grade's sign-off folders unless the grade's are named (`VIEWS_REFERENCE_lpm_pipe`, `VIEWS_REFERENCE_lpm_top`).
 - Sign-off's port-skew figure is `hclk`'s at both grades' tops (31.0 ps base, 41.8 ps grade; bar 125 ps in sign-off's `clocks`); `clk`'s port registers lie within 11.7 ps of their mean arrival at both.
 - The tops' flow times the partition ports against the partition's timing view, not against the port budgets; flat timing holds the tops to the budgets and fails beyond them (`constraints/lpm_pipe.sdc`, port budgets).
@@ -160,6 +161,7 @@ The outline below is frozen with it; `plan/outline.tsv` lists it, and `make chec
 ## Build and test
 
 You need these installed tools: `signoff` (the sign-off command), the synthesis, place-and-route, simulation and equivalence tools named in `tools/README.rst`, Verilator, OpenSTA and OpenROAD (final extraction and timing, flat timing, measures and pictures), KLayout's Python module (the GDS stream), Python 3.11 and GNU make.
+The ASAP7 kit is read from `$FLOW_HOME/platforms/asap7`, and `FLOW_HOME` must be set in the environment (`/opt/orfs/flow` on the build machine); `make tools-check` does not test it, and synthesis stops with `can't read "::env(FLOW_HOME)"` without it (seen when `.ci/run` ran under `env -i` at `9ff3e71`).
 
 | Command | What it does |
 |---|---|
