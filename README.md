@@ -121,7 +121,7 @@ Closed:
 - The flow's final timing equals sign-off's to 0.0 ps at both levels of both grades, in both modes and at SS, TT and FF: it runs in openroad on openroad's extraction of the final DEF, with the clock gates' arcs read as sign-off reads them (`runs/flow_signoff_agreement.rst`).
 - Timing views and hand-off SDC: each timing model is written in a session of its own corner on the final extraction, without a driving cell on the inputs; each SDC's port delays name sign-off's reference registers. `make handoff HANDOFF_REBUILD=0` and `make check-views-reference` passed on the base layouts of the release run of `6e09330` and, with `GRADE=1250`, on the grade's layouts of its closure run.
 - The flow's own clock slew aim, 45 ps at SS at every register, gate and memory clock pin: base 39.3 ps (partition) and 43.5 ps (top), grade 39.9 ps and 44.5 ps (release 1.0's top missed it at `u_ahb.leaf`, 60.9 ps; `runs/top_clock_slew.rst`).
-- CI (`.ci/run`, which runs `make test`) passed in a clean clone of commit `367fcca` in 13.3 minutes, the machine otherwise quiet (at `a4b379d`: 14.2 minutes beside a sign-off run ; at `8ed7100`: 28.7 minutes; at `2f989fa`: 16.8 minutes; at `b5e80f8`: 13.7 minutes alone on the machine).
+- CI (`.ci/run`, which runs `make test`) passed in a clean clone of commit `367fcca` in 13.3 minutes, the machine otherwise quiet (at `a4b379d`: 14.2 minutes beside a sign-off run; at `8ed7100`: 28.7 minutes; at `2f989fa`: 16.8 minutes; at `b5e80f8`: 13.7 minutes alone on the machine).
 
 Open, and known weaknesses:
 
