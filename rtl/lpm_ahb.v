@@ -35,8 +35,9 @@ module lpm_ahb (
     input                       snapshot_ack,
     input      [319:0]          snapshot_counts,
 
-    // core reset in the clk domain
-    input                       core_reset_n
+    // core reset in the clk domain, and this side's view of it for the engine
+    input                       core_reset_n,
+    output reg                  core_seen_running
 );
 
     localparam NB = `LPM_NB;
@@ -61,6 +62,10 @@ module lpm_ahb (
     wire snapshot_ack_seen;
     wire core_running;
     wire core_in_reset;
+    wire request_drop;
+    reg inject_clear;
+    wire inject_write;
+    wire inject_enable;
 
     reg commit_pending;
     reg snapshot_pending;
@@ -142,9 +147,20 @@ module lpm_ahb (
 
     assign core_in_reset = ~core_running;
 
+    // tell the engine that this side sees the core running
+    // This flop rises one edge after the last edge at which the AHB reset can drop a request (see below), so the
+    // engine's synchroniser sees a dropped request low before it sees this flop high.
+    always @(posedge hclk) begin
+        if (!reset_n) begin
+            core_seen_running <= 1'b0;
+        end else begin
+            core_seen_running <= core_running;
+        end
+    end
+
     // busy flags
     // Both also cover an accepted write still in its data phase, so the transfer right behind it sees busy.
-    // busy also covers a commit the engine took before an hresetn.
+    // busy also covers the synchronised ack and run, so it reads 1 until the engine is back in idle.
     assign busy = commit_request | commit_pending | ack_seen | active_seen;
     assign snapshot_busy = snapshot_request | snapshot_pending | snapshot_ack_seen;
 
@@ -215,10 +231,15 @@ module lpm_ahb (
     assign ahb_hresp = error_out;
 
     // request a commit at the end of its data phase
+    // The AHB reset drops the request only while this side sees the core in reset. The engine starts no commit
+    // until it sees core_seen_running, so it never takes a dropped request. Otherwise the request holds through
+    // the AHB reset until the acknowledge is seen, and the commit completes.
+    assign request_drop = ~reset_n & core_in_reset;
+
     always @(posedge hclk) begin
-        if (!reset_n) begin
+        if (request_drop) begin
             commit_request <= 1'b0;
-        end else if (commit_pending) begin
+        end else if (commit_pending & reset_n) begin
             commit_request <= 1'b1;
         end else if (ack_seen) begin
             commit_request <= 1'b0;
@@ -285,18 +306,32 @@ module lpm_ahb (
     end
 
     // write the injection mask
+    // The AHB reset clears the mask at the first edge without a commit request, in the reset or after it, so
+    // the engine copies a commit with the mask it was accepted with. inject_clear holds the clear until then.
+    // A write takes priority; none lands while the clear waits, since mask writes are refused while busy.
+    always @(posedge hclk) begin
+        if (!reset_n) begin
+            inject_clear <= 1'b1;
+        end else if (!commit_request) begin
+            inject_clear <= 1'b0;
+        end
+    end
+
+    assign inject_write = write_enable & (phase_word == WORD_INJECT);
+    assign inject_enable = inject_write | ((~reset_n | inject_clear) & ~commit_request);
+
     lpm_icg u_inject_gate (
         .clk(hclk),
-        .enable((write_enable & (phase_word == WORD_INJECT)) | ~reset_n),
+        .enable(inject_enable),
         .scan_en(scan_en),
         .gated_clk(inject_clock)
     );
 
     always @(posedge inject_clock) begin
-        if (!reset_n) begin
-            inject <= 20'd0;
-        end else begin
+        if (inject_write) begin
             inject <= {ahb_hwdata[31], ahb_hwdata[24:16], ahb_hwdata[15], ahb_hwdata[8:0]};
+        end else begin
+            inject <= 20'd0;
         end
     end
 

@@ -99,6 +99,7 @@ module lpm_top (
     wire commit_request;
     wire commit_ack;
     wire commit_active;
+    wire core_seen_running;
     wire snapshot_request;
     wire snapshot_ack;
     wire [319:0] snapshot_counts;
@@ -249,7 +250,8 @@ module lpm_top (
         .snapshot_request(snapshot_request),
         .snapshot_ack(snapshot_ack),
         .snapshot_counts(snapshot_counts),
-        .core_reset_n(core_reset_n)
+        .core_reset_n(core_reset_n),
+        .core_seen_running(core_seen_running)
     );
 
     // update engine
@@ -260,6 +262,7 @@ module lpm_top (
         .commit_request(commit_request),
         .commit_ack(commit_ack),
         .commit_active(commit_active),
+        .core_seen_running(core_seen_running),
         .staging_image(staging_image),
         .staging_leaf(staging_leaf),
         .staging_kind(staging_kind),

@@ -11,6 +11,9 @@ module lpm_update (
     output reg                  commit_ack,
     output reg                  commit_active,
 
+    // the hclk side sees the core running and is out of reset
+    input                       core_seen_running,
+
     // staging in the hclk domain
     input      [64*`LPM_NB-1:0] staging_image,
     input      [31:0]           staging_leaf,
@@ -58,6 +61,7 @@ module lpm_update (
     localparam [4:0] DRAIN_STEPS = 3 + `LPM_LAT_PIPE + `LPM_LAT_RT - 1;
 
     wire request_seen;
+    wire running_seen;
     reg [2:0] state;
     reg [4:0] step;
     wire start;
@@ -107,8 +111,18 @@ module lpm_update (
         .data_out(request_seen)
     );
 
+    // see that the hclk side sees the core running
+    // The AHB reset drops a request only while the hclk side sees the core in reset, and core_seen_running rises
+    // an hclk edge after the last such drop. After a core reset the engine waits for running_seen, so a request
+    // seen then was not dropped, and a dropped one has left request_seen.
+    lpm_sync u_running_sync (
+        .clk(clk),
+        .data_in(core_seen_running),
+        .data_out(running_seen)
+    );
+
     // run the commit
-    assign start = (state == STATE_IDLE) & request_seen;
+    assign start = (state == STATE_IDLE) & request_seen & running_seen;
     assign encoding = (state == STATE_ENCODE);
     assign sending = (state == STATE_SEND);
     assign last_beat = kind_is_l3 ? 2'd3 : (kind_is_leaf ? 2'd0 : 2'd1);
@@ -123,7 +137,7 @@ module lpm_update (
         end else begin
             case (state)
                 STATE_IDLE: begin
-                    if (request_seen) begin
+                    if (start) begin
                         state <= STATE_ENCODE;
                         step <= 5'd0;
                         commit_active <= 1'b1;
@@ -181,7 +195,8 @@ module lpm_update (
     end
 
     // copy the staging registers
-    // Staging writes are refused while busy, so the copy is stable when the synchronised request is seen.
+    // Staging writes are refused while busy, and the AHB reset leaves INJECT alone while a request is up,
+    // so the copy is stable when the synchronised request is seen.
     lpm_icg u_copy_gate (
         .clk(clk),
         .enable(start),

@@ -96,11 +96,11 @@ scheme = "reset"
 from = ["rst_n", "hresetn"]
 reason = "outside pins, asynchronous to both clocks; assertion and release both pass the synchroniser"
 
-# Handshake requests, hclk to clk, each into a two-flop lpm_sync.
+# Handshake requests, hclk to clk, and the AHB side's view of the core reset, each into a two-flop lpm_sync.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb.commit_request*", "u_ahb.snapshot_request*"]
-reason = "four-phase commit and snapshot requests; each holds until the acknowledge returns"
+from = ["u_ahb.commit_request*", "u_ahb.snapshot_request*", "u_ahb.core_seen_running*"]
+reason = "four-phase commit and snapshot requests, each held until the acknowledge returns; the engine starts a commit only once the AHB side is out of reset and sees the core running"
 
 # Handshake acknowledges and the core's reset state, clk to hclk, each into a two-flop lpm_sync.
 [[crossing]]
@@ -112,7 +112,7 @@ reason = "four-phase acknowledges, and the core reset that refuses staging write
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb.image*", "u_ahb.leaf*", "u_ahb.target_address*", "u_ahb.target_kind*", "u_ahb.inject*"]
-reason = "staging writes are refused while busy; the core's copy register is gated by the synchronised commit request"
+reason = "staging writes are refused while busy, and the AHB reset clears INJECT only with no commit request up; the core's copy register is gated by the synchronised commit request"
 
 # Counter snapshot, clk to hclk: loaded before the snapshot acknowledge and read only once it is seen.
 [[crossing]]
@@ -126,6 +126,15 @@ reason = "COUNT reads are refused while snap_busy; the snapshot holds still from
 top = "lpm_top_slot_tb"
 files = ["tests/lpm_top_slot_tb.sv"]
 plusargs = ["+test=slot"]
+
+# Commit crossing bench: a taken commit that meets hresetn and then rst_n; a COMMIT whose data phase ends one hclk
+# edge before the AHB reset acts, at 16 phases of hclk against clk (888.8 ps clk); and a taken commit that both
+# resets drop just after the core's reset ends. The locked bench does not set these phases; it counts for
+# coverage and mutants.
+[[extra_bench]]
+top = "lpm_top_commit_tb"
+files = ["tests/lpm_top_commit_tb.sv"]
+plusargs = ["+test=hresetn_then_rst_n", "+test=inject_at_reset", "+test=both_resets_drop"]
 
 # Faults: the update order assertions of the top must fail the bench when the token overtakes the last beat.
 [[fault]]
