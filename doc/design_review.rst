@@ -48,8 +48,9 @@ Three reviews by reading, each aimed at one kind of failure: ordinary operation,
    * - DR-5
      - ``hresetn`` during a commit clears staging and sends zero boundaries with valid check bits to every replica.
      - high
-     - The engine copies image, target and mask into ``clk`` registers. Staging data has no reset. The ``hclk`` side
-       reads busy until the acknowledge is low.
+     - The engine copies image, target and mask into ``clk`` registers. Staging data has no reset. ``req`` holds
+       through ``hresetn`` alone, and ``INJECT`` clears only with ``req`` low. The ``hclk`` side reads busy until the
+       acknowledge is low.
      - ``lpm_top_tb`` runs ``commit_resets`` and ``ahb_reset``
      - passes
    * - DR-6
@@ -125,7 +126,8 @@ A second reading of the plan against the requirements, with six cases.
      - A core reset during an update stops the token between pipes, and the replicas then differ for good.
      - high
      - The commit request stays high in ``hclk``, so after the core reset ends the engine runs the same commit
-       again from unchanged staging. With both resets together the specification tells software to rewrite the node.
+       again from unchanged staging. With both resets together, where the AHB reset drops the request, the
+       specification tells software to rewrite the node.
      - ``lpm_top_tb`` runs ``commit_resets`` (``rst_n`` in each cycle of a commit) and ``both_resets``
      - passes
    * - R2-5
@@ -161,7 +163,8 @@ A reading of the plan as changed by the two rounds above, by a reviewer who had 
      - ``hresetn`` while the engine waits for an idle slot clears the ``hclk`` side. A new COMMIT is accepted, and the
        old update's acknowledge then completes it without a broadcast.
      - high
-     - The engine's active state crosses to ``hclk``. Busy holds until the engine is idle and the acknowledge is low.
+     - ``req`` holds through ``hresetn`` alone, and the engine's active state crosses to ``hclk``. Busy holds until
+       the engine is idle and the acknowledge is low.
      - ``lpm_top_tb`` run ``commit_resets`` (``hresetn`` at each step of a commit)
      - passes
    * - R3-2
@@ -286,3 +289,39 @@ The state column gives what has been run on the grade's layouts of this tree (ru
      - passes: synthesis identical, both final netlists EQUIVALENT; closure run of ``c9ef6e2`` and release run of
        ``6e09330`` SIGNOFF PASS at both levels (``runs/make_signoff_6e09330.rst``); a later change to files both
        grades use needs the run again
+
+Commit crossing under resets
+----------------------------
+
+Two faults of the commit crossing under resets, reported after release 1.1. Both lie
+in the top's RTL, which both grades share. The state column gives the runs of commit ``879fd3f``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 18 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - State
+   * - DR-16
+     - A commit that the engine has taken meets ``hresetn`` and then ``rst_n``: ``hresetn`` clears ``req`` and
+       ``rst_n`` the engine, so no side holds the commit, ``busy`` falls and every pipe keeps the old leaf.
+     - high
+     - The AHB reset drops ``req`` only while the AHB side sees the core in reset (both resets). The engine starts
+       a commit only once it sees ``core_seen_running``, which rises an ``hclk`` edge after the last edge that can
+       drop ``req``, so it never takes a dropped request.
+     - ``lpm_top_commit_tb`` runs ``hresetn_then_rst_n`` and ``both_resets_drop``; ``lpm_top_tb`` runs
+       ``commit_resets`` and ``both_resets``
+     - passes; both new runs fail on the RTL before the fix (all 4 rounds lose the leaf; both resets run the
+       dropped commit)
+   * - DR-17
+     - ``hresetn`` acting one ``hclk`` edge after a ``COMMIT``'s data phase clears ``INJECT`` before the engine's
+       copy at about one ``hclk``-to-``clk`` phase in five at 888.8 ps: the leaf lands without its flips.
+     - high
+     - ``INJECT`` clears at the first ``hclk`` edge in or after the AHB reset with ``req`` low (``inject_clear``),
+       so no staging bit changes between ``req`` and the engine's copy.
+     - ``lpm_top_commit_tb`` run ``inject_at_reset`` (16 phases)
+     - passes; fails on the RTL before the fix in the 3 rounds whose copy edge falls after the AHB reset acts

@@ -363,14 +363,14 @@ Clocks and resets
 Bring-up
 --------
 
-1. Release both resets.
+1. Release both resets. Start the AHB master's first transfer at the 4th rising ``hclk`` edge after ``hresetn`` rises or later, for example by releasing the master's reset 3 ``hclk`` cycles later. A transfer before that, or one whose data phase ends at an edge where the AHB reset acts, gets OKAY and is dropped, so repeat a ``COMMIT`` that may have met the reset.
 2. Read ``ID`` and check ``NB`` in its low byte.
 3. For each node, write ``IMAGE``, then ``TARGET``, then ``COMMIT``, and poll ``STATUS.busy`` until it reads 0.
 4. Write each leaf the same way with ``LEAF`` in place of ``IMAGE``.
 5. Start the lookups. Responses leave 20 ``clk`` cycles after their requests on every pipe.
 
 An update needs an idle slot, a cycle with no request on any pipe. With full traffic on all four pipes a commit waits.
-After ``hresetn`` and ``rst_n`` together, rewrite the last node or leaf that you committed, since it may have reached only some pipes.
+A commit accepted before ``hresetn`` or ``rst_n`` alone completes; poll ``STATUS.busy`` as usual. After ``hresetn`` and ``rst_n`` together, rewrite the last node or leaf that you committed, since it may be lost and may have reached only some pipes.
 
 Scan
 ----

@@ -255,14 +255,15 @@ Result table and counting
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The top reads the leaf at ``ix_index`` 3 edges (``LAT_RT``) after ``ix_valid`` and corrects it.
-- Each of the 10 error counters adds one per valid lookup whose flag is set, in the cycle the result table output register loads that lookup.
+- Each of the 10 error counters adds one per valid lookup whose flag is set. The 8 level counters add a lookup's events in the cycle the partition's ``ix_*`` register loads it; the 2 result table counters add its events ``LAT_RT`` = 3 cycles later, in the cycle the result table output register loads it.
+- A ``SNAPSHOT`` that falls between those cycles holds a lookup's level events without its result table events. A snapshot taken after the last response has left holds every event.
 
 AHB-Lite slave
 --------------
 
 - 32-bit word accesses only. OKAY transfers have zero wait states.
 - An address phase is taken at a rising ``hclk`` edge when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are 1, outside AHB reset.
-- Write data is taken at the end of the data phase. A read whose address phase is in the data phase of a write to the same register returns the new value.
+- Write data is taken at the end of the data phase. Every write, ``COMMIT`` and ``SNAPSHOT`` included, takes effect at the end of its data phase. A read whose address phase is in the data phase of a write to the same register returns the new value.
 - Every ERROR condition is judged in the first cycle of the data phase, with the registers as they stand after the previous transfer. A ``TARGET`` write right before ``COMMIT`` therefore counts for that ``COMMIT``, and a transfer right behind an accepted ``COMMIT`` sees busy.
 - The ERROR response is two cycles: ``ahb_hreadyout`` = 0 and ``ahb_hresp`` = 1, then ``ahb_hreadyout`` = 1 and ``ahb_hresp`` = 1. A refused write changes nothing. A refused read returns 0.
 - No transfer waits on the core. A commit or snapshot in progress shows only in ``STATUS``.
@@ -292,7 +293,7 @@ Offsets are ``ahb_haddr[7:0]``. "none" as reset means the register has no reset 
      - RO
      - [0]
      - ``busy``: a commit is in progress
-     - 0, or 1 until a commit already taken by the core completes
+     - 0, or 1 until a commit accepted before the reset completes
    * -
      -
      -
@@ -340,25 +341,25 @@ Offsets are ``ahb_haddr[7:0]``. "none" as reset means the register has no reset 
      - RW
      - [8:0]
      - ``pos0``: encoded bit to flip (node 0 to 511, leaf 0 to 38)
-     - 0
+     - 0, once no commit is in flight
    * -
      -
      -
      - [15]
      - ``en0``: flip ``pos0``
-     - 0
+     - 0, once no commit is in flight
    * -
      -
      -
      - [24:16]
      - ``pos1``
-     - 0
+     - 0, once no commit is in flight
    * -
      -
      -
      - [31]
      - ``en1``: flip ``pos1``
-     - 0
+     - 0, once no commit is in flight
    * -
      -
      -
@@ -532,9 +533,11 @@ Where requests meet
    * - a commit when ``rst_n`` pulses
      - The commit is re-run after the reset from the unchanged staging; all replicas end with the new node. ``busy`` stays 1 until then.
    * - a commit when ``hresetn`` pulses
-     - Completes if the core had taken it, else lost. ``busy`` reads 1 after the reset until a taken commit has completed.
+     - Completes in all four replicas with the staging and ``INJECT`` it was accepted with, whether or not the core had taken it; a later ``rst_n`` pulse re-runs it. ``busy`` reads 1 after the reset until it has completed. ``INJECT`` then reads 0.
+   * - a ``COMMIT`` whose data phase ends at an edge where the AHB reset acts
+     - Dropped with OKAY, as every write at such an edge; nothing is committed.
    * - both resets together
-     - The table is kept, the counters and ``INJECT`` clear, a commit in flight is lost and its node or leaf may differ between replicas; rewrite it.
+     - The table is kept and the counters and ``INJECT`` clear. A commit in flight is lost if the AHB reset acts at an edge where ``STATUS.core_reset`` reads 1, and its node or leaf may then differ between replicas; rewrite it. Otherwise it completes.
 
 Vector files
 ------------

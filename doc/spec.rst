@@ -294,7 +294,7 @@ Staging
 - You write ``COMMIT``. The write is accepted only when the engine is idle, the core is out of reset and ``TARGET`` is in range.
 - You poll ``STATUS`` until ``busy`` reads 0. The update is then in all four replicas and in every lookup captured after that.
 - The staging registers keep their values after a commit. ``INJECT`` applies to every commit until you write it again.
-- Staging data has no reset. ``INJECT`` is cleared by ``hresetn``.
+- Staging data has no reset. ``INJECT`` is cleared by ``hresetn``, at the first ``hclk`` edge in or after the reset with ``req`` low, so a commit in flight keeps the ``INJECT`` it was accepted with.
 
 Commit crossing
 ~~~~~~~~~~~~~~~
@@ -303,12 +303,14 @@ The commit passes from ``hclk`` to ``clk`` by a 4-phase handshake.
 
 - An accepted ``COMMIT`` sets ``req`` in ``hclk``.
 - The ``clk`` side synchronises ``req`` through 2 flops. When it sees ``req`` high and ``ack`` is low, it copies the staging image, ``TARGET`` and ``INJECT`` into its own registers and raises ``run``.
-- Staging cannot change while ``req`` is high, because every staging write is refused while busy. The copy therefore needs no further handshake.
+- Staging cannot change while ``req`` is high, because every staging write is refused while busy and the AHB reset clears ``INJECT`` only with ``req`` low. The copy therefore needs no further handshake.
+- The engine starts a commit only when it also sees ``core_seen_running`` high through 2 flops. This ``hclk`` flop is 0 in the AHB reset and otherwise follows the synchronised core reset state (``STATUS.core_reset`` = 0) one edge later, so the engine never takes a ``req`` that the AHB reset drops (see Resets).
 - The engine runs the update. It raises ``ack`` only when the update is complete in all four replicas and the result tables.
 - The ``hclk`` side sees ``ack`` through 2 flops and drops ``req``.
 - The ``clk`` side drops ``ack`` and ``run`` when it sees ``req`` low.
 - ``busy`` in ``hclk`` is ``req`` OR the synchronised ``ack`` OR the synchronised ``run``. Busy ends when ``req`` is low and the synchronised ``ack`` and ``run`` both read 0.
-- ``run`` is there for the case of an ``hresetn`` in mid-commit (see Resets). In normal operation ``req`` covers it.
+- ``run`` keeps busy at 1 while the engine runs a commit, whatever ``req`` does. In normal operation ``req`` covers it.
+- Each synchroniser is 2 flops of the receiving clock, and that side acts at the edge after its second flop changes. ``busy``, ``snap_busy`` and ``core_reset`` in ``STATUS`` are read from the second flops.
 - An update takes at least 21 ``clk`` cycles (18.7 ns) from ``req``: 2 for the synchroniser and 19 for the token's way to pipe 3's result table. With the ``ack`` synchroniser, busy reads 1 for at least 8 ``hclk`` cycles after an accepted ``COMMIT``.
 
 Engine
@@ -414,7 +416,8 @@ Error reporting and counters
 - The result table counters count the leaf read of every valid lookup, including lookups already in error at a level.
 - A token is not a lookup and adds nothing.
 - A counter adds the number of events in a cycle (0 to 4, one per pipe) and saturates at ``32'hFFFF_FFFF``.
-- Events are added in the cycle in which the pipe's result table output register loads the lookup. A snapshot taken after the last response has left includes every lookup.
+- Level events (root, L1, L2, L3) are added in the cycle in which the pipe's ``ix_*`` register loads the lookup. Result table events are added ``LAT_RT`` = 3 cycles later, in the cycle in which the result table output register loads it.
+- A snapshot taken between those cycles holds the lookup's level events without its result table events. A snapshot taken after the last response has left includes every lookup.
 - Counters are cleared by ``rst_n`` only.
 
 Snapshot
@@ -469,8 +472,9 @@ Core reset alone
 - A request in flight when the internal reset first acts gets no response. Responses loaded into the east register up to the 6th rising edge after ``rst_n`` falls still leave, because the east register takes the reset 3 cycles after the west register.
 - The first request accepted is one presented at the 4th rising ``clk`` edge after ``rst_n`` rises. One presented at the 3rd is discarded.
 - The ``hclk`` side sees the core's internal reset through a 2-flop synchroniser as ``STATUS.core_reset``. While it reads 1, staging writes, ``COMMIT`` and ``SNAPSHOT`` get the ERROR response.
-- A commit in flight is re-run. ``req`` is still high in ``hclk``, and staging is unchanged because writes are refused while busy, so after the reset the engine copies the same staging again and repeats the update. All four replicas then hold the new node.
+- A commit in flight is re-run. ``req`` is still high in ``hclk``, and staging is unchanged because writes are refused while busy, so after the reset, once it sees ``core_seen_running`` again, the engine copies the same staging again and repeats the update. All four replicas then hold the new node.
 - A node written by a token before the reset is written again with the same data. A replica not yet written is written now.
+- Until the re-run's token, a lookup sees the old or the new node, the same on every pipe, because the staged core reset stops a token at the same stage in every pipe.
 - A snapshot in flight is also taken again after the reset, with the counters cleared.
 
 AHB reset alone
@@ -481,23 +485,25 @@ AHB reset alone
 
    * - kept
      - cleared
-   * - ``TARGET``, ``LEAF``, ``IMAGE`` staging, the whole ``clk`` domain including the table, the engine and the counters
-     - ``INJECT``, ``req``, the snapshot request, the AHB data-phase state
+   * - ``TARGET``, ``LEAF``, ``IMAGE`` staging, ``req``, the whole ``clk`` domain including the table, the engine and the counters
+     - ``INJECT`` (once ``req`` is low), ``core_seen_running``, the snapshot request, the AHB data-phase state
 
 - While ``hresetn`` is in effect, ``ahb_hreadyout`` is 1 and ``ahb_hresp`` OKAY, and no transfer is accepted.
 - A write whose data phase ends at an edge where the internal reset acts takes no effect.
 - The first transfer accepted is one whose address phase is at the 4th rising ``hclk`` edge after ``hresetn`` rises.
-- A commit whose ``req`` the ``clk`` side has already taken completes in all four replicas.
-- A commit whose ``req`` the ``clk`` side has not yet taken is lost. The table holds the old node.
-- After the reset, busy reads 1 until the synchronised ``ack`` and ``run`` are both low. A new ``COMMIT`` before that gets the ERROR response, so a commit still running can never acknowledge a new one.
+- A commit accepted before the reset completes in all four replicas, with the staging and ``INJECT`` it was accepted with: ``req`` stays high until the synchronised ``ack`` is seen. An engine that has not yet taken ``req`` takes it once it sees ``core_seen_running`` after the reset.
+- ``INJECT`` clears when that commit has completed (``req`` low); with no commit in flight it clears in the reset.
+- After the reset, busy reads 1 until ``req`` is low and the synchronised ``ack`` and ``run`` are both low. A new ``COMMIT`` before that gets the ERROR response, so a commit still running can never acknowledge a new one.
+- A ``rst_n`` pulse after the AHB reset, before the commit completes, re-runs it as in Core reset alone.
 - Lookups are not affected.
 
 Both resets together
 ~~~~~~~~~~~~~~~~~~~~
 
 - Each domain clears as above. The two synchronisers are independent, so the two releases can come in either order.
-- A commit in flight is lost, because ``req`` is cleared.
-- If its token had already entered the request buses, some replicas can hold the new node and some the old one. After both resets you must rewrite any node or leaf whose commit was in flight.
+- The AHB reset drops ``req`` at an ``hclk`` edge where it acts while ``STATUS.core_reset`` reads 1. The commit in flight is then lost: the engine, reset by the core reset, starts no commit until it sees ``core_seen_running``, which rises an edge after the last edge that can drop ``req``.
+- If the two resets do not meet in that way (``STATUS.core_reset`` reads 0 at every edge where the AHB reset acts), the commit completes, as after each reset alone.
+- If the token of a lost commit had already entered the request buses, some replicas can hold the new node and some the old one. After both resets you must rewrite any node or leaf whose commit was in flight.
 - The table is otherwise kept. Counters clear.
 - After both releases the first accepted request and the first accepted AHB transfer follow the rule of each reset alone.
 
@@ -525,10 +531,10 @@ Clocks and modes
 
 - ``clk`` is the first clock in every design file and constraint.
 - ``scan_en`` is 1 in shift mode.
-- Only synchronisers cross between ``clk`` and ``hclk``: ``req``, ``ack``, ``run``, the snapshot request and acknowledge, and the core reset seen in ``hclk``.
+- Only synchronisers cross between ``clk`` and ``hclk``: ``req``, ``ack``, ``run``, the snapshot request and acknowledge, the core reset seen in ``hclk``, and ``core_seen_running`` seen in ``clk``.
 - Staging and snapshot data cross as held data. The handshake keeps them stable while they are read.
 - The I/O budgets are 450 ps input delay on requests, 480 ps output delay on responses and 1.1 ns on AHB (Panpipe-LPM requirements, section I/O budgets).
-- Every ``lpm_pipe`` input is captured by a flop right behind its pin and every output is driven straight by a flop. Each side of a partition port gets half the period less uncertainty.
+- Every ``lpm_pipe`` input is captured by a flop right behind its pin and every output is driven straight by a flop. Each port group of the partition has its own budget on the top's side, listed in the table of the integration notes (Integration notes, section Port budgets of the partition).
 
 Scan
 ----
@@ -556,6 +562,7 @@ Full scan covers every flop but the synchroniser flops (Panpipe-LPM requirements
 
 - No chain mixes ``clk`` and ``hclk`` flops.
 - No chain ends on a synchroniser's first stage.
+- Shift changes every scanned flop, the root nodes and the staging registers among them. After shift, apply both resets and load the table again before you send lookups.
 - The RTL declares the scan ports, ties ``scan_out`` to 0 and connects each partition's ``scan_in`` and ``scan_out`` as the flow uses them. The flow inserts the chains.
 
 Clock gating

@@ -36,8 +36,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout flow swaps flops for scan flops and stitches the two chains after the floorplan"
 
-# Port budget, one set for all four placements: every port is registered on both sides, so each side gets half
-# the clk period less half the setup uncertainty, 444.4 - 17.5 = 426.9 ps, from the mean clock arrival.
+# Port budget floor, one set for all four placements: every port is registered on both sides. Half the clk period
+# less half the setup uncertainty, 444.4 - 17.5 = 426.9 ps from the mean clock arrival, is the floor that every port
+# group's budget in the constraints meets; most groups give the top's side more (integration notes, section Port
+# budgets of the partition).
 # The top drives the pins through BUFx4 cells and each output sees about 30 um of wire and two pins.
 [[timing.port]]
 name = "*"
