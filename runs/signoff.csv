@@ -32,10 +32,10 @@ lpm_pipe_1250,wire_length_um,363372
 lpm_top,bench_latency_cycles,20
 lpm_top,bench_latency_spread_cycles,0
 lpm_top,bench_lookups_per_cycle,4
-lpm_top,cell_area_um2,3489.61
+lpm_top,cell_area_um2,3624.87
 lpm_top,core_area_um2,187508
 lpm_top,die_area_um2,351399
-lpm_top,excepted_endpoints,2220
+lpm_top,excepted_endpoints,2224
 lpm_top,exceptions,9
 lpm_top,hold_slack_ns,0.005444
 lpm_top,lookups_g_per_s,4.50045
