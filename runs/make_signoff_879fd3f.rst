@@ -34,7 +34,17 @@ Verdicts
 Record renewal
 --------------
 
-* ``signoff run signoff/lpm_top.toml -j 12 --record --only placement,exceptions --out build/signoff/record_lpm_top`` in the same folder renews the two figures in ``runs/signoff.csv``, as sign-off's record rule provides for a change that moves them.
+* ``signoff run signoff/lpm_top.toml -j 12 --record --only placement,exceptions --out build/signoff/record_lpm_top`` in the same folder renews the two figures in ``runs/signoff.csv``, as sign-off's record rule provides for a change that moves them. It took 2,489 s, beside the 1,250 MHz grade's closure run, and ended:
+
+.. code-block:: text
+
+   PASS  placement    4 of 4 items passed, 851 s
+   PASS  exceptions   3 of 3 items passed, 2483 s
+   N/A   record       6 figures were written to runs/signoff.csv, not compared
+   figures: die_area_um2=3.514e+05 core_area_um2=1.8751e+05 cell_area_um2=3624.9 exceptions=9 excepted_endpoints=2224 max_delays_ns=13.389
+
+* ``runs/signoff.csv`` then changed in two rows, ``cell_area_um2`` (3,489.61 to 3,624.87) and ``excepted_endpoints`` (2,220 to 2,224); the other four written figures equal the record.
+* A release run on the renewed record has not been made yet.
 
 Figures of this run
 -------------------
