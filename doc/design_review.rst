@@ -251,7 +251,9 @@ The state column gives what has been run on the grade's layouts of this tree (ru
      - Flat timing of the release layouts at 800 ps (``runs/grade_1250_baseline.rst``), then of each grade layout
      - done: ten items listed, among them L1 and L2 reads (-56.6, -58.3 ps) and result-table reads (-50.0 ps), which
        the plan's table lacked; all met in flat timing of the grade's closure run of ``6e09330`` but the request
-       ports' token bit (hold -17.8 ps at FF; ``runs/make_signoff_1250_6e09330.rst``), which stands in ``tb/pending``
+       ports' token bit (hold -17.8 ps at FF; ``runs/make_signoff_1250_6e09330.rst``); in the top laid out again at
+       ``879fd3f`` the token bit meets, and one request data bit misses FF hold by 0.2 ps flat
+       (``runs/make_signoff_1250_879fd3f.rst``)
    * - DR-12
      - M7 cannot carry an east-west bus or the clock spine; the update hops miss by 30.3, 4.7 and 1.8 ps.
      - high
@@ -294,7 +296,8 @@ Commit crossing under resets
 ----------------------------
 
 Two faults of the commit crossing under resets, reported after release 1.1. Both lie
-in the top's RTL, which both grades share. The state column gives the runs of commit ``879fd3f``.
+in the top's RTL, which both grades share. The state column gives the runs of commit ``879fd3f``
+(``runs/commit_crossing_879fd3f.rst``, ``runs/make_signoff_879fd3f.rst``, ``runs/make_signoff_1250_879fd3f.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -315,8 +318,8 @@ in the top's RTL, which both grades share. The state column gives the runs of co
        drop ``req``, so it never takes a dropped request.
      - ``lpm_top_commit_tb`` runs ``hresetn_then_rst_n`` and ``both_resets_drop``; ``lpm_top_tb`` runs
        ``commit_resets`` and ``both_resets``
-     - passes; both new runs fail on the RTL before the fix (all 4 rounds lose the leaf; both resets run the
-       dropped commit)
+     - passes, also in sign-off's ``bench`` check of both grades' tops; both new runs fail on the RTL before the
+       fix (all 4 rounds lose the leaf; both resets run the dropped commit)
    * - DR-17
      - ``hresetn`` acting one ``hclk`` edge after a ``COMMIT``'s data phase clears ``INJECT`` before the engine's
        copy at about one ``hclk``-to-``clk`` phase in five at 888.8 ps: the leaf lands without its flips.
@@ -324,4 +327,5 @@ in the top's RTL, which both grades share. The state column gives the runs of co
      - ``INJECT`` clears at the first ``hclk`` edge in or after the AHB reset with ``req`` low (``inject_clear``),
        so no staging bit changes between ``req`` and the engine's copy.
      - ``lpm_top_commit_tb`` run ``inject_at_reset`` (16 phases)
-     - passes; fails on the RTL before the fix in the 3 rounds whose copy edge falls after the AHB reset acts
+     - passes, also in sign-off's ``bench`` check of both grades' tops; fails on the RTL before the fix in the 3
+       rounds whose copy edge falls after the AHB reset acts

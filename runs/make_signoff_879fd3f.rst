@@ -55,3 +55,8 @@ Figures of this run
 * Cells: 114,237 as placed (23,337 + 4 x 22,725), 3.2 % under the 118,000 planned; SLVT 0 at both levels; top hold buffers 1,264.
 * Flat timing (``make flat-timing``): worst setup +18.7 ps (memory read into the partition, estimate), +32.0 ps extracted (inside the partition), +82.3 ps top registers; worst hold +5.4 ps (FF, top registers); request ports +28.5 ps (SS); partition port budgets held, nearest ``scan_in`` 564.7 of 620 ps and ``flags`` 634.5 of 700 ps.
 * The flow's final slacks equal sign-off's at both levels (agreement 0.0 ps).
+
+Hand-off
+--------
+
+* After the run, in the same folder: ``make handoff HANDOFF_REBUILD=0 FLOW_THREADS=4`` PASS, 13 files (222 MB) for ``lpm_pipe`` and 21 files (1,045 MB) for ``lpm_top``; ``make check-views-reference`` PASS at both levels in both modes against this run's sign-off folders (``lpm_top``: 1,314 port delays name sign-off's reference pins).
