@@ -5,6 +5,38 @@ Panpipe-LPM is a longest-prefix-match engine for the IPv6 /64 forwarding stage, 
 Release 1.1 adds a 1,250 MHz speed grade of the same hard macro to the base grade of release 1.0 (1.125 GHz, SS, 0.63 V, 100 C).
 These notes list what was run on each grade's layouts and what was not.
 
+After release 1.1
+-----------------
+
+No release has been cut after 1.1. Commit ``879fd3f`` fixes two faults of the commit crossing under resets that release 1.1 carries (design review, DR-16 and DR-17), in the top's RTL, which both grades share; both tops were laid out again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Run at ``879fd3f``
+     - Verdict
+     - Main figures
+   * - ``lpm_pipe``
+     - release run (``runs/make_signoff_879fd3f.rst``)
+     - SIGNOFF PASS, 29 checks passed, none failed
+     - setup +12.6 ps (SS), hold +5.6 ps (FF), IR 0.351 %, 59.8 mW; the layout of release 1.1
+   * - ``lpm_top``
+     - release run (``runs/make_signoff_879fd3f.rst``)
+     - SIGNOFF FAIL on ``record`` alone (cell area 3,624.9 against 3,489.6 um2 recorded, 2,224 against 2,220 excepted endpoints); 29 checks passed
+     - setup +26.7 ps (SS), hold +5.4 ps (FF), IR 1.916 % (VSS, at the partitions' pins), 293.7 mW
+   * - ``lpm_pipe_1250``
+     - closure run (``runs/make_signoff_1250_879fd3f.rst``)
+     - SIGNOFF PASS, 28 checks passed, none failed; its layout and figures are those of ``6e09330``
+     - setup +16.4 ps (SS), hold +6.4 ps (FF), 64.4 mW
+   * - ``lpm_top_1250``
+     - closure run (``runs/make_signoff_1250_879fd3f.rst``)
+     - SIGNOFF FAIL on ``slack`` alone: the token bit now meets hold, so its pending row held nothing (sign-off fails such a row); the row is dropped from ``tb/pending``
+     - setup +10.9 ps (SS), hold +1.1 ps (FF, ``u_req_west.data_out[253]``); flat timing: FF hold -0.2 ps on ``req3_key[13]`` into ``u_req_west.data_out[253]``, which fails the own ``flat-timing`` check
+
+* The base release run passed every own check and measure. ``signoff run signoff/lpm_top.toml --record --only placement,exceptions`` renewed the two moved figures in ``runs/signoff.csv``; a release run on that record has not been made, so the base grade is not signed off on ``879fd3f``.
+* Base top power by class at TT (mW): clock 3.255, sequential 4.547, combinational 1.425, macro 284.476, leakage 1.041, total 293.703.
+
 Release 1.1
 -----------
 
@@ -197,6 +229,8 @@ Hand-off files
 
 Known limitations of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Both grades: a commit that the engine had taken is lost when ``hresetn`` and then ``rst_n`` meet it, and an AHB reset acting one ``hclk`` edge after a ``COMMIT``'s data phase can clear ``INJECT`` before the engine's copy (design review, DR-16 and DR-17). Fixed at ``879fd3f``, which is not released.
 
 * 1,250 MHz grade: not signed off. The token bit ``u_req_west.control_out[4]`` of the request register misses FF hold by 17.6 ps (TT 8.1 ps) in final timing and by 17.8 ps flat; it stands in ``tb/pending``. Its setup path is a valid bit's fall through a five-input OR and its hold path another valid bit's rise; the window needs a delay cell that gives a ps of FF hold for under 1.3 ps of SS setup.
 * 1,250 MHz grade: no release run. The release bars fail on the open item above.

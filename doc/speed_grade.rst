@@ -19,6 +19,13 @@ Bus plan and routes           ``plan/bus_plan.tsv``, ``bus_routes.tsv``     ``pl
 Build folders                 ``build/syn``, ``build/flow``, ``build/flat`` ``build/syn_1250``, ``build/flow_1250``, ``build/flat_1250``
 ============================= ============================================= ============================================================
 
+Commit crossing fix, ``879fd3f``
+--------------------------------
+
+* The top's RTL changed for both grades (design review, DR-16 and DR-17): the AHB reset drops the commit request only while the AHB side sees the core in reset, ``INJECT`` clears only with no request up, and the engine waits for ``core_seen_running``.
+* The grade's partition layout is unchanged; its top was laid out again by the same flow, ECO stage included, and run through sign-off in a closure run of ``879fd3f`` (``runs/make_signoff_1250_879fd3f.rst``): the partition SIGNOFF PASS with its figures unchanged; the top SIGNOFF FAIL on ``slack`` alone, where the token bit now meets hold (FF +1.1 ps worst at a request data bit) and its pending row held nothing; flat timing misses FF hold by 0.2 ps on ``req3_key[13]`` into ``u_req_west.data_out[253]``.
+* The tables below are from the closure run of ``6e09330``, on the RTL before the fix, unless a row names ``879fd3f``.
+
 What changes from release 1.0, and why
 --------------------------------------
 
@@ -26,7 +33,7 @@ What changes from release 1.0, and why
 
   * ``LPM_UPDATE_SEAM_STATIONS``: update stations at seams 1 and 3, chained S1 to S2 to S3, so that pipe p and result table p get the beats through p stations, as they get the token. Reason: update hops ``S2-pipe3`` (560 um) -30.3 ps, ``engine-pipe1`` (490 um) -4.7 ps, ``engine-S2`` (650 um) -1.8 ps at 800 ps on the release layouts. 542 flops.
   * ``LPM_UPDATE_ENCODER_SPLIT``: a register (``boundary_word``) between the boundary select and the check-bit tree of the update engine. Reason: ``u_update.step`` into ``u_update.check_bits`` -21.2 ps, eleven cells of logic (select fan-out 183 ps, 8-way select 122 ps, parity tree 331 ps). Commit to acknowledge takes one more cycle (32 + beats).
-  * The base grade's synthesised netlists are byte-identical to release 1.0's, and its release netlists are proved equal to the new RTL.
+  * Until ``879fd3f`` the base grade's synthesised netlists were byte-identical to release 1.0's, and its release netlists were proved equal to the RTL with the grade's defines added. ``879fd3f`` changes the top's RTL in both grades (the commit crossing fix below).
 
 * Assertions in ``lpm_top`` (both grades): no update beat reaches a partition or a result table in its token's cycle or the 16 cycles after. The fault ``tests/faults/update_slot_before_settle.patch`` makes every bench run fail on them.
 * Partition: SLVT by endpoint at the clock-tree stage on the decode and compare cones of L1, L2, L3 and the root (``flow/vt_swap.tcl``), never on a cell that reaches an endpoint under 26 ps of FF hold in the partition (20 ps flat); repair margins 10 ps setup, 9 ps hold (``runs/pipe_1250.rst``).

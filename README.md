@@ -7,49 +7,71 @@ The four partitions stand in one row along the north edge of the die, and the to
 
 ![Routed top level](doc/img/lpm_top_route.png)
 
-The picture is the base grade's routed top of this tree, from the closure run of commit `c9ef6e2`, which the release run of `6e09330` rebuilt unchanged; `doc/img/lpm_top_1250_route.png` is the 1,250 MHz grade's, from its closure run of `6e09330`.
+The picture is the base grade's routed top of this tree, from the flow of commit `879fd3f`, the layouts of that commit's release run (`runs/make_signoff_879fd3f.rst`); `doc/img/lpm_top_1250_route.png` is the 1,250 MHz grade's, from its closure run of `879fd3f`.
 
 ## Targets and results
 
 ### Base grade, 1.125 GHz
 
-Every figure comes from the release run of the base grade at commit `6e09330`: `make signoff SIGNOFF_RUN_FLAGS=--release FLOW_THREADS=8 SIGNOFF_CORES=10`, on the record of the closure run of `c9ef6e2` (`runs/make_signoff_6e09330.rst`, `runs/make_signoff_c9ef6e2.rst`), unless the row names another run.
+Every figure comes from the release run of the base grade at commit `879fd3f`, the commit crossing fix: `make signoff SIGNOFF_RUN_FLAGS=--release FLOW_THREADS=8 SIGNOFF_CORES=10` in a fresh clone, on the record of the closure run of `c9ef6e2` (`runs/make_signoff_879fd3f.rst`), unless the row names another run.
+The top failed that run on `record` alone, since its figures moved with the new RTL; every other check and every own check passed.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Sign-off, `lpm_pipe` | SIGNOFF PASS | SIGNOFF PASS under the release bars: setup +12.6 ps (SS), hold +5.6 ps (FF) | `signoff run signoff/lpm_pipe.toml --release` |
-| Sign-off, `lpm_top` | SIGNOFF PASS | SIGNOFF PASS under the release bars: setup +35.8 ps (SS), hold +5.4 ps (FF) | `signoff run signoff/lpm_top.toml --release` |
+| Sign-off, `lpm_top` | SIGNOFF PASS | not met: SIGNOFF FAIL on `record` alone (cell area 3,624.9 um2 against 3,489.6 recorded, 2,224 excepted endpoints against 2,220); 29 checks passed: setup +26.7 ps (SS), hold +5.4 ps (FF) | `signoff run signoff/lpm_top.toml --release` |
 | Lookups per cycle | 4 | 4.000 | `lpm_top_tb` run `workload` |
 | Throughput at 888.8 ps | 4.5 G lookups/s | 4.50 G lookups/s | sign-off `goals` |
 | Latency, west request register to east response register | at most 25 cycles | 20 cycles | every `lpm_top_tb` run |
 | Latency spread over the four pipes | 0 | 0 cycles | every `lpm_top_tb` run |
-| Top register-to-register paths, flat, SS and FF | met | met: setup +47.4 ps (SS), hold +5.4 ps (FF) | `make flat-timing` |
+| Top register-to-register paths, flat, SS and FF | met | met: setup +82.3 ps (SS), hold +5.4 ps (FF) | `make flat-timing` |
 | Every path, flat, SS and FF, `func` and `shift` | met | met: worst setup +18.7 ps (a memory read, estimate; +32.0 ps extracted), worst hold +5.4 ps (FF, top registers) | `make flat-timing` |
-| Partition port budgets, flat | held | held in every group; closest `flags`, 651.8 ps of 700 ps (`doc/integration.rst`) | `make flat-timing` |
+| Partition port budgets, flat | held | held in every group; closest `scan_in`, 564.7 ps of 620 ps, and `flags`, 634.5 ps of 700 ps (`doc/integration.rst`) | `make flat-timing` |
 | Bus plan matched by the routed layout | matched | route, layers, stations, repeaters and pins held on both levels | `make check-routed` |
 | Feedthroughs identical in all four partitions | identical | none: every bus runs in the strip; one partition layout placed four times | `make check-routed` |
-| Port registers from the mean clock arrival | at most 44.4 ps (5 %) | `clk`: partition 7.6 ps, top 11.6 ps (FF); `hclk`: top 31.0 ps (SS), bar 125 ps | sign-off `clocks` |
-| Clock-pin slew at TT | at most 60 ps | partition 30.6 ps, top 32.8 ps | sign-off `clocks` |
-| Clock slew at SS, the flow's aim | 45 ps | partition 39.3 ps, top 43.5 ps | `make measure` |
-| Static IR drop per rail | partition 1.0 %, top 2.0 %, both added 3 % | partition VDD 0.351 %, VSS 0.343 %; top at the partitions' pins VDD 1.639 %, VSS 1.916 %; sum VDD 1.990 %, VSS 2.259 % | `make measure` on sign-off `ir` of both levels |
+| Port registers from the mean clock arrival | at most 44.4 ps (5 %) | `clk`: partition 7.6 ps (FF), top 9.5 ps (SS); `hclk`: top 28.4 ps (SS), bar 125 ps | `make measure`, sign-off `clocks` |
+| Clock-pin slew at TT | at most 60 ps | partition 30.6 ps, top 30.2 ps | sign-off `clocks` |
+| Clock slew at SS, the flow's aim | 45 ps | partition 39.3 ps, top 40.2 ps | `make measure` |
+| Static IR drop per rail | partition 1.0 %, top 2.0 %, both added 3 % | partition VDD 0.351 %, VSS 0.343 %; top at the partitions' pins VDD 1.639 %, VSS 1.916 %; sum VDD 1.991 %, VSS 2.259 % | `make measure` on sign-off `ir` of both levels |
 | Die area | at most 37,782 um2 (partition), 351,400 um2 (top) | 37,782 um2, 351,399 um2 | sign-off `goals` |
 | Die aspect, channels between partitions | about 3:1, at most 8 um | 1,038.69 x 338.31 um (3.07:1), 4.0 um | `plan/outline.tsv`, `make check-routed` |
 | Partition utilisation at start | 56 % | 56.38 % | `make measure` |
 | SLVT share | at most 35 % | 0 % both levels | `make measure` |
-| Cells as placed, all levels | about 118,000 | 114,309 (4 x 22,725 + 23,409), -3.1 % | `make measure` |
+| Cells as placed, all levels | about 118,000 | 114,237 (4 x 22,725 + 23,337), -3.2 % | `make measure` |
 | SRAMs | 56 | 56 | `make measure` |
 | Flow's final slack against sign-off, SS and FF | within 5 ps | 0.0 ps at both levels | `make measure` |
 | Equivalence, final netlists against RTL | proved | both levels | `make equiv-final` |
 | Scan shift, four-state reset | pass | all ten chains shift; no control output unknown after reset | `make check-scan check-reset` |
-| Mutants caught (release bars) | 85 % and 70 % | `lpm_pipe` 30 of 30 and 19 of 20; `lpm_top` 29 of 30 and 17 of 20 | sign-off `mutants` |
-| Line and branch coverage | 90 % | `lpm_pipe` 100 % and 100 %; `lpm_top` 99.3 % and 98.4 % | sign-off `coverage` |
+| Mutants caught (release bars) | 85 % and 70 % | `lpm_pipe` 30 of 30 and 19 of 20; `lpm_top` 28 of 30 and 17 of 20 | sign-off `mutants` |
+| Line and branch coverage | 90 % | `lpm_pipe` 100 % and 100 %; `lpm_top` 99.4 % and 98.5 % (the locked bench alone) | sign-off `coverage` |
 | Hand-off views | written and checked | PASS; port delays name sign-off's reference registers at both levels | `make handoff HANDOFF_REBUILD=0`, `make check-views-reference` on the layouts of this run |
 
 `NB`, the boundaries per node, is 7: the largest value accepted (5 to 7), and the one whose partition comes nearest 26,000 cells.
 
+## After release 1.1: the commit crossing fix
+
+Commit `879fd3f` changes the top's RTL, which both grades share, for two faults of the commit crossing under resets that release 1.1 carries (`doc/design_review.rst`, DR-16 and DR-17):
+
+- A commit that the engine had taken was lost when `hresetn` and then `rst_n` met it; `busy` fell and every pipe kept the old node.
+- An AHB reset acting one `hclk` edge after a `COMMIT`'s data phase could clear `INJECT` before the engine copied it, so the node landed without its flips.
+
+Now the AHB reset drops the commit request only while the AHB side sees the core in reset, `INJECT` clears only with no request up, and the engine starts a commit only once it sees the new flop `core_seen_running` (`doc/spec.rst`, sections Commit crossing and Resets).
+`tests/lpm_top_commit_tb.sv` has a run for each fault and one for both resets; all three fail on the RTL before the fix and pass after it (`runs/commit_crossing_879fd3f.rst`).
+
+| Grade | Level | Run at `879fd3f` | Verdict |
+|---|---|---|---|
+| Base | `lpm_pipe` | release run (`--release`) | SIGNOFF PASS |
+| Base | `lpm_top` | release run (`--release`) | SIGNOFF FAIL on `record` alone: the top's cell area and excepted endpoints moved with its RTL; 29 checks passed |
+| 1,250 MHz | `lpm_pipe_1250` | closure run (`--record`) | SIGNOFF PASS, 28 checks passed |
+| 1,250 MHz | `lpm_top_1250` | closure run (`--record`) | SIGNOFF FAIL on `slack` alone: the token bit met hold, so its pending row held nothing; every path meets in sign-off (setup +10.9 ps SS, hold +1.1 ps FF). Own flat timing fails on one request data bit (FF hold -0.2 ps) |
+
+- Base grade: the release run passed every own check and measure; `signoff run signoff/lpm_top.toml --record --only placement,exceptions` then renewed the two moved figures in `runs/signoff.csv`. The base grade is not signed off on `879fd3f` until a release run passes on that record.
+- No release is cut from `879fd3f` yet; release 1.1 stays the last signed-off tree.
+
 ## Release 1.1
 
 Release 1.1 is the tree at commit `6e09330`: the base grade, signed off again, and the 1,250 MHz grade, not signed off.
+It carries the two commit crossing faults above.
 
 | Grade | Level | Run at `6e09330` | Verdict |
 |---|---|---|---|
@@ -85,8 +107,9 @@ Later commits add the 1,250 MHz grade and change files that both grades use (sec
 
 A faster bin of the same hard macro: `clk` at 800 ps, 5.0 G lookups/s, with release 1.0's function, ports, pins, outline and latency (`doc/speed_grade.rst`).
 `GRADE=1250` builds it from this tree; the levels are `lpm_pipe_1250` and `lpm_top_1250`.
-The grade is not signed off: the request ports' token bit misses hold at the top.
-Every figure comes from the grade's closure run at commit `6e09330`: `make signoff GRADE=1250 SIGNOFF_RUN_FLAGS=--record FLOW_THREADS=4 SIGNOFF_CORES=12` in a fresh clone with an empty build folder (`runs/make_signoff_1250_6e09330.rst`), unless the row names another run.
+The grade is not signed off.
+Its closure run of `879fd3f` (section After release 1.1, `runs/make_signoff_1250_879fd3f.rst`) found the token bit met in the new top layout, but failed `slack` on the token bit's pending row, which then held nothing, and flat timing on one request data bit (FF hold -0.2 ps).
+The table below is from the grade's closure run at commit `6e09330`, on the RTL before the commit crossing fix: `make signoff GRADE=1250 SIGNOFF_RUN_FLAGS=--record FLOW_THREADS=4 SIGNOFF_CORES=12` in a fresh clone with an empty build folder (`runs/make_signoff_1250_6e09330.rst`), unless the row names another run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -116,34 +139,37 @@ Every figure comes from the grade's closure run at commit `6e09330`: `make signo
 
 Closed:
 
-- Base grade: the closure run of commit `c9ef6e2` renewed the record in `runs/signoff.csv` after changes to files that both grades use (the gated clock leaves, the timing views, the constraints' grade switch, the RTL's assertions, a port buffer on inputs into plain flops) moved the top (`runs/make_signoff_c9ef6e2.rst`); the release run of `6e09330` passed on it at both levels, with every own check and measure (`runs/make_signoff_6e09330.rst`). The partition is as released.
+- Commit crossing under resets (DR-16, DR-17): fixed in the RTL at `879fd3f`; the three runs of `tests/lpm_top_commit_tb.sv`, the locked benches, coverage and mutants pass in both grades' sign-off runs of `879fd3f`; `equiv-final` proved both grades' final netlists equal to the RTL.
+- Base grade, release 1.1: the release run of `6e09330` passed at both levels, with every own check and measure (`runs/make_signoff_6e09330.rst`), on the record of the closure run of `c9ef6e2`.
+- Base grade, `879fd3f`: the release run passed every check of both levels but the top's `record`, and every own check and measure; the two moved figures are renewed in `runs/signoff.csv` (`runs/make_signoff_879fd3f.rst`). The partition is as released.
 - Own checks in each grade's run: `check-flow`, `check-routed` (bus plan, outline, bump points and bus routes), `check-scan` (all ten chains), `check-reset`, `equiv-final`, `flat-timing` (func and shift at SS and FF, port budgets held), and every measure (`make measure`).
 - The flow's final timing equals sign-off's to 0.0 ps at both levels of both grades, in both modes and at SS, TT and FF: it runs in openroad on openroad's extraction of the final DEF, with the clock gates' arcs read as sign-off reads them (`runs/flow_signoff_agreement.rst`).
 - Timing views and hand-off SDC: each timing model is written in a session of its own corner on the final extraction, without a driving cell on the inputs; each SDC's port delays name sign-off's reference registers. `make handoff HANDOFF_REBUILD=0` and `make check-views-reference` passed on the base layouts of the release run of `6e09330` and, with `GRADE=1250`, on the grade's layouts of its closure run.
-- The flow's own clock slew aim, 45 ps at SS at every register, gate and memory clock pin: base 39.3 ps (partition) and 43.5 ps (top), grade 39.9 ps and 44.5 ps (release 1.0's top missed it at `u_ahb.leaf`, 60.9 ps; `runs/top_clock_slew.rst`).
-- CI (`.ci/run`, which runs `make test`) passed in a clean clone of commit `367fcca` in 13.3 minutes, the machine otherwise quiet (at `a4b379d`: 14.2 minutes beside a sign-off run; at `8ed7100`: 28.7 minutes; at `2f989fa`: 16.8 minutes; at `b5e80f8`: 13.7 minutes alone on the machine).
+- The flow's own clock slew aim, 45 ps at SS at every register, gate and memory clock pin: base 39.3 ps (partition) and 40.2 ps (top) at `879fd3f`, grade 39.9 ps and 44.5 ps at `6e09330` (release 1.0's top missed it at `u_ahb.leaf`, 60.9 ps; `runs/top_clock_slew.rst`).
+- CI (`.ci/run`, which runs `make test`) passed in a clean clone of commit `2bcd0c3` in 949 s (15.8 minutes) beside the base grade's top sign-off (at `367fcca`: 13.3 minutes, the machine otherwise quiet).
 
 Open, and known weaknesses:
 
-- The 1,250 MHz grade is not signed off: the token bit `u_req_west.control_out[4]` misses hold by 17.6 ps at FF and 8.1 ps at TT (`tb/pending`), and the grade has no release run.
-- The 1,250 MHz grade's request inputs carry 2,515 LVT pads of the ECO stage, with +1.8 ps of flat SS setup left; the update rows and the `pipe1-RT1` indices of `plan/bus_routes_1250.tsv` are set from one routed top of the grade (`37d3bf6`), where the base grade's rule took three layouts; its other rows are the base grade's.
+- Base grade: not signed off on `879fd3f`; a release run on the renewed record (about 2 h 15 min alone on the machine) has not been made. Release 1.1 (`6e09330`) stays the signed-off tree and carries the commit crossing faults.
+- 1,250 MHz grade: not signed off. In its closure run of `879fd3f` the token bit met hold, so sign-off's `slack` failed the token bit's pending row, which held nothing; the row is now dropped from `tb/pending`, and no sign-off has run without it. Flat timing fails on one request data bit, `req3_key[13]` into `u_req_west.data_out[253]`, FF hold -0.2 ps (sign-off on the partitions' views: +1.1 ps). No release run of the grade.
+- The 1,250 MHz grade's request inputs carry the ECO stage's LVT pads (2,515 at `6e09330`), with +1.8 ps of flat SS setup left at `6e09330` and +13.5 ps at `879fd3f`; the update rows and the `pipe1-RT1` indices of `plan/bus_routes_1250.tsv` are set from one routed top of the grade (`37d3bf6`), where the base grade's rule took three layouts; its other rows are the base grade's.
 - `make tools-check` does not test that `FLOW_HOME` is set; `.ci/run` under `env -i` at `9ff3e71` stopped in synthesis for want of it (section Build and test).
 - `make check-views-reference` reads the base grade's sign-off folders unless the grade's are named (`VIEWS_REFERENCE_lpm_pipe`, `VIEWS_REFERENCE_lpm_top`).
-- Sign-off's port-skew figure is `hclk`'s at both grades' tops (31.0 ps base, 41.8 ps grade; bar 125 ps in sign-off's `clocks`); `clk`'s port registers lie within 11.7 ps of their mean arrival at both.
+- Sign-off's port-skew figure is `hclk`'s at both grades' tops (28.4 ps base at `879fd3f`, 41.8 ps grade at `6e09330`; bar 125 ps in sign-off's `clocks`); `clk`'s port registers lie within 11.7 ps of their mean arrival at both.
 - The tops' flow times the partition ports against the partition's timing view, not against the port budgets; flat timing holds the tops to the budgets and fails beyond them (`constraints/lpm_pipe.sdc`, port budgets).
-- The stages before the final timing repair on the router's timer and extraction; the worst hold margins are thin: base top +5.4 ps and partition +5.6 ps at sign-off (FF), grade partition +6.4 ps.
+- The stages before the final timing repair on the router's timer and extraction; the worst hold margins are thin: base top +5.4 ps and partition +5.6 ps at sign-off (FF), grade partition +6.4 ps, grade top +1.1 ps (request data bits).
 - The bus route figures (`plan/bus_routes.tsv`) are measured layouts with margins, not derived from the floorplan; they catch growth and misplacement only.
 - The DRC deck judges a draw of windows: 78 of the partition's 390 and 708 of the top's 3,536.
 - The kit ships no memory layout. The memories in the GDS are drawn from their abstracts (outline and pins); the memories' insides are neither drawn nor checked.
 - Every path through a memory is timed on a typical-only view with a 10 % derate, so those slacks are estimates.
-- Mutant survivors that show at no port within the specification: `lpm_pipe` 94 (the node buffer stays armed after a root or L1 write until the next beat); `lpm_top` 0 (a two-beat node sends four beats, which only delays the token), 99 and 100 (a valid held one cycle inside a core reset that lasts at least 16 cycles) and 101 (counter saturation, about 2^32 events).
+- Mutant survivors of the base release run of `879fd3f`, which counts the locked benches alone: `lpm_pipe` 94 (the node buffer stays armed after a root or L1 write until the next beat); `lpm_top` 99 and 100 (a valid held one cycle inside a core reset that lasts at least 16 cycles) and 101 (counter saturation, about 2^32 events), which show at no port within the specification; `lpm_top` 0 (a two-beat node sends four beats, which only delays the token) and 23 (the AHB reset never drops the commit request, so a commit that both resets should lose completes), which the extra benches catch (`lpm_top_slot_tb` and `lpm_top_commit_tb` run `both_resets_drop`, in `make test`'s source checks) but a release does not count.
 - Release 1.0's request inputs carried 681 hold cells on 320 bits: the 5 % derate on about 300 ps of top clock latency at FF, with no reconvergence credit on a port path (`runs/top_hold_buffers.rst`).
 
 ## RTL freeze and outline
 
 The RTL was frozen at commit `3660728` for release 1.0.
 After the freeze an RTL change needs a reason from a report, a review or a failing test, named in its commit.
-Since then `rtl/` gained the 1,250 MHz grade's update stations and encoder split, behind defines that only that grade's design file sets (flat timing of the release layouts at 800 ps, `runs/grade_1250_baseline.rst`), and the update order assertions of `lpm_top` (review finding DR-12); the base grade's synthesised netlists are unchanged.
+Since then `rtl/` gained the 1,250 MHz grade's update stations and encoder split, behind defines that only that grade's design file sets (flat timing of the release layouts at 800 ps, `runs/grade_1250_baseline.rst`), the update order assertions of `lpm_top` (review finding DR-12), and at `879fd3f` the commit crossing fix in `lpm_ahb`, `lpm_update` and `lpm_top` (defect report on the commit crossing under resets; findings DR-16 and DR-17), which changes the top of both grades; the base grade's partition netlist is unchanged.
 The outline below is frozen with it; `plan/outline.tsv` lists it, and `make check-flow check-routed` fail on a layout that differs.
 
 | Item | Value |
