@@ -31,7 +31,7 @@ No release has been cut after 1.1. Commit ``879fd3f`` fixes two faults of the co
      - setup +16.4 ps (SS), hold +6.4 ps (FF), 64.4 mW
    * - ``lpm_top_1250``
      - closure run (``runs/make_signoff_1250_879fd3f.rst``)
-     - SIGNOFF FAIL on ``slack`` alone: the token bit now meets hold, so its pending row held nothing (sign-off fails such a row); the row is dropped from ``tb/pending``
+     - no verdict: the run was stopped in ``faults`` at the session limit; 28 checks passed and ``slack`` failed alone, since the token bit now meets hold and its pending row held nothing (sign-off fails such a row); the row is dropped from ``tb/pending``
      - setup +10.9 ps (SS), hold +1.1 ps (FF, ``u_req_west.data_out[253]``); flat timing: FF hold -0.2 ps on ``req3_key[13]`` into ``u_req_west.data_out[253]``, which fails the own ``flat-timing`` check
 
 * The base release run passed every own check and measure. ``signoff run signoff/lpm_top.toml --record --only placement,exceptions`` renewed the two moved figures in ``runs/signoff.csv``; a release run on that record has not been made, so the base grade is not signed off on ``879fd3f``.

@@ -23,7 +23,7 @@ Commit crossing fix, ``879fd3f``
 --------------------------------
 
 * The top's RTL changed for both grades (design review, DR-16 and DR-17): the AHB reset drops the commit request only while the AHB side sees the core in reset, ``INJECT`` clears only with no request up, and the engine waits for ``core_seen_running``.
-* The grade's partition layout is unchanged; its top was laid out again by the same flow, ECO stage included, and run through sign-off in a closure run of ``879fd3f`` (``runs/make_signoff_1250_879fd3f.rst``): the partition SIGNOFF PASS with its figures unchanged; the top SIGNOFF FAIL on ``slack`` alone, where the token bit now meets hold (FF +1.1 ps worst at a request data bit) and its pending row held nothing; flat timing misses FF hold by 0.2 ps on ``req3_key[13]`` into ``u_req_west.data_out[253]``.
+* The grade's partition layout is unchanged; its top was laid out again by the same flow, ECO stage included, and run through sign-off in a closure run of ``879fd3f`` (``runs/make_signoff_1250_879fd3f.rst``): the partition SIGNOFF PASS with its figures unchanged; the top without a verdict (the run was stopped in ``faults``), with 28 checks passed and ``slack`` failed alone, where the token bit now meets hold (FF +1.1 ps worst at a request data bit) and its pending row held nothing; flat timing misses FF hold by 0.2 ps on ``req3_key[13]`` into ``u_req_west.data_out[253]``.
 * The tables below are from the closure run of ``6e09330``, on the RTL before the fix, unless a row names ``879fd3f``.
 
 What changes from release 1.0, and why

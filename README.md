@@ -63,7 +63,7 @@ Now the AHB reset drops the commit request only while the AHB side sees the core
 | Base | `lpm_pipe` | release run (`--release`) | SIGNOFF PASS |
 | Base | `lpm_top` | release run (`--release`) | SIGNOFF FAIL on `record` alone: the top's cell area and excepted endpoints moved with its RTL; 29 checks passed |
 | 1,250 MHz | `lpm_pipe_1250` | closure run (`--record`) | SIGNOFF PASS, 28 checks passed |
-| 1,250 MHz | `lpm_top_1250` | closure run (`--record`) | SIGNOFF FAIL on `slack` alone: the token bit met hold, so its pending row held nothing; every path meets in sign-off (setup +10.9 ps SS, hold +1.1 ps FF). Own flat timing fails on one request data bit (FF hold -0.2 ps) |
+| 1,250 MHz | `lpm_top_1250` | closure run (`--record`) | not finished (stopped in `faults` at the session limit): `slack` failed alone, since the token bit met hold and its pending row held nothing; every path meets in sign-off (setup +10.9 ps SS, hold +1.1 ps FF); 28 checks passed. Own flat timing fails on one request data bit (FF hold -0.2 ps) |
 
 - Base grade: the release run passed every own check and measure; `signoff run signoff/lpm_top.toml --record --only placement,exceptions` then renewed the two moved figures in `runs/signoff.csv`. The base grade is not signed off on `879fd3f` until a release run passes on that record.
 - No release is cut from `879fd3f` yet; release 1.1 stays the last signed-off tree.
