@@ -272,10 +272,30 @@ foreach {aim rounds} [list 1 $eco_trim_rounds 0 $eco_trim_rounds] {
 # pad the endpoints that the settings list
 # These miss hold in the final timing, on openroad's extraction, by a few
 # ps that the router's extraction does not show; each gets one pad.
-if {[info exists eco_extra_hold_endpoints] && [llength $eco_extra_hold_endpoints] > 0} {
+set extra_pads {}
+if {[info exists eco_extra_hold_endpoints]} {
   foreach name $eco_extra_hold_endpoints {
-    set pin [get_pins $name]
-    puts [format "eco: %s before its pad: SS setup %.1f ps, FF hold %.1f ps" $name [vt_worst_slack $pin max ss] [vt_worst_slack $pin min ff]]
+    lappend extra_pads [get_pins $name]
+  }
+}
+# pad the request endpoints below the floor
+# The flat timing across both levels reads some request endpoints a few
+# ps worse in FF hold than this session; each endpoint whose hold here is
+# under eco_final_hold_floor, and whose SS setup keeps eco_setup_margin
+# after a pad's first cost, gets one pad.
+if {[info exists eco_final_hold_floor]} {
+  foreach pin $endpoints {
+    set hold [expr {min([vt_worst_slack $pin min ss], [vt_worst_slack $pin min ff])}]
+    set setup [vt_worst_slack $pin max ss]
+    if {$hold < $eco_final_hold_floor && $setup - $eco_pad_first_cost >= $eco_setup_margin} {
+      lappend extra_pads $pin
+    }
+  }
+}
+puts "eco: [llength $extra_pads] endpoints get a pad after trimming"
+if {[llength $extra_pads] > 0} {
+  foreach pin $extra_pads {
+    puts [format "eco: %s before its pad: SS setup %.1f ps, FF hold %.1f ps" [get_full_name $pin] [vt_worst_slack $pin max ss] [vt_worst_slack $pin min ff]]
     insert_buffer -buffer_cell $eco_pad_cell -load_pins [list $pin] -buffer_name hold_eco -net_name hold_eco
   }
   follow_edits -detailed -extract_args {-exact} -route_args [list -output_drc $report_dir/eco_drc.rpt]
@@ -283,11 +303,8 @@ if {[info exists eco_extra_hold_endpoints] && [llength $eco_extra_hold_endpoints
 extract_parasitics -for_timing
 reread_constraints
 eco_endpoint_report eco_trimmed $endpoints
-if {[info exists eco_extra_hold_endpoints]} {
-  foreach name $eco_extra_hold_endpoints {
-    set pin [get_pins $name]
-    puts [format "eco: %s with its pad: SS setup %.1f ps, FF hold %.1f ps" $name [vt_worst_slack $pin max ss] [vt_worst_slack $pin min ff]]
-  }
+foreach pin $extra_pads {
+  puts [format "eco: %s with its pad: SS setup %.1f ps, FF hold %.1f ps" [get_full_name $pin] [vt_worst_slack $pin max ss] [vt_worst_slack $pin min ff]]
 }
 puts [format "eco: extracted, SS setup %.1f ps, FF hold %.1f ps" [worst_slack -max -corner ss] [worst_slack -min -corner ff]]
 

@@ -67,3 +67,9 @@ set eco_trim_rounds 4
 # the layout of 8ed7100 and +12.4 ps in the router's session; its capture
 # clock's net clkbuf_10_3__f_clk is 7 ps slower on openroad's extraction.
 set eco_extra_hold_endpoints {{u_tag_line3.tag_line[154]$_DFF_P_/SI}}
+# Request endpoints under 5 ps of hold in the router's session get one pad
+# after trimming: on the layout of 879fd3f the flat timing across both
+# levels read u_req_west.data_out[253] at -0.2 ps of FF hold, 3.0 ps worse
+# than this session's +2.8 ps.
+set eco_final_hold_floor 5
+
