@@ -252,8 +252,10 @@ The state column gives what has been run on the grade's layouts of this tree (ru
      - done: ten items listed, among them L1 and L2 reads (-56.6, -58.3 ps) and result-table reads (-50.0 ps), which
        the plan's table lacked; all met in flat timing of the grade's closure run of ``6e09330`` but the request
        ports' token bit (hold -17.8 ps at FF; ``runs/make_signoff_1250_6e09330.rst``); in the top laid out again at
-       ``879fd3f`` the token bit meets, and one request data bit misses FF hold by 0.2 ps flat
-       (``runs/make_signoff_1250_879fd3f.rst``)
+       ``879fd3f`` the token bit meets, and one request data bit missed FF hold by 0.2 ps flat
+       (``runs/make_signoff_1250_879fd3f.rst``); with one more ECO pad on each request endpoint under 5 ps of
+       hold (``5e032dd``), every class meets flat, request ports FF hold +2.0 ps
+       (``runs/make_signoff_1250_5e032dd.rst``)
    * - DR-12
      - M7 cannot carry an east-west bus or the clock spine; the update hops miss by 30.3, 4.7 and 1.8 ps.
      - high
@@ -289,15 +291,18 @@ The state column gives what has been run on the grade's layouts of this tree (ru
      - Base synthesis byte-identical to release 1.0's; equivalence of the release's final netlists with the new RTL;
        the base grade's ``make signoff`` under the release bars
      - passes: synthesis identical, both final netlists EQUIVALENT; closure run of ``c9ef6e2`` and release run of
-       ``6e09330`` SIGNOFF PASS at both levels (``runs/make_signoff_6e09330.rst``); a later change to files both
-       grades use needs the run again
+       ``6e09330`` SIGNOFF PASS at both levels (``runs/make_signoff_6e09330.rst``); after the commit crossing fix
+       in the top's RTL (``879fd3f``), the release run of ``12b9afa`` SIGNOFF PASS at both levels
+       (``runs/make_signoff_12b9afa.rst``)
 
 Commit crossing under resets
 ----------------------------
 
 Two faults of the commit crossing under resets, reported after release 1.1. Both lie
-in the top's RTL, which both grades share. The state column gives the runs of commit ``879fd3f``
-(``runs/commit_crossing_879fd3f.rst``, ``runs/make_signoff_879fd3f.rst``, ``runs/make_signoff_1250_879fd3f.rst``).
+in the top's RTL, which both grades share. The state column gives the runs of the fix at commit ``879fd3f``
+(``runs/commit_crossing_879fd3f.rst``), the base grade's release run of ``12b9afa`` on its layouts
+(``runs/make_signoff_12b9afa.rst``) and the 1,250 MHz grade's closure run of ``5e032dd``
+(``runs/make_signoff_1250_5e032dd.rst``).
 
 .. list-table::
    :header-rows: 1

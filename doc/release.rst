@@ -3,39 +3,168 @@ Release notes
 
 Panpipe-LPM is a longest-prefix-match engine for the IPv6 /64 forwarding stage, with four search partitions ``lpm_pipe`` under one top ``lpm_top``, in ASAP7.
 Release 1.1 adds a 1,250 MHz speed grade of the same hard macro to the base grade of release 1.0 (1.125 GHz, SS, 0.63 V, 100 C).
+Release 1.2 mends the commit crossing under resets in both grades.
 These notes list what was run on each grade's layouts and what was not.
 
-After release 1.1
------------------
+Release 1.2
+-----------
 
-No release has been cut after 1.1. Commit ``879fd3f`` fixes two faults of the commit crossing under resets that release 1.1 carries (design review, DR-16 and DR-17), in the top's RTL, which both grades share; both tops were laid out again.
+Release 1.2 mends two faults of the commit crossing under resets that release 1.1 carries (design review, DR-16 and DR-17), in the top's RTL, which both grades share (commit ``879fd3f``); both tops were laid out again.
+
+Version
+~~~~~~~
+
+============================ ==========================================================================
+Item                         Value
+============================ ==========================================================================
+Version                      1.2
+Base grade                   layouts of the flow of ``879fd3f``; release run at ``12b9afa``, whose base inputs
+                             equal ``879fd3f``'s; later commits change the 1,250 MHz grade's ECO stage, records
+                             and documents, none of them an input of the base grade's build
+Base grade release run       ``make signoff SIGNOFF_RUN_FLAGS=--release FLOW_THREADS=8 SIGNOFF_CORES=10``
+                             (``runs/make_signoff_12b9afa.rst``)
+Base grade record compared   ``runs/signoff.csv``: the closure run of ``c9ef6e2``, with the top's cell area and
+                             excepted endpoints renewed after the fix (``runs/make_signoff_879fd3f.rst``)
+1,250 MHz grade closure run  ``make signoff GRADE=1250 SIGNOFF_RUN_FLAGS=--record FLOW_THREADS=4 SIGNOFF_CORES=12``
+                             at ``5e032dd`` (``runs/make_signoff_1250_5e032dd.rst``)
+1,250 MHz grade release run  not run
+============================ ==========================================================================
+
+Verdicts
+~~~~~~~~
+
+* Base grade: signed off. Both levels pass under the release bars at ``12b9afa``, and ``record`` matched at both.
+* 1,250 MHz grade: both levels pass sign-off in the closure run of ``5e032dd``, which wrote the grade's record; no release run of the grade was made, so the grade is not released under the release bars.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Run at ``879fd3f``
+     - Run
      - Verdict
      - Main figures
    * - ``lpm_pipe``
-     - release run (``runs/make_signoff_879fd3f.rst``)
+     - release run of ``12b9afa``
      - SIGNOFF PASS, 29 checks passed, none failed
      - setup +12.6 ps (SS), hold +5.6 ps (FF), IR 0.351 %, 59.8 mW; the layout of release 1.1
    * - ``lpm_top``
-     - release run (``runs/make_signoff_879fd3f.rst``)
-     - SIGNOFF FAIL on ``record`` alone (cell area 3,624.9 against 3,489.6 um2 recorded, 2,224 against 2,220 excepted endpoints); 29 checks passed
+     - release run of ``12b9afa``
+     - SIGNOFF PASS, 30 checks passed, none failed
      - setup +26.7 ps (SS), hold +5.4 ps (FF), IR 1.916 % (VSS, at the partitions' pins), 293.7 mW
    * - ``lpm_pipe_1250``
-     - closure run (``runs/make_signoff_1250_879fd3f.rst``)
-     - SIGNOFF PASS, 28 checks passed, none failed; its layout and figures are those of ``6e09330``
-     - setup +16.4 ps (SS), hold +6.4 ps (FF), 64.4 mW
+     - closure run of ``5e032dd``
+     - SIGNOFF PASS, 28 checks passed, none failed; its layout and figures are those of release 1.1
+     - setup +16.4 ps (SS), hold +6.4 ps (FF), IR 0.264 % (VSS), 64.4 mW
    * - ``lpm_top_1250``
-     - closure run (``runs/make_signoff_1250_879fd3f.rst``)
-     - no verdict: the run was stopped in ``faults`` at the session limit; 28 checks passed and ``slack`` failed alone, since the token bit now meets hold and its pending row held nothing (sign-off fails such a row); the row is dropped from ``tb/pending``
-     - setup +10.9 ps (SS), hold +1.1 ps (FF, ``u_req_west.data_out[253]``); flat timing: FF hold -0.2 ps on ``req3_key[13]`` into ``u_req_west.data_out[253]``, which fails the own ``flat-timing`` check
+     - closure run of ``5e032dd``
+     - SIGNOFF PASS, 30 checks passed, none failed; ``record`` wrote the grade's record
+     - setup +10.9 ps (SS, the token bit), hold +3.3 ps (FF, a request data bit), IR 2.062 % (VSS, at the partitions' pins), 317.0 mW
 
-* The base release run passed every own check and measure. ``signoff run signoff/lpm_top.toml --record --only placement,exceptions`` renewed the two moved figures in ``runs/signoff.csv``; a release run on that record has not been made, so the base grade is not signed off on ``879fd3f``.
-* Base top power by class at TT (mW): clock 3.255, sequential 4.547, combinational 1.425, macro 284.476, leakage 1.041, total 293.703.
+* Not applicable at every level: ``frozen``, ``antenna``, ``rebuilt``; ``faults`` at both base levels and at ``lpm_pipe_1250``; ``levels`` at the partitions; ``record`` at the grade's levels, where the closure run writes it.
+* Both runs passed every own check (``check-flow``, ``check-routed``, ``check-scan``, ``check-reset``, ``equiv-final``, ``flat-timing``) and every measure.
+
+Targets and results
+~~~~~~~~~~~~~~~~~~~
+
+Base results are from the release run of ``12b9afa``, the 1,250 MHz grade's from its closure run of ``5e032dd``, unless the row names another source. Targets as in release 1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Base: result
+     - 1,250 MHz: result
+     - Source
+   * - Core clock at SS, each level's sign-off (888.8 ps; 800 ps)
+     - ``lpm_pipe`` setup +12.6 ps, hold +5.6 ps; ``lpm_top`` setup +26.7 ps, hold +5.4 ps
+     - ``lpm_pipe_1250`` setup +16.4 ps, hold +6.4 ps; ``lpm_top_1250`` setup +10.9 ps, hold +3.3 ps
+     - ``signoff run``
+   * - Throughput (4.5 G; 5.0 G lookups/s)
+     - 4.50 G lookups/s
+     - 5.0 G lookups/s
+     - sign-off ``goals``
+   * - Latency, west request register to east response register; spread over the pipes
+     - 20 cycles; 0
+     - 20 cycles; 0
+     - ``lpm_top_tb``, every run
+   * - Every path, flat, SS and FF, both modes
+     - met: worst setup +18.7 ps (memory read, estimate), +32.0 ps extracted; worst hold +5.4 ps (FF, top)
+     - met: worst setup +13.5 ps (request ports, SS), +16.4 ps (memory read, estimate); worst hold +2.0 ps (request ports, FF), +5.1 ps (FF, top)
+     - ``make flat-timing``
+   * - Partition port budgets, flat
+     - held; nearest ``scan_in`` 564.7 of 620 ps, ``flags`` 634.5 of 700 ps
+     - held; nearest ``scan_in`` 542.6 of 565 ps, ``flags`` 509.8 of 620 ps
+     - ``make flat-timing``
+   * - Static IR drop per rail: partition, top, both added
+     - partition VDD 0.351 %, VSS 0.343 %; top VDD 1.639 %, VSS 1.916 %; added VDD 1.991 %, VSS 2.259 %
+     - partition VDD 0.259 %, VSS 0.264 %; top VDD 1.764 %, VSS 2.062 %; added VDD 2.023 %, VSS 2.326 %
+     - sign-off ``ir``, ``make measure``
+   * - SLVT share per level (at most 35 %)
+     - 0 %, 0 %
+     - partition 19.3 % (4,491 of 23,239 cells), top 0 %
+     - ``make measure``
+   * - Port registers from their mean clock arrival
+     - ``clk`` 7.6 ps (partition, FF), 9.5 ps (top, SS); ``hclk`` 28.4 ps (top, SS)
+     - ``clk`` 6.1 ps (partition, SS), 8.6 ps (top, FF); ``hclk`` 33.1 ps (top, SS)
+     - ``make measure``
+   * - Clock slew at register, gate and memory clock pins, SS (the flow's 45 ps aim)
+     - 39.3 ps (partition), 40.2 ps (top)
+     - 39.9 ps (partition), 40.2 ps (top)
+     - ``make measure``
+   * - Cells as placed
+     - 114,237 (4 x 22,725 + 23,337), 3.2 % under 118,000
+     - 119,139 (4 x 23,239 + 26,183), top under 28,000
+     - ``make measure``
+   * - Outline, bus plan and bus routes, equivalence, scan shift, four-state reset
+     - pass
+     - pass
+     - ``make check-routed equiv-final check-scan check-reset``
+   * - Flow's final slack against sign-off, SS and FF (within 5 ps)
+     - 0.0 ps at both levels
+     - 0.0 ps at both levels
+     - ``make measure``
+   * - Mutants caught (release bars 85 % and 70 %)
+     - ``lpm_pipe`` 30 of 30, 19 of 20; ``lpm_top`` 28 of 30, 17 of 20 (the locked bench alone)
+     - ``lpm_pipe_1250`` 30 of 30, 19 of 20; ``lpm_top_1250`` 30 of 30, 17 of 20 (with the extra benches)
+     - sign-off ``mutants``
+
+Power by class
+~~~~~~~~~~~~~~
+
+Sign-off's figures at TT on the bench's ``workload`` run; base from the release run of ``12b9afa``, 1,250 MHz from the closure run of ``5e032dd``; counted as in release 1.1.
+
+============== ============ ============ ============ ============
+Class (mW)     ``lpm_pipe`` ``lpm_pipe`` ``lpm_top``  ``lpm_top``
+               base         1,250 MHz    base         1,250 MHz
+============== ============ ============ ============ ============
+Clock          1.061        1.173        3.255        4.031
+Sequential     1.483        1.646        4.547        5.887
+Combinational  1.110        1.359        1.425        1.664
+Macro          56.145       60.181       284.476      305.388
+Leakage        1.564        1.636        1.041        1.043
+Total          59.798       64.359       293.703      316.970
+============== ============ ============ ============ ============
+
+Hand-off files
+~~~~~~~~~~~~~~
+
+* Base grade, layouts of the release run of ``12b9afa``: ``make handoff HANDOFF_REBUILD=0`` PASS, 13 files (222 MB) for ``lpm_pipe`` and 21 files (1,045 MB) for ``lpm_top``; ``make check-views-reference`` PASS at both levels in both modes against that run's sign-off folders.
+* 1,250 MHz grade, layouts of the closure run of ``5e032dd``: ``make handoff GRADE=1250 HANDOFF_REBUILD=0`` PASS, 13 files (225 MB) for ``lpm_pipe`` and 21 files (1,062 MB) for ``lpm_top``; ``make check-views-reference GRADE=1250``, with the grade's sign-off folders named on the command line, PASS at both levels in both modes.
+
+Known limitations of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* 1,250 MHz grade: no release run. Its closure run passed at both levels and wrote the record that a release run would compare.
+* The request inputs of the 1,250 MHz top carry 2,112 LVT pads of the ECO stage; flat timing leaves them +13.5 ps of SS setup and +2.0 ps of FF hold. The ECO stage's session reads these endpoints up to 3 ps better in FF hold than flat timing; its 5 ps floor allows for that.
+* Mutants under the release bars count the locked bench alone: ``lpm_top`` survivors 0 and 23 are caught only by the extra benches (``lpm_top_slot_tb``, ``lpm_top_commit_tb`` run ``both_resets_drop``); survivors 99, 100 and 101 show at no port within the specification.
+* 1,250 MHz grade: the update rows and the ``pipe1-RT1`` indices of ``plan/bus_routes_1250.tsv`` are set from one routed top of the grade (``37d3bf6``); its other rows are the base grade's.
+* Every path through a memory is timed on a typical-only view with a 10 % derate; those slacks are estimates.
+* The DRC deck judges a draw of windows: 78 of the partition's 390 and 708 of the top's 3,536.
+* The kit ships no memory layout; the memories in the GDS are drawn from their abstracts, and their insides are neither drawn nor checked.
+* The kit has one set of extraction rules: the SPEF of every corner is the same extraction. Crosstalk is not timed. Flat timing covers SS and FF only.
+* ``scan_en`` has no timed path in either mode: the constraints hold it by case analysis.
+* The tops' flow times the partition pins against the partition's timing view, not against the port budgets; flat timing holds the tops to the budgets.
+* Hold margins are thin: base top +5.4 ps and partition +5.6 ps at sign-off (FF); 1,250 MHz partition +6.4 ps and top +3.3 ps.
 
 Release 1.1
 -----------
@@ -230,7 +359,7 @@ Hand-off files
 Known limitations of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* Both grades: a commit that the engine had taken is lost when ``hresetn`` and then ``rst_n`` meet it, and an AHB reset acting one ``hclk`` edge after a ``COMMIT``'s data phase can clear ``INJECT`` before the engine's copy (design review, DR-16 and DR-17). Fixed at ``879fd3f``, which is not released.
+* Both grades: a commit that the engine had taken is lost when ``hresetn`` and then ``rst_n`` meet it, and an AHB reset acting one ``hclk`` edge after a ``COMMIT``'s data phase can clear ``INJECT`` before the engine's copy (design review, DR-16 and DR-17). Fixed at ``879fd3f``, released in 1.2.
 
 * 1,250 MHz grade: not signed off. The token bit ``u_req_west.control_out[4]`` of the request register misses FF hold by 17.6 ps (TT 8.1 ps) in final timing and by 17.8 ps flat; it stands in ``tb/pending``. Its setup path is a valid bit's fall through a five-input OR and its hold path another valid bit's rise; the window needs a delay cell that gives a ps of FF hold for under 1.3 ps of SS setup.
 * 1,250 MHz grade: no release run. The release bars fail on the open item above.

@@ -19,12 +19,13 @@ Bus plan and routes           ``plan/bus_plan.tsv``, ``bus_routes.tsv``     ``pl
 Build folders                 ``build/syn``, ``build/flow``, ``build/flat`` ``build/syn_1250``, ``build/flow_1250``, ``build/flat_1250``
 ============================= ============================================= ============================================================
 
-Commit crossing fix, ``879fd3f``
+Commit crossing fix and sign-off
 --------------------------------
 
-* The top's RTL changed for both grades (design review, DR-16 and DR-17): the AHB reset drops the commit request only while the AHB side sees the core in reset, ``INJECT`` clears only with no request up, and the engine waits for ``core_seen_running``.
-* The grade's partition layout is unchanged; its top was laid out again by the same flow, ECO stage included, and run through sign-off in a closure run of ``879fd3f`` (``runs/make_signoff_1250_879fd3f.rst``): the partition SIGNOFF PASS with its figures unchanged; the top without a verdict (the run was stopped in ``faults``), with 28 checks passed and ``slack`` failed alone, where the token bit now meets hold (FF +1.1 ps worst at a request data bit) and its pending row held nothing; flat timing misses FF hold by 0.2 ps on ``req3_key[13]`` into ``u_req_west.data_out[253]``.
-* The tables below are from the closure run of ``6e09330``, on the RTL before the fix, unless a row names ``879fd3f``.
+* The top's RTL changed for both grades at ``879fd3f`` (design review, DR-16 and DR-17): the AHB reset drops the commit request only while the AHB side sees the core in reset, ``INJECT`` clears only with no request up, and the engine waits for ``core_seen_running``.
+* The grade's partition layout is unchanged since ``6e09330``; its top was laid out again by the same flow, ECO stage included. At ``5e032dd`` the ECO stage pads once more each request endpoint under 5 ps of FF hold in its session (43 endpoints), since flat timing of the layout of ``879fd3f`` read ``u_req_west.data_out[253]`` 3.0 ps worse (-0.2 ps).
+* Closure run of ``5e032dd`` (``runs/make_signoff_1250_5e032dd.rst``): ``lpm_pipe_1250`` and ``lpm_top_1250`` SIGNOFF PASS; every own check and measure passed. No release run of the grade.
+* The worst-path table below is from the closure run of ``6e09330`` unless a row names ``5e032dd``; the sections after it are from the closure run of ``5e032dd``.
 
 What changes from release 1.0, and why
 --------------------------------------
@@ -59,7 +60,7 @@ Result-table reads               -50.0        +33.4        SLVT, 297 cells
 Update hops (worst)              -30.3        +110.0       stations at seams 1 and 3
 Flags into the counters          -23.3        +68.2        SLVT repeaters, 53 cells
 Update engine                    -21.2        +96.9        encoder split
-Request ports                    -12.0        +1.8         ECO stage; open: token bit hold -17.8 ps at FF
+Request ports (``5e032dd``)      -12.0        +13.5        ECO stage; FF hold +2.0 ps
 Responses to the ports           +18.8        +100.6       none
 ================================ ============ ============ ===================================================
 
@@ -68,8 +69,9 @@ Request ports
 
 * At 800 ps the west register's inputs have a narrow window: the input delays count from the mean clock arrival, a port path gets no reconvergence credit, and the 5 % derates act on about 580 ps of latency at SS and 320 ps at FF. Without delay cells the data bits read about +190 ps of SS setup, -120 ps of SS hold and -83 ps of FF hold, so a pad must give a ps of FF hold for at most about 2.1 ps of SS setup.
 * Three attempts in the flow (SLVT on the class, buffers in place of delay cells, the west register's clock one tree level earlier) left the class open; the tree stage's RVT delay cells cost about 2.5 ps of SS setup for a ps of FF hold in these paths.
-* The ECO stage on the routed top takes the 2,217 delay cells out and pads again with LVT buffers (about 1.8 ps for a ps), then trims the padding on extracted wires. In the final timing, one corner a session, every request endpoint meets but the token bit: SS setup +2.3 ps, data bits' FF hold +1.7 ps and up. The stage also pads one scan input that the router's extraction read 13 ps better than the final extraction.
-* The token bit ``u_req_west.control_out[4]`` stays open: FF hold -17.6 ps, TT -8.1 ps (SS +4.2 ps). Its setup path is a valid bit's fall through ``OR5x1`` (about 67 ps at SS), its hold path another valid bit's rise (14 ps at FF), and the window would need a pad of SS to FF ratio under 1.3. The plan's other lever for the idle-slot logic, a split behind the grade's define, is beyond the class's three attempts. It stands in ``tb/pending``.
+* The ECO stage on the routed top takes the tree stage's delay cells out of the request inputs (676 on the layout of ``5e032dd``) and pads again with LVT buffers (about 1.8 ps of SS setup for a ps of FF hold), trims the padding on extracted wires, then pads once more each request endpoint under 5 ps of FF hold whose setup has room. The stage also pads one scan input of ``u_tag_line3`` that the router's extraction read 13 ps better than the final extraction on the layout of ``8ed7100``.
+* The token bit ``u_req_west.control_out[4]``, open in release 1.1 at FF hold -17.6 ps, meets in the top laid out at ``879fd3f`` and after: sign-off setup +10.9 ps (SS, the top's worst), and its hold no longer the worst. Its setup path is a valid bit's fall through ``OR5x1``, its hold path another valid bit's rise.
+* Final timing of ``5e032dd``, one corner a session: every request endpoint meets; worst FF hold +3.3 ps (``u_req_west.data_out[124]``), TT +14.7 ps. Flat: request ports SS setup +13.5 ps, FF hold +2.0 ps.
 
 SLVT and hold cells
 -------------------
@@ -78,62 +80,45 @@ SLVT and hold cells
 Level        Cells   SLVT            Hold cells          Run
 ============ ======= =============== =================== ===========================================
 lpm_pipe     23,239  4,491 (19.3 %)  1,177               ``runs/pipe_1250.rst``, A7
-lpm_top      26,243  359 (1.4 %)     769 and 2,515 pads  ``runs/top_1250_eco.rst``, layout of ``834f5b5``
+lpm_top      26,183  0               697 and 2,112 pads  ``runs/make_signoff_1250_5e032dd.rst``
 ============ ======= =============== =================== ===========================================
 
-* The top's pads are the ECO stage's LVT buffers on the request inputs (1,983 ``BUFx2``, 430 ``HB1xp67``, 101 ``BUFx3`` on the layout of ``8ed7100``) and one on a scan input; the tree and route stages' hold cells number 769. Before the ECO stage the routed top of this tree carried 2,985 hold cells, 2,217 of them on the request inputs.
-* No hold cell of either level stands on an endpoint that an SLVT cell reaches; the lowest FF hold of such an endpoint at the top is 23.7 ps (flow figure).
-* FF hold, flat, of the layouts of ``834f5b5``: top registers +6.5 ps, inside the partitions +7.2 ps, result-table memories +17.1 ps (estimate), request ports -17.8 ps (token bit).
-* Port budgets held in flat timing at SS and FF in both modes; nearest: ``scan_in`` 529.6 of 565 ps, ``flags`` 569.8 of 620 ps, ``lookup`` 429.0 of 495 ps.
-* Base grade for comparison: 22,725 and 23,812 cells, no SLVT, 1,533 hold buffers at the top.
+* The top's pads are the ECO stage's ``BUFx2`` LVT buffers on the request inputs and one on a scan input; the tree and route stages' hold cells number 697.
+* FF hold, flat, of the layouts of ``5e032dd``: top registers +5.1 ps, inside the partitions +7.2 ps, top memories +8.5 ps (estimate), request ports +2.0 ps.
+* Port budgets held in flat timing at SS and FF in both modes; nearest: ``scan_in`` 542.6 of 565 ps, ``flags`` 509.8 of 620 ps, ``lookup`` 427.7 of 495 ps.
+* Base grade for comparison: 22,725 and 23,337 cells, no SLVT, 1,264 hold buffers at the top.
 
 Sign-off, IR and power
 ----------------------
 
-Closure run of commit ``6e09330``: ``make signoff GRADE=1250 SIGNOFF_RUN_FLAGS=--record FLOW_THREADS=4 SIGNOFF_CORES=12`` in a fresh clone with an empty build folder (``runs/make_signoff_1250_6e09330.rst``). Its layouts equal those of ``834f5b5``.
+Closure run of commit ``5e032dd``: ``make signoff GRADE=1250 SIGNOFF_RUN_FLAGS=--record FLOW_THREADS=4 SIGNOFF_CORES=12`` (``runs/make_signoff_1250_5e032dd.rst``).
 
-* ``lpm_pipe_1250``: SIGNOFF PASS, 28 checks passed: setup +16.4 ps SS, hold +6.4 ps FF, clock slew 30.8 ps TT, IR VDD 0.259 % and VSS 0.264 % (share 0.7 %), 64.36 mW.
-* ``lpm_top_1250``: SIGNOFF OPEN, not signed off: 29 checks passed, ``slack`` open on the token bit alone (hold -17.6 ps FF, -8.1 ps TT, 1 of 13,077 endpoints; the row of ``tb/pending``); setup +2.3 ps SS; ``levels``, ``ir``, ``power``, ``clocks``, ``electrical`` and ``faults`` passed; 316.95 mW; 5.0 G lookups/s.
-* ``record`` wrote the grade's first record in ``runs/signoff.csv`` (15 figures of the partition, 17 of the top). No release run of the grade: the release bars fail on the open item.
-* Static IR drop (``make measure``): top at the partitions' pins VDD 1.764 %, VSS 2.062 % (share 2.3 %); both levels VDD 2.023 %, VSS 2.326 % (at most 3 %). Base grade: top 1.639 % and 1.916 %, both levels 1.990 % and 2.259 %.
-* Power by class, sign-off's figures at TT (base: release run of ``6e09330``; grade: the closure run above). The top counts each partition with the power of its own run. The class figures are sign-off's ``*_power_mw`` as reported, which do not add up to the total.
-
-  ============== ============ ============ ============ ============
-  Class (mW)     ``lpm_pipe`` ``lpm_pipe`` ``lpm_top``  ``lpm_top``
-                 base         1,250 MHz    base         1,250 MHz
-  ============== ============ ============ ============ ============
-  Clock          1.061        1.173        3.338        3.970
-  Sequential     1.483        1.646        4.542        5.876
-  Combinational  1.110        1.359        1.431        1.720
-  Macro          56.145       60.181       284.475      305.385
-  Leakage        1.564        1.636        1.042        1.048
-  Total          59.798       64.359       293.785      316.951
-  ============== ============ ============ ============ ============
-
-* The memories' power is their Liberty view's and the configuration's estimate per macro, so the macro class and the totals are estimates; the macro class grows with the clock (60.2 against 56.1 mW a partition).
-* Clocks (``make measure``): ``clk`` port registers within 6.1 ps (partition) and 11.7 ps (top, FF) of their mean arrival against 40 ps; ``hclk`` within 41.8 ps (top, SS) against 125 ps; slew at register, gate and memory clock pins at most 39.9 ps (partition) and 44.5 ps (top, ``u_tag_line1.tag_line[168]``) at SS against the flow's 45 ps aim. Sign-off's ``clocks``: slew 34.4 ps at TT, port skew 41.8 ps (``hclk``). No early clock on the east response register.
-* The flow's final slacks equal sign-off's at both levels (0.0 ps), the token bit's included.
+* ``lpm_pipe_1250``: SIGNOFF PASS, 28 checks passed: setup +16.4 ps SS, hold +6.4 ps FF, IR VDD 0.259 % and VSS 0.264 % (share 0.7 %), 64.36 mW.
+* ``lpm_top_1250``: SIGNOFF PASS, 30 checks passed: setup +10.9 ps SS, hold +3.3 ps FF; ``levels``, ``ir``, ``power``, ``clocks``, ``electrical`` and ``faults`` passed; 316.97 mW; 5.0 G lookups/s.
+* ``record`` wrote the grade's record in ``runs/signoff.csv`` (8 rows of the top changed; the partition's rows unchanged). No release run of the grade.
+* Static IR drop (``make measure``): top at the partitions' pins VDD 1.764 %, VSS 2.062 % (share 2.3 %); both levels VDD 2.023 %, VSS 2.326 % (at most 3 %). Base grade: top 1.639 % and 1.916 %, both levels 1.991 % and 2.259 %.
+* Power by class at TT: ``doc/release.rst``, release 1.2. The memories' power is their Liberty view's and the configuration's estimate per macro, so the macro class and the totals are estimates; the macro class grows with the clock (60.2 against 56.1 mW a partition).
+* Clocks (``make measure``): ``clk`` port registers within 6.1 ps (partition) and 8.6 ps (top, FF) of their mean arrival against 40 ps; ``hclk`` within 33.1 ps (top, SS) against 125 ps; slew at register, gate and memory clock pins at most 39.9 ps (partition) and 40.2 ps (top) at SS against the flow's 45 ps aim. No early clock on the east response register.
+* The flow's final slacks equal sign-off's at both levels (0.0 ps).
 
 Own checks on the grade's layouts
 ---------------------------------
 
-In the closure run of ``6e09330``, beside the top's sign-off: ``check-flow``, ``check-routed`` (bus plan, floorplan and outline, bump points, bus routes with ``plan/bus_routes_1250.tsv``), ``check-scan`` (all ten chains shift), ``check-reset``, ``equiv-final`` (both final netlists against the RTL with the grade's defines) and every measure (utilisation, clocks, SLVT share, cells, IR of both levels and summed, agreement) passed.
-``flat-timing`` failed on the token bit alone: FF hold -17.8 ps in func and shift; func and shift at SS passed, and the port budgets held at SS and FF.
+In the closure run of ``5e032dd``, beside the top's sign-off: ``check-flow``, ``check-routed`` (bus plan, floorplan and outline, bump points, bus routes with ``plan/bus_routes_1250.tsv``), ``check-scan`` (all ten chains shift), ``check-reset``, ``equiv-final`` (both final netlists against the RTL with the grade's defines), ``flat-timing`` (func and shift at SS and FF, port budgets held) and every measure (utilisation, clocks, SLVT share, cells, IR of both levels and summed, agreement) passed.
 
-* Utilisation: partition 56.50 % at the start (56 +- 0.5 %), 57.63 % final; top 16.36 % at the start.
-* Cells as placed: 119,199 (26,243 + 4 x 23,239), 1.0 % over the plan's 118,000; 56 memories.
+* Utilisation: partition 56.50 % at the start (56 +- 0.5 %), 57.63 % final; top 16.36 % at the start, 16.84 % final.
+* Cells as placed: 119,139 (26,183 + 4 x 23,239), 1.0 % over the plan's 118,000; 56 memories.
 
 Hand-off
 --------
 
-* ``make handoff GRADE=1250 HANDOFF_REBUILD=0`` on the layouts of the closure run of ``6e09330``: PASS, 13 files (225 MB) for ``lpm_pipe`` and 21 files (1,053 MB) for ``lpm_top`` in ``build/handoff_1250``. Its flat timing summary carries the token bit's miss.
+* ``make handoff GRADE=1250 HANDOFF_REBUILD=0`` on the layouts of the closure run of ``5e032dd``: PASS, 13 files (225 MB) for ``lpm_pipe`` and 21 files (1,062 MB) for ``lpm_top`` in ``build/handoff_1250``.
 * ``make check-views-reference GRADE=1250 VIEWS_REFERENCE_lpm_pipe=build/signoff/lpm_pipe_1250/timing VIEWS_REFERENCE_lpm_top=build/signoff/lpm_top_1250/timing``: PASS at both levels in both modes. The target's default folders are the base grade's, so the grade's must be named.
 * The timing views are written in the router on the final extraction, one corner a session, with no driving cell on the inputs; the SDC files in openroad, whose port delays name sign-off's reference registers.
 
 Open
 ----
 
-* The request ports' token bit at 800 ps (above), in ``tb/pending``; the grade's top is not signed off.
-* The grade's release run (``make signoff GRADE=1250 SIGNOFF_RUN_FLAGS=--release``): not run; it fails while the token bit is open.
+* The grade's release run (``make signoff GRADE=1250 SIGNOFF_RUN_FLAGS=--release``): not run. The closure run of ``5e032dd`` wrote the record that it would compare.
 * Bus routes: the update rows and the ``pipe1-RT1`` indices of ``plan/bus_routes_1250.tsv`` are set from one routed top of the grade (``37d3bf6``), where the base grade's rule took three layouts; its other rows are the base grade's.
-* The router's extraction and the final extraction differ by up to 13 ps on some clock paths; the ECO stage pads one scan input of ``u_tag_line3`` for it.
+* The router's extraction and the final extraction differ by up to 13 ps on some clock paths, and the ECO stage's session reads request endpoints up to 3 ps better in FF hold than flat timing: the stage pads one scan input of ``u_tag_line3`` and keeps a 5 ps hold floor on the request endpoints for it.

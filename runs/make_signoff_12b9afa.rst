@@ -45,3 +45,8 @@ Hand-off
 * After the run, in the same folder: ``make handoff HANDOFF_REBUILD=0 FLOW_THREADS=4``, then ``make check-views-reference`` against this run's sign-off folders.
 * ``make handoff HANDOFF_REBUILD=0``: PASS, 13 files (222 MB) for ``lpm_pipe`` and 21 files (1,045 MB) for ``lpm_top``; the LEF and the three timing views of each level match its netlist's ports (364 and 662), and each level's SDC of both modes reads on its netlist without a warning.
 * ``make check-views-reference``: PASS at both levels in both modes (``lpm_pipe`` 726 port delays, ``lpm_top`` 1,314, each naming sign-off's reference pins).
+
+Later commits
+-------------
+
+* At ``fd27130``, which holds the 1,250 MHz grade's ECO change (``5e032dd``), ``make flow-pipe flow-top FLOW_THREADS=8`` in the same folder changed no stage's input stamp and redid no stage: the base grade's build inputs are those of this run.

@@ -66,3 +66,5 @@ top_release_879fd3f,lpm_top,6_final,26.7,0.0,5.4,0,0,3624.9,make_signoff_879fd3f
 top_1250_closure_879fd3f,lpm_top_1250,6_final,10.9,0.0,1.1,0,0,not read,make_signoff_1250_879fd3f.rst
 pipe_release_12b9afa,lpm_pipe,6_final,12.6,0.0,5.6,0,0,3620.4,make_signoff_12b9afa.rst
 top_release_12b9afa,lpm_top,6_final,26.7,0.0,5.4,0,0,3624.9,make_signoff_12b9afa.rst
+pipe_1250_closure_5e032dd,lpm_pipe_1250,6_final,16.4,0.0,6.4,0,0,3677.9,make_signoff_1250_5e032dd.rst
+top_1250_closure_5e032dd,lpm_top_1250,6_final,10.9,0.0,3.3,0,0,3877.5,make_signoff_1250_5e032dd.rst

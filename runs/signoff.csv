@@ -49,17 +49,17 @@ lpm_top,wire_length_um,831567
 lpm_top_1250,bench_latency_cycles,20
 lpm_top_1250,bench_latency_spread_cycles,0
 lpm_top_1250,bench_lookups_per_cycle,4
-lpm_top_1250,cell_area_um2,3901.54
+lpm_top_1250,cell_area_um2,3877.54
 lpm_top_1250,core_area_um2,187508
 lpm_top_1250,die_area_um2,351399
-lpm_top_1250,excepted_endpoints,2220
+lpm_top_1250,excepted_endpoints,2224
 lpm_top_1250,exceptions,9
-lpm_top_1250,hold_slack_ns,-0.017601
+lpm_top_1250,hold_slack_ns,0.003314
 lpm_top_1250,lookups_g_per_s,5
 lpm_top_1250,max_delays_ns,13.3
 lpm_top_1250,period_ns,0.8
-lpm_top_1250,power_mw,316.951
-lpm_top_1250,setup_slack_ns,0.002327
-lpm_top_1250,synth_cells,15797
-lpm_top_1250,timed_endpoints,27692
-lpm_top_1250,wire_length_um,811629
+lpm_top_1250,power_mw,316.97
+lpm_top_1250,setup_slack_ns,0.010875
+lpm_top_1250,synth_cells,15821
+lpm_top_1250,timed_endpoints,27704
+lpm_top_1250,wire_length_um,866207
