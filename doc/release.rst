@@ -34,7 +34,7 @@ Verdicts
 ~~~~~~~~
 
 * Base grade: signed off. Both levels pass under the release bars at ``12b9afa``, and ``record`` matched at both.
-* 1,250 MHz grade: both levels pass sign-off in the closure run of ``5e032dd``, which wrote the grade's record; no release run of the grade was made, so the grade is not released under the release bars.
+* 1,250 MHz grade: both levels SIGNOFF PASS in the closure run of ``5e032dd``, which wrote the grade's record. No release run of the grade was made: it is not signed off under the release bars.
 
 .. list-table::
    :header-rows: 1
