@@ -156,7 +156,7 @@ Closed:
 - 1,250 MHz grade, release 1.2: the closure run of `5e032dd` passed at both levels, with every own check and measure, and wrote the grade's record (`runs/make_signoff_1250_5e032dd.rst`). The token bit, open in release 1.1, meets.
 - Own checks in each grade's run: `check-flow`, `check-routed` (bus plan, outline, bump points and bus routes), `check-scan` (all ten chains), `check-reset`, `equiv-final`, `flat-timing` (func and shift at SS and FF, port budgets held), and every measure (`make measure`).
 - The flow's final timing equals sign-off's to 0.0 ps at both levels of both grades, in both modes and at SS, TT and FF: it runs in openroad on openroad's extraction of the final DEF, with the clock gates' arcs read as sign-off reads them (`runs/flow_signoff_agreement.rst`).
-- Timing views and hand-off SDC: each timing model is written in a session of its own corner on the final extraction, without a driving cell on the inputs (the FF view's clock-to-output is FF's: 176.6 ps against 309.7 ps at SS on the first `index` arc of the base partition); each SDC's port delays name sign-off's reference registers. `make handoff HANDOFF_REBUILD=0` and `make check-views-reference` passed on the base layouts of the release run of `12b9afa` and, with `GRADE=1250`, on the grade's layouts of its closure run of `5e032dd`.
+- Timing views and hand-off SDC: each timing model is written in a session of its own corner on the final extraction, without a driving cell on the inputs (the FF view's clock-to-output is FF's: 176.6 ps against 309.7 ps at SS on the `ix_valid` arc of the base partition, at the first slew and load); each SDC's port delays name sign-off's reference registers. `make handoff HANDOFF_REBUILD=0` and `make check-views-reference` passed on the base layouts of the release run of `12b9afa` and, with `GRADE=1250`, on the grade's layouts of its closure run of `5e032dd`.
 - The flow's own clock slew aim, 45 ps at SS at every register, gate and memory clock pin: base 39.3 ps (partition) and 40.2 ps (top) at `12b9afa`, grade 39.9 ps and 40.2 ps at `5e032dd` (release 1.0's top missed it at `u_ahb.leaf`, 60.9 ps; `runs/top_clock_slew.rst`).
 - CI (`.ci/run`, which runs `make test`) passed in a clean clone of commit `fd27130` in 1,015 s (16.9 minutes) beside the 1,250 MHz grade's top sign-off (at `367fcca`: 13.3 minutes, the machine otherwise quiet).
 
