@@ -358,7 +358,10 @@ Clocks and resets
 
 - Port budgets count from the mean clock arrival at the block's registers: requests 450 ps of input delay, responses 480 ps of output delay, and the AHB port 1.1 ns each way.
 - The request parser must abut the west edge, since 450 ps of the 888.8 ps period are its own.
-- Reset the core after power-up and load the table before you send lookups. Macro contents are unknown at power-up.
+- After power-up, hold ``rst_n`` and ``hresetn`` low together for at least 8 ``hclk`` cycles, release them in either order, and load the table before you send lookups.
+- 8 ``hclk`` cycles (20 ns) also cover the 16 ``clk`` cycles that ``rst_n`` needs.
+- Flops power up at random values. The AHB reset drops a ``req`` that powers up at 1 only at an edge where ``STATUS.core_reset`` reads 1; after an AHB reset alone, the core reset runs it as a commit of the power-up ``TARGET``, staging and ``INJECT``, and ``busy`` reads 1.
+- Macro contents are unknown at power-up.
 
 Bring-up
 --------

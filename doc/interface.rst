@@ -255,7 +255,9 @@ Result table and counting
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The top reads the leaf at ``ix_index`` 3 edges (``LAT_RT``) after ``ix_valid`` and corrects it.
-- Each of the 10 error counters adds one per valid lookup whose flag is set. The 8 level counters add a lookup's events in the cycle the partition's ``ix_*`` register loads it; the 2 result table counters add its events ``LAT_RT`` = 3 cycles later, in the cycle the result table output register loads it.
+- Each of the 10 error counters adds one per valid lookup whose flag is set.
+- A lookup's level events reach the 8 level counters 3 cycles after the partition's ``ix_*`` register loads it.
+- Its result table events reach the 2 result table counters 3 cycles after the result table output register loads it, ``LAT_RT`` = 3 cycles after its level events.
 - A ``SNAPSHOT`` that falls between those cycles holds a lookup's level events without its result table events. A snapshot taken after the last response has left holds every event.
 
 AHB-Lite slave

@@ -416,7 +416,9 @@ Error reporting and counters
 - The result table counters count the leaf read of every valid lookup, including lookups already in error at a level.
 - A token is not a lookup and adds nothing.
 - A counter adds the number of events in a cycle (0 to 4, one per pipe) and saturates at ``32'hFFFF_FFFF``.
-- Level events (root, L1, L2, L3) are added in the cycle in which the pipe's ``ix_*`` register loads the lookup. Result table events are added ``LAT_RT`` = 3 cycles later, in the cycle in which the result table output register loads it.
+- Level events (root, L1, L2, L3) reach the counters 3 cycles after the pipe's ``ix_*`` register loads the lookup.
+- Result table events reach the counters 3 cycles after the result table output register loads the lookup, ``LAT_RT`` = 3 cycles after its level events.
+- The 3 cycles are the counter block's event register, the register of each counter's sum of events, and the count register.
 - A snapshot taken between those cycles holds the lookup's level events without its result table events. A snapshot taken after the last response has left includes every lookup.
 - Counters are cleared by ``rst_n`` only.
 
