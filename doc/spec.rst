@@ -564,7 +564,7 @@ Full scan covers every flop but the synchroniser flops (Panpipe-LPM requirements
 
 - No chain mixes ``clk`` and ``hclk`` flops.
 - No chain ends on a synchroniser's first stage.
-- Shift changes every scanned flop, the root nodes and the staging registers among them. After shift, apply both resets and load the table again before you send lookups.
+- Shift changes every scanned flop, the root nodes and the staging registers among them. After shift, hold ``rst_n`` and ``hresetn`` low together for at least 8 ``hclk`` cycles, as after power-up, and load the table again before you send lookups.
 - The RTL declares the scan ports, ties ``scan_out`` to 0 and connects each partition's ``scan_in`` and ``scan_out`` as the flow uses them. The flow inserts the chains.
 
 Clock gating
